@@ -18,9 +18,13 @@ set failed [catch {
     # Latency counts from the register's active edge at the clock's source
     # pin. Insertion and skew are taken from the late latencies, so the
     # derate counts once. The skew with OCV (latest late less earliest
-    # early) is listed beside it and not judged.
+    # early) is listed beside it and not judged. A clock that is not
+    # defined, or reaches no register, gives no group.
     proc latencies {clock group_of} {
         set found {}
+        if {![llength [get_clocks -quiet $clock]]} {
+            return $found
+        }
         foreach edge {rise fall} {
             foreach pin [all_registers -${edge}_clock $clock -clock_pins] {
                 set late  [clock_arrival $pin $clock max $edge]
@@ -31,9 +35,6 @@ set failed [catch {
                 dict lappend found [$group_of [get_full_name $pin]] [list $late $early]
             }
         }
-        if {![dict size $found]} {
-            error "$clock reaches no register"
-        }
         return $found
     }
 
@@ -42,9 +43,22 @@ set failed [catch {
     }
 
     set rows {}
+    set notes {}
     set failures 0
 
-    proc row {clock group latencies insertion_limit skew_limit} {
+    # A group without sinks fails, and so does a stray group, which the
+    # clock must not reach
+    proc row {clock group latencies insertion_limit skew_limit {stray 0}} {
+        if {![llength $latencies]} {
+            incr ::failures
+            if {![llength [get_clocks -quiet $clock]]} {
+                lappend ::notes "$clock is not defined"
+            } else {
+                lappend ::notes "$clock reaches no register of $group"
+            }
+            lappend ::rows [list $clock $group 0 - - - - $insertion_limit $skew_limit FAIL]
+            return
+        }
         set late  [lmap pair $latencies {lindex $pair 0}]
         set early [lmap pair $latencies {lindex $pair 1}]
         set low  [tcl::mathfunc::min {*}$late]
@@ -58,6 +72,10 @@ set failed [catch {
         if {$skew_limit ne "-" && $skew > $skew_limit} {
             set result FAIL
         }
+        if {$stray} {
+            set result FAIL
+            lappend ::notes "$clock reaches [llength $late] registers of $group, outside its own partition"
+        }
         if {$result eq "FAIL"} {
             incr ::failures
         }
@@ -66,31 +84,44 @@ set failed [catch {
             [format %.1f $ocv_skew] $insertion_limit $skew_limit $result]
     }
 
+    proc sinks {found group} {
+        if {[dict exists $found $group]} {
+            return [dict get $found $group]
+        }
+        return {}
+    }
+
     # Core clock
     set core [latencies core_clk partition_of]
     set every [concat {*}[dict values $core]]
     if {$level eq "imc_top"} {
         row core_clk all $every [dict get $limits core_insertion_ps] [dict get $limits core_skew_ps]
         foreach group [concat top [lmap lane $lanes {string cat u_lane $lane}]] {
-            if {![dict exists $core $group]} {
-                error "core_clk reaches no register of $group"
-            }
             set skew_limit [expr {$group eq "top" ? "-" : [dict get $limits core_partition_skew_ps]}]
-            row core_clk $group [dict get $core $group] - $skew_limit
+            row core_clk $group [sinks $core $group] - $skew_limit
         }
     } else {
         row core_clk partition $every [dict get $limits core_insertion_ps] [dict get $limits core_partition_skew_ps]
     }
 
     # Lane clocks
+    # At the top each rx<n>_clk is judged in its own partition, and a
+    # register it clocks anywhere else fails the check.
+    set rx_insertion [dict get $limits rx_insertion_ps]
+    set rx_skew      [dict get $limits rx_skew_ps]
     if {$level eq "imc_top"} {
-        set rx_clocks [lmap lane $lanes {string cat rx $lane _clk}]
+        foreach lane $lanes {
+            set clock rx${lane}_clk
+            set found [latencies $clock partition_of]
+            row $clock u_lane$lane [sinks $found u_lane$lane] $rx_insertion $rx_skew
+            foreach group [lsort [dict keys $found]] {
+                if {$group ne "u_lane$lane"} {
+                    row $clock $group [dict get $found $group] $rx_insertion $rx_skew 1
+                }
+            }
+        }
     } else {
-        set rx_clocks rx_clk
-    }
-    foreach clock $rx_clocks {
-        set values [dict get [latencies $clock whole] all]
-        row $clock all $values [dict get $limits rx_insertion_ps] [dict get $limits rx_skew_ps]
+        row rx_clk all [concat {*}[dict values [latencies rx_clk whole]]] $rx_insertion $rx_skew
     }
 
     # Table
@@ -99,6 +130,9 @@ set failed [catch {
     say "latency in ps from the source pin, late; insertion is the maximum, which must be under its limit"
     say_table $format {clock group sinks min max skew "OCV skew" insertion skew result} \
         {----- ----- ----- --- --- ---- -------- limit limit ------} $rows
+    foreach note $notes {
+        say "FAIL: $note"
+    }
     expr {$failures == 0 ? "PASS" : "FAIL"}
 } outcome]
 

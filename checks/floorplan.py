@@ -2,11 +2,12 @@
 # floorplan.py
 # Floorplan, Vt mix and scan targets of one level
 # ---------------------------------------------------------------------------
-# openroad -python -exit checks/floorplan.py --level LEVEL [--odb FILE]
-#     [--def FILE --lef FILE ...] [--config FILE] [--floorplan FILE]
-# The database defaults to the level's placement. A DEF is read with the
-# kit's LEFs and any --lef given. The last line is FLOORPLAN PASS or
-# FLOORPLAN FAIL, and the exit status is 0 only on PASS.
+# openroad -python -exit checks/floorplan.py --level LEVEL [--placed]
+#     [--odb FILE] [--def FILE --lef FILE ...] [--config FILE] [--floorplan FILE]
+# The database defaults to the level's final one, or with --placed to its
+# placement, whose routed items are then listed as not run. A DEF is read
+# with the kit's LEFs and any --lef given. The last line is FLOORPLAN PASS
+# or FLOORPLAN FAIL, and the exit status is 0 only on PASS.
 import argparse
 import math
 import os
@@ -47,6 +48,7 @@ LEF_FILES = [
 
 rows = []
 failed = False
+not_run = []
 
 
 def record(item, measured, limit, passed):
@@ -56,12 +58,19 @@ def record(item, measured, limit, passed):
         failed = True
 
 
+def skip(item, limit):
+    rows.append((item, "not run at placement", limit, "not run"))
+    not_run.append(item)
+
+
 def finish():
     width = max(len(row[0]) for row in rows) if rows else 10
     print(f"{'Item':<{width}}  {'Measured':<34}  {'Target':<26}  Result")
     print("-" * (width + 72))
     for item, measured, limit, result in rows:
         print(f"{item:<{width}}  {measured:<34}  {limit:<26}  {result}")
+    if not_run:
+        print(f"not run at placement: {', '.join(not_run)}")
     print("FLOORPLAN FAIL" if failed or not rows else "FLOORPLAN PASS")
     sys.stdout.flush()
     os._exit(1 if failed or not rows else 0)
@@ -130,6 +139,7 @@ def pin_depth(master):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
+    parser.add_argument("--placed", action="store_true")
     parser.add_argument("--odb")
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--lef", action="append", default=[])
@@ -160,8 +170,9 @@ def main():
             finish()
         odb.read_def(db.getTech(), source)
     else:
+        stage = "3_place" if arguments.placed else "6_final"
         source = arguments.odb or os.path.join(
-            ROOT, "build", "flow", level, "results", "asap7", level, "base", "3_place.odb")
+            ROOT, "build", "flow", level, "results", "asap7", level, "base", f"{stage}.odb")
         if not os.path.isfile(source):
             record("database", f"no file {os.path.relpath(source, ROOT)}", "readable", False)
             finish()
@@ -566,8 +577,14 @@ def main():
             record("wires over partitions", f"{over_partitions} below {target['top_layer']}, "
                    f"up to {deepest_over / dbu:.2f} um in, pins {pin_reach / dbu:.2f} um",
                    f"only {target['top_layer']}", over_partitions == 0)
+    elif arguments.placed:
+        skip("signal wire layers", f"<= {target['top_layer']}")
+        if level == "imc_top":
+            skip("wires over partitions", f"only {target['top_layer']}")
     else:
-        print("signal wires: not routed yet")
+        record("signal wire layers", "no routed wires", f"<= {target['top_layer']}", False)
+        if level == "imc_top":
+            record("wires over partitions", "no routed wires", f"only {target['top_layer']}", False)
 
     # ---------------------------------------------------------------------------
     # Scan chains

@@ -40,19 +40,7 @@ proc finish {name failed outcome} {
     exit [expr {$verdict eq "PASS" ? 0 : 1}]
 }
 
-proc require_env {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "$name is not set"
-    }
-    return $::env($name)
-}
-
-proc require_file {path} {
-    if {![file readable $path]} {
-        error "input $path not found"
-    }
-    return $path
-}
+source [file join [file dirname [info script]] common.tcl]
 
 # Picoseconds from sta's seconds
 proc ps {seconds} {
@@ -152,14 +140,13 @@ if {$level eq "imc_lane"} {
     set_propagated_clock [all_clocks]
     read_spef $lane_spef
 } else {
-    read_spef $top_spef
-    foreach lane $lanes {
-        read_spef -path u_lane$lane $lane_spef
-    }
+    # One network for each net across a partition pin (spef_stitch.py)
+    set flat_spef [require_file [require_env CHECK_FLAT_SPEF]]
+    read_spef $flat_spef
     set ::clock_tree_built 1
     read_sdc $top_sdc
     set_propagated_clock [all_clocks]
-    read_spef $top_spef
+    read_spef $flat_spef
 }
 
 # ---------------------------------------------------------------------------
@@ -283,9 +270,9 @@ if {$level eq "imc_top"} {
 # ---------------------------------------------------------------------------
 # Annotation
 # ---------------------------------------------------------------------------
-# Dummy loads of the clock tree drive no net and need no parasitics. A net
-# that crosses a partition boundary is listed as partly annotated, with its
-# loads on the other side, although sta joins both levels' parts.
+# Dummy loads of the clock tree drive no net and need no parasitics. Every
+# other driver must be annotated up to each of its loads, across partition
+# pins too, since the top is read from one flat SPEF.
 proc partition_of {name} {
     if {[regexp {^(u_lane\d+)/} $name -> instance]} {
         return $instance
@@ -327,9 +314,8 @@ foreach line $annotation {
             lappend missing $driver
         }
     } elseif {$section eq "partial" && [regexp {^  (\S+)$} $line -> load]} {
-        if {[partition_of $load] eq [partition_of $driver]} {
-            lappend missing $driver
-        } else {
+        lappend missing $driver
+        if {[partition_of $load] ne [partition_of $driver]} {
             incr boundary
         }
     } elseif {[string trim $line] ne ""} {
@@ -339,7 +325,7 @@ foreach line $annotation {
 if {$section ne "partial"} {
     error "the parasitic annotation report has no totals"
 }
-say "driven nets without parasitics: [llength [lsort -unique $missing]], loads across a partition boundary: $boundary"
+say "driven nets without parasitics: [llength [lsort -unique $missing]], loads across a partition pin among them: $boundary"
 if {[llength $missing]} {
     error "the SPEF misses the nets of [lrange [lsort -unique $missing] 0 4]"
 }

@@ -14,7 +14,9 @@ case $level in imc_lane|imc_top) ;; *) echo "run_all.sh: unknown level '$level'"
 out=build/checks/$level
 mkdir -p "$out"
 results=build/flow/imc_lane/results/asap7/imc_lane/base
-final=build/flow/$level/results/asap7/$level/base/6_final.odb
+variant=base
+grep -q '^# ECO$' "flow/$level/config.mk" && variant=eco
+final=build/flow/$level/results/asap7/$level/$variant/6_final.odb
 passed=0
 failed=0
 

@@ -63,7 +63,9 @@ fi
 # Design files
 # ---------------------------------------------------------------------------
 lane_base=$results/imc_lane/results/asap7/imc_lane/base
-top_base=$results/imc_top/results/asap7/imc_top/base
+top_variant=base
+grep -q '^# ECO$' "$project/flow/imc_top/config.mk" && top_variant=eco
+top_base=$results/imc_top/results/asap7/imc_top/$top_variant
 export CHECK_LANE_NETLIST=${CHECK_LANE_NETLIST:-$lane_base/6_final.v}
 export CHECK_LANE_SPEF=${CHECK_LANE_SPEF:-$lane_base/6_final.spef}
 export CHECK_LANE_SDC=${CHECK_LANE_SDC:-$project/constraints/imc_lane.sdc}
@@ -84,6 +86,24 @@ mkdir -p "$out" || fail "cannot create $out"
 stem=$out/${check}_${level}_${mode}_${corner}
 export CHECK_REPORT=$stem.rpt
 rm -f "$CHECK_REPORT"
+
+# ---------------------------------------------------------------------------
+# Flat parasitics of the top
+# ---------------------------------------------------------------------------
+# Written once for each pair of SPEF files, named by their hash
+if [ "$level" = imc_top ] && [ -z "${CHECK_FLAT_SPEF:-}" ]; then
+    key=$(cat "$CHECK_TOP_SPEF" "$CHECK_LANE_SPEF" | sha256sum | cut -c1-16) \
+        || fail "cannot read the SPEF files"
+    CHECK_FLAT_SPEF=$out/flat_$key.spef
+    if [ ! -s "$CHECK_FLAT_SPEF" ]; then
+        rm -f "$out"/flat_*.spef
+        python3 "$project/checks/spef_stitch.py" --top "$CHECK_TOP_SPEF" --lane "$CHECK_LANE_SPEF" \
+            --copies u_lane0,u_lane1,u_lane2,u_lane3,u_lane4,u_lane5,u_lane6,u_lane7 \
+            --out "$CHECK_FLAT_SPEF.part" && mv "$CHECK_FLAT_SPEF.part" "$CHECK_FLAT_SPEF" \
+            || fail "cannot write the flat SPEF"
+    fi
+fi
+export CHECK_FLAT_SPEF=${CHECK_FLAT_SPEF:-}
 
 # ---------------------------------------------------------------------------
 # Run

@@ -29,3 +29,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.120]
+
+# Outline fixed at RTL freeze: 55.3 x 70.7 um die at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3912.0

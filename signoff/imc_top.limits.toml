@@ -85,3 +85,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 8.0
+
+# Outline fixed at RTL freeze: 535.7 x 181.4 um die at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 97200.0

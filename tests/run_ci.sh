@@ -40,8 +40,11 @@ step deskew_cases bash tests/run_deskew_cases.sh
 step bench_top    signoff_step signoff/imc_top.toml  build/ci/signoff_top  --only lock,design,bench,coverage,mutants
 step bench_lane   signoff_step signoff/imc_lane.toml build/ci/signoff_lane --only lock,design,bench,coverage,mutants
 step early        bash tests/run_early.sh
+step place        bash tests/run_ci_place.sh
+step place_cases  python3 -m pytest -q tests/test_placement.py
 step reset_x      bash checks/reset_x.sh
-step checks       python3 -m pytest -q tests/test_floorplan.py tests/test_reset_x.py tests/test_scan_shift.py tests/test_sta_checks.py
+step checks       python3 -m pytest -q tests/test_floorplan.py tests/test_reset_x.py tests/test_scan_shift.py \
+                  tests/test_sta_checks.py tests/test_spef_stitch.py
 
 echo
 [ -n "$failures" ] && echo "failed steps:$failures"

@@ -13,9 +13,11 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases", "floorplan_designs")
 
 
-def run_check(level, design):
+def run_check(level, design, placed=False):
     command = ["openroad", "-python", "-exit", os.path.join(ROOT, "checks", "floorplan.py"),
                "--level", level, "--def", os.path.join(CASES, design)]
+    if placed:
+        command.append("--placed")
     if level == "imc_top":
         command += ["--lef", os.path.join(CASES, "imc_lane.lef"), "--config", os.path.join(CASES, "top.mk")]
     else:
@@ -26,25 +28,38 @@ def run_check(level, design):
     return result.returncode, lines, failures
 
 
-@pytest.mark.parametrize("level, design", [("imc_lane", "lane_good.def"), ("imc_top", "top_good.def")])
-def test_good_design_passes(level, design):
-    status, lines, failures = run_check(level, design)
+# The good designs carry no signal wires, so they are checked as placed
+@pytest.mark.parametrize("level, design, not_run", [
+    ("imc_lane", "lane_good.def", "signal wire layers"),
+    ("imc_top", "top_good.def", "signal wire layers, wires over partitions"),
+])
+def test_good_design_passes(level, design, not_run):
+    status, lines, failures = run_check(level, design, placed=True)
     assert failures == []
+    assert lines[-2] == f"not run at placement: {not_run}"
     assert lines[-1] == "FLOORPLAN PASS"
     assert status == 0
 
 
-@pytest.mark.parametrize("level, design, item", [
-    ("imc_lane", "lane_pin_side.def", "pin sides"),
-    ("imc_lane", "lane_scan.def", "scan flops"),
-    ("imc_lane", "lane_slvt.def", "SLVT share"),
-    ("imc_top", "top_channel.def", "channels"),
-    ("imc_lane", "lane_wire_layer.def", "signal wire layers"),
-    ("imc_top", "top_sram_facing.def", "SRAM orientation"),
-    ("imc_top", "top_wire_over.def", "wires over partitions"),
-])
-def test_bad_design_fails(level, design, item):
+@pytest.mark.parametrize("level, design", [("imc_lane", "lane_good.def"), ("imc_top", "top_good.def")])
+def test_unrouted_design_fails_as_routed(level, design):
     status, lines, failures = run_check(level, design)
+    assert "signal wire layers" in failures
+    assert lines[-1] == "FLOORPLAN FAIL"
+    assert status != 0
+
+
+@pytest.mark.parametrize("level, design, item, placed", [
+    ("imc_lane", "lane_pin_side.def", "pin sides", True),
+    ("imc_lane", "lane_scan.def", "scan flops", True),
+    ("imc_lane", "lane_slvt.def", "SLVT share", True),
+    ("imc_top", "top_channel.def", "channels", True),
+    ("imc_lane", "lane_wire_layer.def", "signal wire layers", False),
+    ("imc_top", "top_sram_facing.def", "SRAM orientation", True),
+    ("imc_top", "top_wire_over.def", "wires over partitions", False),
+])
+def test_bad_design_fails(level, design, item, placed):
+    status, lines, failures = run_check(level, design, placed)
     assert item in failures
     assert lines[-1] == "FLOORPLAN FAIL"
     assert status != 0

@@ -172,7 +172,7 @@ def test_clock_tree_hierarchy_passes(tmp_path):
     assert row(output, "core_clk", "all")[2] == str(1 + 8 * 11)
     for lane in range(8):
         assert row(output, "core_clk", f"u_lane{lane}")[-1] == "pass"
-        assert row(output, f"rx{lane}_clk", "all")[2] == "10"
+        assert row(output, f"rx{lane}_clk", f"u_lane{lane}")[2] == "10"
 
 
 def test_clock_tree_skewed_register_fails(tmp_path):
@@ -186,6 +186,15 @@ def test_clock_tree_skewed_copy_fails_in_hierarchy(tmp_path):
     verdict, output = run(tmp_path, "clock_tree", "imc_top", lane="sta_skewed_tree")
     assert verdict == "FAIL"
     assert row(output, "core_clk", "u_lane3")[-1] == "FAIL"
+
+
+def test_clock_tree_lane_clock_without_sinks_fails(tmp_path):
+    verdict, output = run(tmp_path, "clock_tree", "imc_top", top="sta_top_shared_rx_clock")
+    assert verdict == "FAIL"
+    assert row(output, "rx3_clk", "u_lane3")[2:] == ["0", "-", "-", "-", "-", "350", "80", "FAIL"]
+    assert row(output, "rx2_clk", "u_lane2")[-1] == "pass"
+    assert row(output, "rx2_clk", "u_lane3")[-1] == "FAIL"
+    assert "FAIL: rx3_clk reaches no register of u_lane3" in output
 
 
 def test_clock_tree_tighter_limit_fails(tmp_path):
@@ -226,6 +235,34 @@ def test_gray_pointer_slow_bit_fails(tmp_path):
     assert row(output, "imc_lane", "write")[-1] == "FAIL"
     assert float(row(output, "imc_lane", "write")[6]) >= 250
     assert row(output, "imc_lane", "read")[-1] == "pass"
+
+
+def test_gray_pointer_report_lists_each_bit(tmp_path):
+    verdict, output = run(tmp_path, "gray_pointer", "imc_lane", lane="sta_slow_gray_bit")
+    assert verdict == "FAIL"
+    with open(tmp_path / "out" / "gray_pointer_imc_lane_func_slow.rpt") as report:
+        text = report.read()
+    assert "from the launching clock edge at its source pin" in " ".join(text.split())
+    table = text[text.index("bit 0"):]
+    bits = row(table, "imc_lane", "write", "rx_clk")
+    arrivals = [float(value) for value in bits[3:8]]
+    assert max(arrivals) == arrivals[4] and arrivals[4] - min(arrivals) >= 250
+    assert float(bits[8]) == pytest.approx(arrivals[4] - min(arrivals), abs=0.2)
+    assert bits[-1] == "FAIL"
+    assert row(table, "imc_lane", "read", "core_clk")[-1] == "pass"
+    pins = [line for line in text.splitlines() if "stage1[" in line]
+    assert len(pins) == 2 * 5
+
+
+def test_gray_pointer_late_bit_fails_on_arrival(tmp_path):
+    verdict, output = run(tmp_path, "gray_pointer", "imc_lane", limits="early_gray.limits")
+    assert verdict == "FAIL"
+    for bus in ("write", "read"):
+        assert float(row(output, "imc_lane", bus)[6]) < 1
+        assert row(output, "imc_lane", bus)[-1] == "FAIL"
+    with open(tmp_path / "out" / "gray_pointer_imc_lane_func_slow.rpt") as report:
+        pins = [line.split() for line in report if "stage1[" in line]
+    assert pins and all(line[-1] == "FAIL" for line in pins)
 
 
 def test_gray_pointer_missing_bus_fails(tmp_path):

@@ -121,7 +121,7 @@ SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, deskew simulation and its bad-RTL cases, benches with coverage and mutants, `--early` of both levels, the four-state reset simulation and the tests of the project's own checks; ends with `N passed, N failed` |
+| `bash .ci/run` | the test command: model tests, deskew simulation and its bad-RTL cases, benches with coverage and mutants, `--early` of both levels, the partition placed afresh in `build/ci/place` and held to the placement check (`checks/run_placement.sh`), `--early` and the floorplan check, the four-state reset simulation and the tests of the project's own checks; ends with `N passed, N failed` |
 | `make imc_lane-final`, `make imc_top-final` | the flow to GDS (stages `synth floorplan place cts route final abstract`), each stage redone when its inputs' content changes |
 | `make views` | hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty for func and shift at slow, fast and typical, netlist, SPEF, SDC |
 | `make checks` | the project's own checks on both routed levels (`checks/run_all.sh`) |
