@@ -13,7 +13,10 @@ No requirement was eased.
 ==========
 
 The findings are listed below with their severity, the fix and the test or
-run that covers each.
+run that covers each case on the design whose RTL was frozen at commit
+``826b608``. Bench runs are named by their test, model tests by their name in
+``tests/test_model.py``, and sign-off checks by their name. A row says where no
+test covers part of its case.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +34,10 @@ run that covers each.
      - high
      - The word holds the taps only. Each phase's offset is a register at the
        top, sent as the fifth beat and stepped by the estimator.
-     - bench run test=golden
+     - bench run test=golden (the golden vectors through the COEF window,
+       ``OFFSET`` and the fifth beat), model tests
+       test_five_beat_load_fills_shadow_only and
+       test_golden_through_registers_and_partitions
    * - 2
      - The estimator stepped on every block while a long record froze the
        active bank. After 1 ms, 488 steps of one sign move a gain tap by 3%,
@@ -40,7 +46,9 @@ run that covers each.
      - One step per swap. Only blocks captured wholly with the active set are
        used, the set is then pending, and stepping resumes after the swap and
        one new block.
-     - bench run test=estimator, model test of one step per swap
+     - bench run test=estimator (one step in a long record, ``EST_BUSY``
+       until the swap, the next step after it), model test
+       test_estimator_steps_once_per_swap
    * - 3
      - Decimating single vectors never places ``y7(m)`` beside ``y0(m+1)``, so
        a timing ramp along the phases gives equal correlations inside the
@@ -48,9 +56,11 @@ run that covers each.
      - medium
      - The decimator stores two consecutive vectors per point, four words,
        64 pairs per block.
-     - model test of the statistics (``C_7`` from the pair) and bench run
-       test=estimator (signs of one step). Partial: no run drives a timing
-       ramp to convergence, which stays an open miss.
+     - model tests test_estimator_sign_rules (``C_7`` from the pair) and
+       test_decimator_block_layout_and_ping_pong, bench run test=estimator
+       (every pair of the block read back, and the exact step with every
+       phase alike). Partial: no run drives a timing ramp to convergence,
+       which stays an open miss.
    * - 4
      - The taps were used at the products stage and the offset three stages
        later, so at a swap three vectors met the old taps with the new offset.
@@ -58,7 +68,7 @@ run that covers each.
      - The offset enters the compressor tree as offset x 2^10, so each vector
        meets one bank at one stage.
      - bench run test=swap (every output vector matches exactly one set),
-       model test of one set per vector around a swap
+       model test test_one_set_per_vector_around_a_swap
    * - 5
      - The 11-cycle latency starts at the deskew buffer inside the design,
        which the sign-off testbench cannot observe. Measured from the pins it
@@ -68,9 +78,10 @@ run that covers each.
        simulation probes the read of the marker word and shows the same
        latency in each of 20 resets. The sign-off workload still reports the
        throughput.
-     - deskew simulation (``tests/run_deskew.sh``, seed 1: 20 resets, every
-       lane aligned, the same latency after each, 4592 vectors checked) and
-       bench run test=workload (8 samples per cycle)
+     - deskew simulation (``tests/run_deskew.sh``, seed 1, recorded in
+       ``runs/deskew_seed1.txt``: 20 resets, 8 edges of latency after each,
+       6699 vectors checked) and bench run test=workload (8 samples per
+       cycle). No sign-off check holds the latency.
    * - 6
      - A common read start at a fill threshold tied each lane's delay to its
        own reset release. A lane released 1 us late lets the others
@@ -81,9 +92,11 @@ run that covers each.
        ``eb_start``, so the elastic buffer is the deskew buffer. The start
        comes two cycles after a fresh all-ready. A lane that restarts alone
        is started when the running lanes read a marker word.
-     - deskew simulation (``tests/run_deskew.sh``), bench runs test=deskew,
-       test=resets, test=reset_min (lane reset swept across its marker word)
-       and test=lane_errors
+     - deskew simulation (``tests/run_deskew.sh``), bench runs test=deskew
+       (one lane released 1 us after the others), test=resets, test=reset_min
+       (lane reset swept across its marker word), test=lane_errors and
+       test=restart. The restart of one lane alone in the fix was removed
+       with finding 17, so no test covers it.
    * - 7
      - The AHB-to-core handshake could not see the other side's reset. A read
        in flight when the core enters reset holds ``hreadyout`` low through the
@@ -104,7 +117,9 @@ run that covers each.
        and the interface requires a minimum low time of 10 core cycles for the
        window that remains.
      - bench run test=swap (record-active raised after every low time from
-       1 cycle to 3 beyond the minimum of 10)
+       1 cycle to 3 beyond the minimum of 10), model tests
+       test_swap_cancelled_while_record_active and
+       test_swap_control_keeps_set_pending_when_cancelled
    * - 9
      - The estimator's read-modify-write of a set could overwrite a host
        commit made between its read and its write, and a four-word AHB read
@@ -112,18 +127,23 @@ run that covers each.
      - medium
      - A host commit to the address of a pending step cancels the step. A
        word-0 read takes the whole entry into a holding register.
-     - bench runs test=estimator (host ``OFFSET`` writes beside running
-       steps) and test=ahb (holding register, commit beside a load), model
-       test of a commit, an ``OFFSET`` write and a ``SET_SELECT`` write during
-       a step. Partial: the step window is about two cycles, and one
-       cancellation was seen in 76 trials. No host commit is swept over every
-       cycle of a step.
+     - bench run test=estimator (an ``OFFSET`` write, a ``SET_SELECT`` write
+       and a commit each landed in six consecutive cycles around a step, with
+       the cancellations in one run of cycles, and ``SET_SELECT`` moved during
+       the step's load), bench run test=ahb (holding register, commit beside
+       a load), model tests test_host_commit_cancels_a_step and
+       test_commit_elsewhere_does_not_cancel. Partial: each kind cancels in
+       one of the six cycles in every seed that was run, and the bench does
+       not hold the window to the two cycles of the specification,
+       section 6.4.
    * - 10
      - ``irq`` had no port budget, so its output delay was unbound in
        ``func``.
      - low
      - ``irq`` is timed with the AHB ports, 2.0 ns.
-     - sign-off timing of ``imc_top`` in ``func``
+     - sign-off checks sdc and constrained of ``imc_top``, both passed in
+       ``runs/imc_top_signoff.txt``, with ``irq`` among the AHB outputs of
+       ``constraints/imc_top.sdc``
    * - 11
      - Cell ceilings at twice the estimate let synthesis reach three times the
        planned size before the size check fails.
@@ -132,23 +152,29 @@ run that covers each.
        alone, so the ceiling stays at twice the estimate. The utilization
        script and the first synthesis bound the size, and the planned size is
        corrected there.
-     - cell counts recorded in runs/ (partition placed at 12,826 cells,
-       ``runs/imc_lane_3_place.txt``). Partial: the top's own count of about
-       24,100 cells comes from a first mapping and is not yet in runs/.
+     - sign-off check size at both levels (``runs/imc_lane_signoff.txt``,
+       ``runs/imc_top_signoff.txt``, with 13,200 and 32,001 synthesized cells
+       in ``runs/signoff.csv``) and the utilization item of
+       ``checks/floorplan.py``. No test holds a level to its planned size,
+       and the top's own logic is about twice its estimate.
    * - 12
      - A 600 x 200 um top exceeds 52% once the partitions' die margins, the
        SRAM halos and the hold buffers on the 1,262 SRAM inputs are counted.
      - low
      - The outline is derived again from the partition's die after the first
        synthesis, about 620 x 207 um for now.
-     - utilization script of each level
+     - utilization item of ``checks/floorplan.py`` in ``checks/run_all.sh``,
+       passed at both levels (``runs/imc_lane_checks.txt``,
+       ``runs/imc_top_checks.txt``), and its tests in
+       ``tests/test_floorplan.py``
    * - 13
      - The SRAM power for static drop adds 3 mW to each SRAM's own Liberty
        power (about 2.8 mW at 1 GHz) rather than taking 3 mW in total.
      - low
      - None. Adding 3 mW keeps every SRAM at 3 mW or more whatever its
        activity or clock gating, which is stricter than the requirement.
-     - sign-off static drop at both levels
+     - sign-off checks power and ir at both levels, passed in
+       ``runs/imc_lane_signoff.txt`` and ``runs/imc_top_signoff.txt``
    * - 14
      - A set loaded while no record runs is swapped only at the next record
        end, so that record runs on the old set. ``SWAP_NOW`` swaps it at
@@ -162,9 +188,11 @@ run that covers each.
        arms a record only after the bit clears. Estimator sets are still
        swapped at record ends.
      - bench run test=swap_idle (a record raised right after the bit clears
-       and range changes while idle, each checked from its first sample) and
-       the deskew simulation, which raises a record at the edge where the bit
-       falls
+       and range changes while idle, each checked from its first sample), the
+       deskew simulation, which raises a record at the edge where the bit
+       falls, and its bad-RTL cases ``deskew_swap_busy_early`` and
+       ``deskew_swap_busy_late`` in ``tests/cases``, which
+       ``tests/run_deskew_cases.sh`` requires to fail
    * - 15
      - A reset synchronizer's output fell as soon as its port did, at any
        time against the clock, and went straight to the D inputs of running
@@ -176,7 +204,9 @@ run that covers each.
        lengths grow by two cycles of each clock to 24, 24 and 12 ns.
      - deskew simulation, which checks that each of the 36 synchronizer
        outputs changes only at an edge of its clock while the resets are
-       asserted at random phases, and bench runs test=resets and
+       asserted at random phases, its bad-RTL case
+       ``deskew_reset_sync_async_output`` in ``tests/cases`` (run by
+       ``tests/run_deskew_cases.sh``), and bench runs test=resets and
        test=reset_min at the new lengths
    * - 16
      - A write sampled at the second ``hclk`` edge after ``hresetn`` rises
@@ -188,8 +218,9 @@ run that covers each.
        the slave's own reset is still asserted is held with wait states and
        performed at the first edge out of reset. ``hreadyout`` is high from
        the third edge of a reset on.
-     - bench run test=resets (a write and a read at each of the first edges
-       after ``hresetn`` rises, read back)
+     - bench runs test=resets (a write and a read at each of the first edges
+       after ``hresetn`` rises, read back) and test=reset_min (bus reset
+       swept across a register write)
    * - 17
      - A lane reset alone whose link came back 12 samples later, within the
        allowed skew, wrote its marker word after the running lanes had read
@@ -204,4 +235,6 @@ run that covers each.
        per-lane restart of finding 6 is removed.
      - bench run test=restart (a lane reset at equal skews and back
        12 samples later, the earliest lane back as the latest, each against
-       the latency after a full reset) and the deskew simulation
+       the latency after a full reset) and the deskew simulation (a lane
+       reset alone and back at 12,000 ps in every fourth reset,
+       ``runs/deskew_seed1.txt``)

@@ -958,6 +958,9 @@ Elastic buffer overflow                         The overflowing word is dropped 
                                                 is ready and not started and fills up counts as an overflow.
 ``rx_valid`` low                                A framing error only from the marker word on. While the lane
                                                 searches for a marker it is ignored.
+Framing error with no read margin left          The word that was not written is missing when the read needs it in
+                                                the cycle in which the framing event arrives, so ``LANE_ERR`` shows
+                                                underflow and framing together.
 Lane errors during a re-arm                     Not reported while the lane's re-arm request is raised.
 ``lane_marker`` and ``lane_sample``             ``lane_marker`` is 0 in every cycle without a sample load, and
                                                 ``lane_sample`` holds its value.
@@ -979,3 +982,57 @@ retimed reset synchronizers, the AHB transfers held after ``hresetn``, the
 realignment of all lanes at a stop, ``STATUS.SWAP_BUSY`` and the registered
 AHB request. From then on an RTL change needs a reason from a report, a review
 or a failing test, and the reason is recorded with the change.
+
+
+14 Verification
+===============
+
+The self-checking testbench has twelve runs in sign-off, each named by its
+test and given its own ``+seed``. The seed sets the sample stream and the phase
+of ``hclk`` against ``core_clk``. The simulator's seed sets the testbench's
+random choices of lanes, sets, skews and waits. Sign-off runs the RTL at
+simulator seed 1 and reseeds the simulator for the netlists.
+
+14.1 Exact estimator step
+-------------------------
+
+Run ``test=estimator`` predicts each step that it checks from the block that
+the step used, read back through the block window, and from the active set,
+with the rules of section 6.3. The block's first vector is the latest of the
+last 40,000 output vectors from which all 64 pairs match, so the check takes
+nothing from the seed. Two expectations of the first step rest on the stimulus
+instead: every gain tap at 16384 plus or minus 2 and ``OFFSET[5]`` at -3, with
+lane 2 at three times the gain of the others and lane 5 offset by 150 LSB.
+Both signs are decided by about five standard deviations of the block's sums,
+so a stream seed breaks them with a chance of a few in a million.
+
+The run failed for most seeds until the three causes below were removed from
+the testbench.
+
+=================================================  =================================================================
+Cause                                              Fault and testbench change
+=================================================  =================================================================
+``OFFSET`` write after the step's set is pending   The banks keep the stepped value and the register holds the
+                                                   host's (interface, section 7), but the testbench took the
+                                                   registers for the pending set. Every trial now loads the banks
+                                                   again from the registers before its record ends.
+New block after a cancelled step                   At ``DECIM`` 2 it could step again while the testbench read the
+                                                   offsets. The estimator is now disabled from the cancellation
+                                                   until the offsets have been read.
+Block start with every phase alike                 A vector carries about ten bits, and pair 0 alone matched a
+                                                   later vector. The start must now match in every pair.
+=================================================  =================================================================
+
+With these changes the run passes at ``+seed`` 1 to 32 with simulator seed 1,
+and at ``+seed=8`` with simulator seeds 2 to 9, on the frozen RTL.
+
+14.2 Framing error with no read margin left
+-------------------------------------------
+
+Run ``test=lane_errors`` restarts the lanes from equal skews and makes one lane
+at a time later in steps of 0.5 ns from 3.25 ns, with a framing error after
+each step, until the lane underflows. The read margin is zero over 1 ns of
+skew, so one step lands there, and section 12 then requires underflow and
+framing in ``LANE_ERR`` together. In the sign-off run (``+seed=9``) every lane
+underflows first at 5.75 ns, with its framing error. A word written while
+``rx_valid`` is low would leave the framing error alone.

@@ -1300,21 +1300,45 @@ module imc_top_tb;
     return {block_words[4 * pair + 2 * slot + 1], block_words[4 * pair + 2 * slot]};
   endfunction
 
-  // Pair k holds y(m0 + kD) and y(m0 + kD + 1) of the active set
-  task automatic check_block_stream(int decim, string what);
+  // Pair k holds y(m0 + kD) and y(m0 + kD + 1) of the active set, all
+  // captured before vector newest. With every phase alike a vector carries
+  // only about ten bits, and pair 0 alone matched a later vector in some
+  // seeds, so m0 is the latest start at which every pair matches, or else
+  // the start with the fewest misses, whose misses are reported.
+  function automatic int block_misses(int first, int spacing);
+    logic [135:0] expected;
+    int           misses;
+    misses = 0;
+    for (int pair = 0; pair < 64; pair++) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        expected = filter_vector(sets[active_set], first + pair * spacing + slot);
+        if (block_vector(pair, slot) !== expected[127:0])
+          misses = misses + 1;
+      end
+    end
+    return misses;
+  endfunction
+
+  task automatic check_block_stream(int decim, int newest, string what);
     logic [135:0] expected;
     int           spacing;
     int           first;
-    int           now_vector;
-    spacing    = 1 << ((decim < 2) ? 2 : ((decim > 12) ? 12 : decim));
-    now_vector = vector_now();
-    first      = -1;
-    for (int m = now_vector; m > now_vector - 40000 && m > 0 && first < 0; m--) begin
+    int           misses;
+    int           fewest;
+    spacing = 1 << ((decim < 2) ? 2 : ((decim > 12) ? 12 : decim));
+    first   = -1;
+    fewest  = 129;
+    for (int m = newest; m > newest - 40000 && m > 0 && fewest > 0; m--) begin
       expected = filter_vector(sets[active_set], m);
       if (block_vector(0, 0) == expected[127:0]) begin
         expected = filter_vector(sets[active_set], m + 1);
-        if (block_vector(0, 1) == expected[127:0])
-          first = m;
+        if (block_vector(0, 1) == expected[127:0]) begin
+          misses = block_misses(m, spacing);
+          if (misses < fewest) begin
+            first  = m;
+            fewest = misses;
+          end
+        end
       end
     end
     if (first < 0) begin
@@ -1388,15 +1412,20 @@ module imc_top_tb;
   endfunction
 
   // Reads the block of the last step, predicts the step and compares it
-  // with the stepped entries and offsets
+  // with the stepped entries and offsets. The prediction is taken from the
+  // block as captured, so no stream seed is assumed. The block number counts
+  // completed blocks as steps plus cancellations, which holds while no load
+  // or swap lands in the cycle that completes a block.
   task automatic check_exact_step(coef_set_t old_set, logic [31:0] est_ctrl, string what, output coef_set_t new_set);
     logic [31:0] counts;
     coef_set_t   expected;
     int          block;
+    int          newest;
     read_reg(EST_STATUS_ADDR, counts);
-    block = (int'(counts[15:0]) + int'(counts[31:16]) - 1) % 2;
+    block  = (int'(counts[15:0]) + int'(counts[31:16]) - 1) % 2;
+    newest = vector_now();
     read_block(block);
-    check_block_stream(int'(est_ctrl[3:0]), what);
+    check_block_stream(int'(est_ctrl[3:0]), newest, what);
     expected = predicted_step(old_set, est_ctrl);
     read_set(select_mirror, new_set);
     for (int p = 0; p < 8; p++) begin
@@ -1454,6 +1483,11 @@ module imc_top_tb;
       offset_mirror[p] = value[15:0];
     end
     start_set = mirrored_set(select_mirror);
+
+    // An OFFSET write that lands after the last step's set became pending
+    // reaches the banks only with the next load, so the banks are loaded again
+    u_ahb.write(CMD_ADDR, LOAD);
+    core_cycles(40);
     clear_candidates();
     offer(add_set(start_set));
     read_reg(EST_STATUS_ADDR, counts);
@@ -1489,6 +1523,11 @@ module imc_top_tb;
         break;
     end
     trial_step_ns = $realtime - fall_ns;
+
+    // A cancelled step starts a new block at once, which can step again
+    // before the offsets below are read, so the estimator is held meanwhile
+    if (counts_after[31:16] != counts[31:16])
+      u_ahb.write(CTRL_ADDR, ALIGN_EN);
     if (counts_after[15:0] == counts[15:0] + 16'd1 && counts_after[31:16] == counts[31:16]) begin
       outcome = OUT_STEPPED;
     end else if (counts_after[15:0] == counts[15:0] && counts_after[31:16] == counts[31:16] + 16'd1) begin
@@ -1511,6 +1550,8 @@ module imc_top_tb;
         offset_moved = (delta != 0);
       offset_mirror[p] = value[15:0];
     end
+    if (counts_after[31:16] != counts[31:16])
+      u_ahb.write(CTRL_ADDR, ALIGN_EN | EST_EN);
 
     // The set that the step's load leaves pending
     home_index = -1;
@@ -1847,7 +1888,73 @@ module imc_top_tb;
       fail("irq high with IRQ_EN clear");
     expect_lane_errors(32'h0001_0000 << lane, 32'hffff_ffff, "framing error with irq disabled");
     wait_aligned(3000);
+    u_ahb.write(LANE_ERR_ADDR, 32'hffff_ffff);
+
+    // Framing error with no read margin left, on every lane
+    for (int n = 0; n < 8; n++)
+      skew_target_ps[n] = 0;
+    gap_allowed = 1'b1;
+    mark_relock();
+    #(30);
+    realign_by_hand();
+    for (int n = 0; n < 8; n++)
+      margin_sweep(n);
     steady(100, "end of lane errors");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Framing error with no read margin left
+  // ---------------------------------------------------------------------------
+  // From equal skews, the lane is made later in steps of 0.5 ns, with a
+  // framing error after each step, until it underflows. The margin is zero
+  // over 1 ns of skew, so one step lands there. The read then needs the
+  // missing word in the cycle in which the framing event arrives, and
+  // underflow and framing are flagged together. A word written while
+  // rx_valid is low would hide the underflow. The sweep starts at 3.25 ns,
+  // below the 2 words of margin that the specification gives at worst.
+  task automatic realign_by_hand();
+    u_ahb.write(CTRL_ADDR, 32'h0);
+    u_ahb.write(CTRL_ADDR, ALIGN_EN);
+    wait_aligned(3000);
+    u_ahb.write(LANE_ERR_ADDR, 32'hffff_ffff);
+  endtask
+
+  task automatic margin_trial(int lane, longint late_ps, output logic [31:0] errors);
+    longint home;
+    home = skew_ps[lane];
+    gap_allowed = 1'b1;
+    mark_relock();
+    slip_limit_ps[lane]  = 500;
+    skew_target_ps[lane] = home + late_ps;
+    while (skew_ps[lane] != skew_target_ps[lane])
+      core_cycles(1);
+    core_cycles(8);
+    valid_hold[lane] = 1;
+    core_cycles(60);
+    read_reg(LANE_ERR_ADDR, errors);
+    slip_limit_ps[lane]  = 2000;
+    skew_target_ps[lane] = home;
+    while (skew_ps[lane] != home)
+      core_cycles(1);
+    realign_by_hand();
+  endtask
+
+  task automatic margin_sweep(int lane);
+    logic [31:0] errors;
+    longint      late_ps;
+    string       outcomes;
+    late_ps  = 3250;
+    outcomes = "";
+    do begin
+      margin_trial(lane, late_ps, errors);
+      outcomes = {outcomes, $sformatf(" %0d:%s%s", late_ps, errors[16 + lane] ? "F" : "", errors[8 + lane] ? "U" : "")};
+      late_ps = late_ps + 500;
+    end while (errors[8 + lane] == 1'b0 && late_ps < 12000);
+    $display("lane %0d made later by ps, F framing, U underflow:%s", lane, outcomes);
+    if (errors[8 + lane] == 1'b0)
+      fail($sformatf("lane %0d never underflowed when made up to 12 ns later", lane));
+    else if (errors[16 + lane] == 1'b0)
+      fail($sformatf("lane %0d: no framing error flagged with its underflow at zero read margin", lane));
   endtask
 
   // ---------------------------------------------------------------------------

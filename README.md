@@ -49,7 +49,7 @@ the flat ones, so they are estimates.
 | Latency, deskew buffer to output port | at most 11 cycles, fixed | 9 cycles (8 edges) after each of 20 resets | `tests/run_deskew.sh`, `runs/deskew_seed1.txt` |
 | Bench runs | all pass | top 12 of 12, partition 12 of 12 and 3 of 3 of its own bench | `runs/imc_top_signoff.txt`, `runs/imc_lane_signoff.txt` |
 | Line / branch coverage | 90% / 90% | top 99.0% / 98.0%, partition 100% / 100% | same |
-| Mutants (all / control) | 26 of 30 / 14 of 20 | top 30 / 19, partition 30 / 20 | same |
+| Mutants (all / control) | 26 of 30 / 14 of 20 | top 30 / 19, partition 30 / 20; top 30 / 20 with the present bench | same; the present bench in `signoff run signoff/imc_top.toml --only lock,design,bench,coverage,mutants` |
 | Sign-off verdict | SIGNOFF PASS | partition PASS; top FAIL, 26 passed, 3 failed | same |
 | Setup slack, SS | not negative | partition +36.2 ps; top -12.8 ps at 5 endpoints | same |
 | Hold slack, SS and FF | not negative | partition +6.0 ps (FF); top -3.2 ps at SS on 4 endpoints, FF met | same |
@@ -101,12 +101,26 @@ the flat ones, so they are estimates.
   overflow bits on the other lanes and none on the lane that was reset.
   Before the first swap after reset the outputs carry whatever set the banks
   hold, with `acq_valid` high once aligned; the host must follow the bring-up
-  order. One control mutant of the top (`rtl/eb_write.sv` line 37, a word
-  written while `rx_valid` is low at a framing error) survives and is taken
-  to be invisible at the ports, which is not proved. The estimator's exact
-  check in the bench depends on its seeds. The partition's hold at FF is
-  +6.0 ps alone; the flat run's paths inside the partitions were not read
-  one by one.
+  order. The partition's hold at FF is +6.0 ps alone; the flat run's paths
+  inside the partitions were not read one by one.
+
+  The top's one surviving control mutant (`rtl/eb_write.sv` line 37 in lane
+  3, `rx_valid` taken as 1 in the aligned term of the write enable, so the
+  word at a framing error is written) is visible at the ports, because it
+  hides the underflow that a framing error at zero read margin must also
+  flag (specification, section 12). Run test=lane_errors now drives that case
+  on every lane and catches it: top mutants 30 of 30 and control mutants
+  20 of 20 in `signoff run signoff/imc_top.toml --only
+  lock,design,bench,coverage,mutants`. The estimator's exact check failed for
+  most seeds through three faults of the bench, which are fixed, and passes at
+  `+seed` 1 to 32. Only two signs of its first step rest on the stimulus
+  (specification, section 14.1). Each kind of host write cancels a step in one
+  landing cycle, and the bench does not hold the window to the two cycles of
+  the specification. At a release, where only the design's own bench counts,
+  the partition's mutants fall to 25 of 30 (83.3% against 85%) and its
+  control mutants to 19 of 20, because the rest are caught only by its own
+  bench `tb/imc_lane_tb.sv` (`signoff run signoff/imc_lane.toml --only
+  lock,design,bench,coverage,mutants`).
 - The top's own logic is about twice its planned size, mostly the estimator.
 
 ## Tools
