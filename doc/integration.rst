@@ -2,164 +2,357 @@
 Gummite-IMC Integration Notes
 ===============================
 
-These notes are for placing ``imc_top`` in the channel of the front-end ASIC.
-The chip carries four copies, one per input channel, each with its own lanes,
-acquisition interface and AHB-Lite slave. Ports, registers and budgets are in
-the interface, and the rules behind them in the specification.
+``imc_top`` is a hard block of 535.7 x 181.4 um, placed four times in the
+front-end ASIC, once per input channel. Each copy takes its channel's eight
+lanes on the south edge, delivers the corrected samples on the north edge and
+is reached over AHB-Lite on the west edge. The block routes signals on M2 to
+M7, and its supply pins are its M7 straps. The eight lane partitions are
+hardened inside it, so the chip sees one macro.
+
+Figures in these notes come from the second routed top (flow of commit
+``d6f37c6``, RTL of ``826b608``, record ``runs/top_route_second.rst``) and from
+the signed-off partition (flow of commit ``c82248b``,
+``runs/lane_signoff_pass.rst``). The top is not signed off, so its figures
+will change with the final runs. Each table names the run or record that
+gave its figures, and the integrator takes the figures of the final runs from
+the same places.
 
 
-1 Hand-off views
-================
-
-Every view is built by ``make`` from a clean checkout and the installed tools.
-The partition is delivered inside the top and needs no views of its own at
-chip level, but its views are kept because the top is timed with them. The
-views are listed below.
-
-=================  =======================================  =======================================
-View               ``imc_top``                              ``imc_lane``
-=================  =======================================  =======================================
-GDS                full layout, partitions and SRAMs in     full layout
-LEF                abstract, supply pins on M7              abstract, supply pins on M6
-Liberty            per corner, one corner per session,      per corner, used by the top
-                   written from the SDC without a driving
-                   cell
-Netlist            final Verilog, hierarchical              final Verilog
-SPEF               per corner                               per corner
-SDC                ``func`` and ``shift``                   ``func`` and ``shift``
-=================  =======================================  =======================================
-
-Each level is timed at SS (0.63 V, 100 C) for setup and at FF for hold. The
-Liberty views of a mode come from that mode's SDC. None of these views has
-been built yet, and the table in section 6 says which figures are measured.
-
-
-2 Acquisition side
+1 Outline and pins
 ==================
 
-The acquisition receiver must meet these obligations.
+1.1 Outline
+-----------
 
-* ``acq_data``, ``acq_overrange`` and ``acq_valid`` leave registers placed
-  beside their pins, with 0.65 ns of output delay against a receiver clock at
-  this block's mean clock arrival. ``acq_record_active`` is captured in a flop
-  beside its pin with 0.65 ns of input delay against the same reference. The
-  receiver's clock must therefore be taken from the same point of the core tree.
-* ``acq_record_active`` must stay low for at least 10 core cycles between two
-  records, as derived in the specification, section 5.4. A gap of 2 to 9 cycles
-  lets a record open with words filtered by the old coefficient set. A gap of
-  exactly one cycle is safe and postpones the swap to the end of the next
-  record.
-* A pending coefficient set is swapped only when a record ends or after
-  ``COEF_CMD.SWAP_NOW``. A system that takes no records must use ``SWAP_NOW``,
-  also for the estimator's steps.
-* ``acq_data`` and ``acq_overrange`` are filtered with an undefined set from
-  power-up until the first swap, because the coefficient banks have no reset.
-  The host must load and swap a set before the first record.
-* ``acq_valid`` is 0 for every phase while any lane is not running.
-* The latency from the deskew buffer to ``acq_data`` is fixed, within the
-  limit of 11 core cycles (section 7 of the specification). The latency from the lane pins depends on each lane's skew and
-  ``rx_clk`` phase.
+The outline and layers of both levels are listed below (specification,
+section 9.1, and the floorplan checks in ``runs/imc_top_checks.txt`` and
+``runs/imc_lane_checks.txt``).
+
+==============================  ======================  ======================
+Item                            ``imc_top``             ``imc_lane``
+==============================  ======================  ======================
+Die                             535.7 x 181.4 um        55.3 x 70.7 um
+Core                            528.8 x 177.1 um        51.8 x 69.7 um
+Signal routing                  M2 to M7                M2 to M6
+Signal pins                     M4 west, M5 north and   M5 north and south
+                                south
+Supply pins                     M7 straps               M6 straps
+Macros inside                   8 partitions, 10 SRAMs  none
+==============================  ======================  ======================
+
+The partitions stand in one row on the south edge, lane 0 at the west, with
+8.64 um channels between them. The coefficient SRAMs stand above their
+partitions on the north edge, and the two block SRAMs sit at the north
+centre. Over the partitions the top routes on M7, apart from the router's
+pin-access wires beside the partition pins (section 8).
+
+``runs/imc_top_layout.png`` and ``runs/imc_lane_layout.png`` show both routed
+levels. They are written by ``make pictures`` (``flow/common/picture.py``)
+from the GDS of each level.
+
+1.2 Pin map
+-----------
+
+The pins of the top are listed below by edge, with their layer and their
+positions along the edge. The positions were read from the DEF of the second
+routed top, in um from the die's lower left corner, and they move with the
+pin placement of the final run.
+
+=======  ==================================================  =====  ==============================================
+Edge     Ports                                               Layer  Position
+=======  ==================================================  =====  ==============================================
+south    ``rx<n>_clk``, ``rx<n>_rst_n``, ``rx<n>_data``,     M5     below partition n, x from 28.96 + 63.936 n
+         ``rx<n>_marker``, ``rx<n>_valid``                          to 70.04 + 63.936 n (28 pins per lane)
+south    ``scan_in[2n]``, ``scan_in[2n+1]``,                 M5     below partition n, west of its lane pins
+         ``scan_out[2n]``, ``scan_out[2n+1]``
+south    ``scan_out[16]``                                    M5     x 18.97, below partition 0 (misplaced,
+                                                                    see section 8)
+north    ``acq_data[16p+15:16p]``, ``acq_overrange[p]``      M5     above the column of partition p, x 38.17
+                                                                    to 500.60 for all eight
+north    ``core_clk``, ``core_rst_n``, ``acq_valid``,        M5     centre, x 264.83 to 271.84
+         ``acq_record_active``
+west     ``hclk``, ``hresetn``, AHB-Lite ports, ``irq``      M4     y 73.93 to 170.84
+west     ``scan_en``, ``test_mode``, ``scan_in[18:16]``,     M4     y 171.90 to 178.24
+         ``scan_out[18:17]``
+=======  ==================================================  =====  ==============================================
+
+Every input from the lanes and the acquisition side is registered beside its
+pin, and every output comes straight from a flop (interface, section 1).
+The port budgets are given in section 1.5 of the interface.
 
 
-3 Clocking and reset sequencing
-===============================
+2 Clocks
+========
 
-``core_clk`` enters at the centre of the north edge and must be frequency
-locked to the lane clocks at exactly twice their frequency. Its insertion
-inside the block is under 600 ps, and the Liberty view states it. Each
-``rx<n>_clk`` enters on the south edge below partition n and is treated as
-asynchronous to every other clock. ``hclk`` enters on the west edge.
+2.1 Clock pins and insertion
+----------------------------
 
-Every reset is asserted asynchronously, and each clock that it clears must run
-while it is asserted. The minimum assertion lengths are listed below.
+The clocks and their insertion from the top pin to the flops are listed below.
+The insertion was measured flat across the hierarchy with extracted
+parasitics by the project's clock tree check on the second routed top
+(``runs/imc_top_checks.txt``).
 
-================  ====================
-Reset             Minimum assertion
-================  ====================
-``core_rst_n``    24 ns
-``hresetn``       24 ns
-``rx<n>_rst_n``   12 ns
-================  ====================
+===============  ==========================  =======  ==========================  ==========================
+Clock            Pin                         Period   Insertion, SS               Insertion, FF
+===============  ==========================  =======  ==========================  ==========================
+``core_clk``     north centre, x 267.85      1.0 ns   349.1 to 525.9 ps           211.0 to 327.4 ps
+``rx<n>_clk``    south, below partition n    2.0 ns   164.7 to 181.2 ps (lane 0)  98.4 to 104.2 ps (lane 0)
+``hclk``         west, y 90.83               4.0 ns   not measured                not measured
+shift clock      every clock pin             10 ns    as in func                  as in func
+===============  ==========================  =======  ==========================  ==========================
+
+``core_clk`` must be frequency locked to the lane clocks at exactly twice
+their frequency, and each ``rx<n>_clk`` is treated as asynchronous to every
+other clock. ``hclk`` is unrelated to both. The core clock skew across the
+hierarchy is 176.8 ps at SS against the specification's 100 ps, which is one
+of the top's open misses. The check measured only ``rx0_clk`` at the top. The
+other lane clocks run in identical partitions from identical pins and were not
+measured.
+
+2.2 Receiver clock of the acquisition interface
+-----------------------------------------------
+
+The acquisition outputs carry 0.65 ns of output delay and
+``acq_record_active`` 0.65 ns of input delay. Both are referenced to the mean
+clock arrival at the block's 138 acquisition port registers, so the
+receiver's flops must be clocked from the chip's core tree at that same
+arrival. In the second routed top the mean is 399.6 ps after the ``core_clk``
+pin at SS (sign-off clocks check, ``runs/imc_top_signoff.txt``), and the
+arrivals at the port registers spread by up to 51.5 ps from it against the
+specification's 50 ps. The mean at FF was not recorded. Any difference between
+the receiver's clock and this mean comes out of the 0.35 ns (the 1.0 ns period
+less the 0.65 ns budget) that is left to the receiver for its flop and wire.
+
+
+3 Resets
+========
+
+Every reset is active low, asserted asynchronously at its pin and released
+through a reset synchronizer in each clock that it clears. Each clock that a
+reset clears must run while it is asserted. The minimum lengths and what each
+reset clears alone are listed below (specification, sections 2.3 and 2.4).
+
+================  =======  ==============================  ======================================  ===================================
+Reset             Minimum  Clocks that must run            Clears                                  Keeps
+================  =======  ==============================  ======================================  ===================================
+``core_rst_n``    24 ns    ``core_clk``, ``hclk``, every   deskew controller, swap control,        SRAM contents, every coefficient
+                           ``rx<n>_clk``                   loader, estimator, registers with the   bank, the AHB slave's own state
+                                                           offsets, ``acq_valid``, both ends of
+                                                           the AHB crossing, every lane
+``hresetn``       24 ns    ``hclk``, ``core_clk``          AHB slave, both ends of the AHB         registers and every core-side unit
+                                                           crossing
+``rx<n>_rst_n``   12 ns    ``rx<n>_clk``, ``core_clk``     in lane n, the alignment, pointers,     stored words, the coefficient bank
+                                                           re-arm handshake, error toggles and     of lane n, every other lane
+                                                           core-side control flops
+================  =======  ==============================  ======================================  ===================================
 
 The resets may be released in any order. The host may start a transfer at the
-first ``hclk`` edge after ``hresetn`` rises. A transfer sampled while the
-slave's own reset is still asserted is held with wait states and served once
-that reset ends (section 6 of the interface). Core-side addresses answer ERROR
-until the core side's reset has been released into the ``hclk`` domain. A
-typical start-up is as follows.
+first ``hclk`` edge after ``hresetn`` rises, and core-side addresses answer
+ERROR until the fourth ``hclk`` edge after ``core_rst_n`` rises (interface,
+section 6). A lane reset alone while the lanes run makes all eight lanes
+realign, within one marker period plus 50 ns of its release (specification,
+section 3.5), and ``acq_valid`` is 0 meanwhile. In ``test_mode`` every
+synchronizer is bypassed and the reset pins drive the synchronized resets
+directly.
+
+
+4 Bring-up and operation
+========================
+
+The coefficient banks have no reset, so ``acq_data`` carries words filtered
+with an unknown set until the host has loaded and swapped one. The host brings
+the block up in the following order.
 
 1. Start every clock, then release ``hresetn``, ``core_rst_n`` and the lane
    resets.
-2. Write ``MARKER_PERIOD`` to the digitizer's marker period.
-3. Write the coefficient sets through the COEF window and the offsets into
-   ``OFFSET[p]``, select a set in ``SET_SELECT``, write ``COEF_CMD.LOAD`` and
-   then ``COEF_CMD.SWAP_NOW`` with ``acq_record_active`` low, and wait until
-   ``STATUS.SWAP_BUSY`` reads 0. Only then may a record be armed, since the
-   new set reaches ``acq_data`` five core cycles after the banks take it.
-4. Set ``CTRL.ALIGN_EN``, wait for ``STATUS.ALIGNED``, write all ones to
-   ``LANE_ERR`` to clear the overflow bits that the lanes set while they
-   waited for the start, then set ``CTRL.EST_EN`` and, if wanted,
-   ``CTRL.IRQ_EN``.
+2. Write ``MARKER_PERIOD`` (64 to 65534, even) to the digitizer's marker
+   period.
+3. Write the coefficient sets through the COEF window, the offsets into
+   ``OFFSET[p]`` and the set address into ``SET_SELECT``.
+4. With ``acq_record_active`` low, write ``COEF_CMD`` with ``LOAD`` and
+   ``SWAP_NOW`` (3).
+5. Read ``STATUS`` until ``SWAP_BUSY`` is 0. From then on ``acq_data``
+   carries words filtered with the new set.
+6. Set ``CTRL.ALIGN_EN``, wait for ``STATUS.ALIGNED`` and write all ones to
+   ``LANE_ERR`` to clear the overflow bits set while the lanes waited.
+7. Arm the first record, which raises ``acq_record_active``.
+8. Set ``CTRL.EST_EN`` and, if wanted, ``CTRL.IRQ_EN``.
 
-A lane PHY may lose lock and reset its lane at any time. The deskew controller
-then stops, ``acq_valid`` falls, and all eight lanes realign with the same
-latency as after a full reset, within one marker period plus 50 ns of the
-lane's release (section 3.5 of the specification). Overflow bits of other
-lanes can be set meanwhile, and the host clears ``LANE_ERR`` once
-``STATUS.ALIGNED`` is set again.
-
-
-4 Scan
-======
-
-The block has 19 scan chains, one clock domain each, on ``scan_in[18:0]`` and
-``scan_out[18:0]``. The chains of partition n (bits 2n and 2n+1) are on the
-south edge below it, and the top's own chains (bits 16 to 18) on the west
-edge. In mode ``shift`` both ``scan_en`` and ``test_mode`` are 1, and the tester
-drives every clock port at 100 MHz, with the reset ports held high. The kit's
-scan flop has only an inverted output, so data inverts at every stage of a
-chain. The chains of the first routed layout have the lengths below
-(``checks/scan_shift.py``, which flushed a pattern through each of them).
-They follow the placement and can change with it.
-
-==================================  ===========  =================
-Chain                               Domain       Flops
-==================================  ===========  =================
-Partition chain 0 (bits 2n)         ``rx_clk``   456
-Partition chain 1 (bits 2n+1)       core         1,158
-Top chains 0 and 1 (bits 16, 17)    core         1,703 each
-Top chain 2 (bit 18)                ``hclk``     119
-==================================  ===========  =================
+In operation, the acquisition side must hold ``acq_record_active`` low for at
+least 10 core cycles between two records (specification, section 5.4). A
+pending set is swapped only when a record ends or after ``SWAP_NOW``, so a
+system that takes no records must use ``SWAP_NOW``, also for the estimator's
+steps. ``acq_valid`` is 0 for every phase while any lane is not running. The
+latency from the deskew buffer to ``acq_data`` is 9 core cycles after every
+reset (specification, section 7, and ``runs/deskew_seed1.txt``), and the
+latency from the lane pins adds each lane's skew and ``rx<n>_clk`` phase.
 
 
-5 Supplies
+5 Scan and test mode
+====================
+
+In mode ``shift`` both ``scan_en`` and ``test_mode`` are 1, the reset pins
+are held high and the tester drives every clock pin at 100 MHz. Every scan
+port has 4.0 ns of budget on each side against the shift clock of its chain.
+The kit's scan flop has only an inverted output, so data inverts at every
+stage of a chain. The chains are listed below.
+
+==================================  ===========  ======  ================
+Chain                               Domain       Flops   Pins
+==================================  ===========  ======  ================
+Partition n, chain 0                ``rx_clk``   456     south, bit 2n
+Partition n, chain 1                core         1,158   south, bit 2n+1
+Top chains 0 and 1                  core         1,703   west, bits 16, 17
+                                                 each
+Top chain 2                         ``hclk``     119     west, bit 18
+==================================  ===========  ======  ================
+
+The scan shift check flushed a pattern through all 19 chains of the second
+routed top, 16,437 flops in all (``runs/imc_top_checks.txt``). The split per
+chain is that of the first routed layout. It agrees with the second, whose
+partitions have 460 ``rx_clk`` and 1,162 core clock sinks, four of them
+synchronizer first stages without a scan twin, and whose top has 3,525 scan
+flops. The lengths follow the placement and can change with it. Flat timing
+in ``shift`` read hold at -33.4 ps at SS (``runs/imc_top_checks.txt``), with
+the split parasitics that section 8 describes, and has not been read again.
+
+
+6 Supplies
 ==========
 
-The top's supply pins are its M7 straps (VDD and VSS). The block's own static
-drop is at most 3% of the supply on each rail, split as 1.5% inside the
-partitions and 1.5% in the top's grid, taking each SRAM's power plus 3 mW. The
-chip grid must feed the M7 straps along their length, and its own drop comes
-on top of the block's.
+The top's supply pins are its M7 straps, VDD and VSS, 0.544 um wide at a
+10.8 um pitch over the whole core (``flow/imc_top/pdn.tcl``). The chip grid
+must feed the straps along their length. The static drop limit of 3% per rail
+is split between the levels, because their drops add. The split and the
+measured drops are listed below.
+
+==========  =======  ==========  =============================================  ============================
+Level       Limit    Measured    Power taken                                    Run
+==========  =======  ==========  =============================================  ============================
+imc_lane    1.5%     0.37%       its own cells                                  ``runs/lane_signoff_pass.rst``
+imc_top     1.5%     1.03%       its cells, and each SRAM's Liberty power plus  sign-off ir check of the
+                                 3 mW                                           second routed top
+==========  =======  ==========  =============================================  ============================
+
+The block's drop is therefore the sum, 1.40% of the supply, and the chip
+grid's own drop comes on top of it. The top's figure comes from the report of
+its sign-off run, which ``runs/imc_top_signoff.txt`` lists as a pass. The
+power at the sustained workload is 110.98 mW (sign-off figure of the second
+routed top, ``runs/signoff.csv``). It rests on the SRAMs' typical-only Liberty
+views and is an estimate.
 
 
-6 Estimates and measured figures
-================================
+7 Hand-off views
+================
 
-The table below says which figures rest on estimates. The SRAMs are the kit's
-abstract macros, with one typical Liberty view and no layout, so every timing
-and power figure that passes through an SRAM stays an estimate even once
-measured.
+``make views`` builds the views of both levels and collects them in
+``build/handoff/LEVEL/`` (``flow/common/handoff.sh``). The Liberty and LEF
+views are written by ``flow/common/abstract.tcl`` from the routed database
+with its SPEF, one mode and corner per session, with propagated clocks and the
+constraints of that mode without a driving cell. The views are listed below
+with what each was checked against. Views that rest on the SRAMs' typical-only
+models are marked as estimates.
 
-===========================================  ===========================  ==============================
-Figure                                       Value                        Status
-===========================================  ===========================  ==============================
-Cells per partition                          12,826                       measured, placed
-Cells of the top's own logic                 about 24,100                 first mapping, not placed
-Partition core                               53.6 x 70.2 um               measured, placed
-Top core                                     620 x 207 um                 estimate
-SRAM timing and power                        kit's typical view           estimate at every corner
-Latency, deskew buffer to ``acq_data``       8 edges, 9 cycles            by construction, constant
-                                                                          over 20 resets in simulation
-Throughput                                   8 samples per core cycle     by construction
-Timing, drop, DRC and LVS                    not yet run                  not yet measured
-===========================================  ===========================  ==============================
+===============================  ========  ============  ==================================  ============================================
+File                             Level     Mode, corner  Built by                            Checked against, run
+===============================  ========  ============  ==================================  ============================================
+``imc_top.gds``                  top       all           flow final stage, partition GDS     sign-off DRC and LVS, pass
+                                                         merged in, SRAM cells empty         (``runs/imc_top_signoff.txt``)
+``imc_top.lef``                  top       all           ``write_abstract_lef`` in the func  not checked
+                                                         slow session
+``imc_top_func_slow.lib``        top       func, SS      ``write_timing_model``              not checked, estimate
+``imc_top_func_fast.lib``        top       func, FF      ``write_timing_model``              not checked, estimate
+``imc_top_func_typical.lib``     top       func, TT      ``write_timing_model``              not checked, estimate
+``imc_top_shift_slow.lib``       top       shift, SS     ``write_timing_model``              not checked, estimate
+``imc_top_shift_fast.lib``       top       shift, FF     ``write_timing_model``              not checked, estimate
+``imc_top_shift_typical.lib``    top       shift, TT     ``write_timing_model``              not checked, estimate
+``imc_top.v``                    top       all           flow final stage                    sign-off equivalence and gate simulation,
+                                                                                             pass (``runs/imc_top_signoff.txt``)
+``imc_top.spef``                 top       all           flow final stage, one extraction    read by sign-off timing, parasitics check
+                                                         with the kit's RC rules             pass (``runs/imc_top_signoff.txt``)
+``imc_top.sdc``                  top       func, shift   committed constraints,              sign-off sdc, constrained and exceptions
+                                                         ``SIGNOFF_MODE`` selects            checks, pass (``runs/imc_top_signoff.txt``)
+``imc_lane.gds``                 lane      all           flow final stage                    sign-off DRC and LVS, pass
+                                                                                             (``runs/imc_lane_signoff.txt``), and
+                                                                                             the top's DRC and LVS with it merged
+``imc_lane.lef``                 lane      all           ``write_abstract_lef`` in the func  used to place and route the top, whose DRC
+                                                         slow session                        and LVS pass
+``imc_lane_func_slow.lib``       lane      func, SS      ``write_timing_model``              used by the top's flow and sign-off, and
+                                                                                             compared with flat timing (section 8)
+``imc_lane_func_fast.lib``       lane      func, FF      ``write_timing_model``              as the line above
+``imc_lane_func_typical.lib``    lane      func, TT      ``write_timing_model``              used by the top's typical views only
+``imc_lane_shift_slow.lib``      lane      shift, SS     ``write_timing_model``              not used and not checked
+``imc_lane_shift_fast.lib``      lane      shift, FF     ``write_timing_model``              not used and not checked
+``imc_lane_shift_typical.lib``   lane      shift, TT     ``write_timing_model``              not used and not checked
+``imc_lane.v``                   lane      all           flow final stage                    sign-off equivalence and gate simulation,
+                                                                                             pass (``runs/imc_lane_signoff.txt``)
+``imc_lane.spef``                lane      all           flow final stage, one extraction    read by sign-off timing, pass
+                                                                                             (``runs/imc_lane_signoff.txt``)
+``imc_lane.sdc``                 lane      func, shift   committed constraints               sign-off sdc checks, pass
+                                                                                             (``runs/imc_lane_signoff.txt``)
+===============================  ========  ============  ==================================  ============================================
+
+Every timing view of the top is an estimate, because the top's paths through
+the SRAMs use the kit's single typical view, derated by 10% each way at every
+corner. The top's timing views also rest on the partition's func views, in
+both modes. The SRAM cells in the GDS are empty, because the kit's fakeram
+macros are abstracts without layout, and the chip must merge the memories'
+own layout in their place.
+
+
+8 What was not checked
+======================
+
+The items below were not checked, or were checked and missed, at the time of
+the second routed top. Each is written down with its figure and the run that
+gave it.
+
+* The top is not signed off. Sign-off failed on setup (-12.8 ps at 5
+  endpoints), hold at SS (-3.2 ps at 4 endpoints), data slew (8 pins over
+  320 ps), clock slew at TT (151 ps on 81 flops) and port skew (51.5 ps)
+  (``runs/imc_top_signoff.txt``). Every miss stands in ``signoff/pending``.
+* Flat timing of the top first read hold misses of 33.4 ps at SS and 31.1 ps
+  at FF from the partitions' ``out_data`` to the acquisition registers
+  (``runs/imc_top_checks.txt``). The check had lost the top's wire behind
+  every partition output. Read again from one stitched SPEF, the second
+  routed top misses flat hold by 3.2 ps at SS on the 4 endpoints that
+  sign-off reports and by 6.4 ps at FF at nine registers of ``u_lane3``'s
+  coefficient input, which the top's timing on the partition's view had met,
+  and ``out_data`` to ``acq_data`` meets hold by 12.5 ps
+  (``runs/flat_timing_parasitics.rst``). The ``shift`` mode was not read
+  again.
+* Every Liberty view gives one delay per clocked output arc, the late one,
+  and timing at the next level reads it for hold as well. For the partition
+  the early arrivals are 0.935 (SS) and 0.940 (FF) of the late ones
+  (``runs/flat_timing_parasitics.rst``). The ratio of the top's own outputs
+  was not measured, so hold at chip level on the top's outputs, read from its
+  views, is optimistic by an unknown amount.
+* The top's Liberty leaves flat paths out. Its shift views carry no setup or
+  hold arc on ``scan_in[15:0]``, because the top is timed with the partition's
+  func view in both modes, and none on ``scan_in[18]`` and ``scan_out[18]``.
+  These paths were timed only flat by the project's checks, in ``shift`` with
+  the split parasitics (section 5).
+* The top's Liberty states the clock insertion only to the partitions' pins.
+  Its ``rx<n>_clk`` insertion is 0.1 ps, where the flops are 164.7 to 181.2 ps
+  from the pin (section 2.1), and its ``core_clk`` insertion at SS is 297.7 to
+  476.0 ps, where the flops are 349.1 to 525.9 ps. These view figures were
+  read from the views that ``make views`` wrote from the second routed top.
+  Clock balancing at chip level should use the flat figures.
+* No run compares the top's Liberty or LEF views with the routed database,
+  and no run uses the partition's shift views.
+* In the GDS the pin shape of ``scan_out[16]`` carries the name ``net2`` as its
+  property and that of the partition's ``scan_out[0]`` the name ``net1``, the
+  nets that their port buffers drive. Their text labels, the DEF and the
+  netlist carry the port names.
+* Four acquisition pins (lowest bit of lanes 4 to 7) sit 0.47 um west of their
+  columns, ``scan_out[16]`` is on the south edge instead of the west, and 91
+  pin-access wires below M7 reach up to 1.24 um into the partitions
+  (``runs/imc_top_checks.txt``).
+* The ``hclk`` insertion and the lane clocks other than ``rx0_clk`` were not
+  measured at the top, and the mean arrival at the acquisition registers was
+  recorded at SS only.
+* The deskew simulation passed on the RTL (``runs/deskew_seed1.txt``) and on
+  the routed netlists of both levels (``runs/deskew_netlist_seed1.txt``). The
+  netlist run has no wire or gate delay and 5 ps on every flop and SRAM
+  output, so it checks function and not timing, and its reset synchronizer
+  checks ran on the RTL only.

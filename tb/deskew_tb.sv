@@ -33,6 +33,7 @@ module deskew_tb;
     void'($value$plusargs("expect_latency=%d", expected_latency));
     stream_seed = seed;
     void'($urandom(seed));
+    $display("seed %0d", seed);
   end
 
   initial begin
@@ -58,6 +59,25 @@ module deskew_tb;
       .rx_valid  (rx_valid[n])
     );
   end
+
+  // Phase of each lane clock, from the last core_clk rising edge to the
+  // lane's last rising edge
+  real core_edge_ns = 0.0;
+  real rx_edge_ns [8] = '{default: 0.0};
+
+  always @(posedge core_clk)
+    core_edge_ns = $realtime;
+
+  for (genvar n = 0; n < 8; n++) begin : gen_phase
+    always @(posedge rx_clk[n])
+      rx_edge_ns[n] = $realtime;
+  end
+
+  function automatic int phase_ps(int lane);
+    longint difference_ps;
+    difference_ps = longint'((rx_edge_ns[lane] - core_edge_ns) * 1000.0);
+    return int'((difference_ps % 1000 + 1000) % 1000);
+  endfunction
 
   logic        hsel;
   logic [15:0] haddr;
@@ -150,6 +170,9 @@ module deskew_tb;
   // ---------------------------------------------------------------------------
   // Reset synchronizer outputs change only at an edge of their own clock
   // ---------------------------------------------------------------------------
+  // The routed netlists are flat inside each level, so these probes exist
+  // on the RTL only.
+`ifndef DESKEW_NETLIST
   // A synchronized reset that changed between edges would reach the D inputs
   // of running flops inside their setup window. Each output is checked
   // against the time of its clock's last rising edge, and each must have been
@@ -193,6 +216,7 @@ module deskew_tb;
   `LANE_RESET_SYNC_CHECKS(5)
   `LANE_RESET_SYNC_CHECKS(6)
   `LANE_RESET_SYNC_CHECKS(7)
+`endif
 
   // ---------------------------------------------------------------------------
   // Steps
@@ -424,6 +448,8 @@ module deskew_tb;
                round, kind[round] == 0 ? "core " : kind[round] == 1 ? "lanes" : kind[round] == 2 ? "late " : "alone",
                skew_ps[0], skew_ps[1], skew_ps[2], skew_ps[3], skew_ps[4], skew_ps[5], skew_ps[6], skew_ps[7],
                latency[round], latency[round] + 1);
+      $display("                  rx phase ps %5d %5d %5d %5d %5d %5d %5d %5d",
+               phase_ps(0), phase_ps(1), phase_ps(2), phase_ps(3), phase_ps(4), phase_ps(5), phase_ps(6), phase_ps(7));
     end
 
     swap_busy_edge();
@@ -444,9 +470,13 @@ module deskew_tb;
       fail($sformatf("latency %0d cycles, expected %0d", reference + 1, expected_latency));
     if (checked < RESETS * 100)
       fail($sformatf("only %0d output vectors checked", checked));
+`ifndef DESKEW_NETLIST
     for (int i = 0; i < SYNCHRONIZERS; i++)
       if (reset_falls[i] == 0)
         fail($sformatf("%s was never asserted, so its edge check proved nothing", reset_names[i]));
+`else
+    $display("reset synchronizer edge checks not run, the netlists have no synchronizer hierarchy");
+`endif
     $display("checked %0d vectors over %0d resets, latency %0d edges, %0d cycles", checked, RESETS, reference, reference + 1);
     if (failures == 0)
       $display("DESKEW PASS");
