@@ -48,6 +48,14 @@ views: imc_lane-abstract imc_top-abstract
 	bash flow/common/handoff.sh imc_lane
 	bash flow/common/handoff.sh imc_top
 
+# Layout pictures of both routed levels, written into runs/
+PYTHON_EXE ?= python3
+
+.PHONY: pictures
+pictures: imc_lane-final imc_top-final
+	$(PYTHON_EXE) flow/common/picture.py imc_top runs/imc_top_layout.png
+	$(PYTHON_EXE) flow/common/picture.py imc_lane runs/imc_lane_layout.png --width 1100
+
 # ---------------------------------------------------------------------------
 # The project's own checks of a routed level
 # ---------------------------------------------------------------------------
@@ -56,7 +64,7 @@ views: imc_lane-abstract imc_top-abstract
 checks-imc_lane: imc_lane-final
 	bash checks/run_all.sh imc_lane
 
-checks-imc_top: imc_top-final
+checks-imc_top: imc_top-eco
 	bash checks/run_all.sh imc_top
 
 checks: checks-imc_lane checks-imc_top

@@ -843,20 +843,29 @@ which is about one in seven M4 tracks.
 10.1 Clock trees
 ----------------
 
-The core tree starts at the north-centre pin and runs as a balanced trunk along
-the channel to the eight partition clock pins, the SRAMs and the top's register
-groups. The top's branches are delayed by the partition's own insertion, which
-its timing view states. Each ``rx_clk`` enters its partition from the pin
-directly below and gets its own tree there. The hclk tree serves the west end.
+The core tree starts at the north-centre pin. Each ``rx_clk`` enters its
+partition from the pin directly below and gets its own tree there. The hclk
+tree serves the west end.
 
-The tree builder puts the partitions and the SRAMs on a macro tree of their
-own. The SRAM clock pins are therefore taken off before the tree is built,
+The core tree is built in three steps. The tree builder first builds the
+register tree, after each clock gate whose registers span more than one
+45 um tile has been cloned into every further tile, so that no gated leaf
+runs far. The builder puts the partitions and the SRAMs on a macro tree of
+their own, so the SRAM clock pins are taken off before the tree is built,
 and each SRAM then gets a clock buffer fed from the net that feeds its
-nearest register leaf, because a pin of 25 fF on a leaf would delay that
-leaf's flops. Each partition pin is delayed by buffers until its flops, at
-the pin's arrival plus the insertion of the partition's timing view, are
-within half a buffer of the mean arrival at the top's flops. The limits are
-listed below and are measured flat across the hierarchy.
+nearest register leaf. Each partition pin is delayed by buffers until its
+flops, at the pin's arrival plus the insertion of the partition's timing
+view, are within half a buffer of the mean arrival at the top's flops.
+
+The tree is then balanced on the parasitics of a first global route, since
+the placement estimate put the top's flops up to 40 ps off their routed
+arrivals. Every sink is counted, partitions at their pin's arrival plus
+the view's insertion, and every branch whose sinks are early is delayed by
+buffers at the highest point where the whole branch can take the delay,
+until each sink lies within 25 ps of a buffer step below the latest. Setup
+and hold are repaired after that.
+
+The limits are listed below and are measured flat across the hierarchy.
 
 ===============  ====================  =====================================================
 Clock            Insertion             Skew

@@ -3,7 +3,8 @@
 # Implementation targets of both levels
 # ---------------------------------------------------------------------------
 # make imc_lane-place runs every stage up to placement whose inputs changed.
-# Stages: synth floorplan place cts route final abstract. LEVEL-report and
+# Stages: synth floorplan place cts route final eco abstract; eco only
+# where config.mk has an ECO section. LEVEL-report and
 # LEVEL-report-final record the placed and the finished level under runs/.
 
 FLOW_HOME     ?= /opt/orfs/flow
@@ -31,16 +32,18 @@ imc_top_synth      := flow/common/synth.tcl build/flow/imc_lane/abstract.stamp
 imc_top_floorplan  := flow/imc_top/floorplan.tcl flow/imc_top/pdn.tcl \
                       flow/common/scan.tcl flow/common/scan_swap.tcl
 imc_top_place      := flow/common/scan.tcl flow/common/scan_stitch.tcl
-imc_top_cts        := flow/common/post_cts.tcl flow/imc_top/pre_cts.tcl flow/imc_top/post_cts.tcl
-imc_top_route      :=
+imc_top_cts        := flow/imc_top/pre_cts.tcl flow/imc_top/post_cts.tcl \
+                      flow/imc_top/clock_balance.tcl flow/imc_top/partition_derate.tcl
+imc_top_route      := flow/imc_top/pre_grt.tcl flow/imc_top/partition_derate.tcl
 imc_top_final      :=
+imc_top_eco        := flow/common/eco.tcl flow/imc_top/partition_derate.tcl
 imc_top_abstract   := flow/common/abstract.tcl
 
 # ---------------------------------------------------------------------------
 # Targets per level and stage
 # ---------------------------------------------------------------------------
 define flow_level
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-eco
 .PHONY: $(1)-abstract $(1)-report $(1)-report-final
 
 $(1)-synth: $(2)
@@ -61,6 +64,9 @@ $(1)-route: $(1)-cts
 $(1)-final: $(1)-route
 	$(FLOW_STAGE) $(1) final $($(1)_final)
 
+$(1)-eco: $(1)-final
+	$(FLOW_STAGE) $(1) eco $($(1)_eco)
+
 $(1)-abstract: $(1)-$(3)
 	$(FLOW_STAGE) $(1) abstract $($(1)_abstract)
 
@@ -75,7 +81,7 @@ flow_source_stage = $(patsubst 3_place,place,$(patsubst 4_cts,cts,$(patsubst 6_f
 
 # The top reads the partition's abstract from synthesis on
 $(eval $(call flow_level,imc_lane,,$(flow_source_stage)))
-$(eval $(call flow_level,imc_top,imc_lane-abstract,final))
+$(eval $(call flow_level,imc_top,imc_lane-abstract,eco))
 
 .PHONY: flow
-flow: imc_top-final imc_top-abstract
+flow: imc_top-eco imc_top-abstract

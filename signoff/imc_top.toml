@@ -11,8 +11,8 @@ patience = 3
 # ---------------------------------------------------------------------------
 [files]
 synth = "build/flow/imc_top/results/asap7/imc_top/base/1_2_yosys.v"
-odb   = "build/flow/imc_top/results/asap7/imc_top/base/6_final.odb"
-gds   = "build/flow/imc_top/results/asap7/imc_top/base/6_final.gds"
+odb   = "build/flow/imc_top/results/asap7/imc_top/eco/6_final.odb"
+gds   = "build/flow/imc_top/results/asap7/imc_top/eco/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Memories and the hardened partition

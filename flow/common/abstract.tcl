@@ -38,3 +38,40 @@ write_timing_model -library_name $view_name $views/$view_name.lib
 if {$view_corner eq "slow" && $::env(SIGNOFF_MODE) eq "func"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }
+
+# ---------------------------------------------------------------------------
+# Early clock-to-output
+# ---------------------------------------------------------------------------
+# The timing model keeps one delay per arc, the late one, and the top reads
+# it for hold too. The ratio of early to late arrival at the output drivers, with
+# no derate, is written beside the model so that the top's repair can
+# derate the partition's arcs to the early side.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+report_worst_slack -max
+set ratio ""
+foreach port [all_outputs] {
+  set driver [get_pins -quiet -of_objects [get_nets -quiet [get_name $port]] -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  foreach edge {rise fall} {
+    set early [get_property $driver arrival_min_$edge]
+    set late [get_property $driver arrival_max_$edge]
+    if {![string is double -strict $early] || ![string is double -strict $late] || $late <= 0} {
+      continue
+    }
+    set port_ratio [expr {$early / $late}]
+    if {$ratio eq "" || $port_ratio < $ratio} {
+      set ratio $port_ratio
+      set ratio_port [get_name $port]
+    }
+  }
+}
+if {$ratio eq ""} {
+  error "abstract.tcl: no output has a clocked arrival"
+}
+set channel [open $views/$view_name.early w]
+puts $channel [format "%.4f %s" $ratio $ratio_port]
+close $channel
+puts [format "abstract.tcl: early to late clock-to-output %.4f at %s" $ratio $ratio_port]

@@ -9,7 +9,10 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 level=$1
-results=build/flow/$level/results/asap7/$level/base
+# The eco variant is the finished level where the level has an ECO stage
+variant=base
+grep -q '^# ECO$' "flow/$level/config.mk" && variant=eco
+results=build/flow/$level/results/asap7/$level/$variant
 views=build/flow/$level/views
 out=build/handoff/$level
 rm -rf "$out"

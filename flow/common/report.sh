@@ -13,6 +13,12 @@ project=$(pwd)
 build=$project/build/flow/$level
 mkdir -p "$project/runs" "$build/report_$stage"
 
+# The finished level is the eco variant where the level has an ECO stage
+variant=base
+if [ "$stage" = 6_final ] && grep -q '^# ECO$' "$project/flow/$level/config.mk"; then
+    variant=eco
+fi
+
 # Waits for any stage that is running on this level
 exec 9>"$build/.lock"
 flock 9
@@ -20,6 +26,7 @@ flock 9
 make --no-print-directory -C "$FLOW_HOME" \
     DESIGN_CONFIG="$project/flow/$level/config.mk" \
     WORK_HOME="$build" \
+    FLOW_VARIANT="$variant" \
     NUM_CORES="$FLOW_CORES" \
     DONT_USE_CELLS="$FLOW_DONT_USE" \
     run RUN_SCRIPT="$project/flow/common/report.tcl" RUN_LOG_NAME_STEM="report_$stage" \

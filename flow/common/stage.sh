@@ -61,6 +61,13 @@ section() {
 # Stage table
 # ---------------------------------------------------------------------------
 abstract_source=${FLOW_ABSTRACT_SOURCE:-6_final}
+
+# A level whose config.mk has an ECO section is finished by the eco stage,
+# which writes the variant that its views and sign-off read
+variant=base
+if grep -q '^# ECO$' "$config"; then
+    variant=eco
+fi
 case $stage in
     synth)     previous=;          sections=(Synthesis);                targets=(do-yosys-canonicalize do-yosys do-1_synth); output=$results/1_synth.odb ;;
     floorplan) previous=synth;     sections=("Constraints and corners" Floorplan); targets=(do-2_1_floorplan); output=$results/2_floorplan.odb ;;
@@ -68,11 +75,12 @@ case $stage in
     cts)       previous=place;     sections=("Clock tree");             targets=(do-cts);        output=$results/4_cts.odb ;;
     route)     previous=cts;       sections=("Routing and finishing");  targets=(do-route);      output=$results/5_route.odb ;;
     final)     previous=route;     sections=("Routing and finishing");  targets=(do-finish do-gds); output=$results/6_final.gds ;;
+    eco)       previous=final;     sections=(ECO);                      targets=();              output=$build/results/asap7/$level/eco/6_final.gds ;;
     abstract)
         case $abstract_source in
             3_place) previous=place ;;
             4_cts)   previous=cts ;;
-            6_final) previous=final ;;
+            6_final) previous=final; [ "$variant" = eco ] && previous=eco ;;
             *) echo "stage.sh: abstract source $abstract_source is not a saved stage" >&2; exit 1 ;;
         esac
         sections=(Views)
@@ -140,13 +148,23 @@ if [ "$stage" = floorplan ]; then
     cp "$sdc" "$results/1_synth.sdc"
 fi
 
-if [ "$stage" = abstract ]; then
+if [ "$stage" = eco ]; then
+    # Repair on the routed database, then the flow's final report and GDS
+    # of the eco variant
+    eco_results=$build/results/asap7/$level/eco
+    rm -rf "$eco_results"
+    mkdir -p "$eco_results"
+    cp "$results/5_route.sdc" "$eco_results/6_final.sdc"
+    orfs run FLOW_VARIANT=eco RUN_SCRIPT="$project/flow/common/eco.tcl" \
+        ECO_SOURCE="$results/6_final.odb" RUN_LOG_NAME_STEM=6_0_eco >"$log" 2>&1
+    orfs FLOW_VARIANT=eco do-6_report do-gds >>"$log" 2>&1
+elif [ "$stage" = abstract ]; then
     # One corner per session, from constraints without a driving cell
     mkdir -p "$build/views"
     : >"$log"
     for mode in func shift; do
         for corner in slow fast typical; do
-            orfs run RUN_SCRIPT="$project/flow/common/abstract.tcl" \
+            orfs run FLOW_VARIANT=$variant RUN_SCRIPT="$project/flow/common/abstract.tcl" \
                 ABSTRACT_SOURCE="$abstract_source" ABSTRACT_CORNER="$corner" \
                 CORNERS="$corner" SDC_VIEWS=1 SIGNOFF_MODE="$mode" FLOW_SCAN_FREE=0 \
                 RUN_LOG_NAME_STEM="abstract_${mode}_$corner" >>"$log" 2>&1

@@ -108,7 +108,15 @@ export CTS_BUF_LIST     = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 # Routing and finishing
 # ---------------------------------------------------------------------------
 export SKIP_REPORT_METRICS = 1
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_grt.tcl
 export ADDITIONAL_GDS   = $(PROJECT_DIR)/build/flow/imc_lane/results/asap7/imc_lane/base/6_final.gds
+
+# ---------------------------------------------------------------------------
+# ECO
+# ---------------------------------------------------------------------------
+# Repair of what the routed timing reports, on the routed database
+export ECO_PRE_TCL      = $(LEVEL_DIR)/partition_derate.tcl
+export ECO_ROUTE_ITERATIONS = 30
 
 # ---------------------------------------------------------------------------
 # Views

@@ -189,13 +189,19 @@ proc ports_in_order {patterns} {
 
 set placed {}
 
-# Lane and partition scan pins straight below the partition pin they feed
+# Lane and partition scan pins straight below the partition pin they feed.
+# The top's own scan ports are tied low before stitching, and the tie net
+# can also reach a partition's scan input, so a port is placed only beside
+# a partition pin of its own kind.
 set south_ports [ports_in_order {rx* scan_in* scan_out*}]
 foreach port $south_ports {
   set net [[$block findBTerm $port] getNet]
+  regsub {\[.*} $port "" port_kind
   set lane_pin ""
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "imc_lane"} {
+    set lane_port [[$iterm getMTerm] getName]
+    if {[[[$iterm getInst] getMaster] getName] eq "imc_lane"
+        && ([string match rx* $port_kind] || [string match $port_kind* $lane_port])} {
       set lane_pin $iterm
     }
   }
@@ -216,7 +222,10 @@ for {set phase 0} {$phase < 8} {incr phase} {
   }
   lappend ports "acq_overrange\[$phase\]"
   lassign [dict get $column_logic $phase] from to
-  place_edge_pins $ports M5 $die_height [expr {min($from, $to)}] [expr {max($from, $to)}]
+  set lane_west [lindex $lane_x $phase]
+  set from [expr {max(min($from, $to), $lane_west)}]
+  set to [expr {min(max($from, $to), $lane_west + $lane_width)}]
+  place_edge_pins $ports M5 $die_height $from $to
   lappend placed {*}$ports
 }
 

@@ -193,4 +193,64 @@ foreach lane_name [lsort $lanes] {
     $lane_name $added [expr {[get_property [get_pins $lane_name/core_clk] arrival_max_rise] + $inside}] [top_flop_mean]]
 }
 
-source $::env(COMMON_DIR)/post_cts.tcl
+# ---------------------------------------------------------------------------
+# Balance on global-route parasitics
+# ---------------------------------------------------------------------------
+# The placement estimate put the top's flops up to 40 ps off their routed
+# arrivals, so the tree is balanced on a first global route.
+
+# Over a partition the top routes on M7 alone. The strips along its edges
+# that the view's obstructions leave open are closed too, down to the
+# depth of its pins. The power grid is built by now, so its vias to the
+# partitions are not held back.
+foreach partition [$block getInsts] {
+  if {[[$partition getMaster] getName] ne "imc_lane"} {
+    continue
+  }
+  set master [$partition getMaster]
+  set depth 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set reach [expr {min([$shape yMax], [$master getHeight] - [$shape yMin],
+                             [$shape xMax], [$master getWidth] - [$shape xMin])}]
+        set depth [expr {max($depth, $reach)}]
+      }
+    }
+  }
+  set box [$partition getBBox]
+  foreach layer_name {M1 M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer_name] \
+      [expr {[$box xMin] + $depth}] [expr {[$box yMin] + $depth}] \
+      [expr {[$box xMax] - $depth}] [expr {[$box yMax] - $depth}]
+  }
+}
+
+global_route -congestion_iterations 30 -verbose
+source $::env(LEVEL_DIR)/clock_balance.tcl
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+# Port budgets follow the balanced tree, and the flow's later steps read
+# them from this step's constraints. Repair runs on the placement estimate:
+# on the global route's parasitics in this session it stops with EST-0104,
+# and in the global route step hold repair legalises the whole die for
+# every few buffers. The global route step repairs what is left.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $::env(LEVEL_DIR)/partition_derate.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper -setup
+
+# Every scan flop's SI sits next to the QN that feeds it, so most of the
+# hold repair is on the chains. The kit's delay cells, which the platform's
+# *xp* pattern bars, do that with one cell where buffers took two.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
