@@ -240,6 +240,20 @@ module imc_top_tb;
     return set;
   endfunction
 
+  // Corner taps: 0x9999 and 0x6666 hold the doubled Booth digits of both
+  // signs on alternate digits. Phase p has them on taps p + shift and
+  // p + shift + 4, so eight shifts put both on every tap of every phase.
+  function automatic coef_set_t corner_set(int shift);
+    coef_set_t set;
+    set = '0;
+    for (int p = 0; p < 8; p++) begin
+      set.taps[p][16*((p + shift) % TAPS) +: 16]     = 16'h9999;
+      set.taps[p][16*((p + shift + 4) % TAPS) +: 16] = 16'h6666;
+      set.offsets[p] = offset_mirror[p];
+    end
+    return set;
+  endfunction
+
   // Writes the taps of every phase at one address, word 3 commits
   task automatic write_entry(int phase, int set_address, logic [127:0] word);
     for (int w = 0; w < 4; w++)
@@ -498,6 +512,10 @@ module imc_top_tb;
           read_reg(STATUS_ADDR, value);
           if (value[0] !== 1'b1)
             fail($sformatf("workload: STATUS %h, not aligned", value));
+
+          // A running lane is never ready
+          if (value[23:8] !== 16'h00ff)
+            fail($sformatf("workload: STATUS %h, expected every lane running and none ready", value));
           #(250);
         end
         done = 1'b1;
@@ -1214,6 +1232,14 @@ module imc_top_tb;
     if (!seen_applied)
       fail("no record end after a LOAD was swapped");
     steady(100, "after the record ends against a LOAD");
+
+    // Corner taps, one set for each shift
+    for (int shift = 0; shift < 8; shift++) begin
+      address = 5 + shift % 2;
+      write_taps(address, corner_set(shift));
+      load_and_swap(address);
+      steady(100, $sformatf("corner taps, shift %0d", shift));
+    end
   endtask
 
   // ---------------------------------------------------------------------------

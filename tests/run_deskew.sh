@@ -41,7 +41,9 @@ bench="tb/imc_tb_pkg.sv tb/lane_source.sv tb/ahb_master.sv tb/acq_checker.sv tb/
 rams="tests/models/fakeram_256x128.v tests/models/fakeram_256x64.v"
 defines=
 if [ "$netlist" = 1 ]; then
-    top_netlist=build/flow/imc_top/results/asap7/imc_top/base/6_final.v
+    top_variant=base
+    grep -q '^# ECO$' flow/imc_top/config.mk && top_variant=eco
+    top_netlist=build/flow/imc_top/results/asap7/imc_top/$top_variant/6_final.v
     lane_netlist=build/flow/imc_lane/results/asap7/imc_lane/base/6_final.v
     for file in "$top_netlist" "$lane_netlist"; do
         [ -s "$file" ] || { echo "DESKEW FAIL netlist $file is missing"; exit 1; }

@@ -117,6 +117,7 @@ export ADDITIONAL_GDS   = $(PROJECT_DIR)/build/flow/imc_lane/results/asap7/imc_l
 # Repair of what the routed timing reports, on the routed database
 export ECO_PRE_TCL      = $(LEVEL_DIR)/partition_derate.tcl
 export ECO_ROUTE_ITERATIONS = 30
+export ECO_FREE_UM      = 2.0
 
 # ---------------------------------------------------------------------------
 # Views

@@ -49,7 +49,7 @@ the flat ones, so they are estimates.
 | Latency, deskew buffer to output port | at most 11 cycles, fixed | 9 cycles (8 edges) after each of 20 resets | `tests/run_deskew.sh`, `runs/deskew_seed1.txt` |
 | Bench runs | all pass | top 12 of 12, partition 12 of 12 and 3 of 3 of its own bench | `runs/imc_top_signoff.txt`, `runs/imc_lane_signoff.txt` |
 | Line / branch coverage | 90% / 90% | top 99.0% / 98.0%, partition 100% / 100% | same |
-| Mutants (all / control) | 26 of 30 / 14 of 20 | top 30 / 19, partition 30 / 20; top 30 / 20 with the present bench | same; the present bench in `signoff run signoff/imc_top.toml --only lock,design,bench,coverage,mutants` |
+| Mutants (all / control) | 26 of 30 / 14 of 20 | top 30 / 19, partition 30 / 20; top 30 / 20 with the present bench; partition 28 / 19 at a release | same; the present bench in `signoff run signoff/imc_top.toml --only lock,design,bench,coverage,mutants`, `signoff run signoff/imc_lane.toml --release` |
 | Sign-off verdict | SIGNOFF PASS | partition PASS; top FAIL, 26 passed, 3 failed | same |
 | Setup slack, SS | not negative | partition +36.2 ps; top -12.8 ps at 5 endpoints | same |
 | Hold slack, SS and FF | not negative | partition +6.0 ps (FF); top -3.2 ps at SS on 4 endpoints, FF met | same |
@@ -116,11 +116,22 @@ the flat ones, so they are estimates.
   `+seed` 1 to 32. Only two signs of its first step rest on the stimulus
   (specification, section 14.1). Each kind of host write cancels a step in one
   landing cycle, and the bench does not hold the window to the two cycles of
-  the specification. At a release, where only the design's own bench counts,
-  the partition's mutants fall to 25 of 30 (83.3% against 85%) and its
-  control mutants to 19 of 20, because the rest are caught only by its own
-  bench `tb/imc_lane_tb.sv` (`signoff run signoff/imc_lane.toml --only
-  lock,design,bench,coverage,mutants`).
+  the specification.
+
+  A release counts only the design's own bench, which for the partition is
+  the top's bench, and not `tb/imc_lane_tb.sv`. That left the partition at
+  25 of 30 mutants (83.3% against 85%) and 19 of 20 control mutants. Run
+  test=swap now swaps in eight corner sets, with 0x9999 and 0x6666 on two
+  taps of every phase, so every tap meets the doubled Booth digits of both
+  signs, and run test=workload requires that STATUS shows no running lane as
+  ready. `signoff run signoff/imc_lane.toml --release` gives SIGNOFF PASS
+  with 28 of 30 and 19 of 20. Three mutants are caught by the partition's
+  own bench alone. The inverted clock of word 10's clock gate shows only
+  while `scan_en` is high, which the top's bench never drives, because a
+  scan-inserted netlist under gate simulation would shift instead. The
+  halt flag of the write side, lost at a framing error (also with an
+  overflow), changes only events in the few cycles before the re-arm, which
+  the sticky `LANE_ERR` bits at the top cannot show.
 - The top's own logic is about twice its planned size, mostly the estimator.
 
 ## Tools
