@@ -1,34 +1,17 @@
 # ---------------------------------------------------------------------------
 # eco.tcl
-# Timing and slew repair on the routed database
+# Threshold-voltage swaps on the routed database
 # ---------------------------------------------------------------------------
-# Two sessions. ECO_STEP=route reads the base variant's 6_final.odb,
-# repairs and routes the changed nets, and writes 6_0_eco.odb. The router
-# crashed on odb edits made after it in its own session (double free), so
-# ECO_STEP=finish returns the held nets in a session of its own and writes
-# 6_1_fill.odb, from which the flow's final report and GDS are made.
+# Reads the base variant's 6_final.odb and writes this variant's
+# 6_1_fill.odb, from which the flow's final report and GDS are made. The
+# kit's three flavours of a cell share one layout apart from the implant,
+# so a swap keeps every wire and needs no routing. Setup and slew take the
+# faster flavour, hold the slower one on the data path.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-if {$::env(ECO_STEP) eq "route"} {
-  read_db $::env(ECO_SOURCE)
-} else {
-  read_db $::env(RESULTS_DIR)/6_0_eco.odb
-}
+read_db $::env(ECO_SOURCE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
-
-proc eco_extract {} {
-  set spef $::env(RESULTS_DIR)/eco.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  eco_read_spef
-}
-
-proc eco_read_spef {} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/eco.spef
-  }
-}
 
 proc eco_report {label} {
   puts "eco.tcl: $label"
@@ -38,10 +21,24 @@ proc eco_report {label} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
+# ---------------------------------------------------------------------------
+# Routed timing
+# ---------------------------------------------------------------------------
+# The base variant's SPEF holds for every swap, since no wire changes. The
+# extractor is not run here: it splits wire segments in the database, and
+# a database written after it failed the routing rules and the GDS check.
 # The constraints set the port budgets against the built tree, so the
 # parasitics come first, and are read once more for the ports' loads.
-proc eco_timing {label} {
-  eco_extract
+proc eco_read_spef {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+}
+eco_read_spef
+
+# A swapped register drops out of the constraints' exceptions, so they are
+# read again after every round of swaps.
+proc eco_constraints {} {
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
   if {[info exists ::env(ECO_PRE_TCL)] && $::env(ECO_PRE_TCL) ne ""} {
@@ -49,239 +46,275 @@ proc eco_timing {label} {
   }
   set_propagated_clock [all_clocks]
   eco_read_spef
-  eco_report $label
 }
-define_process_corner -ext_model_index 0 X
+eco_constraints
+eco_report "routed database"
 
 # ---------------------------------------------------------------------------
-# Finish: held nets back, fill and result
+# Flavours
 # ---------------------------------------------------------------------------
-if {$::env(ECO_STEP) eq "finish"} {
-  set restored 0
-  foreach net [$block getNets] {
-    if {[odb::dbBoolProperty_find $net eco_held] eq "NULL"} {
+# Masters from slow to fast: RVT (_R), LVT (_L), SLVT (_SL)
+set ::flavours {R L SL}
+
+proc flavour_master {master step} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem flavour]} {
+    return ""
+  }
+  set index [expr {[lsearch $::flavours $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $::flavours]} {
+    return ""
+  }
+  set other [[ord::get_db] findMaster $stem[lindex $::flavours $index]]
+  if {$other eq "NULL" || [$other getWidth] != [$master getWidth]} {
+    return ""
+  }
+  return $other
+}
+
+proc swap {inst master} {
+  lappend ::swaps [list [$inst getName] [[$inst getMaster] getName] [$master getName]]
+  $inst swapMaster $master
+}
+
+# Cells that drive a path's data part, the launching register included
+proc data_cells {path_end} {
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    if {![$pin is_driver] || [$pin is_top_level_port]} {
       continue
     }
-    foreach copy [$net getSWires] {
-      odb::dbSWire_destroy $copy
-    }
-    $net clearSpecial
-    odb::dbProperty_destroy [odb::dbBoolProperty_find $net eco_held]
-    incr restored
-  }
-  puts "eco.tcl: $restored held nets are signal nets with their own wires again"
-  if {![design_is_routed]} {
-    error "eco.tcl: unrouted nets after the ECO"
-  }
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-  eco_timing "after the ECO"
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-  exit
-}
-
-# ---------------------------------------------------------------------------
-# Routed timing
-# ---------------------------------------------------------------------------
-eco_timing "routed database"
-
-# ---------------------------------------------------------------------------
-# Repair
-# ---------------------------------------------------------------------------
-# The global router starts from a fresh route of the placed cells, so that
-# its incremental mode reroutes only the nets that repair touches. Cells
-# that were placed before are locked in legalisation, and only new and
-# resized cells move.
-remove_fillers
-global_route -congestion_iterations 30
-global_route -start_incremental
-
-# Each net's pins with their cells' places and masters, to find what the
-# repair changed. Buffer removal and pin swaps are left out, since they
-# change nets without moving a cell.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
-      [[$inst getMaster] getName]]
-  }
-  return [lsort $pins]
-}
-set before [dict create]
-set placed [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set before [$net getName] [net_pins $net]
-  }
-}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-set ::env(SKIP_BUFFER_REMOVAL) 1
-set ::env(SKIP_PIN_SWAP) 1
-
-set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
-repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold
-
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Every net whose pins, cells or places changed loses its wires
-set changed {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
-    continue
-  }
-  lappend changed $net
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco.tcl: [llength $changed] nets changed by the repair are routed again"
-global_route -end_incremental
-
-# Read from a database, the detailed router routes every net again from
-# scratch, even one without a global route (the first ECO on this design
-# reworked the whole die, 508,411 violations at 40%). Every net that keeps
-# its wires is therefore held as a special net for the router, with a copy
-# of its wires as special wires, which the router takes as fixed shapes.
-# The copies go again after routing, and the nets' own wires stay as they
-# were. Held wires next to a changed cell left a few violations that no
-# iteration cleared, so every net with a wire within ECO_FREE_UM of a
-# changed cell is routed again too.
-set keep [dict create]
-foreach net $changed {
-  dict set keep [$net getName] 1
-}
-
-# Changed cells in bins of 5 um
-set dbu [$block getDbUnitsPerMicron]
-set bin [expr {5 * $dbu}]
-set margin [expr {int($::env(ECO_FREE_UM) * $dbu)}]
-set near [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name]} {
-    set old [dict get $placed $name]
-    if {$old eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    set sta_net [$pin net]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
       continue
     }
-  }
-  set box [$inst getBBox]
-  for {set x [expr {([$box xMin] - $margin) / $bin}]} {$x <= ([$box xMax] + $margin) / $bin} {incr x} {
-    for {set y [expr {([$box yMin] - $margin) / $bin}]} {$y <= ([$box yMax] + $margin) / $bin} {incr y} {
-      dict lappend near "$x $y" [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set net [sta::sta_to_db_net $sta_net]
+    if {$inst eq "NULL" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
     }
+    set name [[$inst getMaster] getName]
+    if {[string match ICG* $name] || [string match fakeram* $name] || $name eq "imc_lane"} {
+      continue
+    }
+    lappend cells [list [$inst getName] [get_full_name $pin]]
   }
+  return $cells
 }
 
-proc near_change {near bin x0 y0 x1 y1} {
-  for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
-    for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
-      if {![dict exists $near "$x $y"]} {
+# Candidates of the worst paths, collected before any swap: a swap
+# replaces the cell's timing pins, and the paths that named them go stale.
+proc candidates {side} {
+  set cells {}
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 500 \
+                      -endpoint_path_count 1 -slack_max 0] {
+    lappend cells {*}[data_cells $path_end]
+  }
+  return [lsort -unique $cells]
+}
+
+proc worst {side} {
+  return [expr {[sta::worst_slack_cmd $side] * 1e12}]
+}
+
+set ::swaps {}
+
+# ---------------------------------------------------------------------------
+# Core clock skew: flavours of the clock buffers
+# ---------------------------------------------------------------------------
+# Balanced on a global route, the routed tree came out with its partitions
+# 30 to 50 ps after the top's latest register. Each leaf driver of a late
+# group, and the buffers in front of a partition pin, take the faster
+# flavour; the leaf driver of an early group takes the slower one. Sinks
+# are read as the clock balance reads them, partitions at their pin's
+# arrival plus the insertion of the partition's slow view.
+if {[info exists ::env(ECO_CLOCK_WINDOW_PS)] && $::env(ECO_CLOCK_WINDOW_PS) ne ""} {
+  set view [open $::env(LANE_VIEWS)/imc_lane_slow.lib]
+  set text [read $view]
+  close $view
+  if {![regexp {pin\("core_clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> inside]} {
+    error "eco.tcl: no max_clock_tree_path for core_clk in the partition's slow view"
+  }
+
+  # Leaf groups: each driver of core_clk sinks with the sinks' latest arrival
+  proc clock_groups {inside} {
+    set groups {}
+    set queue [list [[ord::get_db_block] findNet core_clk]]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {$net eq "NULL"} {
         continue
       }
-      foreach box [dict get $near "$x $y"] {
-        lassign $box bx0 by0 bx1 by1
-        if {$x0 <= $bx1 && $bx0 <= $x1 && $y0 <= $by1 && $by0 <= $y1} {
-          return 1
+      set driver ""
+      set latest ""
+      foreach term [$net getITerms] {
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$term getMTerm] getName]
+        if {[$term isOutputSignal]} {
+          set driver $inst
+          continue
         }
+        if {([string match BUF* $master] || [string match HB* $master]) && $pin eq "A"} {
+          lappend queue [[$inst findITerm Y] getNet]
+          continue
+        }
+        if {[string match ICG* $master] && $pin eq "CLK"} {
+          lappend queue [[$inst findITerm GCLK] getNet]
+          continue
+        }
+        set sta_pin [sta::find_pin "[$inst getName]/$pin"]
+        if {$sta_pin eq "NULL" || $sta_pin eq ""} {
+          continue
+        }
+        set arrival [get_property $sta_pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+          continue
+        }
+        if {$master eq "imc_lane"} {
+          set arrival [expr {$arrival + $inside}]
+        } elseif {![string match *DFF* $master] && ![string match SDF* $master]
+                  && ![string match fakeram* $master]} {
+          continue
+        }
+        if {$latest eq "" || $arrival > $latest} {
+          set latest $arrival
+        }
+      }
+      if {$latest ne "" && $driver ne ""} {
+        lappend groups [list [$driver getName] $latest]
       }
     }
+    return $groups
   }
-  return 0
-}
 
-set held {}
-set freed 0
-set paths [odb::new_dbWirePathItr]
-set path [odb::new_dbWirePath]
-set path_shape [odb::new_dbWirePathShape]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $keep [$net getName]]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  set boxes {}
-  set vias {}
-  set close 0
-  odb::dbWirePathItr_begin $paths $wire
-  while {!$close && [odb::dbWirePathItr_getNextPath $paths $path]} {
-    while {[odb::dbWirePathItr_getNextShape $paths $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[near_change $near $bin [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-        set close 1
-        break
-      }
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set point [odb::dbWirePathShape_point_get $path_shape]
-        lappend vias [list $via [$point x] [$point y]]
+  set window $::env(ECO_CLOCK_WINDOW_PS)
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set groups [clock_groups $inside]
+    set arrivals [lsort -real [lmap group $groups {lindex $group 1}]]
+    set low [lindex $arrivals 0]
+    set high [lindex $arrivals end]
+    set middle [expr {($low + $high) / 2}]
+    puts [format "eco.tcl: clock pass %d, %d leaf groups from %.1f to %.1f ps" \
+      $pass [llength $groups] $low $high]
+    if {$high - $low <= $window} {
+      break
+    }
+    set swapped 0
+    foreach group $groups {
+      lassign $group name arrival
+      set inst [$block findInst $name]
+      if {$arrival > $middle + $window / 2} {
+        set step 1
+      } elseif {$arrival < $middle - $window / 2} {
+        set step -1
       } else {
-        lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        continue
+      }
+
+      # A late group takes the whole chain of single buffers in front of
+      # its driver, such as the delay buffers of a partition pin
+      set chain [list $inst]
+      while {$step == 1} {
+        set input [[lindex $chain end] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+          break
+        }
+        set feeder ""
+        set loads 0
+        foreach term [[$input getNet] getITerms] {
+          if {[$term isOutputSignal]} {
+            set feeder [$term getInst]
+          } else {
+            incr loads
+          }
+        }
+        if {$feeder eq "" || $loads != 1 || ![string match BUF* [[$feeder getMaster] getName]]} {
+          break
+        }
+        lappend chain $feeder
+      }
+      foreach member $chain {
+        set other [flavour_master [$member getMaster] $step]
+        if {$other ne ""} {
+          swap $member $other
+          incr swapped
+        }
       }
     }
+    if {$swapped == 0} {
+      break
+    }
   }
-  if {$close} {
-    odb::dbWire_destroy $wire
-    incr freed
+}
+
+# ---------------------------------------------------------------------------
+# Setup and slew: faster flavours
+# ---------------------------------------------------------------------------
+for {set pass 1} {$pass <= 6 && [worst max] < 0} {incr pass} {
+  puts [format "eco.tcl: setup pass %d at %.1f ps" $pass [worst max]]
+  foreach cell [candidates max] {
+    set inst [$block findInst [lindex $cell 0]]
+    set faster [flavour_master [$inst getMaster] 1]
+    if {$faster ne ""} {
+      swap $inst $faster
+    }
+  }
+  eco_constraints
+}
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} {
     continue
   }
-  $net clearGuides
-  set copy [odb::dbSWire_create $net ROUTED]
-  foreach entry $vias {
-    lassign $entry via x y
-    odb::dbSBox_create $copy $via $x $y NONE
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
   }
-  foreach entry $boxes {
-    lassign $entry layer x0 y0 x1 y1
-    odb::dbSBox_create $copy $layer $x0 $y0 $x1 $y1 NONE
+  set faster [flavour_master [$inst getMaster] 1]
+  if {$faster ne ""} {
+    swap $inst $faster
   }
-  $net setSpecial
-  odb::dbBoolProperty_create $net eco_held 1
-  lappend held $net
 }
-puts "eco.tcl: $freed nets near a changed cell are routed again"
-puts "eco.tcl: [llength $held] nets held as special nets while the changed ones are routed"
 
 # ---------------------------------------------------------------------------
-# Detailed route of the changed nets
+# Hold: slower flavours where setup can take it
 # ---------------------------------------------------------------------------
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
-set left 0
-if {[file exists $::env(REPORTS_DIR)/5_eco_drc.rpt]} {
-  set report [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
-  set left [regexp -all -line {^violation type:} [read $report]]
-  close $report
+# A cell is swapped only where its setup slack, read before the round,
+# keeps ECO_SETUP_MARGIN, which covers the slower flavour's own delay.
+eco_constraints
+set setup_margin [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}]
+for {set pass 1} {$pass <= 6 && [worst min] < 0} {incr pass} {
+  puts [format "eco.tcl: hold pass %d at %.1f ps" $pass [worst min]]
+  set chosen {}
+  foreach cell [candidates min] {
+    lassign $cell name output
+    set slack [get_property [sta::find_pin $output] slack_max]
+    if {[string is double -strict $slack] && $slack >= $setup_margin} {
+      lappend chosen $name
+    }
+  }
+  set swapped 0
+  foreach name $chosen {
+    set inst [$block findInst $name]
+    set slower [flavour_master [$inst getMaster] -1]
+    if {$slower ne ""} {
+      swap $inst $slower
+      incr swapped
+    }
+  }
+  eco_constraints
+  if {$swapped == 0} {
+    break
+  }
 }
-puts "eco.tcl: $left router violations left"
 
-orfs_write_db $::env(RESULTS_DIR)/6_0_eco.odb
+puts "eco.tcl: [llength $::swaps] flavour swaps"
+foreach entry $::swaps {
+  puts "eco.tcl: swap [join $entry { }]"
+}
+eco_report "after the swaps"
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -155,10 +155,9 @@ if [ "$stage" = eco ]; then
     rm -rf "$eco_results"
     mkdir -p "$eco_results"
     cp "$results/5_route.sdc" "$eco_results/6_final.sdc"
-    orfs run FLOW_VARIANT=eco RUN_SCRIPT="$project/flow/common/eco.tcl" ECO_STEP=route \
-        ECO_SOURCE="$results/6_final.odb" RUN_LOG_NAME_STEM=6_0_eco >"$log" 2>&1
-    orfs run FLOW_VARIANT=eco RUN_SCRIPT="$project/flow/common/eco.tcl" ECO_STEP=finish \
-        RUN_LOG_NAME_STEM=6_0_eco_finish >>"$log" 2>&1
+    orfs run FLOW_VARIANT=eco RUN_SCRIPT="$project/flow/common/eco.tcl" \
+        ECO_SOURCE="$results/6_final.odb" ECO_SPEF="$results/6_final.spef" \
+        RUN_LOG_NAME_STEM=6_0_eco >"$log" 2>&1
     orfs FLOW_VARIANT=eco do-6_report do-gds >>"$log" 2>&1
 elif [ "$stage" = abstract ]; then
     # One corner per session, from constraints without a driving cell

@@ -114,10 +114,10 @@ export ADDITIONAL_GDS   = $(PROJECT_DIR)/build/flow/imc_lane/results/asap7/imc_l
 # ---------------------------------------------------------------------------
 # ECO
 # ---------------------------------------------------------------------------
-# Repair of what the routed timing reports, on the routed database
+# Flavour swaps on the routed database, which keep every wire
 export ECO_PRE_TCL      = $(LEVEL_DIR)/partition_derate.tcl
-export ECO_ROUTE_ITERATIONS = 30
-export ECO_FREE_UM      = 2.0
+export ECO_SETUP_MARGIN = 25
+export ECO_CLOCK_WINDOW_PS = 40
 
 # ---------------------------------------------------------------------------
 # Views

@@ -223,9 +223,9 @@ for {set phase 0} {$phase < 8} {incr phase} {
   lappend ports "acq_overrange\[$phase\]"
   lassign [dict get $column_logic $phase] from to
   set lane_west [lindex $lane_x $phase]
-  set from [expr {max(min($from, $to), $lane_west)}]
-  set to [expr {min(max($from, $to), $lane_west + $lane_width)}]
-  place_edge_pins $ports M5 $die_height $from $to
+  set low [expr {max(min($from, $to), $lane_west)}]
+  set high [expr {min(max($from, $to), $lane_west + $lane_width)}]
+  place_edge_pins $ports M5 $die_height $low $high
   lappend placed {*}$ports
 }
 

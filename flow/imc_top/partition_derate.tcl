@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
 # partition_derate.tcl
-# Early derate of the partition views for hold repair
+# Early derate and hold margin of the partition views for repair
 # ---------------------------------------------------------------------------
 # The partition's timing view gives its late clock-to-output for hold too.
 # Its arcs are derated on the early side by the smallest early-to-late
@@ -20,3 +20,9 @@ foreach corner {slow fast} {
 set partition_early [expr {0.95 * $early_ratio}]
 set_timing_derate -early -cell_delay $partition_early [get_lib_cells */imc_lane]
 puts [format "partition_derate.tcl: partition arcs derated to %.3f on the early side" $partition_early]
+
+# Hold into the partitions read 19 ps worse routed than on the global
+# route's parasitics (-13.3 ps at FF on the third top, with the repair's
+# 15 ps margin met), so their clock pins carry 25 ps more hold
+# uncertainty than the constraints' 10 ps in the top's repair.
+set_clock_uncertainty -hold 35 [get_pins u_lane*/core_clk]
