@@ -70,17 +70,30 @@ checks-imc_top: imc_top-eco
 checks: checks-imc_lane checks-imc_top
 
 # ---------------------------------------------------------------------------
-# Sign-off of both levels, partition first, then the own checks
+# Sign-off of both levels, then the own checks
 # ---------------------------------------------------------------------------
-# Every level is built first, views included. A failing level does not
-# stop the next, and the target fails if any did.
-signoff: imc_lane-abstract imc_top-abstract
-	status=0; \
-	signoff run signoff/imc_lane.toml --out build/signoff/imc_lane || status=1; \
-	signoff run signoff/imc_top.toml --out build/signoff/imc_top || status=1; \
-	bash checks/run_all.sh imc_lane || status=1; \
-	bash checks/run_all.sh imc_top || status=1; \
-	exit $$status
+# Each level is signed off and checked as soon as its views are built, so
+# that the partition's sign-off runs while the top is still in layout. A
+# failing level does not stop the other (-k), and the target fails if any
+# did.
+.PHONY: signoff-all signoff-imc_lane signoff-imc_top run-checks-imc_lane run-checks-imc_top
+
+signoff:
+	$(MAKE) -k -j4 signoff-all
+
+signoff-all: signoff-imc_lane signoff-imc_top run-checks-imc_lane run-checks-imc_top
+
+signoff-imc_lane: imc_lane-abstract
+	signoff run signoff/imc_lane.toml --out build/signoff/imc_lane
+
+signoff-imc_top: imc_top-abstract
+	signoff run signoff/imc_top.toml --out build/signoff/imc_top
+
+run-checks-imc_lane: imc_lane-abstract
+	bash checks/run_all.sh imc_lane
+
+run-checks-imc_top: imc_top-abstract
+	bash checks/run_all.sh imc_top
 
 clean:
 	rm -rf build/*

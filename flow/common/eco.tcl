@@ -262,13 +262,38 @@ for {set pass 1} {$pass <= 6 && [worst max] < 0} {incr pass} {
   }
   eco_constraints
 }
+# The report names the pin with the slow transition, mostly a load; the
+# cell that sets it drives that pin's net. The routed estimate read 10 ps
+# under sign-off's extraction at one pin of the fourth top (0.334 ns against
+# 0.32 there), so the limit is tightened by a tenth for this step alone.
+set_max_transition [expr {0.9 * $::env(ECO_MAX_TRANSITION_PS)}] [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
+set slew_drivers {}
 foreach line [split $slew_report "\n"] {
-  if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
     continue
   }
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    continue
+  }
+  set net [$pin net]
+  if {$net eq "NULL" || $net eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    if {[$driver is_top_level_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne "imc_lane"} {
+      lappend slew_drivers [$inst getName]
+    }
+  }
+}
+foreach name [lsort -unique $slew_drivers] {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     continue
@@ -278,6 +303,8 @@ foreach line [split $slew_report "\n"] {
     swap $inst $faster
   }
 }
+puts "eco.tcl: [llength [lsort -unique $slew_drivers]] drivers of slow transitions"
+eco_constraints
 
 # ---------------------------------------------------------------------------
 # Hold: slower flavours where setup can take it

@@ -118,6 +118,8 @@ export ADDITIONAL_GDS   = $(PROJECT_DIR)/build/flow/imc_lane/results/asap7/imc_l
 export ECO_PRE_TCL      = $(LEVEL_DIR)/partition_derate.tcl
 export ECO_SETUP_MARGIN = 25
 export ECO_CLOCK_WINDOW_PS = 40
+# Data transition limit of the sign-off's electrical check, in ps
+export ECO_MAX_TRANSITION_PS = 320
 
 # ---------------------------------------------------------------------------
 # Views
