@@ -33,6 +33,8 @@ lane   final   extracted   36.2        0           6.0         0         0    54
 top    place   placement   45.3        0           -14.6       n/a       n/a  51.8%  top_route_first
 top    final   extracted   -3.8        -4.9        -12.6       0         0    52.2%  top_route_first
 top    final   extracted   -12.8       -33.2       -10.4       0         0    52.4%  top_route_second
+top    final   extracted   -14.9       -41.2       -7.8        0         0    52.4%  top_route_fourth
+top    eco     extracted   7.8         0           -7.8        0         0    52.4%  top_route_fourth
 =====  ======  ==========  ==========  ==========  ==========  ========  ===  =====  ==========================
 
 

@@ -16,16 +16,16 @@ imc_lane,timed_endpoints,6596
 imc_lane,wire_length_um,56548
 imc_top,bench_cycles,2994
 imc_top,bench_samples_per_cycle,8
-imc_top,cell_area_um2,4714.88
+imc_top,cell_area_um2,4760.33
 imc_top,core_area_um2,93655.4
 imc_top,die_area_um2,97193.8
 imc_top,excepted_endpoints,412
 imc_top,exceptions,17
-imc_top,hold_slack_ns,-0.003182
+imc_top,hold_slack_ns,0.001136
 imc_top,max_delays_ns,1
 imc_top,period_ns,1
-imc_top,power_mw,110.983
-imc_top,setup_slack_ns,-0.012824
+imc_top,power_mw,112.049
+imc_top,setup_slack_ns,0.007789
 imc_top,synth_cells,32001
-imc_top,timed_endpoints,19650
-imc_top,wire_length_um,587379
+imc_top,timed_endpoints,19712
+imc_top,wire_length_um,586521

@@ -13,7 +13,7 @@ estimator and the acquisition interface.
 
 ![Routed top level: partitions, SRAMs, channels and pins](runs/imc_top_layout.png)
 
-The picture is the third routed top, drawn by `flow/common/picture.py`
+The picture is the fourth routed top, drawn by `flow/common/picture.py`
 (`make pictures`). The specification is `doc/specification.rst`, the ports
 and registers are in `doc/interface.rst`, the review table of the plan is in
 `doc/design_review.rst`, and `doc/integration.rst` holds the notes for chip
@@ -24,50 +24,52 @@ integration.
 The RTL is frozen at commit `826b608` (specification, section 13). Both
 levels are routed to GDS, and `make views` builds the hand-off views.
 Release 1.0 is not marked: the one `make signoff` from a clean checkout
-that it needs has not completed (see Open).
+that it needs has not been run to its end (see Open).
 
 - **`imc_lane` is signed off**: SIGNOFF PASS, 27 checks passed
   (`runs/imc_lane_signoff.txt`), and at a release run SIGNOFF PASS with
   28 of 30 mutants and 19 of 20 control mutants. All 11 of the project's
   own checks pass on it (`runs/imc_lane_checks.txt`).
-- **`imc_top` is not signed off.** The third routed top, with the clock tree
-  balanced on global-route parasitics, was routed with flow `c9c4a0c` (`runs/top_route_third.rst`). The ECO
-  stage of this commit, run on that database, leaves only the clock slew
-  at TT failing: 28 checks pass, DRC, LVS, routing rules, slack, data slew
-  and port skew among them. Every open miss stands in `signoff/pending`.
+- **`imc_top` is not signed off.** The fourth routed top was built by
+  `make` with the flow of commit `5864652` and the ECO stage of this
+  commit (`runs/top_route_fourth.rst`). Its sign-off gives SIGNOFF OPEN:
+  29 checks pass, DRC, LVS, routing rules, slack, data slew, port skew and
+  the record among them, and the clock slew at TT is open
+  (`runs/imc_top_signoff.txt`). Every open
+  miss stands in `signoff/pending`.
 
 The table compares the targets with the measured results, each with the
 run that gave it. Partition figures come from its routed database of
-commit `c82248b` (RTL `826b608`). Top figures come from the third routed
-run, with the flow of commit `c9c4a0c` and the ECO stage named in each
-row (`runs/top_route_third.rst`). Figures at the top rest on the
-partition's timing views and the SRAMs' typical-only views, except the
-flat ones, so they are estimates.
+commit `c82248b` (RTL `826b608`). Top figures come from the fourth routed
+top: flow `5864652` to `final`, then the ECO stage of this commit
+(`runs/top_route_fourth.rst`). Figures at the top rest on the partition's
+timing views and the SRAMs' typical-only views, except the flat ones, so
+they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 8 samples per core cycle | 8.0 | sign-off bench, test=workload |
 | Latency, deskew buffer to output port | at most 11 cycles, fixed | 9 cycles (8 edges) after each of 20 resets, RTL and routed netlists | `runs/deskew_seed1.txt`, `runs/deskew_netlist_seed1.txt` |
 | Line / branch coverage | 90% / 90% | top 98.99% / 98.01%, partition 100% / 100% | `runs/imc_top_signoff.txt`, `runs/imc_lane_signoff.txt` |
-| Mutants (all / control) | 85% / 70% | top 30/30, 20/20; partition 30/30, 20/20, and 28/30, 19/20 at a release | same |
-| Sign-off verdict | SIGNOFF PASS | partition PASS; top FAIL, 28 passed, clocks failed (record fails only for the run's temporary name) | same |
-| Setup slack, SS | not negative | partition +36.2 ps; top +5.8 ps | same |
-| Hold slack, SS and FF | not negative | partition +6.0 ps; top +0.1 ps | same |
+| Mutants (all / control) | 85% / 70% | top 100% / 100%; partition 30/30, 20/20, and 28/30, 19/20 at a release | same |
+| Sign-off verdict | SIGNOFF PASS | partition PASS; top SIGNOFF OPEN, 29 passed, clocks open | same |
+| Setup slack, SS | not negative | partition +36.2 ps; top +7.8 ps | same |
+| Hold slack, SS and FF | not negative | partition +6.0 ps; top +1.1 ps | same |
 | Data slew | 320 ps | met at both levels | same |
-| Clock slew at TT | 60 ps | partition 19.9 ps; **top 89.2 ps on 26 hclk pins** | same |
-| Port skew at port registers | 50 ps | partition 8.3 ps; top 35.0 ps | same |
+| Clock slew at TT | 60 ps | partition 19.9 ps; **top 91.5 ps on 13 hclk pins** | same |
+| Port skew at port registers | 50 ps | partition 8.3 ps; top 29.6 ps | same |
 | DRC, LVS, routing rules | clean | pass at both levels | same |
-| Static drop | 1.5% per level | partition 0.37%; top 0.75% | same |
-| Core clock insertion | 600 ps | 576.1 ps (flat, SS) | `runs/imc_top_checks.txt` |
-| Core clock skew across the hierarchy | 100 ps | **101.1 ps** (SS), 86.5 ps (FF) | same |
+| Static drop | 1.5% per level | partition 0.37%; top 0.70% | same |
+| Utilization | 52% | top 52.41% | same |
+| Core clock insertion | 600 ps | **653.1 ps** (flat, SS) | `runs/imc_top_checks.txt` |
+| Core clock skew across the hierarchy | 100 ps | 73.7 ps (SS), 66.1 ps (FF) | same |
 | Core clock skew in a partition | 80 ps | 19.8 ps | same |
 | rx clock insertion / skew | 350 ps / 80 ps | 186.7 ps / 17.0 ps, every lane | same |
 | Gray pointer buses | each bit 800 ps, spread 250 ps | pass at SS and FF | same |
-| Flat timing, both modes, SS and FF | not negative | setup met; **hold -1.7 ps** (FF, func), **-27.7 ps** (FF, shift, `scan_in` into lane 4) | same |
+| Flat timing, both modes, SS and FF | not negative | setup met; hold met at SS in func; **-2.9 ps** (SS, shift), **-2.4 ps** (FF, func), **-29.7 ps** (FF, shift, `scan_in[13]` into lane 6) | same |
 | Scan shift through every chain | every chain | pass | same |
 | Four-state reset simulation | no control output unknown | pass, both levels | same |
-| Utilization / channels / SLVT | 52%, 12 um, 35% | 52.33%, 8.64 um, 0.5% | same |
-| Pins and routing over partitions | specification, section 9 | no top wire below M7 over a partition; **acquisition pins of lanes 4 to 7 misplaced** (fixed in this commit, not yet routed) | same |
+| Pins and routing over partitions | specification, section 9 | every pin on its edge and column; no top wire below M7 over a partition | same |
 
 ## Closed
 
@@ -75,7 +77,11 @@ flat ones, so they are estimates.
   hold miss of -33.4 ps out of the partitions was the check's own: the
   top's wire behind every partition pin had been dropped
   (`runs/flat_timing_parasitics.rst`).
-- Top setup, data slew and port skew meet sign-off after the ECO stage.
+- Top setup, hold, data slew and port skew meet sign-off after the ECO
+  stage; its slew step now swaps the driver of a slow net, not its load.
+- The floorplan check passes on the fourth top: every pin on its edge and
+  column, and no top wire below M7 over a partition.
+- Core clock skew across the hierarchy meets 100 ps flat (73.7 ps at SS).
 - The clock tree check judges all eight receiver clocks and fails a clock
   with no sinks; the Gray pointer report lists each bit
   (`checks/gray_pointer_report.sh`).
@@ -86,26 +92,28 @@ flat ones, so they are estimates.
 
 ## Open
 
-- **Top clock slew at TT** (89.2 ps on 26 hclk pins against 60 ps): one
-  leaf of the hclk tree spans 45 um, and flavour swaps do not reach it.
-- **Core clock skew across the hierarchy**, 101.1 ps at SS against 100 ps
-  after the ECO's clock swaps (125.8 ps as routed): the tree is balanced on
-  global-route parasitics, and routed the top's sinks come out earlier and
-  the partitions later. Three attempts are recorded (second run,
-  `runs/top_route_second.rst`; balance on global route and clock swaps,
-  `runs/top_route_third.rst`).
-- **Flat hold**: -1.7 ps at FF into partition inputs and -27.7 ps at FF in
-  shift from `scan_in` into lane 4, which the partition's view does not
-  show. The top's repair now carries 25 ps more hold uncertainty on the
-  partition clock pins; that run (the fourth) had not finished at this
-  commit.
+- **Top clock slew at TT** (91.5 ps on 13 hclk pins against 60 ps): leaf
+  buffer `clkbuf_2_0__f_hclk_regs` stands 25 um from its 13 flops, and a
+  flavour swap cannot move it. Commit `d5fd8f3` holds a post-tree step
+  that moves such leaf buffers beside their sinks; it was taken back out
+  of the flow before any run and waits for the next top run.
+- **Core clock insertion** 653.1 ps against 600 ps: the tree builder's
+  latency strings ahead of the top's registers and a partition branch,
+  lifted further by the balance to the latest sink. The removal of those
+  strings is in `d5fd8f3` with the leaf step, not run.
+- **Flat hold**: -29.7 ps at FF in shift from `scan_in[13]` into lane 6
+  (6 endpoints), -2.4 ps at FF in func and -2.9 ps at SS in shift. The
+  partition's fast view states the hold at its `scan_in[1]` within 2 ps of
+  flat timing; the gap lies in the reference register that the input delay
+  is set against (a top register at the core clock's mean arrival, 66 ps
+  before the partition's flop at FF). The 35 ps of added hold uncertainty
+  on the partition clock pins in the fourth run did not change it.
 - **ECO with new cells**: the detailed router crashed (double free) after
   routing a changed-net ECO, so the ECO stage swaps flavours only.
-- **Clean-checkout `make signoff` and release 1.0**: not completed. A run
-  started on an earlier commit was stopped when its ECO stage changed, and
-  the figures above come from stages run by hand on the databases that
-  `make` builds; the top's ECO result in particular ran outside make on the
-  third routed database.
+- **Clean-checkout `make signoff` and release 1.0**: not run to its end.
+  The fourth top was built by `make` stage by stage in the working tree,
+  not from a clean checkout. `make signoff` now signs off and checks each
+  level as soon as its views are built.
 - Weak points: the reset-pin crossings into the partitions are listed with
   scheme `other`; before the first swap after reset the outputs carry
   whatever set the banks hold; each kind of host write cancels a step in
@@ -131,5 +139,5 @@ SIGNOFF PASS counts as signed off.
 | `make pictures` | the layout pictures of both routed levels in `runs/` |
 | `make views` | hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty for func and shift at slow, fast and typical, netlist, SPEF, SDC |
 | `make checks` | the project's own checks on both routed levels (`checks/run_all.sh`) |
-| `make signoff` | both levels to their views, the whole sign-off of the partition and the top, then the own checks |
+| `make signoff` | both levels to their views; each level signed off and held to the own checks as soon as its views are built (`make -k -j4`) |
 | `make golden` | the model's golden vectors in `tests/cases` |
