@@ -84,8 +84,9 @@ if {$stage ne "3_place"} {
   set_propagated_clock [all_clocks]
 }
 if {[file exists $spef]} {
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
   set parasitics "extracted parasitics"
 } else {
   estimate_parasitics -placement

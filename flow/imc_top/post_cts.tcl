@@ -46,6 +46,104 @@ proc leaf_buffers {root_net} {
 }
 
 # ---------------------------------------------------------------------------
+# The builder's latency buffers on the core clock
+# ---------------------------------------------------------------------------
+# The builder balances its macro tree (partitions) against its register
+# tree on placement estimates by strings of delay buffers on both. In the
+# fourth top it put five ahead of the top's registers and three ahead of a
+# partition branch, and the balance on global-route parasitics then lifted
+# every sink to the latest: insertion 653 ps against 600 (flat clock tree
+# check at SS). Those strings are taken out here. The partition alignment
+# below and the balance after the global route add delay only where a
+# branch is early, on the parasitics that they measure.
+proc remove_buffer {inst} {
+  set block [ord::get_db_block]
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]] > 0} {
+    return 0
+  }
+  set loads {}
+  foreach term [$out_net getITerms] {
+    if {[$term getInst] ne $inst} {
+      lappend loads $term
+    }
+  }
+  foreach term $loads {
+    $term disconnect
+    $term connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  return 1
+}
+
+set removed 0
+foreach inst [$block getInsts] {
+  if {[regexp {^delaybuf_[0-9]+_core_clk$} [$inst getName]]} {
+    incr removed [remove_buffer $inst]
+  }
+}
+puts "post_cts.tcl: $removed latency buffers of the builder taken off the core clock"
+
+# ---------------------------------------------------------------------------
+# Leaf buffers beside their sinks
+# ---------------------------------------------------------------------------
+# The builder left some leaf buffers far from the flops that they drive:
+# in the fourth top an hclk leaf stood 25 um east of its 13 flops, and
+# their clock slew was 91 ps at TT against 60 (sign-off, clocks). Each
+# leaf buffer whose sinks lie within 40 um (half perimeter) and whose
+# centre is more than 10 um away is moved to that centre; its input wire, on a net of a few loads, takes the length.
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+      continue
+    }
+    set name [[[$term getInst] getMaster] getName]
+    if {[string match *DFF* $name] || [string match SDF* $name] || [string match ICG* $name]} {
+      lappend sinks $term
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 2 || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set sx 0.0
+  set sy 0.0
+  set xs {}
+  set ys {}
+  foreach term $sinks {
+    lassign [$term getAvgXY] found x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    lappend xs $x
+    lappend ys $y
+  }
+  # Only a compact group is followed: a spread one is served as well from
+  # where the builder put it.
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span > 40 * $dbu} {
+    continue
+  }
+  set cx [expr {$sx / [llength $sinks]}]
+  set cy [expr {$sy / [llength $sinks]}]
+  lassign [$driver getLocation] bx by
+  if {abs($cx - $bx) + abs($cy - $by) > 10 * $dbu} {
+    place_near $driver [expr {int($cx)}] [expr {int($cy)}]
+    incr moved
+  }
+}
+detailed_placement
+puts "post_cts.tcl: $moved leaf buffers moved beside their sinks"
+
+# ---------------------------------------------------------------------------
 # SRAM clock pins
 # ---------------------------------------------------------------------------
 # An SRAM clock pin takes 25 fF, fifty flops' worth, and hung on a leaf it
