@@ -26,8 +26,10 @@ mkdir -p "$build"
 exec 9>"$build/.lock"
 flock 9
 
+# ORFS's steps within a stage depend on each other by files that its
+# makefile does not name, so they run one at a time even under make -j.
 orfs() {
-    make --no-print-directory -C "$FLOW_HOME" \
+    make -j1 --no-print-directory -C "$FLOW_HOME" \
         DESIGN_CONFIG="$config" \
         WORK_HOME="$build" \
         NUM_CORES="$FLOW_CORES" \
