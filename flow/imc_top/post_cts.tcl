@@ -87,6 +87,116 @@ foreach inst [$block getInsts] {
 puts "post_cts.tcl: $removed latency buffers of the builder taken off the core clock"
 
 # ---------------------------------------------------------------------------
+# Partition trunk
+# ---------------------------------------------------------------------------
+# The builder reached the eight partition pins by a tree of its own whose
+# long, shared wires made them the core clock's latest sinks. On the first
+# global route of the fifth top the balance put four buffers (about 100 ps)
+# ahead of the whole register tree and lifted every register to the
+# partitions (653.9 ps against an insertion limit of 600). As the
+# specification's clock plan has it, the partitions get a trunk of their
+# own: from the north-centre core_clk pin down to the channel above the
+# partitions, then split in halves along that channel down to pairs of
+# pins. On placement parasitics at SS (clock wires on M5) the eight pins
+# came out within 1.3 ps of each other at 292 ps, 150 to 180 ps earlier
+# than through the builder's branch. That branch is then taken out.
+set trunk_buffer [$db findMaster BUFx12_ASAP7_75t_L]
+set port [$block findBTerm core_clk]
+set source_net [$port getNet]
+set port_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "imc_lane"} {
+    set pin [$inst findITerm core_clk]
+    lassign [$pin getAvgXY] found x y
+    lappend partition_pins [list $x $y $pin]
+  }
+}
+if {[llength $partition_pins] != 8} {
+  error "post_cts.tcl: [llength $partition_pins] partition clock pins, 8 expected"
+}
+set partition_pins [lsort -integer -index 0 $partition_pins]
+set channel_y [expr {[lindex [lindex $partition_pins 0] 1] + 6 * $dbu}]
+
+set ::trunk_count 0
+proc trunk_stage {feed x y} {
+  set name "clktrunk_$::trunk_count"
+  incr ::trunk_count
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $::trunk_buffer $name]
+  set net [odb::dbNet_create $block "clknet_$name"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  place_near $buffer $x $y
+  return $net
+}
+set ::trunk_buffer $trunk_buffer
+
+# A buffer below the pin drives the drop to the channel. In the channel
+# the pins are split in halves by x, and each half gets a buffer at its
+# centre, down to pairs of pins: every pin is the same number of stages
+# from the root and about the same wire length.
+proc trunk_split {feed pins channel_y} {
+  if {[llength $pins] == 1} {
+    set pin [lindex [lindex $pins 0] 2]
+    lappend ::trunk_old_nets [[$pin getNet] getName]
+    $pin disconnect
+    $pin connect $feed
+    return
+  }
+  set sum 0
+  foreach entry $pins {
+    incr sum [lindex $entry 0]
+  }
+  set x [expr {$sum / [llength $pins]}]
+  set net [trunk_stage $feed $x $channel_y]
+  set half [expr {[llength $pins] / 2}]
+  trunk_split $net [lrange $pins 0 [expr {$half - 1}]] $channel_y
+  trunk_split $net [lrange $pins $half end] $channel_y
+}
+
+set ::trunk_old_nets {}
+set top_net [trunk_stage $source_net $port_x [expr {$port_y - 4 * $dbu}]]
+trunk_split $top_net $partition_pins $channel_y
+
+# The builder's branch that drove the pins, now without loads. Nets are
+# followed by name, since a destroyed net's handle is not valid.
+set taken 0
+set queue $::trunk_old_nets
+while {[llength $queue] > 0} {
+  set net [$block findNet [lindex $queue 0]]
+  set queue [lrange $queue 1 end]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads 0
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set feed [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr taken
+  if {$feed ne "NULL"} {
+    lappend queue [$feed getName]
+  }
+}
+detailed_placement
+puts "post_cts.tcl: partition trunk of $::trunk_count buffers, $taken buffers of the builder's branch taken out"
+
+# ---------------------------------------------------------------------------
 # Leaf buffers beside their sinks
 # ---------------------------------------------------------------------------
 # The builder left some leaf buffers far from the flops that they drive:
