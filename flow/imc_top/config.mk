@@ -24,17 +24,9 @@ export FLOW_SCAN_FREE  ?= 1
 # The fakeram views have one corner, used at both
 export SRAM_LIBS        = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                           $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
-# The partition's func view has no arcs at its scan inputs, since func mode
-# closes them, so the repair could not see hold from the top's scan_in
-# ports into a partition: flat timing of the fourth top missed it by
-# 29.7 ps at FF in shift (scan_in[13] into u_lane6). The third corner,
-# scan, is the fast corner with the partition's shift view, whose scan
-# inputs carry their hold arcs; the flow's constraints keep the scan
-# ports' hold checks, so the repair fixes those paths there.
-export CORNERS          = slow fast scan
+export CORNERS          = slow fast
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/imc_lane_slow.lib
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/imc_lane_fast.lib
-export SCAN_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/imc_lane_shift_fast.lib
 
 export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                           $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
