@@ -13,7 +13,11 @@ project=$(pwd)
 output=${1:-runs/gray_pointer_report.txt}
 results=build/flow
 lane_base=$results/imc_lane/results/asap7/imc_lane/base
-top_base=$results/imc_top/results/asap7/imc_top/base
+# The top's finished database is the ECO variant where the flow has one,
+# as in run_sta.sh, which reads the same files
+top_variant=base
+grep -q '^# ECO$' flow/imc_top/config.mk && top_variant=eco
+top_base=$results/imc_top/results/asap7/imc_top/$top_variant
 work=build/checks/gray_pointer_report
 mkdir -p "$work" || exit 1
 draft=$work/report.txt

@@ -9,13 +9,12 @@ is reached over AHB-Lite on the west edge. The block routes signals on M2 to
 M7, and its supply pins are its M7 straps. The eight lane partitions are
 hardened inside it, so the chip sees one macro.
 
-Figures in these notes come from the second routed top (flow of commit
-``d6f37c6``, RTL of ``826b608``, record ``runs/top_route_second.rst``) and from
-the signed-off partition (flow of commit ``c82248b``,
-``runs/lane_signoff_pass.rst``). The top is not signed off, so its figures
-will change with the final runs. Each table names the run or record that
-gave its figures, and the integrator takes the figures of the final runs from
-the same places.
+Figures in these notes come from release 1.0: the sixth routed top, built
+by one ``make signoff`` from a clean checkout of commit ``5b858a3`` (RTL of
+``826b608``, record ``runs/top_route_sixth.rst``), with the signed-off
+partition of the same run, whose databases are byte for byte those of
+``runs/lane_signoff_pass.rst``. The top is not signed off (section 8).
+Each table names the run or record that gave its figures.
 
 
 1 Outline and pins
@@ -54,9 +53,8 @@ from the GDS of each level.
 -----------
 
 The pins of the top are listed below by edge, with their layer and their
-positions along the edge. The positions were read from the DEF of the second
-routed top, in um from the die's lower left corner, and they move with the
-pin placement of the final run.
+positions along the edge. The positions were read from the DEF of the
+release 1.0 top, in um from the die's lower left corner.
 
 =======  ==================================================  =====  ==============================================
 Edge     Ports                                               Layer  Position
@@ -65,15 +63,13 @@ south    ``rx<n>_clk``, ``rx<n>_rst_n``, ``rx<n>_data``,     M5     below partit
          ``rx<n>_marker``, ``rx<n>_valid``                          to 70.04 + 63.936 n (28 pins per lane)
 south    ``scan_in[2n]``, ``scan_in[2n+1]``,                 M5     below partition n, west of its lane pins
          ``scan_out[2n]``, ``scan_out[2n+1]``
-south    ``scan_out[16]``                                    M5     x 18.97, below partition 0 (misplaced,
-                                                                    see section 8)
 north    ``acq_data[16p+15:16p]``, ``acq_overrange[p]``      M5     above the column of partition p, x 38.17
-                                                                    to 500.60 for all eight
+                                                                    to 500.75 for all eight
 north    ``core_clk``, ``core_rst_n``, ``acq_valid``,        M5     centre, x 264.83 to 271.84
          ``acq_record_active``
-west     ``hclk``, ``hresetn``, AHB-Lite ports, ``irq``      M4     y 73.93 to 170.84
-west     ``scan_en``, ``test_mode``, ``scan_in[18:16]``,     M4     y 171.90 to 178.24
-         ``scan_out[18:17]``
+west     ``hclk``, ``hresetn``, AHB-Lite ports, ``irq``      M4     y 73.93 to 169.88
+west     ``scan_en``, ``test_mode``, ``scan_in[18:16]``,     M4     y 170.94 to 178.24
+         ``scan_out[18:16]``
 =======  ==================================================  =====  ==============================================
 
 Every input from the lanes and the acquisition side is registered beside its
@@ -89,25 +85,27 @@ The port budgets are given in section 1.5 of the interface.
 
 The clocks and their insertion from the top pin to the flops are listed below.
 The insertion was measured flat across the hierarchy with extracted
-parasitics by the project's clock tree check on the second routed top
-(``runs/imc_top_checks.txt``).
+parasitics by the project's clock tree check on the release 1.0 top
+(``runs/imc_top_checks.txt``). The ``hclk`` figures are the sign-off's mean
+clock arrival (``clock_arrival_hclk``), as the clock tree check does not
+measure ``hclk``.
 
 ===============  ==========================  =======  ==========================  ==========================
 Clock            Pin                         Period   Insertion, SS               Insertion, FF
 ===============  ==========================  =======  ==========================  ==========================
-``core_clk``     north centre, x 267.85      1.0 ns   349.1 to 525.9 ps           211.0 to 327.4 ps
-``rx<n>_clk``    south, below partition n    2.0 ns   164.7 to 181.2 ps (lane 0)  98.4 to 104.2 ps (lane 0)
-``hclk``         west, y 90.83               4.0 ns   not measured                not measured
+``core_clk``     north centre, x 267.85      1.0 ns   503.2 to 596.8 ps           297.8 to 371.4 ps
+``rx<n>_clk``    south, below partition n    2.0 ns   169.6 to 186.7 ps, each n   100.9 to 107.3 ps, each n
+``hclk``         west, y 90.64               4.0 ns   mean 248.1 ps               mean 154.2 ps
 shift clock      every clock pin             10 ns    as in func                  as in func
 ===============  ==========================  =======  ==========================  ==========================
 
 ``core_clk`` must be frequency locked to the lane clocks at exactly twice
 their frequency, and each ``rx<n>_clk`` is treated as asynchronous to every
 other clock. ``hclk`` is unrelated to both. The core clock skew across the
-hierarchy is 176.8 ps at SS against the specification's 100 ps, which is one
-of the top's open misses. The check measured only ``rx0_clk`` at the top. The
-other lane clocks run in identical partitions from identical pins and were not
-measured.
+hierarchy is 93.6 ps at SS and 73.6 ps at FF against the specification's
+100 ps, and 19.8 ps within each partition. The partition pins hang on a
+trunk of their own from the ``core_clk`` pin (``flow/imc_top/post_cts.tcl``).
+All eight lane clocks were measured.
 
 2.2 Receiver clock of the acquisition interface
 -----------------------------------------------
@@ -116,12 +114,29 @@ The acquisition outputs carry 0.65 ns of output delay and
 ``acq_record_active`` 0.65 ns of input delay. Both are referenced to the mean
 clock arrival at the block's 138 acquisition port registers, so the
 receiver's flops must be clocked from the chip's core tree at that same
-arrival. In the second routed top the mean is 399.6 ps after the ``core_clk``
-pin at SS (sign-off clocks check, ``runs/imc_top_signoff.txt``), and the
-arrivals at the port registers spread by up to 51.5 ps from it against the
-specification's 50 ps. The mean at FF was not recorded. Any difference between
+arrival. In the release 1.0 top the sign-off's mean core clock arrival
+(``clock_arrival_core_clk``) is 512.3 ps after the ``core_clk`` pin at SS,
+379.8 ps at TT and 304.2 ps at FF, and the arrivals at the port registers
+spread by up to 27.2 ps from the mean against the specification's 50 ps
+(sign-off clocks check, ``runs/imc_top_signoff.txt``). Any difference between
 the receiver's clock and this mean comes out of the 0.35 ns (the 1.0 ns period
 less the 0.65 ns budget) that is left to the receiver for its flop and wire.
+
+2.3 Gray pointer buses
+----------------------
+
+Each partition's elastic buffer passes a 5-bit Gray write pointer from
+``rx<n>_clk`` to ``core_clk`` and a read pointer back, 16 buses in the
+block. The specification (section 10.1) bounds each bit's arrival at its
+first synchronizer stage to 800 ps and the spread between bits to 250 ps.
+``runs/gray_pointer_report.txt`` gives every bit of every bus in its eight
+placements, each against its own clock tree: the late arrival at the D pin
+of the first synchronizer stage, counted from the launching edge at the
+top's ``rx<n>_clk`` or ``core_clk`` pin, so that the launch tree counts,
+read flat with extracted parasitics by ``checks/gray_pointer_report.sh``.
+On the release 1.0 top every bus passes at SS and FF. The latest bits are
+the read pointers, 706.6 ps at SS, with a spread of 26.5 ps; the write
+pointers arrive at 261.4 to 293.6 ps at SS.
 
 
 3 Resets
@@ -207,14 +222,13 @@ Top chains 0 and 1                  core         1,703   west, bits 16, 17
 Top chain 2                         ``hclk``     119     west, bit 18
 ==================================  ===========  ======  ================
 
-The scan shift check flushed a pattern through all 19 chains of the second
-routed top, 16,437 flops in all (``runs/imc_top_checks.txt``). The split per
-chain is that of the first routed layout. It agrees with the second, whose
-partitions have 460 ``rx_clk`` and 1,162 core clock sinks, four of them
-synchronizer first stages without a scan twin, and whose top has 3,525 scan
-flops. The lengths follow the placement and can change with it. Flat timing
-in ``shift`` read hold at -33.4 ps at SS (``runs/imc_top_checks.txt``), with
-the split parasitics that section 8 describes, and has not been read again.
+The scan shift check flushed a pattern through all 19 chains of the
+release 1.0 top, 16,437 flops in all, with the lengths in the table
+(``runs/imc_top_checks.txt``). The partitions have 460 ``rx_clk`` and 1,162
+core clock sinks, four of them synchronizer first stages without a scan
+twin, and the top has 3,525 scan flops. Flat timing in ``shift`` meets hold
+at SS and misses it by 18.2 ps at FF from ``scan_in[1]``, ``[3]``, ``[5]``
+and ``[7]`` into lanes 0 to 3 (section 8).
 
 
 6 Supplies
@@ -230,15 +244,15 @@ measured drops are listed below.
 Level       Limit    Measured    Power taken                                    Run
 ==========  =======  ==========  =============================================  ============================
 imc_lane    1.5%     0.37%       its own cells                                  ``runs/lane_signoff_pass.rst``
-imc_top     1.5%     1.03%       its cells, and each SRAM's Liberty power plus  sign-off ir check of the
-                                 3 mW                                           second routed top
+imc_top     1.5%     0.77%       its cells, and each SRAM's Liberty power plus  sign-off ir check of the
+                                 3 mW                                           release 1.0 top
 ==========  =======  ==========  =============================================  ============================
 
-The block's drop is therefore the sum, 1.40% of the supply, and the chip
+The block's drop is therefore the sum, 1.14% of the supply, and the chip
 grid's own drop comes on top of it. The top's figure comes from the report of
 its sign-off run, which ``runs/imc_top_signoff.txt`` lists as a pass. The
-power at the sustained workload is 110.98 mW (sign-off figure of the second
-routed top, ``runs/signoff.csv``). It rests on the SRAMs' typical-only Liberty
+power at the sustained workload is 111.9 mW (sign-off figure of the release
+1.0 top, ``runs/top_route_sixth.rst``). It rests on the SRAMs' typical-only Liberty
 views and is an estimate.
 
 
@@ -282,7 +296,11 @@ File                             Level     Mode, corner  Built by               
 ``imc_lane_func_fast.lib``       lane      func, FF      ``write_timing_model``              as the line above
 ``imc_lane_func_typical.lib``    lane      func, TT      ``write_timing_model``              used by the top's typical views only
 ``imc_lane_shift_slow.lib``      lane      shift, SS     ``write_timing_model``              not used and not checked
-``imc_lane_shift_fast.lib``      lane      shift, FF     ``write_timing_model``              not used and not checked
+``imc_lane_shift_fast.lib``      lane      shift, FF     ``write_timing_model``              read by the release's flow in its scan
+                                                                                             corner, whose timer dropped the arcs
+                                                                                             that the func view lacks
+                                                                                             (``runs/top_route_fifth.rst``);
+                                                                                             not checked
 ``imc_lane_shift_typical.lib``   lane      shift, TT     ``write_timing_model``              not used and not checked
 ``imc_lane.v``                   lane      all           flow final stage                    sign-off equivalence and gate simulation,
                                                                                              pass (``runs/imc_lane_signoff.txt``)
@@ -303,24 +321,23 @@ own layout in their place.
 8 What was not checked
 ======================
 
-The items below were not checked, or were checked and missed, at the time of
-the second routed top. Each is written down with its figure and the run that
+The items below were not checked, or were checked and missed, on the
+release 1.0 top. Each is written down with its figure and the run that
 gave it.
 
-* The top is not signed off. Sign-off failed on setup (-12.8 ps at 5
-  endpoints), hold at SS (-3.2 ps at 4 endpoints), data slew (8 pins over
-  320 ps), clock slew at TT (151 ps on 81 flops) and port skew (51.5 ps)
-  (``runs/imc_top_signoff.txt``). Every miss stands in ``signoff/pending``.
-* Flat timing of the top first read hold misses of 33.4 ps at SS and 31.1 ps
-  at FF from the partitions' ``out_data`` to the acquisition registers
-  (``runs/imc_top_checks.txt``). The check had lost the top's wire behind
-  every partition output. Read again from one stitched SPEF, the second
-  routed top misses flat hold by 3.2 ps at SS on the 4 endpoints that
-  sign-off reports and by 6.4 ps at FF at nine registers of ``u_lane3``'s
-  coefficient input, which the top's timing on the partition's view had met,
-  and ``out_data`` to ``acq_data`` meets hold by 12.5 ps
-  (``runs/flat_timing_parasitics.rst``). The ``shift`` mode was not read
-  again.
+* The top is not signed off. Sign-off failed on hold at FF (-7.6 ps at 2
+  endpoints inside the top, ``u_estimator.time_signs`` into the scan input
+  of ``u_acq.acq_data[86]`` and into ``u_loader.coef_return[122]``) and on
+  data slew (one pin, ``_53231_/A``, at 321.1 ps against 320); its clocks
+  check failed only on a pending row that the run had met
+  (``runs/imc_top_signoff.txt``, ``runs/top_route_sixth.rst``). Both misses
+  stand in ``signoff/pending``.
+* Flat timing across the hierarchy meets setup in both modes and hold at SS.
+  At FF it misses hold by 7.6 ps in func (the two endpoints above) and by
+  18.2 ps in shift, from ``scan_in[1]``, ``[3]``, ``[5]`` and ``[7]`` into
+  the scan input of ``u_fir.product_sum[126]`` in lanes 0 to 3
+  (``runs/imc_top_checks.txt``). The top's own timing cannot see the shift
+  paths, because the partition's func view has no arcs at its scan inputs.
 * Every Liberty view gives one delay per clocked output arc, the late one,
   and timing at the next level reads it for hold as well. For the partition
   the early arrivals are 0.935 (SS) and 0.940 (FF) of the late ones
@@ -330,29 +347,25 @@ gave it.
 * The top's Liberty leaves flat paths out. Its shift views carry no setup or
   hold arc on ``scan_in[15:0]``, because the top is timed with the partition's
   func view in both modes, and none on ``scan_in[18]`` and ``scan_out[18]``.
-  These paths were timed only flat by the project's checks, in ``shift`` with
-  the split parasitics (section 5).
-* The top's Liberty states the clock insertion only to the partitions' pins.
-  Its ``rx<n>_clk`` insertion is 0.1 ps, where the flops are 164.7 to 181.2 ps
-  from the pin (section 2.1), and its ``core_clk`` insertion at SS is 297.7 to
-  476.0 ps, where the flops are 349.1 to 525.9 ps. These view figures were
-  read from the views that ``make views`` wrote from the second routed top.
-  Clock balancing at chip level should use the flat figures.
+  These paths were timed only flat by the project's checks, in ``shift``
+  (section 5).
+* The top's Liberty states the clock insertion only to the partitions' pins,
+  while the flops inside lie up to 186.7 ps (``rx<n>_clk``) and 596.8 ps
+  (``core_clk``) from the top's pins at SS (section 2.1). The view figures of
+  release 1.0 were not read against these. Clock balancing at chip level
+  should use the flat figures.
 * No run compares the top's Liberty or LEF views with the routed database,
   and no run uses the partition's shift views.
-* In the GDS the pin shape of ``scan_out[16]`` carries the name ``net2`` as its
-  property and that of the partition's ``scan_out[0]`` the name ``net1``, the
-  nets that their port buffers drive. Their text labels, the DEF and the
-  netlist carry the port names.
-* Four acquisition pins (lowest bit of lanes 4 to 7) sit 0.47 um west of their
-  columns, ``scan_out[16]`` is on the south edge instead of the west, and 91
-  pin-access wires below M7 reach up to 1.24 um into the partitions
-  (``runs/imc_top_checks.txt``).
-* The ``hclk`` insertion and the lane clocks other than ``rx0_clk`` were not
-  measured at the top, and the mean arrival at the acquisition registers was
-  recorded at SS only.
+* In the GDS of the second routed top the pin shape of ``scan_out[16]``
+  carried the name ``net2`` as its property and that of the partition's
+  ``scan_out[0]`` the name ``net1``, the nets that their port buffers drive;
+  their text labels, the DEF and the netlist carry the port names. The GDS
+  of release 1.0 was not read for this.
+* The ``hclk`` insertion is given only as the sign-off's mean arrival; the
+  project's clock tree check does not measure ``hclk``.
 * The deskew simulation passed on the RTL (``runs/deskew_seed1.txt``) and on
-  the routed netlists of both levels (``runs/deskew_netlist_seed1.txt``). The
+  the routed netlists of both levels of release 1.0
+  (``runs/deskew_netlist_seed1.txt``). The
   netlist run has no wire or gate delay and 5 ps on every flop and SRAM
   output, so it checks function and not timing, and its reset synchronizer
   checks ran on the RTL only.

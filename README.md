@@ -13,107 +13,114 @@ estimator and the acquisition interface.
 
 ![Routed top level: partitions, SRAMs, channels and pins](runs/imc_top_layout.png)
 
-The picture is the fourth routed top, drawn by `flow/common/picture.py`
+The picture is the routed top of release 1.0, drawn by `flow/common/picture.py`
 (`make pictures`). The specification is `doc/specification.rst`, the ports
 and registers are in `doc/interface.rst`, the review table of the plan is in
 `doc/design_review.rst`, and `doc/integration.rst` holds the notes for chip
 integration.
 
-## Status
+## Release 1.0
 
-The RTL is frozen at commit `826b608` (specification, section 13). Both
-levels are routed to GDS, and `make views` builds the hand-off views.
-Release 1.0 is not marked: the one `make signoff` from a clean checkout
-that it needs has not been run to its end (see Open).
+Release 1.0 is the flow of commit `5b858a3`, with the RTL frozen at commit
+`826b608` (specification, section 13). One `make signoff` ran in a fresh
+clone of `5b858a3` with an empty `build/`: both levels from RTL to GDS, the
+top's ECO stage included, the whole sign-off of both levels and the
+project's checks (`runs/top_route_sixth.rst`). Then `signoff run
+signoff/NAME.toml --release` ran for each level on that build, with
+`runs/signoff.csv` and `signoff/pending` as committed here (`runs/runs.rst`,
+section "Release 1.0").
 
-- **`imc_lane` is signed off**: SIGNOFF PASS, 27 checks passed
-  (`runs/imc_lane_signoff.txt`), and at a release run SIGNOFF PASS with
-  28 of 30 mutants and 19 of 20 control mutants. All 11 of the project's
-  own checks pass on it (`runs/imc_lane_checks.txt`).
-- **`imc_top` is not signed off.** The fourth routed top was built by
-  `make` with the flow of commit `5864652` and the ECO stage of this
-  commit (`runs/top_route_fourth.rst`). Its sign-off gives SIGNOFF OPEN:
-  29 checks pass, DRC, LVS, routing rules, slack, data slew, port skew and
-  the record among them, and the clock slew at TT is open
-  (`runs/imc_top_signoff.txt`). Every open
-  miss stands in `signoff/pending`.
+- **`imc_lane` is signed off**: SIGNOFF PASS, 28 checks passed
+  (`runs/imc_lane_signoff.txt`), and SIGNOFF PASS at its release run
+  (`runs/imc_lane_release.txt`). All 11 of the project's own checks pass
+  (`runs/imc_lane_checks.txt`).
+- **`imc_top` is not signed off.** Its sign-off gave SIGNOFF FAIL with 27
+  checks passed; failed: slack (hold -7.6 ps at FF on 2 endpoints), data
+  slew (one pin at 321.1 ps against 320) and clocks, which failed only on a
+  pending row for the hclk slew that this run had met
+  (`runs/imc_top_signoff.txt`). Its release run gave SIGNOFF FAIL with 28
+  passed; failed: slack and electrical, the same two misses
+  (`runs/imc_top_release.txt`). The project's checks: 9 passed, 2 failed,
+  both flat hold at FF (`runs/imc_top_checks.txt`). Each miss, its best
+  figure and its cause are listed under Open; the sign-off's misses stand
+  in `signoff/pending` as well. The release goes on from this routed
+  database.
 
-The table compares the targets with the measured results, each with the
-run that gave it. Partition figures come from its routed database of
-commit `c82248b` (RTL `826b608`). Top figures come from the fourth routed
-top: flow `5864652` to `final`, then the ECO stage of this commit
-(`runs/top_route_fourth.rst`). Figures at the top rest on the partition's
-timing views and the SRAMs' typical-only views, except the flat ones, so
-they are estimates.
+## Results
+
+The table compares the targets with the measured results of release 1.0
+(flow `5b858a3`, `runs/top_route_sixth.rst`). The partition's databases are
+byte for byte those of its earlier builds. Figures at the top rest on the
+partition's timing views and the SRAMs' typical-only views, except the flat
+ones, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 8 samples per core cycle | 8.0 | sign-off bench, test=workload |
 | Latency, deskew buffer to output port | at most 11 cycles, fixed | 9 cycles (8 edges) after each of 20 resets, RTL and routed netlists | `runs/deskew_seed1.txt`, `runs/deskew_netlist_seed1.txt` |
-| Line / branch coverage | 90% / 90% | top 98.99% / 98.01%, partition 100% / 100% | `runs/imc_top_signoff.txt`, `runs/imc_lane_signoff.txt` |
-| Mutants (all / control) | 85% / 70% | top 100% / 100%; partition 30/30, 20/20, and 28/30, 19/20 at a release | same |
-| Sign-off verdict | SIGNOFF PASS | partition PASS; top SIGNOFF OPEN, 29 passed, clocks open | same |
-| Setup slack, SS | not negative | partition +36.2 ps; top +7.8 ps | same |
-| Hold slack, SS and FF | not negative | partition +6.0 ps; top +1.1 ps | same |
-| Data slew | 320 ps | met at both levels | same |
-| Clock slew at TT | 60 ps | partition 19.9 ps; **top 91.5 ps on 13 hclk pins** | same |
-| Port skew at port registers | 50 ps | partition 8.3 ps; top 29.6 ps | same |
+| Line / branch coverage | 90% / 90% | top 98.99% / 98.01%, partition 100% / 100% (100% / 96.8% at its release run) | `runs/imc_top_signoff.txt`, `runs/imc_lane_signoff.txt`, `runs/imc_lane_release.txt` |
+| Mutants (all / control) | 85% / 70% | top 100% / 100%; partition 100% / 100%, 28 of 30 and 19 of 20 at its release run | same |
+| Sign-off verdict | SIGNOFF PASS | partition PASS; **top SIGNOFF FAIL**, 27 passed | same |
+| Setup slack, SS | not negative | partition +36.2 ps; top +2.2 ps | same |
+| Hold slack, SS and FF | not negative | partition +6.0 ps; **top -7.6 ps** at FF (2 endpoints) | same |
+| Data slew | 320 ps | partition met; **top 321.1 ps** on one pin | same |
+| Clock slew at TT | 60 ps | partition 19.9 ps; top 54.9 ps | same |
+| Port skew at port registers | 50 ps | partition 8.3 ps; top 27.2 ps | same |
 | DRC, LVS, routing rules | clean | pass at both levels | same |
-| Static drop | 1.5% per level | partition 0.37%; top 0.70% | same |
-| Utilization | 52% | top 52.41% | same |
-| Core clock insertion | 600 ps | **653.1 ps** (flat, SS) | `runs/imc_top_checks.txt` |
-| Core clock skew across the hierarchy | 100 ps | 73.7 ps (SS), 66.1 ps (FF) | same |
+| Static drop | 1.5% per level | partition 0.37%; top 0.77% | same |
+| Utilization | 52% | top 52.46% | same |
+| Core clock insertion | 600 ps | 596.8 ps (flat, SS) | `runs/imc_top_checks.txt` |
+| Core clock skew across the hierarchy | 100 ps | 93.6 ps (SS), 73.6 ps (FF) | same |
 | Core clock skew in a partition | 80 ps | 19.8 ps | same |
 | rx clock insertion / skew | 350 ps / 80 ps | 186.7 ps / 17.0 ps, every lane | same |
-| Gray pointer buses | each bit 800 ps, spread 250 ps | pass at SS and FF | same |
-| Flat timing, both modes, SS and FF | not negative | setup met; hold met at SS in func; **-2.9 ps** (SS, shift), **-2.4 ps** (FF, func), **-29.7 ps** (FF, shift, `scan_in[13]` into lane 6) | same |
+| Gray pointer buses | each bit 800 ps, spread 250 ps | pass at SS and FF, all 16 buses | `runs/gray_pointer_report.txt` |
+| Flat timing, both modes, SS and FF | not negative | setup met; hold met at SS; **-7.6 ps** (FF, func), **-18.2 ps** (FF, shift, `scan_in` into lanes 0 to 3) | `runs/imc_top_checks.txt` |
 | Scan shift through every chain | every chain | pass | same |
 | Four-state reset simulation | no control output unknown | pass, both levels | same |
 | Pins and routing over partitions | specification, section 9 | every pin on its edge and column; no top wire below M7 over a partition | same |
 
 ## Closed
 
-- Flat timing reads one stitched SPEF (`checks/spef_stitch.py`). The flat
-  hold miss of -33.4 ps out of the partitions was the check's own: the
-  top's wire behind every partition pin had been dropped
-  (`runs/flat_timing_parasitics.rst`).
-- Top setup, hold, data slew and port skew meet sign-off after the ECO
-  stage; its slew step now swaps the driver of a slow net, not its load.
-- The floorplan check passes on the fourth top: every pin on its edge and
-  column, and no top wire below M7 over a partition.
-- Core clock skew across the hierarchy meets 100 ps flat (73.7 ps at SS).
-- The clock tree check judges all eight receiver clocks and fails a clock
-  with no sinks; the Gray pointer report lists each bit
-  (`checks/gray_pointer_report.sh`).
-- CI runs the partition through placement, with the placement check,
-  `--early` on the placed database and the floorplan check.
+- The core clock meets its insertion and its skew across the hierarchy flat
+  at SS: the partition pins hang on a trunk of their own from the
+  `core_clk` pin (`flow/imc_top/post_cts.tcl`), which took the balance
+  target from 653.9 to 586.0 ps (`runs/top_route_sixth.rst`).
+- The hclk clock slew at TT is met (54.9 ps at the worst clock pin): leaf
+  buffers with a compact group of flops stand beside them.
+- `make signoff` runs from a clean checkout: ORFS's steps run one at a time
+  under `make -j4`, and the partition repeats byte for byte at a fixed
+  thread count (`runs/top_route_fifth.rst`).
+- Flat timing reads one stitched SPEF (`checks/spef_stitch.py`,
+  `runs/flat_timing_parasitics.rst`); the floorplan check passes; CI runs
+  the partition through placement with the placement, `--early` and
+  floorplan checks.
 - The surviving control mutant is killed by a better test, the estimator's
   check holds for any seed, and every review case names its test.
 
 ## Open
 
-- **Top clock slew at TT** (91.5 ps on 13 hclk pins against 60 ps): leaf
-  buffer `clkbuf_2_0__f_hclk_regs` stands 25 um from its 13 flops, and a
-  flavour swap cannot move it. Commit `d5fd8f3` holds a post-tree step
-  that moves such leaf buffers beside their sinks; it was taken back out
-  of the flow before any run and waits for the next top run.
-- **Core clock insertion** 653.1 ps against 600 ps: the tree builder's
-  latency strings ahead of the top's registers and a partition branch,
-  lifted further by the balance to the latest sink. The removal of those
-  strings is in `d5fd8f3` with the leaf step, not run.
-- **Flat hold**: -29.7 ps at FF in shift from `scan_in[13]` into lane 6
-  (6 endpoints), -2.4 ps at FF in func and -2.9 ps at SS in shift. The
-  partition's fast view states the hold at its `scan_in[1]` within 2 ps of
-  flat timing; the gap lies in the reference register that the input delay
-  is set against (a top register at the core clock's mean arrival, 66 ps
-  before the partition's flop at FF). The 35 ps of added hold uncertainty
-  on the partition clock pins in the fourth run did not change it.
-- **ECO with new cells**: the detailed router crashed (double free) after
-  routing a changed-net ECO, so the ECO stage swaps flavours only.
-- **Clean-checkout `make signoff` and release 1.0**: not run to its end.
-  The fourth top was built by `make` stage by stage in the working tree,
-  not from a clean checkout. `make signoff` now signs off and checks each
-  level as soon as its views are built.
+- **Top hold at FF**, -7.6 ps on 2 endpoints inside the top
+  (`u_estimator.time_signs` into the scan input of `u_acq.acq_data[86]` and
+  into `u_loader.coef_return[122]`), in sign-off and flat. The ECO stage
+  swaps flavours only, and had no slower flavour left that setup could
+  take; a delay cell needs new cells in the routed ECO, whose detailed
+  route crashed (double free) when tried. Best figure: +1.1 ps on the
+  fourth top, whose tree missed the insertion.
+- **Data slew**, one pin at 321.1 ps against 320 (`_53231_/A`), driven 109 um
+  by a BUFx2 already in the fastest flavour. Same cause: the ECO cannot
+  size or add a buffer.
+- **Flat hold in shift**, -18.2 ps at FF from `scan_in[1]`, `[3]`, `[5]`,
+  `[7]` into the scan input of `u_fir.product_sum[126]` in lanes 0 to 3. The
+  partition's func view, the only one that the top's flow reads, has no
+  arcs at its scan inputs. A third flow corner with the shift view did not
+  help: OpenSTA takes a cell's arcs from its first corner's library, and
+  the corner's other arcs fell back to slow values at fast cells
+  (`runs/top_route_fifth.rst`); it was taken out in `af4d027`. Three
+  attempts (hold uncertainty on the partition pins, the scan corner, the
+  trunk) have missed it; the next is a func view with the scan inputs'
+  hold arcs.
+- The release's flow still has the scan corner; `af4d027`, after the
+  release, takes it out.
 - Weak points: the reset-pin crossings into the partitions are listed with
   scheme `other`; before the first swap after reset the outputs carry
   whatever set the banks hold; each kind of host write cancels a step in
