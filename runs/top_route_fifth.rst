@@ -80,11 +80,12 @@ Causes
   timing arcs from the first corner's library, the partition's slow func
   view, which has no arcs at the scan inputs; the shift view's hold arcs
   there were dropped with a warning (STA-1111) and the shift hold into
-  the partitions stayed unseen (-24.0 ps flat at FF). The shift view's
-  missing arcs fell back to the slow view's values at fast cells, and the
-  repair at global route fixed hold misses that no one-corner analysis
-  has, which raised the cell area to 52.57% and cost setup. The corner is
-  taken out again in ``af4d027``.
+  the partitions stayed unseen (-24.0 ps flat at FF). The func arcs that
+  the shift view lacks were reported missing in the same way; how the
+  timer then timed them in that corner was not read. The cell area rose to 52.57%, but a later run of the same
+  flow with and without the corner gave the same figures
+  (``runs/top_route_sixth.rst``), so that rise is not shown to come from
+  the corner. The corner is taken out again in ``af4d027``.
 - Insertion: the partitions, reached through the builder's branch, were
   the latest sinks. Removing the strings ahead of the registers did not
   lower the balance target (653.9 ps against 657.6 in the fourth run).

@@ -103,3 +103,21 @@ PASS, 28 passed (``runs/imc_lane_release.txt``); ``imc_top`` SIGNOFF FAIL,
 28 passed, failed: slack and electrical, the same two misses
 (``runs/imc_top_release.txt``). The section "Release 1.0" of
 ``runs/runs.rst`` lists what else was built from this run.
+
+The same run without the scan corner
+------------------------------------
+
+``make signoff`` ran once more in a fresh clone of ``af4d027``, the flow
+of release 1.0 with the ``scan`` corner taken out, 2026-12-24 from 18:07
+to 20:47 UTC. Its tree step wrote the same database as the sixth run's
+(``4_cts.odb`` byte for byte equal); the routed databases differ in their
+bytes, but every figure read came out the same: the balance from 586.0 to
+543.7 to 585.1 ps, -37.6 ps setup and -15.5 ps hold on the routed
+database, +2.2 and -7.6 ps after the ECO's swaps. ``imc_lane``: SIGNOFF
+PASS, 28 passed, checks 11 passed. ``imc_top``: SIGNOFF FAIL, 27 passed,
+failed: slack (-7.6 ps at FF, 2 endpoints), clocks (the stale pending row
+of ``5b858a3``) and electrical (``_53231_/A`` at 321.1 ps); checks 9
+passed, 2 failed (flat hold at FF, -7.6 ps in func and -18.2 ps in
+shift); flat core clock insertion 596.8 ps and skew 93.6 ps at SS. The
+scan corner thus changed no figure in this run; its effect in the fifth
+run could not be told apart from that of the builder's partition branch.

@@ -113,14 +113,16 @@ ones, so they are estimates.
   `[7]` into the scan input of `u_fir.product_sum[126]` in lanes 0 to 3. The
   partition's func view, the only one that the top's flow reads, has no
   arcs at its scan inputs. A third flow corner with the shift view did not
-  help: OpenSTA takes a cell's arcs from its first corner's library, and
-  the corner's other arcs fell back to slow values at fast cells
-  (`runs/top_route_fifth.rst`); it was taken out in `af4d027`. Three
+  help: OpenSTA takes a cell's arcs from its first corner's library, the
+  func view, and dropped the shift view's scan-input arcs with a warning
+  (STA-1111, `runs/top_route_fifth.rst`); it was taken out in `af4d027`. Three
   attempts (hold uncertainty on the partition pins, the scan corner, the
   trunk) have missed it; the next is a func view with the scan inputs'
   hold arcs.
 - The release's flow still has the scan corner; `af4d027`, after the
-  release, takes it out.
+  release, takes it out. A clean-checkout `make signoff` of `af4d027` gave
+  the same figures and verdicts as the release (`runs/top_route_sixth.rst`,
+  last section).
 - Weak points: the reset-pin crossings into the partitions are listed with
   scheme `other`; before the first swap after reset the outputs carry
   whatever set the banks hold; each kind of host write cancels a step in
