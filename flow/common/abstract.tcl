@@ -29,13 +29,20 @@ if {$stage ne "3_place"} {
 }
 set_clock_latency -source 0 [all_clocks]
 
-# The flow's func views keep the plain name that the top's settings use
+# The func views keep the plain name that sign-off and the handoff use. A
+# flow view (FLOW_SCAN_FREE=1) is func with the test controls free, as the
+# top's flow reads its own constraints: it keeps the hold checks at the
+# scan inputs, which the func view drops, so that the top's repair sees
+# the chains that enter the partition.
+set scan_free [expr {[info exists ::env(FLOW_SCAN_FREE)] && $::env(FLOW_SCAN_FREE)}]
 set view_name $::env(DESIGN_NAME)_$view_corner
 if {$::env(SIGNOFF_MODE) ne "func"} {
   set view_name $::env(DESIGN_NAME)_$::env(SIGNOFF_MODE)_$view_corner
+} elseif {$scan_free} {
+  set view_name $::env(DESIGN_NAME)_flow_$view_corner
 }
 write_timing_model -library_name $view_name $views/$view_name.lib
-if {$view_corner eq "slow" && $::env(SIGNOFF_MODE) eq "func"} {
+if {$view_corner eq "slow" && $::env(SIGNOFF_MODE) eq "func" && !$scan_free} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }
 

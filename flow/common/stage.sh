@@ -88,6 +88,7 @@ case $stage in
         sections=(Views)
         targets=()
         output=$build/views/${level}_shift_typical.lib
+        [ "$level" = imc_lane ] && output=$build/views/${level}_flow_fast.lib
         ;;
     *) echo "stage.sh: unknown stage $stage" >&2; exit 1 ;;
 esac
@@ -165,14 +166,25 @@ elif [ "$stage" = abstract ]; then
     # One corner per session, from constraints without a driving cell
     mkdir -p "$build/views"
     : >"$log"
+    # A level's own views are written over the partition's func views
     for mode in func shift; do
         for corner in slow fast typical; do
             orfs run FLOW_VARIANT=$variant RUN_SCRIPT="$project/flow/common/abstract.tcl" \
                 ABSTRACT_SOURCE="$abstract_source" ABSTRACT_CORNER="$corner" \
                 CORNERS="$corner" SDC_VIEWS=1 SIGNOFF_MODE="$mode" FLOW_SCAN_FREE=0 \
+                LANE_FLOW_VIEW=imc_lane \
                 RUN_LOG_NAME_STEM="abstract_${mode}_$corner" >>"$log" 2>&1
         done
     done
+    # The partition also gets the flow views that the top's flow reads
+    if [ "$level" = imc_lane ]; then
+        for corner in slow fast; do
+            orfs run FLOW_VARIANT=$variant RUN_SCRIPT="$project/flow/common/abstract.tcl" \
+                ABSTRACT_SOURCE="$abstract_source" ABSTRACT_CORNER="$corner" \
+                CORNERS="$corner" SDC_VIEWS=1 SIGNOFF_MODE=func FLOW_SCAN_FREE=1 \
+                RUN_LOG_NAME_STEM="abstract_flow_$corner" >>"$log" 2>&1
+        done
+    fi
 else
     orfs "${targets[@]}" >"$log" 2>&1
 fi

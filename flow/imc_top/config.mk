@@ -24,9 +24,14 @@ export FLOW_SCAN_FREE  ?= 1
 # The fakeram views have one corner, used at both
 export SRAM_LIBS        = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                           $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+# The flow times the partitions on their flow views, func with the test
+# controls free like this level's own flow constraints, so that hold repair
+# sees the scan inputs of the partitions. The views stage reads the func
+# views (LANE_FLOW_VIEW=imc_lane), as sign-off does.
+export LANE_FLOW_VIEW  ?= imc_lane_flow
 export CORNERS          = slow fast
-export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/imc_lane_slow.lib
-export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/imc_lane_fast.lib
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/$(LANE_FLOW_VIEW)_slow.lib
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/$(LANE_FLOW_VIEW)_fast.lib
 
 export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                           $(PLATFORM_DIR)/lef/fakeram_256x64.lef \

@@ -9,7 +9,7 @@
 # timing sees.
 set early_ratio 1.0
 foreach corner {slow fast} {
-  set channel [open $::env(LANE_VIEWS)/imc_lane_$corner.early]
+  set channel [open $::env(LANE_VIEWS)/$::env(LANE_FLOW_VIEW)_$corner.early]
   lassign [read $channel] ratio port
   close $channel
   if {![string is double -strict $ratio] || $ratio <= 0.5 || $ratio > 1.0} {
