@@ -42,6 +42,24 @@ if {$::env(SIGNOFF_MODE) ne "func"} {
   set view_name $::env(DESIGN_NAME)_flow_$view_corner
 }
 write_timing_model -library_name $view_name $views/$view_name.lib
+
+# The model carries no transition limit, so at the next level up a pin of
+# this level was the one load that neither repair nor sign-off held to
+# the limit: read flat, the routed top of release 1.0 had 222 pins inside
+# its partitions over 320 ps, up to 1323 ps on test_mode, while the top's
+# sign-off on the views passed all but one. Each input takes the limit of
+# the cells behind it (VIEW_MAX_TRANSITION, in ps), as the kit's cells
+# state it on theirs.
+set channel [open $views/$view_name.lib]
+set text [read $channel]
+close $channel
+set limit "max_transition : $::env(VIEW_MAX_TRANSITION) ;"
+if {[regsub -all {\n( *)direction : input;} $text "&\n\\1$limit" text] == 0} {
+  error "abstract.tcl: no input pin in $view_name.lib"
+}
+set channel [open $views/$view_name.lib w]
+puts -nonewline $channel $text
+close $channel
 if {$view_corner eq "slow" && $::env(SIGNOFF_MODE) eq "func" && !$scan_free} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }

@@ -98,4 +98,6 @@ export SKIP_REPORT_METRICS = 1
 # Views
 # ---------------------------------------------------------------------------
 # Timing models are written at slow, fast and typical, one per session
+# and hold the pins to the data transition limit of the cells behind them
+export VIEW_MAX_TRANSITION = 320
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

@@ -130,4 +130,6 @@ export ECO_MAX_TRANSITION_PS = 320
 # Views
 # ---------------------------------------------------------------------------
 # Timing models are written at slow, fast and typical, one per session
+# and hold the pins to the data transition limit of the cells behind them
+export VIEW_MAX_TRANSITION = 320
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/imc_lane_typical.lib
