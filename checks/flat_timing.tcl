@@ -58,9 +58,30 @@ set failed [catch {
         lappend rows [list $check [format %.1f $worst] [format %.1f $total] $count $result]
     }
 
+    # Transitions against the cells' own limits, inside the partitions too,
+    # which the top's sign-off reads only through their views
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    puts $report $text
+    set slew_count [regexp -all -line {\(VIOLATED\)$} $text]
+    set slew_worst 0.0
+    foreach {line slack} [regexp -all -inline -line {^\S+\s+[0-9.]+\s+[0-9.]+\s+(-[0-9.]+) \(VIOLATED\)$} $text] {
+        set slew_worst [expr {min($slew_worst, $slack)}]
+    }
+    if {[llength [regexp -all -inline -line {^\S+\s+[0-9.]+\s+[0-9.]+\s+(-[0-9.]+) \(VIOLATED\)$} $text]] != 2 * $slew_count} {
+        error "cannot read the max_slew report"
+    }
+    set result pass
+    if {$slew_count > 0} {
+        set result FAIL
+        incr failures
+    }
+    lappend rows [list slew [format %.1f $slew_worst] - $slew_count $result]
+
     set format "%-6s %10s %12s %10s  %s"
     say ""
-    say "slack in ps, recovery and removal included, worst paths in [file tail $::env(CHECK_REPORT)]"
+    say "slack in ps, recovery and removal included; slew is the worst transition slack against\nthe cells' limits; worst paths and pins in [file tail $::env(CHECK_REPORT)]"
     say_table $format {check worst total violators result} \
         {----- ----- ----- --------- ------} $rows
     expr {$failures == 0 ? "PASS" : "FAIL"}

@@ -66,8 +66,10 @@ def spef_name(name):
     return re.sub(r"([\[\]$])", r"\\\1", name)
 
 
-def write_spef(netlists, module, path, drop=()):
-    """A star of 0.05 kOhm branches and 1 fF a pin on every net of module."""
+def write_spef(netlists, module, path, drop=(), heavy=None):
+    """A star of 0.05 kOhm branches and 1 fF a pin on every net of module,
+    or the capacitance that heavy gives a net, in fF."""
+    heavy = heavy or {}
     modules = read_modules(netlists)
     design = modules[module]
     nets = {}
@@ -93,9 +95,10 @@ def write_spef(netlists, module, path, drop=()):
     for net, pins in nets.items():
         if net in drop:
             continue
-        lines += ["", f"*D_NET {net} {len(pins):.3f}", "*CONN"]
+        cap = heavy.get(net, len(pins))
+        lines += ["", f"*D_NET {net} {cap:.3f}", "*CONN"]
         lines += [f"{kind} {node} {direction}" for kind, node, direction in pins]
-        lines += ["*CAP", f"1 {net}:1 {len(pins):.3f}", "*RES"]
+        lines += ["*CAP", f"1 {net}:1 {cap:.3f}", "*RES"]
         lines += [f"{index} {net}:1 {node} 0.05" for index, (_, node, _) in enumerate(pins, 1)]
         lines.append("*END")
     with open(path, "w") as spef:
@@ -118,12 +121,12 @@ def netlist(tmp_path, case, good, name):
 
 
 def run(tmp_path, check, level, corner="slow", lane="sta_lane", top="sta_top",
-        limits="", lane_spef=None, drop=()):
+        limits="", lane_spef=None, drop=(), heavy=None):
     lane_netlist = netlist(tmp_path, lane, "sta_lane", "imc_lane")
     top_netlist = netlist(tmp_path, top, "sta_top", "imc_top")
     if lane_spef is None:
         lane_spef = write_spef([lane_netlist], "imc_lane", tmp_path / "imc_lane.spef", drop)
-    top_spef = write_spef([lane_netlist, top_netlist], "imc_top", tmp_path / "imc_top.spef")
+    top_spef = write_spef([lane_netlist, top_netlist], "imc_top", tmp_path / "imc_top.spef", heavy=heavy)
     environment = dict(
         os.environ,
         CHECK_OUT=str(tmp_path / "out"),
@@ -287,6 +290,7 @@ def test_flat_timing_hierarchy_passes(tmp_path, corner):
     assert "partition exceptions applied to the copies: 32," in output
     assert row(output, "setup")[-1] == "pass"
     assert row(output, "hold")[-1] == "pass"
+    assert row(output, "slew")[-1] == "pass"
 
 
 def test_flat_timing_slow_broadcast_fails(tmp_path):
@@ -294,6 +298,16 @@ def test_flat_timing_slow_broadcast_fails(tmp_path):
     assert verdict == "FAIL"
     assert row(output, "setup")[-1] == "FAIL"
     assert int(row(output, "setup")[3]) == 8 * 5
+
+
+def test_flat_timing_slow_transition_fails(tmp_path):
+    # 150 fF on the net from the top's repeater into four partition copies
+    verdict, output = run(tmp_path, "flat_timing", "imc_top", heavy={"eb_repeated0": 150.0})
+    assert verdict == "FAIL"
+    assert row(output, "slew")[-1] == "FAIL"
+    assert int(row(output, "slew")[3]) >= 1
+    assert float(row(output, "slew")[1]) < 0
+    assert row(output, "setup")[-1] == "pass"
 
 
 def test_flat_timing_exception_matching_nothing_fails(tmp_path):

@@ -45,7 +45,7 @@ module imc_top (core_clk, eb_request, rx0_clk, rx1_clk, rx2_clk, rx3_clk, rx4_cl
   BUFx2_ASAP7_75t_L eb_repeater0 (.A(eb_start), .Y(eb_repeated0));
   BUFx2_ASAP7_75t_L eb_repeater1 (.A(eb_repeated0), .Y(eb_repeated1));
   BUFx2_ASAP7_75t_L eb_repeater2 (.A(eb_repeated1), .Y(eb_repeated2));
-  BUFx2_ASAP7_75t_L eb_repeater3 (.A(eb_repeated2), .Y(eb_repeated3));
+  BUFx12f_ASAP7_75t_L eb_repeater3 (.A(eb_repeated2), .Y(eb_repeated3));
 
   // partitions
   imc_lane u_lane0 (.core_clk(core_trunk), .rx_clk(rx0_clk), .rx_data(rx0_data), .eb_start(eb_repeated3), .lane_sample(acq_data0));
