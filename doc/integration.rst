@@ -310,6 +310,17 @@ File                             Level     Mode, corner  Built by               
                                                                                              (``runs/imc_lane_signoff.txt``)
 ===============================  ========  ============  ==================================  ============================================
 
+Every input pin of each Liberty view carries ``max_transition`` of 320 ps, the
+limit of the cells behind it (``VIEW_MAX_TRANSITION`` in the level's
+``config.mk``), so that the next level's repair and sign-off hold the wires
+into the pins to it. The views of release 1.0 carried no such limit, and
+read flat its top had 223 pins over 320 ps, 222 of them inside the
+partitions behind their input pins (``runs/release1_flat_slew.txt``). The
+partition also has flow views, ``imc_lane_flow_slow.lib`` and
+``imc_lane_flow_fast.lib``: func with ``scan_en`` and ``test_mode`` free,
+as the top's flow constraints are, so that they keep the hold checks at
+the scan inputs. Only the top's flow reads them; they are not handed off.
+
 Every timing view of the top is an estimate, because the top's paths through
 the SRAMs use the kit's single typical view, derated by 10% each way at every
 corner. The top's timing views also rest on the partition's func views, in

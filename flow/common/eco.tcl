@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
 # eco.tcl
-# Threshold-voltage swaps on the routed database
+# Threshold-voltage swaps and buffers on the routed database
 # ---------------------------------------------------------------------------
 # Reads the base variant's 6_final.odb and writes this variant's
 # 6_1_fill.odb, from which the flow's final report and GDS are made. The
@@ -103,10 +103,10 @@ proc data_cells {path_end} {
 
 # Candidates of the worst paths, collected before any swap: a swap
 # replaces the cell's timing pins, and the paths that named them go stale.
-proc candidates {side} {
+proc candidates {side {below_ps 0}} {
   set cells {}
   foreach path_end [find_timing_paths -path_delay $side -group_path_count 500 \
-                      -endpoint_path_count 1 -slack_max 0] {
+                      -endpoint_path_count 1 -slack_max $below_ps] {
     lappend cells {*}[data_cells $path_end]
   }
   return [lsort -unique $cells]
@@ -251,9 +251,13 @@ if {[info exists ::env(ECO_CLOCK_WINDOW_PS)] && $::env(ECO_CLOCK_WINDOW_PS) ne "
 # ---------------------------------------------------------------------------
 # Setup and slew: faster flavours
 # ---------------------------------------------------------------------------
-for {set pass 1} {$pass <= 6 && [worst max] < 0} {incr pass} {
+# Setup is taken to ECO_SETUP_TARGET_PS, not to zero: timed flat, with the
+# partitions' own clock nets on the trunk, a path into u_acq read 3.9 ps
+# worse than here (-1.7 ps against +2.2 ps).
+set setup_target $::env(ECO_SETUP_TARGET_PS)
+for {set pass 1} {$pass <= 6 && [worst max] < $setup_target} {incr pass} {
   puts [format "eco.tcl: setup pass %d at %.1f ps" $pass [worst max]]
-  foreach cell [candidates max] {
+  foreach cell [candidates max $setup_target] {
     set inst [$block findInst [lindex $cell 0]]
     set faster [flavour_master [$inst getMaster] 1]
     if {$faster ne ""} {
@@ -312,7 +316,8 @@ eco_constraints
 # A cell is swapped only where its setup slack, read before the round,
 # keeps ECO_SETUP_MARGIN, which covers the slower flavour's own delay.
 eco_constraints
-set setup_margin [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}]
+# Slacks from sta's properties are in the library's unit, ps
+set setup_margin $::env(ECO_SETUP_MARGIN)
 for {set pass 1} {$pass <= 6 && [worst min] < 0} {incr pass} {
   puts [format "eco.tcl: hold pass %d at %.1f ps" $pass [worst min]]
   set chosen {}
@@ -343,5 +348,208 @@ foreach entry $::swaps {
   puts "eco.tcl: swap [join $entry { }]"
 }
 eco_report "after the swaps"
+
+# ---------------------------------------------------------------------------
+# Buffers, with the changed nets routed again
+# ---------------------------------------------------------------------------
+# A hold miss that no slower flavour can take, or a transition that no
+# faster flavour mends, gets new buffers from the resizer, timed on the
+# routed parasitics. Every existing cell is LOCKED while the new ones are
+# legalised, so only they move. The nets that the buffers split lose
+# their wires and are routed again, globally from the incremental state
+# and then in detail; every other net keeps its wires, and the detailed
+# router works only where a net has none.
+set_max_transition $::env(ECO_MAX_TRANSITION_PS) [current_design]
+# Pins of cells over the limit; the level's own ports are left to the
+# next level, as sign-off leaves them
+proc slew_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set count 0
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text] {
+    if {[string first / $pin] >= 0} {
+      incr count
+    }
+  }
+  return $count
+}
+set hold_left [expr {[worst min] < 0}]
+set slew_left [slew_violations]
+puts [format "eco.tcl: after the swaps, hold %.1f ps, %d pins over the transition limit" \
+  [worst min] $slew_left]
+
+if {$hold_left || $slew_left} {
+  # The delay cells that the top's repair may use (pre_grt.tcl)
+  set_dont_use $::env(DONT_USE_CELLS)
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
+
+  # Places and masters before the repair
+  set before [dict create]
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  remove_fillers
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+
+  # The resizer times the nets that it changes on placement estimates,
+  # every other net stays on the routed parasitics
+  estimate_parasitics -placement
+  eco_read_spef
+  global_route -start_incremental
+  # scan_en and test_mode are held in both of sign-off's modes, and the
+  # flow's own repair already buffered their trees: the transition repair
+  # here holds them as sign-off does.
+  if {$slew_left} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    repair_design -match_cell_footprint -slew_margin $::env(ECO_SLEW_MARGIN)
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+  if {[worst min] < 0} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint \
+      -max_buffer_percent 1
+  }
+  # A new cell that abuts an old one can take the access points of its
+  # pins (DRT-1231 in the detailed route): new cells keep a site free on
+  # each side
+  set new_cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend new_cells [$inst getName]
+    }
+  }
+  if {[llength $new_cells]} {
+    set padded [get_cells $new_cells]
+    if {[llength $padded] != [llength $new_cells]} {
+      error "eco.tcl: [llength $new_cells] new cells, [llength $padded] found by name"
+    }
+    set_placement_padding -instances $padded -left 1 -right 1
+  }
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Nets of new, moved or resized cells
+  set touched {}
+  set added {}
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    if {![dict exists $before $name]} {
+      lappend added "$name [lindex $now 2]"
+    }
+    lappend changed $inst
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend touched $net
+      }
+    }
+  }
+  set touched [lsort -unique $touched]
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco.tcl: [llength $added] new cells, [llength $changed] new or changed, [llength $touched] nets routed again"
+  foreach entry $added {
+    puts "eco.tcl: new $entry"
+  }
+  global_route -end_incremental
+
+  set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  # On a routed database the router can stop on a pin that it finds no
+  # access point for (DRT-1231): on the sixth top, each time the scan
+  # enable pin of one flop whose net the repair had split. That net and the
+  # nets of every cell within ECO_NEIGHBOUR_UM of the pin's cell lose their
+  # wires, and the route starts again, at most ECO_ROUTE_TRIES times in all.
+  proc free_around {inst} {
+    set block [ord::get_db_block]
+    set halo [expr {round($::env(ECO_NEIGHBOUR_UM) * [$block getDbUnitsPerMicron])}]
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    set freed 0
+    foreach other [$block getInsts] {
+      set obox [$other getBBox]
+      if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
+        continue
+      }
+      foreach term [$other getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr freed
+        }
+      }
+    }
+    return $freed
+  }
+  for {set try 1} {1} {incr try} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    if {$pins eq "" || $try >= $::env(ECO_ROUTE_TRIES)} {
+      error "eco.tcl: detailed route failed in try $try: $message"
+    }
+    foreach {line pin} $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco.tcl: no instance for the pin $pin"
+      }
+      set term [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        error "eco.tcl: no net at the pin $pin"
+      }
+      set net [$term getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      set freed [free_around $inst]
+      puts "eco.tcl: try $try stopped at $pin without access; [$net getName] and $freed nets around it are routed again"
+    }
+  }
+  if {![design_is_routed]} {
+    error "eco.tcl: nets left unrouted after the ECO's detailed route"
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
+  # The changed nets have no extracted parasitics: the report here reads
+  # them from placement, and the flow's final report extracts them all.
+  estimate_parasitics -placement
+  eco_constraints
+  eco_report "after the buffers (new nets estimated from placement)"
+}
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -119,12 +119,27 @@ export ADDITIONAL_GDS   = $(PROJECT_DIR)/build/flow/imc_lane/results/asap7/imc_l
 # ---------------------------------------------------------------------------
 # ECO
 # ---------------------------------------------------------------------------
-# Flavour swaps on the routed database, which keep every wire
-export ECO_PRE_TCL      = $(LEVEL_DIR)/partition_derate.tcl
+# Flavour swaps on the routed database, which keep every wire, then
+# buffers for what they leave, with the changed nets routed again
+export ECO_PRE_TCL      = $(LEVEL_DIR)/eco_pre.tcl
 export ECO_SETUP_MARGIN = 25
+# Setup slack that the faster flavours aim at, in ps
+export ECO_SETUP_TARGET_PS = 5
 export ECO_CLOCK_WINDOW_PS = 40
 # Data transition limit of the sign-off's electrical check, in ps
 export ECO_MAX_TRANSITION_PS = 320
+# Margins of the buffer step. Slew: the routed estimate read 10 ps under
+# sign-off's extraction at one pin of the fourth top. Hold: the flow's
+# routed hold equalled sign-off's on the sixth top (-7.6 ps both), and the
+# buffers' own nets are timed on placement estimates until the final
+# report extracts them.
+export ECO_SLEW_MARGIN  = 10
+export ECO_HOLD_MARGIN  = 2
+# Cells this close to a pin that the router finds no access to have their
+# nets routed again
+export ECO_NEIGHBOUR_UM = 1.0
+# Detailed routes of the changed nets, at most
+export ECO_ROUTE_TRIES  = 4
 
 # ---------------------------------------------------------------------------
 # Views
