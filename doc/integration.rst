@@ -334,7 +334,14 @@ own layout in their place.
 
 The items below were not checked, or were checked and missed, on the
 release 1.0 top. Each is written down with its figure and the run that
-gave it.
+gave it. On the later build of commit ``086be00`` both levels are signed
+off (``runs/top_route_seventh.rst``): the top's sign-off misses, the flat
+shift hold and the transitions behind the partition pins listed below are
+met there, and flat timing misses setup by 1.7 ps at SS on the input
+``acq_record_active``, whose budget the flat reading counts from another
+reference pin than sign-off does. ``make views`` was not run on that build,
+so the hand-off views in this section are those of release 1.0, without
+the transition limits at their pins.
 
 * The top is not signed off. Sign-off failed on hold at FF (-7.6 ps at 2
   endpoints inside the top, ``u_estimator.time_signs`` into the scan input

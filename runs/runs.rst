@@ -39,6 +39,9 @@ top    final   extracted   -88.4       -4,148.8    -12.3       0         0    52
 top    eco     extracted   2.8         0           -12.6       0         0    52.6%  top_route_fifth
 top    final   extracted   -37.6       -712.6      -15.5       0         0    52.5%  top_route_sixth
 top    eco     extracted   2.2         0           -7.6        0         0    52.5%  top_route_sixth
+top    final   extracted   -50.1       -540.9      -12.9       0         0    52.4%  top_route_seventh
+top    eco     extracted   2.2         0           -2.0        0         0    52.4%  top_route_seventh
+top    eco     extracted   7.4         0           4.9         0         0    52.4%  top_route_seventh
 =====  ======  ==========  ==========  ==========  ==========  ========  ===  =====  ==========================
 
 
@@ -147,3 +150,16 @@ Release 1.0 is the flow of commit ``5b858a3`` (RTL of ``826b608``).
 
 The fifth top, an earlier clean-checkout ``make signoff`` of ``f98bbd9``,
 is recorded in ``runs/top_route_fifth.rst``.
+
+
+5 Signed-off build
+==================
+
+``make signoff`` in a fresh clone of ``5505d68`` with an empty ``build/``
+(2026-12-24 21:31 to 2026-12-25 00:08 UTC), then the clone moved to
+``086be00`` and ``make signoff`` again, which redid only the top's ECO and
+views (00:27 to 01:13): ``imc_lane`` SIGNOFF PASS, 28 passed; ``imc_top``
+SIGNOFF PASS, 30 passed; project checks 11 passed, 0 failed on the
+partition and 10 passed, 1 failed on the top (flat setup -1.7 ps at SS).
+Excerpts are in ``runs/top_route_seventh/``, the record in
+``runs/top_route_seventh.rst``.

@@ -13,123 +13,136 @@ estimator and the acquisition interface.
 
 ![Routed top level: partitions, SRAMs, channels and pins](runs/imc_top_layout.png)
 
-The picture is the routed top of release 1.0, drawn by `flow/common/picture.py`
-(`make pictures`). The specification is `doc/specification.rst`, the ports
-and registers are in `doc/interface.rst`, the review table of the plan is in
-`doc/design_review.rst`, and `doc/integration.rst` holds the notes for chip
-integration.
+The picture is the routed top of the signed-off build below, drawn by
+`flow/common/picture.py` (`make pictures`). The specification is
+`doc/specification.rst`, the ports and registers are in `doc/interface.rst`,
+the review table of the plan is in `doc/design_review.rst`, and
+`doc/integration.rst` holds the notes for chip integration.
 
-## Release 1.0
+## Sign-off
 
-Release 1.0 is the flow of commit `5b858a3`, with the RTL frozen at commit
-`826b608` (specification, section 13). One `make signoff` ran in a fresh
-clone of `5b858a3` with an empty `build/`: both levels from RTL to GDS, the
-top's ECO stage included, the whole sign-off of both levels and the
-project's checks (`runs/top_route_sixth.rst`). Then `signoff run
-signoff/NAME.toml --release` ran for each level on that build, with
-`runs/signoff.csv` and `signoff/pending` as committed here (`runs/runs.rst`,
-section "Release 1.0").
+Both levels are signed off on one build, made from a clean checkout with
+the RTL frozen at commit `826b608` (specification, section 13)
+(`runs/top_route_seventh.rst`):
 
-- **`imc_lane` is signed off**: SIGNOFF PASS, 28 checks passed
-  (`runs/imc_lane_signoff.txt`), and SIGNOFF PASS at its release run
-  (`runs/imc_lane_release.txt`). All 11 of the project's own checks pass
-  (`runs/imc_lane_checks.txt`).
-- **`imc_top` is not signed off.** Its sign-off gave SIGNOFF FAIL with 27
-  checks passed; failed: slack (hold -7.6 ps at FF on 2 endpoints), data
-  slew (one pin at 321.1 ps against 320) and clocks, which failed only on a
-  pending row for the hclk slew that this run had met
-  (`runs/imc_top_signoff.txt`). Its release run gave SIGNOFF FAIL with 28
-  passed; failed: slack and electrical, the same two misses
-  (`runs/imc_top_release.txt`). The project's checks: 9 passed, 2 failed,
-  both flat hold at FF (`runs/imc_top_checks.txt`). Each miss, its best
-  figure and its cause are listed under Open; the sign-off's misses stand
-  in `signoff/pending` as well. The release goes on from this routed
-  database.
+1. `make signoff` in a fresh clone of commit `5505d68` with an empty
+   `build/`, 2026-12-24 21:31 to 2026-12-25 00:08 UTC: both levels from RTL to
+   GDS, the whole sign-off of both and the project's checks.
+2. The clone moved to commit `086be00`, whose changes since `5505d68`
+   touch only the top's ECO stage and its inputs, the flat timing check
+   and its tests, `signoff/pending` and documents; `make signoff` there reported
+   every stage up to the top's `final` as unchanged, redid the top's ECO
+   and views, and ran the whole sign-off and the checks again (00:27 to
+   01:13 UTC). The commits after `086be00` add only records and
+   documents.
+
+- **`imc_lane`: SIGNOFF PASS**, 28 checks passed
+  (`runs/top_route_seventh/imc_lane_signoff.txt`); the project's 11 checks
+  pass (`runs/top_route_seventh/imc_lane_checks.txt`).
+- **`imc_top`: SIGNOFF PASS**, 30 checks passed
+  (`runs/top_route_seventh/imc_top_signoff.txt`); the project's checks:
+  10 passed, 1 failed, a flat setup miss of 1.7 ps at SS on one port path (see Open) (`runs/top_route_seventh/imc_top_checks.txt`).
+- `signoff run signoff/NAME.toml --release` on that build, with
+  `signoff/pending` empty: `imc_lane` SIGNOFF PASS, 28 passed, and `imc_top` SIGNOFF PASS, 30 passed (`runs/top_route_seventh/imc_*_release.txt`).
+
+The figures below come from step 2, except where a row says otherwise.
+Release 1.0 (flow `5b858a3`, `runs/top_route_sixth.rst`, `runs/runs.rst`
+section 4) signed off the partition only; its files `runs/imc_*_signoff.txt`,
+`runs/imc_*_checks.txt` and `runs/imc_*_release.txt` stay as its record.
 
 ## Results
 
-The table compares the targets with the measured results of release 1.0
-(flow `5b858a3`, `runs/top_route_sixth.rst`). The partition's databases are
-byte for byte those of its earlier builds. Figures at the top rest on the
-partition's timing views and the SRAMs' typical-only views, except the flat
-ones, so they are estimates.
+Figures at the top rest on the partition's timing views and the SRAMs'
+typical-only views, except the flat ones, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 8 samples per core cycle | 8.0 | sign-off bench, test=workload |
-| Latency, deskew buffer to output port | at most 11 cycles, fixed | 9 cycles (8 edges) after each of 20 resets, RTL and routed netlists | `runs/deskew_seed1.txt`, `runs/deskew_netlist_seed1.txt` |
-| Line / branch coverage | 90% / 90% | top 98.99% / 98.01%, partition 100% / 100% (100% / 96.8% at its release run) | `runs/imc_top_signoff.txt`, `runs/imc_lane_signoff.txt`, `runs/imc_lane_release.txt` |
-| Mutants (all / control) | 85% / 70% | top 100% / 100%; partition 100% / 100%, 28 of 30 and 19 of 20 at its release run | same |
-| Sign-off verdict | SIGNOFF PASS | partition PASS; **top SIGNOFF FAIL**, 27 passed | same |
-| Setup slack, SS | not negative | partition +36.2 ps; top +2.2 ps | same |
-| Hold slack, SS and FF | not negative | partition +6.0 ps; **top -7.6 ps** at FF (2 endpoints) | same |
-| Data slew | 320 ps | partition met; **top 321.1 ps** on one pin | same |
-| Clock slew at TT | 60 ps | partition 19.9 ps; top 54.9 ps | same |
-| Port skew at port registers | 50 ps | partition 8.3 ps; top 27.2 ps | same |
+| Latency, deskew buffer to output port | at most 11 cycles, fixed | 9 cycles (8 edges) after each of 20 resets, RTL and routed netlists of release 1.0 | `runs/deskew_seed1.txt`, `runs/deskew_netlist_seed1.txt` |
+| Line / branch coverage | 90% / 90% | top 98.99% / 98.01%, partition 100% / 100% | `runs/top_route_seventh/imc_*_signoff.txt` |
+| Mutants (all / control) | 85% / 70% | 100% / 100% at both levels | same |
+| Sign-off verdict | SIGNOFF PASS | **PASS at both levels** | same |
+| Setup slack, SS | not negative | partition +36.2 ps; top +7.4 ps | same |
+| Hold slack, SS and FF | not negative | partition +6.0 ps; top +4.9 ps (FF) | same |
+| Data slew | 320 ps | met at both levels, partition pins judged at the top | same |
+| Clock slew at TT | 60 ps | partition 19.9 ps; top 59.3 ps | same |
+| Port skew at port registers | 50 ps | partition 8.3 ps; top 25.3 ps | same |
 | DRC, LVS, routing rules | clean | pass at both levels | same |
-| Static drop | 1.5% per level | partition 0.37%; top 0.77% | same |
-| Utilization | 52% | top 52.46% | same |
-| Core clock insertion | 600 ps | 596.8 ps (flat, SS) | `runs/imc_top_checks.txt` |
-| Core clock skew across the hierarchy | 100 ps | 93.6 ps (SS), 73.6 ps (FF) | same |
-| Core clock skew in a partition | 80 ps | 19.8 ps | same |
+| Static drop | 1.5% per level | partition 0.37%; top 0.69% | same |
+| Utilization | 52% (51.0 to <52.5) | top 52.39% | same |
+| Core clock insertion | 600 ps | 508.2 ps (flat, SS) | `runs/top_route_seventh/imc_top_checks.txt` |
+| Core clock skew across the hierarchy | 100 ps | 99.9 ps (SS), 75.4 ps (FF) | same |
+| Core clock skew in a partition | 80 ps | 19.7 ps | same |
 | rx clock insertion / skew | 350 ps / 80 ps | 186.7 ps / 17.0 ps, every lane | same |
-| Gray pointer buses | each bit 800 ps, spread 250 ps | pass at SS and FF, all 16 buses | `runs/gray_pointer_report.txt` |
-| Flat timing, both modes, SS and FF | not negative | setup met; hold met at SS; **-7.6 ps** (FF, func), **-18.2 ps** (FF, shift, `scan_in` into lanes 0 to 3) | `runs/imc_top_checks.txt` |
+| Gray pointer buses | each bit 800 ps, spread 250 ps | pass at SS and FF, all 16 buses (project's check) | same |
+| Flat timing, both modes, SS and FF | not negative | hold met (+4.8 ps worst, FF); setup met but for **-1.7 ps** at SS on `acq_record_active` into `u_acq.record_captured` (see Open) | same |
+| Flat transitions, every cell pin | 320 ps | no pin over, at SS and FF (release 1.0: 223 pins, `runs/release1_flat_slew.txt`) | same |
 | Scan shift through every chain | every chain | pass | same |
 | Four-state reset simulation | no control output unknown | pass, both levels | same |
-| Pins and routing over partitions | specification, section 9 | every pin on its edge and column; no top wire below M7 over a partition | same |
+| Pins and routing over partitions | specification, section 9 | pass (floorplan check) | same |
 
 ## Closed
 
-- The core clock meets its insertion and its skew across the hierarchy flat
-  at SS: the partition pins hang on a trunk of their own from the
-  `core_clk` pin (`flow/imc_top/post_cts.tcl`), which took the balance
-  target from 653.9 to 586.0 ps (`runs/top_route_sixth.rst`).
-- The hclk clock slew at TT is met (54.9 ps at the worst clock pin): leaf
-  buffers with a compact group of flops stand beside them.
-- `make signoff` runs from a clean checkout: ORFS's steps run one at a time
-  under `make -j4`, and the partition repeats byte for byte at a fixed
-  thread count (`runs/top_route_fifth.rst`).
-- Flat timing reads one stitched SPEF (`checks/spef_stitch.py`,
-  `runs/flat_timing_parasitics.rst`); the floorplan check passes; CI runs
-  the partition through placement with the placement, `--early` and
-  floorplan checks.
-- The surviving control mutant is killed by a better test, the estimator's
-  check holds for any seed, and every review case names its test.
+- **Both levels are signed off** from a clean checkout (above).
+- **Transitions at the partition pins.** The partition's timing views
+  carried no transition limit, so neither the top's repair nor its
+  sign-off held the wires into the partition pins to 320 ps; read flat,
+  release 1.0 had 223 pins over it, up to 1323.3 ps behind `test_mode`
+  (`runs/release1_flat_slew.txt`). Every input of each view now carries
+  `max_transition` 320 ps, and the flat timing check judges transitions
+  too; none is over on the signed-off build.
+- **Flat shift hold into the partitions** (-18.2 ps at FF in release 1.0):
+  the top's flow reads flow views of the partition that keep the hold
+  checks at its scan inputs (func with the test controls free, as the
+  top's flow constraints are).
+- **Top hold and data slew at sign-off** (-7.6 ps and 321.1 ps in release
+  1.0) are met on this placement by the ECO's flavour swaps alone.
+- **The ECO stage** takes setup to +5 ps (see the flat miss under Open
+  for why that did not reach its path); its hold pass now
+  applies its 25 ps setup margin (it was compared in the wrong unit), and
+  it reads hold with the constraints' uncertainty on the partition pins.
+  It can now also add buffers and route the changed nets alone (see Open).
+- Earlier: the core clock trunk to the partition pins, the hclk leaf
+  slew, `make signoff` from a clean checkout, one stitched SPEF for flat
+  timing, the floorplan check, CI through the partition's placement, the
+  control mutant, the estimator's check for any seed, and a test named for
+  every review case.
 
 ## Open
 
-- **Top hold at FF**, -7.6 ps on 2 endpoints inside the top
-  (`u_estimator.time_signs` into the scan input of `u_acq.acq_data[86]` and
-  into `u_loader.coef_return[122]`), in sign-off and flat. The ECO stage
-  swaps flavours only, and had no slower flavour left that setup could
-  take; a delay cell needs new cells in the routed ECO, whose detailed
-  route crashed (double free) when tried. Best figure: +1.1 ps on the
-  fourth top, whose tree missed the insertion.
-- **Data slew**, one pin at 321.1 ps against 320 (`_53231_/A`), driven 109 um
-  by a BUFx2 already in the fastest flavour. Same cause: the ECO cannot
-  size or add a buffer.
-- **Flat hold in shift**, -18.2 ps at FF from `scan_in[1]`, `[3]`, `[5]`,
-  `[7]` into the scan input of `u_fir.product_sum[126]` in lanes 0 to 3. The
-  partition's func view, the only one that the top's flow reads, has no
-  arcs at its scan inputs. A third flow corner with the shift view did not
-  help: OpenSTA takes a cell's arcs from its first corner's library, the
-  func view, and dropped the shift view's scan-input arcs with a warning
-  (STA-1111, `runs/top_route_fifth.rst`); it was taken out in `af4d027`. Three
-  attempts (hold uncertainty on the partition pins, the scan corner, the
-  trunk) have missed it; the next is a func view with the scan inputs'
-  hold arcs.
-- The release's flow still has the scan corner; `af4d027`, after the
-  release, takes it out. A clean-checkout `make signoff` of `af4d027` gave
-  the same figures and verdicts as the release (`runs/top_route_sixth.rst`,
-  last section).
+- **The ECO's buffer step has not finished a route.** On the signed-off
+  build the swaps left nothing, so it did not run. In four scratch trials it
+  placed its buffers (the last: 37 cells, 74 nets freed on the clean build of
+  `5505d68`) and the router worked on the freed nets alone, with hundreds
+  of violations rather than the whole die's, but it stopped on a pin
+  without an access point (DRT-1231) and, in the last trial, was stopped
+  after its retry at 1,030 violations because the machine ran short of
+  memory beside a sign-off run (`runs/top_route_seventh.rst`).
+- **Flat setup at SS misses by 1.7 ps** on one path, the input
+  `acq_record_active` into `u_acq.record_captured`. Its input delay is
+  counted from the clock pin that sign-off's `at_mean_arrival` picks: the
+  register whose clock arrives nearest the mean over the clock's registers.
+  Timed flat, those registers include the partitions' 9,296, and the pin
+  chosen (`u_regs.staging[104]/CLK`, 471.9 ps) is 17.9 ps later than the
+  one chosen on the views (`u_estimator.correlations[126]/CLK`, 454.0 ps),
+  where the same path has +16.3 ps. The flat check thus reads the port
+  budget against another reference than sign-off does; whether the flat
+  check should take sign-off's reference is not settled, so the miss stays
+  listed. One attempt: the ECO's setup target of +5 ps, made on the wrong
+  reading that the two timings differed by 3.9 ps on this path.
+- **Core clock skew across the hierarchy** meets its bar with little room:
+  lanes 4 to 7 are clocked about 40 ps earlier than lanes 0 to 3 (flat, SS).
+- **Clock slew at TT** at the top is 59.3 ps against 60.
+- `scan_out[17]` leaves the top with a transition of 619 ps in the flow's
+  estimate; no check judges the level's own output ports.
 - Weak points: the reset-pin crossings into the partitions are listed with
   scheme `other`; before the first swap after reset the outputs carry
   whatever set the banks hold; each kind of host write cancels a step in
   one landing cycle, where the specification allows two, and the bench does
   not hold the window; three partition mutants are caught only by the
   partition's own bench; the top's own logic is about twice its planned
-  size, mostly the estimator.
+  size, mostly the estimator. The deskew records, the Gray pointer report
+  and the hand-off views were last written on the release 1.0 build.
 
 ## Tools
 
