@@ -251,9 +251,8 @@ if {[info exists ::env(ECO_CLOCK_WINDOW_PS)] && $::env(ECO_CLOCK_WINDOW_PS) ne "
 # ---------------------------------------------------------------------------
 # Setup and slew: faster flavours
 # ---------------------------------------------------------------------------
-# Setup is taken to ECO_SETUP_TARGET_PS, not to zero: timed flat, with the
-# partitions' own clock nets on the trunk, a path into u_acq read 3.9 ps
-# worse than here (-1.7 ps against +2.2 ps).
+# Setup is taken to ECO_SETUP_TARGET_PS, not to zero, for the estimate of
+# the changed cells' own delays and the extraction that follows.
 set setup_target $::env(ECO_SETUP_TARGET_PS)
 for {set pass 1} {$pass <= 6 && [worst max] < $setup_target} {incr pass} {
   puts [format "eco.tcl: setup pass %d at %.1f ps" $pass [worst max]]
@@ -266,6 +265,35 @@ for {set pass 1} {$pass <= 6 && [worst max] < $setup_target} {incr pass} {
   }
   eco_constraints
 }
+# Inputs are taken further, to ECO_INPUT_SETUP_TARGET_PS. Their budget
+# counts from the register clocked nearest the mean arrival of their
+# clock. Here a partition is one clock pin; read flat, its registers join
+# the mean, and on the seventh top the pin chosen for core_clk sat 17.9 ps
+# later than here, so that acq_record_active met setup here by 16.3 ps
+# and missed it flat by 1.7 ps.
+set input_target $::env(ECO_INPUT_SETUP_TARGET_PS)
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set cells {}
+  foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 500 \
+                      -endpoint_path_count 1 -slack_max $input_target] {
+    lappend cells {*}[data_cells $path_end]
+  }
+  set swapped 0
+  foreach cell [lsort -unique $cells] {
+    set inst [$block findInst [lindex $cell 0]]
+    set faster [flavour_master [$inst getMaster] 1]
+    if {$faster ne ""} {
+      swap $inst $faster
+      incr swapped
+    }
+  }
+  puts "eco.tcl: input pass $pass, $swapped cells on input paths under $input_target ps"
+  if {$swapped == 0} {
+    break
+  }
+  eco_constraints
+}
+
 # The report names the pin with the slow transition, mostly a load; the
 # cell that sets it drives that pin's net. The routed estimate read 10 ps
 # under sign-off's extraction at one pin of the fourth top (0.334 ns against
@@ -483,7 +511,10 @@ if {$hold_left || $slew_left} {
   # access point for (DRT-1231): on the sixth top, each time the scan
   # enable pin of one flop whose net the repair had split. That net and the
   # nets of every cell within ECO_NEIGHBOUR_UM of the pin's cell lose their
-  # wires, and the route starts again, at most ECO_ROUTE_TRIES times in all.
+  # wires, and the route starts again, at most ECO_ROUTE_TRIES times. If
+  # the last of these stops too, every signal net loses its wires and the
+  # whole die is routed on the guides that the global route keeps, as the
+  # flow's own route does (about 46 minutes and 22 GB at the top).
   proc free_around {inst} {
     set block [ord::get_db_block]
     set halo [expr {round($::env(ECO_NEIGHBOUR_UM) * [$block getDbUnitsPerMicron])}]
@@ -508,6 +539,7 @@ if {$hold_left || $slew_left} {
     }
     return $freed
   }
+  set whole_die 0
   for {set try 1} {1} {incr try} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$route_args} message]
@@ -516,8 +548,20 @@ if {$hold_left || $slew_left} {
       break
     }
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-    if {$pins eq "" || $try >= $::env(ECO_ROUTE_TRIES)} {
+    if {$pins eq "" || $whole_die} {
       error "eco.tcl: detailed route failed in try $try: $message"
+    }
+    if {$try >= $::env(ECO_ROUTE_TRIES)} {
+      set whole_die 1
+      set freed 0
+      foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr freed
+        }
+      }
+      puts "eco.tcl: try $try stopped without access at [lindex $pins 1]; all $freed routed nets are routed again"
+      continue
     }
     foreach {line pin} $pins {
       set split [string last / $pin]
