@@ -9,11 +9,15 @@ is reached over AHB-Lite on the west edge. The block routes signals on M2 to
 M7, and its supply pins are its M7 straps. The eight lane partitions are
 hardened inside it, so the chip sees one macro.
 
-Figures in these notes come from release 1.0: the sixth routed top, built
-by one ``make signoff`` from a clean checkout of commit ``5b858a3`` (RTL of
-``826b608``, record ``runs/top_route_sixth.rst``), with the signed-off
-partition of the same run, whose databases are byte for byte those of
-``runs/lane_signoff_pass.rst``. The top is not signed off (section 8).
+Figures in these notes come from the signed-off build where they name
+it: one ``make signoff`` from a clean checkout of commit ``286bba4`` (RTL of
+``826b608``, record ``runs/top_route_eighth.rst``), in which both levels
+pass sign-off and every project check; the hand-off views are that
+build's. The other figures come from release 1.0: the sixth routed top,
+built by one ``make signoff`` from a clean checkout of commit ``5b858a3``
+(record ``runs/top_route_sixth.rst``), whose top was not signed off
+(section 8); the partition's layout and the top's floorplan and pins are the same
+in both builds, while the top's tree, timing and cells differ.
 Each table names the run or record that gave its figures.
 
 
@@ -85,25 +89,27 @@ The port budgets are given in section 1.5 of the interface.
 
 The clocks and their insertion from the top pin to the flops are listed below.
 The insertion was measured flat across the hierarchy with extracted
-parasitics by the project's clock tree check on the release 1.0 top
-(``runs/imc_top_checks.txt``). The ``hclk`` figures are the sign-off's mean
-clock arrival (``clock_arrival_hclk``), as the clock tree check does not
-measure ``hclk``.
+parasitics by the project's clock tree check on the signed-off top
+(``runs/top_route_eighth/imc_top_checks.txt``). The ``hclk`` figures are the
+sign-off's mean clock arrival (``clock_arrival_hclk``,
+``runs/top_route_eighth.rst``), as the clock tree check does not measure
+``hclk``.
 
 ===============  ==========================  =======  ==========================  ==========================
 Clock            Pin                         Period   Insertion, SS               Insertion, FF
 ===============  ==========================  =======  ==========================  ==========================
-``core_clk``     north centre, x 267.85      1.0 ns   503.2 to 596.8 ps           297.8 to 371.4 ps
+``core_clk``     north centre, x 267.85      1.0 ns   408.3 to 508.2 ps           247.1 to 322.5 ps
 ``rx<n>_clk``    south, below partition n    2.0 ns   169.6 to 186.7 ps, each n   100.9 to 107.3 ps, each n
-``hclk``         west, y 90.64               4.0 ns   mean 248.1 ps               mean 154.2 ps
+``hclk``         west, y 90.64               4.0 ns   mean 234.1 ps               mean 143.5 ps
 shift clock      every clock pin             10 ns    as in func                  as in func
 ===============  ==========================  =======  ==========================  ==========================
 
 ``core_clk`` must be frequency locked to the lane clocks at exactly twice
 their frequency, and each ``rx<n>_clk`` is treated as asynchronous to every
 other clock. ``hclk`` is unrelated to both. The core clock skew across the
-hierarchy is 93.6 ps at SS and 73.6 ps at FF against the specification's
-100 ps, and 19.8 ps within each partition. The partition pins hang on a
+hierarchy is 99.9 ps at SS and 75.4 ps at FF against the specification's
+100 ps, and 19.7 ps (SS) within each partition; lanes 4 to 7 are clocked
+about 40 ps earlier than lanes 0 to 3. The partition pins hang on a
 trunk of their own from the ``core_clk`` pin (``flow/imc_top/post_cts.tcl``).
 All eight lane clocks were measured.
 
@@ -111,16 +117,24 @@ All eight lane clocks were measured.
 -----------------------------------------------
 
 The acquisition outputs carry 0.65 ns of output delay and
-``acq_record_active`` 0.65 ns of input delay. Both are referenced to the mean
-clock arrival at the block's 138 acquisition port registers, so the
-receiver's flops must be clocked from the chip's core tree at that same
-arrival. In the release 1.0 top the sign-off's mean core clock arrival
-(``clock_arrival_core_clk``) is 512.3 ps after the ``core_clk`` pin at SS,
-379.8 ps at TT and 304.2 ps at FF, and the arrivals at the port registers
-spread by up to 27.2 ps from the mean against the specification's 50 ps
-(sign-off clocks check, ``runs/imc_top_signoff.txt``). Any difference between
-the receiver's clock and this mean comes out of the 0.35 ns (the 1.0 ns period
-less the 0.65 ns budget) that is left to the receiver for its flop and wire.
+``acq_record_active`` 0.65 ns of input delay. Both are referenced to the
+register whose clock arrives nearest the mean core clock arrival over the
+block's registers, so the receiver's flops must be clocked from the chip's
+core tree at that arrival. In the release 1.0 top the sign-off's mean core
+clock arrival (``clock_arrival_core_clk``) was 512.3 ps after the
+``core_clk`` pin at SS, 379.8 ps at TT and 304.2 ps at FF, and the arrivals
+at the port registers spread by up to 27.2 ps from the mean against the
+specification's 50 ps (sign-off clocks check, ``runs/imc_top_signoff.txt``).
+In the signed-off top of ``runs/top_route_eighth.rst`` the mean is 423.5 ps
+at SS, 315.0 ps at TT and 253.0 ps at FF, and the port registers spread by
+25.3 ps. Sign-off reads each partition as one clock pin; with the
+partitions' 9,296 registers counted (flat timing), the register nearest the
+mean was 17.9 ps later at SS on the same tree (``runs/top_route_seventh.rst``).
+The acquisition paths meet their budgets against both references (sign-off
+and the flat timing check, ``runs/top_route_eighth.rst``). Any difference
+between the receiver's clock and the reference comes out of the 0.35 ns (the
+1.0 ns period less the 0.65 ns budget) that is left to the receiver for its
+flop and wire.
 
 2.3 Gray pointer buses
 ----------------------
@@ -134,9 +148,10 @@ placements, each against its own clock tree: the late arrival at the D pin
 of the first synchronizer stage, counted from the launching edge at the
 top's ``rx<n>_clk`` or ``core_clk`` pin, so that the launch tree counts,
 read flat with extracted parasitics by ``checks/gray_pointer_report.sh``.
-On the release 1.0 top every bus passes at SS and FF. The latest bits are
-the read pointers, 706.6 ps at SS, with a spread of 26.5 ps; the write
-pointers arrive at 261.4 to 293.6 ps at SS.
+On the signed-off top every bus passes at SS and FF. The latest bits are
+the read pointers, 618.1 ps at SS, with a spread of 26.5 ps; the write
+pointers arrive at 261.3 to 293.6 ps at SS (release 1.0: read pointers up
+to 706.6 ps).
 
 
 3 Resets
@@ -228,7 +243,9 @@ release 1.0 top, 16,437 flops in all, with the lengths in the table
 core clock sinks, four of them synchronizer first stages without a scan
 twin, and the top has 3,525 scan flops. Flat timing in ``shift`` meets hold
 at SS and misses it by 18.2 ps at FF from ``scan_in[1]``, ``[3]``, ``[5]``
-and ``[7]`` into lanes 0 to 3 (section 8).
+and ``[7]`` into lanes 0 to 3 (section 8). On the signed-off top the shift
+check passes on every chain, and flat timing in ``shift`` meets hold by
+28.3 ps at SS and 4.9 ps at FF (``runs/top_route_eighth/imc_top_checks.txt``).
 
 
 6 Supplies
@@ -244,15 +261,15 @@ measured drops are listed below.
 Level       Limit    Measured    Power taken                                    Run
 ==========  =======  ==========  =============================================  ============================
 imc_lane    1.5%     0.37%       its own cells                                  ``runs/lane_signoff_pass.rst``
-imc_top     1.5%     0.77%       its cells, and each SRAM's Liberty power plus  sign-off ir check of the
-                                 3 mW                                           release 1.0 top
+imc_top     1.5%     0.69%       its cells, and each SRAM's Liberty power plus  sign-off ir check of the
+                                 3 mW                                           signed-off top
 ==========  =======  ==========  =============================================  ============================
 
-The block's drop is therefore the sum, 1.14% of the supply, and the chip
+The block's drop is therefore the sum, 1.06% of the supply, and the chip
 grid's own drop comes on top of it. The top's figure comes from the report of
-its sign-off run, which ``runs/imc_top_signoff.txt`` lists as a pass. The
-power at the sustained workload is 111.9 mW (sign-off figure of the release
-1.0 top, ``runs/top_route_sixth.rst``). It rests on the SRAMs' typical-only Liberty
+its sign-off run, which ``runs/top_route_eighth/imc_top_signoff.txt`` lists
+as a pass. The power at the sustained workload is 111.7 mW (sign-off
+figure of the signed-off top, ``runs/top_route_eighth.rst``). It rests on the SRAMs' typical-only Liberty
 views and is an estimate.
 
 
@@ -334,14 +351,13 @@ own layout in their place.
 
 The items below were not checked, or were checked and missed, on the
 release 1.0 top. Each is written down with its figure and the run that
-gave it. On the later build of commit ``086be00`` both levels are signed
-off (``runs/top_route_seventh.rst``): the top's sign-off misses, the flat
-shift hold and the transitions behind the partition pins listed below are
-met there, and flat timing misses setup by 1.7 ps at SS on the input
-``acq_record_active``, whose budget the flat reading counts from another
-reference pin than sign-off does. ``make views`` was not run on that build,
-so the hand-off views in this section are those of release 1.0, without
-the transition limits at their pins.
+gave it. On the signed-off build of commit ``286bba4``
+(``runs/top_route_eighth.rst``) both levels pass sign-off and every
+project check: the top's sign-off misses, the flat shift hold and the
+transitions behind the partition pins listed below are met there, and flat
+timing meets setup and hold in both modes at SS and FF. ``make views`` was
+run on that build; its hand-off views carry the transition limits at the
+partition's pins. The remaining items of the list stand as written.
 
 * The top is not signed off. Sign-off failed on hold at FF (-7.6 ps at 2
   endpoints inside the top, ``u_estimator.time_signs`` into the scan input
@@ -382,8 +398,8 @@ the transition limits at their pins.
 * The ``hclk`` insertion is given only as the sign-off's mean arrival; the
   project's clock tree check does not measure ``hclk``.
 * The deskew simulation passed on the RTL (``runs/deskew_seed1.txt``) and on
-  the routed netlists of both levels of release 1.0
-  (``runs/deskew_netlist_seed1.txt``). The
+  the routed netlists of both levels of the signed-off build, as on those
+  of release 1.0 (``runs/deskew_netlist_seed1.txt``). The
   netlist run has no wire or gate delay and 5 ps on every flop and SRAM
   output, so it checks function and not timing, and its reset synchronizer
   checks ran on the RTL only.

@@ -21,34 +21,29 @@ the review table of the plan is in `doc/design_review.rst`, and
 
 ## Sign-off
 
-Both levels are signed off on one build, made from a clean checkout with
-the RTL frozen at commit `826b608` (specification, section 13)
-(`runs/top_route_seventh.rst`):
-
-1. `make signoff` in a fresh clone of commit `5505d68` with an empty
-   `build/`, 2026-12-24 21:31 to 2026-12-25 00:08 UTC: both levels from RTL to
-   GDS, the whole sign-off of both and the project's checks.
-2. The clone moved to commit `086be00`, whose changes since `5505d68`
-   touch only the top's ECO stage and its inputs, the flat timing check
-   and its tests, `signoff/pending` and documents; `make signoff` there reported
-   every stage up to the top's `final` as unchanged, redid the top's ECO
-   and views, and ran the whole sign-off and the checks again (00:27 to
-   01:13 UTC). The commits after `086be00` add only records and
-   documents.
+Both levels are signed off on one build, made by one `make signoff` from
+a clean checkout of commit `286bba4` with an empty `build/`, 2026-12-25
+02:27 to 04:42 UTC: both levels from RTL to GDS, the top's ECO included,
+the whole sign-off of both and the project's checks. The RTL is frozen at
+commit `826b608` (specification, section 13). Record:
+`runs/top_route_eighth.rst`.
 
 - **`imc_lane`: SIGNOFF PASS**, 28 checks passed
-  (`runs/top_route_seventh/imc_lane_signoff.txt`); the project's 11 checks
-  pass (`runs/top_route_seventh/imc_lane_checks.txt`).
+  (`runs/top_route_eighth/imc_lane_signoff.txt`); the project's 11 checks
+  pass (`runs/top_route_eighth/imc_lane_checks.txt`).
 - **`imc_top`: SIGNOFF PASS**, 30 checks passed
-  (`runs/top_route_seventh/imc_top_signoff.txt`); the project's checks:
-  10 passed, 1 failed, a flat setup miss of 1.7 ps at SS on one port path (see Open) (`runs/top_route_seventh/imc_top_checks.txt`).
+  (`runs/top_route_eighth/imc_top_signoff.txt`); the project's 11 checks
+  pass (`runs/top_route_eighth/imc_top_checks.txt`).
 - `signoff run signoff/NAME.toml --release` on that build, with
-  `signoff/pending` empty: `imc_lane` SIGNOFF PASS, 28 passed, and `imc_top` SIGNOFF PASS, 30 passed (`runs/top_route_seventh/imc_*_release.txt`).
+  `signoff/pending` empty: `imc_lane` SIGNOFF PASS, 28 passed, and
+  `imc_top` SIGNOFF PASS, 30 passed
+  (`runs/top_route_eighth/imc_*_release.txt`).
 
-The figures below come from step 2, except where a row says otherwise.
-Release 1.0 (flow `5b858a3`, `runs/top_route_sixth.rst`, `runs/runs.rst`
-section 4) signed off the partition only; its files `runs/imc_*_signoff.txt`,
-`runs/imc_*_checks.txt` and `runs/imc_*_release.txt` stay as its record.
+The figures below come from that build. The commits after `286bba4` add
+records and documents only. Release 1.0 (flow `5b858a3`,
+`runs/top_route_sixth.rst`) signed off the partition only, and the build
+of `runs/top_route_seventh.rst` both levels with one project check
+failing; their files stay as their records.
 
 ## Results
 
@@ -58,8 +53,8 @@ typical-only views, except the flat ones, so they are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 8 samples per core cycle | 8.0 | sign-off bench, test=workload |
-| Latency, deskew buffer to output port | at most 11 cycles, fixed | 9 cycles (8 edges) after each of 20 resets, RTL and routed netlists of release 1.0 | `runs/deskew_seed1.txt`, `runs/deskew_netlist_seed1.txt` |
-| Line / branch coverage | 90% / 90% | top 98.99% / 98.01%, partition 100% / 100% | `runs/top_route_seventh/imc_*_signoff.txt` |
+| Latency, deskew buffer to output port | at most 11 cycles, fixed | 9 cycles (8 edges) after each of 20 resets, RTL and routed netlists of the signed-off build | `runs/deskew_seed1.txt`, `runs/deskew_netlist_seed1.txt` |
+| Line / branch coverage | 90% / 90% | top 98.99% / 98.01%, partition 100% / 100% | `runs/top_route_eighth/imc_*_signoff.txt` |
 | Mutants (all / control) | 85% / 70% | 100% / 100% at both levels | same |
 | Sign-off verdict | SIGNOFF PASS | **PASS at both levels** | same |
 | Setup slack, SS | not negative | partition +36.2 ps; top +7.4 ps | same |
@@ -70,12 +65,12 @@ typical-only views, except the flat ones, so they are estimates.
 | DRC, LVS, routing rules | clean | pass at both levels | same |
 | Static drop | 1.5% per level | partition 0.37%; top 0.69% | same |
 | Utilization | 52% (51.0 to <52.5) | top 52.39% | same |
-| Core clock insertion | 600 ps | 508.2 ps (flat, SS) | `runs/top_route_seventh/imc_top_checks.txt` |
+| Core clock insertion | 600 ps | 508.2 ps (flat, SS) | `runs/top_route_eighth/imc_top_checks.txt` |
 | Core clock skew across the hierarchy | 100 ps | 99.9 ps (SS), 75.4 ps (FF) | same |
 | Core clock skew in a partition | 80 ps | 19.7 ps | same |
 | rx clock insertion / skew | 350 ps / 80 ps | 186.7 ps / 17.0 ps, every lane | same |
 | Gray pointer buses | each bit 800 ps, spread 250 ps | pass at SS and FF, all 16 buses (project's check) | same |
-| Flat timing, both modes, SS and FF | not negative | hold met (+4.8 ps worst, FF); setup met but for **-1.7 ps** at SS on `acq_record_active` into `u_acq.record_captured` (see Open) | same |
+| Flat timing, both modes, SS and FF | not negative | met: setup +7.4 ps (SS), hold +4.8 ps (FF); `acq_record_active` into `u_acq.record_captured` +49.6 ps at SS (seventh top: -1.7 ps) | same |
 | Flat transitions, every cell pin | 320 ps | no pin over, at SS and FF (release 1.0: 223 pins, `runs/release1_flat_slew.txt`) | same |
 | Scan shift through every chain | every chain | pass | same |
 | Four-state reset simulation | no control output unknown | pass, both levels | same |
@@ -83,7 +78,16 @@ typical-only views, except the flat ones, so they are estimates.
 
 ## Closed
 
-- **Both levels are signed off** from a clean checkout (above).
+- **Both levels are signed off and every project check passes**, from one
+  `make signoff` on a clean checkout (above).
+- **Flat setup on `acq_record_active`** (-1.7 ps at SS on the seventh
+  top). Its budget counts from the register clocked nearest the mean
+  arrival of `core_clk`; on the partitions' views each partition is one
+  clock pin, and read flat, with their 9,296 registers counted, the pin
+  chosen was 17.9 ps later. The ECO now takes input paths to +25 ps (its
+  5 ps target and that shift) with faster flavours, which swapped two hold
+  buffers and the input buffer: flat +49.6 ps at SS, hold +50.9 ps at FF;
+  sign-off +71.5 ps and +34.6 ps (`runs/top_route_eighth.rst`).
 - **Transitions at the partition pins.** The partition's timing views
   carried no transition limit, so neither the top's repair nor its
   sign-off held the wires into the partition pins to 320 ps; read flat,
@@ -97,42 +101,34 @@ typical-only views, except the flat ones, so they are estimates.
   top's flow constraints are).
 - **Top hold and data slew at sign-off** (-7.6 ps and 321.1 ps in release
   1.0) are met on this placement by the ECO's flavour swaps alone.
-- **The ECO stage** takes setup to +5 ps (see the flat miss under Open
-  for why that did not reach its path); its hold pass now
-  applies its 25 ps setup margin (it was compared in the wrong unit), and
-  it reads hold with the constraints' uncertainty on the partition pins.
-  It can now also add buffers and route the changed nets alone (see Open).
+- **The ECO stage** swaps flavours on the routed database, which keeps
+  every wire: setup to +5 ps, input paths to +25 ps, transitions, and hold
+  where setup keeps 25 ps. It reads hold with the constraints' uncertainty
+  on the partition pins.
 - Earlier: the core clock trunk to the partition pins, the hclk leaf
-  slew, `make signoff` from a clean checkout, one stitched SPEF for flat
-  timing, the floorplan check, CI through the partition's placement, the
-  control mutant, the estimator's check for any seed, and a test named for
-  every review case.
+  slew, one stitched SPEF for flat timing, the floorplan check, CI through
+  the partition's placement, the control mutant, the estimator's check for
+  any seed, and a test named for every review case.
 
 ## Open
 
-- **The ECO's buffer step has not finished a route.** On the signed-off
-  build the swaps left nothing, so it did not run. In four scratch trials it
-  placed its buffers (the last: 37 cells, 74 nets freed on the clean build of
-  `5505d68`) and the router worked on the freed nets alone, with hundreds
-  of violations rather than the whole die's, but it stopped on a pin
-  without an access point (DRT-1231) and, in the last trial, was stopped
-  after its retry at 1,030 violations because the machine ran short of
-  memory beside a sign-off run (`runs/top_route_seventh.rst`).
-- **Flat setup at SS misses by 1.7 ps** on one path, the input
-  `acq_record_active` into `u_acq.record_captured`. Its input delay is
-  counted from the clock pin that sign-off's `at_mean_arrival` picks: the
-  register whose clock arrives nearest the mean over the clock's registers.
-  Timed flat, those registers include the partitions' 9,296, and the pin
-  chosen (`u_regs.staging[104]/CLK`, 471.9 ps) is 17.9 ps later than the
-  one chosen on the views (`u_estimator.correlations[126]/CLK`, 454.0 ps),
-  where the same path has +16.3 ps. The flat check thus reads the port
-  budget against another reference than sign-off does; whether the flat
-  check should take sign-off's reference is not settled, so the miss stays
-  listed. One attempt: the ECO's setup target of +5 ps, made on the wrong
-  reading that the two timings differed by 3.9 ps on this path.
-- **Core clock skew across the hierarchy** meets its bar with little room:
-  lanes 4 to 7 are clocked about 40 ps earlier than lanes 0 to 3 (flat, SS).
+- **The ECO's buffer step has not finished an incremental route.** On the
+  signed-off build the swaps left nothing, so it did not run. In scratch
+  trials with the transition limit lowered to 280 ps to make it run, it
+  placed 14 buffers and freed 28 nets, and the detailed router, working on
+  the freed nets with every other wire in place, stopped in its third pass
+  on a pin that the ECO had not touched (DRT-1231), the same pin as in the
+  seventh top's trial; the retry with the nets around that pin freed was
+  stopped by its memory guard. Since `286bba4` the step routes the whole
+  die on the kept guides after such a stop (`runs/top_route_eighth.rst`).
+- **Core clock skew across the hierarchy** meets its bar with little room
+  (99.9 of 100 ps): lanes 4 to 7 are clocked about 40 ps earlier than
+  lanes 0 to 3 (flat, SS).
 - **Clock slew at TT** at the top is 59.3 ps against 60.
+- The flat input reference moves with the tree: the +25 ps input target
+  of the ECO carries the 17.9 ps measured on this tree, and no step of the
+  flow computes the flat reference itself; the flat timing check shows
+  any shortfall.
 - `scan_out[17]` leaves the top with a transition of 619 ps in the flow's
   estimate; no check judges the level's own output ports.
 - Weak points: the reset-pin crossings into the partitions are listed with
@@ -141,8 +137,7 @@ typical-only views, except the flat ones, so they are estimates.
   one landing cycle, where the specification allows two, and the bench does
   not hold the window; three partition mutants are caught only by the
   partition's own bench; the top's own logic is about twice its planned
-  size, mostly the estimator. The deskew records, the Gray pointer report
-  and the hand-off views were last written on the release 1.0 build.
+  size, mostly the estimator.
 
 ## Tools
 
