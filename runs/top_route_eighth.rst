@@ -122,4 +122,22 @@ the stage of ``286bba4``, on 6 threads.
   twice by its memory guard beside the sign-off and release runs; its third
   start, at 05:07, is recorded below.
 
-The third start was still routing when this record was first committed.
+The third start, 05:07 to 06:32: the same 14 buffers and 28 nets, and
+the same stop with DRT-1231 on ``u_estimator.correlations[57]`` in the
+third pass of the changed nets' route. Every signal net (39,796) then lost
+its wires and the whole die was routed on the kept guides: 13,535
+violations after the first pass, then 1,754, 1,226, 408, 389 and 381, where
+it stayed through the 64th pass; the route took 46 minutes at 24.9 GB.
+Of the 381, 367 are metal spacing and 14 cut spacing, on M1 and M2, almost
+all between clock nets (the tree's leaf and clone nets) and the supply
+rails. The flow's own route of the same placement ends with none, so the
+kept guides or the clock nets' rules differ from that route's; which, was
+not found. Timing after the buffers, with their nets estimated from
+placement: setup +7.4 ps, hold +4.9 ps.
+
+The router ends normally with violations left, and the stage then went
+on and wrote its database. The stage now fails when the router's report
+lists any violation (``route_violations`` in ``eco.tcl``, read by hand on
+this trial's report: 381, and 0 on the flow's own route report). The buffer
+step has therefore still not finished a clean route, incremental or
+whole-die, in any trial; on the signed-off build it did not run.

@@ -513,8 +513,21 @@ if {$hold_left || $slew_left} {
   # nets of every cell within ECO_NEIGHBOUR_UM of the pin's cell lose their
   # wires, and the route starts again, at most ECO_ROUTE_TRIES times. If
   # the last of these stops too, every signal net loses its wires and the
-  # whole die is routed on the guides that the global route keeps, as the
-  # flow's own route does (about 46 minutes and 22 GB at the top).
+  # whole die is routed on the guides that the global route keeps (46
+  # minutes and 24.9 GB on 6 threads at the eighth top). In that top's
+  # trial this route ended with 381 violations, clock nets against the
+  # rails on M1 and M2, where the flow's own route ends with none; the
+  # stage then fails below.
+  # Violations in the router's report, which must exist
+  proc route_violations {report} {
+    if {![file exists $report]} {
+      error "eco.tcl: the detailed route wrote no report $report"
+    }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    return [regexp -all -line {^violation type:} $text]
+  }
   proc free_around {inst} {
     set block [ord::get_db_block]
     set halo [expr {round($::env(ECO_NEIGHBOUR_UM) * [$block getDbUnitsPerMicron])}]
@@ -540,6 +553,7 @@ if {$hold_left || $slew_left} {
     return $freed
   }
   set whole_die 0
+  file delete -force $::env(REPORTS_DIR)/6_eco_drc.rpt
   for {set try 1} {1} {incr try} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$route_args} message]
@@ -583,6 +597,13 @@ if {$hold_left || $slew_left} {
   }
   if {![design_is_routed]} {
     error "eco.tcl: nets left unrouted after the ECO's detailed route"
+  }
+  # The router also ends normally with violations left: on the eighth top
+  # the whole-die route of a trial stopped at 381 and the stage went on.
+  # The report that it writes is empty when none are left.
+  set left [route_violations $::env(REPORTS_DIR)/6_eco_drc.rpt]
+  if {$left > 0} {
+    error "eco.tcl: $left routing violations left after the ECO's detailed route"
   }
 
   filler_placement $::env(FILL_CELLS)

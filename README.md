@@ -40,7 +40,8 @@ commit `826b608` (specification, section 13). Record:
   (`runs/top_route_eighth/imc_*_release.txt`).
 
 The figures below come from that build. The commits after `286bba4` add
-records and documents only. Release 1.0 (flow `5b858a3`,
+records and documents, and make the ECO's buffer step fail when its route
+leaves violations; that step did not run on this build. Release 1.0 (flow `5b858a3`,
 `runs/top_route_sixth.rst`) signed off the partition only, and the build
 of `runs/top_route_seventh.rst` both levels with one project check
 failing; their files stay as their records.
@@ -112,15 +113,17 @@ typical-only views, except the flat ones, so they are estimates.
 
 ## Open
 
-- **The ECO's buffer step has not finished an incremental route.** On the
+- **The ECO's buffer step has not finished a clean route.** On the
   signed-off build the swaps left nothing, so it did not run. In scratch
   trials with the transition limit lowered to 280 ps to make it run, it
-  placed 14 buffers and freed 28 nets, and the detailed router, working on
-  the freed nets with every other wire in place, stopped in its third pass
-  on a pin that the ECO had not touched (DRT-1231), the same pin as in the
-  seventh top's trial; the retry with the nets around that pin freed was
-  stopped by its memory guard. Since `286bba4` the step routes the whole
-  die on the kept guides after such a stop (`runs/top_route_eighth.rst`).
+  placed 14 buffers and freed 28 nets; the detailed router, working on the
+  freed nets with every other wire in place, stopped each time in its third
+  pass on a pin that the ECO had not touched (DRT-1231), the same pin as in
+  the seventh top's trial. The whole-die route on the kept guides that
+  follows such a stop ended with 381 violations (clock nets against the
+  rails on M1 and M2), where the flow's own route ends with none. The stage
+  now fails on any violation that the router leaves
+  (`runs/top_route_eighth.rst`).
 - **Core clock skew across the hierarchy** meets its bar with little room
   (99.9 of 100 ps): lanes 4 to 7 are clocked about 40 ps earlier than
   lanes 0 to 3 (flat, SS).
