@@ -124,7 +124,10 @@ the stage of ``286bba4``, on 6 threads.
 
 The third start, 05:07 to 06:32: the same 14 buffers and 28 nets, and
 the same stop with DRT-1231 on ``u_estimator.correlations[57]`` in the
-third pass of the changed nets' route. Every signal net (39,796) then lost
+third pass of the changed nets' route. Read from the trial's database, the
+nearest new cell (``wire13119``) lies 40.2 um from that flop, whose
+neighbours in its row are all old cells, so no new cell took the pin's
+access; why the router lost it was not found. Every signal net (39,796) then lost
 its wires and the whole die was routed on the kept guides: 13,535
 violations after the first pass, then 1,754, 1,226, 408, 389 and 381, where
 it stayed through the 64th pass; the route took 46 minutes at 24.9 GB.
