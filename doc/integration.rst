@@ -9,18 +9,15 @@ is reached over AHB-Lite on the west edge. The block routes signals on M2 to
 M7, and its supply pins are its M7 straps. The eight lane partitions are
 hardened inside it, so the chip sees one macro.
 
-The figures in these notes are those of the eighth top, the build handed
-off. It was made by one ``make signoff`` from a clean checkout of commit
-``286bba4`` (RTL of ``826b608``, record ``runs/top_route_eighth.rst``), and
-both levels pass sign-off and every project check on it. A clean ``make
-signoff`` of commit ``faf6c8f`` repeated that build with the same figures.
-Figures taken from that repeat say so, and its records are
-``runs/repeat_faf6c8f/handoff_views.txt`` for the hand-off SDC files and
-``runs/top_output_ports.rst`` for the output ports. The few figures that
-were measured only on an earlier build, release 1.0 (commit ``5b858a3``,
-record ``runs/top_route_sixth.rst``) among them, are marked with that build
-and its record. Each section or table names the build that gave its
-figures.
+The figures in these notes are those of the release 1.1 build, the build
+handed off. It was made by one ``make signoff`` from a clean checkout of
+commit ``c46278d`` with an empty ``build/`` (RTL of ``826b608``, records in
+``runs/release_1_1/``), 2026-12-25 17:12 to 19:16 UTC. On it ``imc_lane``
+passes sign-off with 28 checks and ``imc_top`` with 30, the project's 11
+checks pass at each level, and the release runs of sign-off pass at both
+levels. ``make views`` then built the hand-off views from it and stopped at
+the top's stand-alone SDC (section 7.3). Where this build gave no figure,
+the text says so.
 
 
 1 Outline and pins
@@ -29,10 +26,9 @@ figures.
 1.1 Outline
 -----------
 
-The outline and layers of both levels are listed below (specification,
-section 9.1). The floorplan checks of the eighth top pass at both levels
-(``runs/top_route_eighth/imc_top_checks.txt`` and
-``runs/top_route_eighth/imc_lane_checks.txt``).
+The outline and layers of both levels on the release 1.1 build are listed
+below (specification, section 9.1). Its floorplan checks pass at both
+levels.
 
 ==============================  ======================  ======================
 Item                            ``imc_top``             ``imc_lane``
@@ -53,16 +49,15 @@ centre. Over the partitions the top routes on M7, apart from the router's
 pin-access wires beside the partition pins.
 
 ``runs/imc_top_layout.png`` and ``runs/imc_lane_layout.png`` show both routed
-levels of the eighth top. They are written by ``make pictures``
+levels of the release 1.1 build. They are written by ``make pictures``
 (``flow/common/picture.py``) from the GDS of each level.
 
 1.2 Pin map
 -----------
 
 The pins of the top are listed below by edge, with their layer and their
-positions along the edge. The positions are release 1.0's, read from the
-DEF of its top (``runs/top_route_sixth.rst``) in um from the die's lower
-left corner, and were not read on the eighth top.
+positions along the edge. The positions were read from the final DEF of
+the release 1.1 build's top, in um from the die's lower left corner.
 
 =======  ==================================================  =====  ==============================================
 Edge     Ports                                               Layer  Position
@@ -93,28 +88,30 @@ The port budgets are given in section 1.5 of the interface.
 
 The clocks and their insertion from the top pin to the flops are listed below.
 The insertion was measured flat across the hierarchy with extracted
-parasitics by the project's clock tree check on the eighth top
-(``runs/top_route_eighth/imc_top_checks.txt``). The clock tree check does
-not measure ``hclk``, so its figures are sign-off's mean clock arrival
-(``clock_arrival_hclk``) on the repeat of the build at ``faf6c8f``.
+parasitics by the project's clock tree check on the release 1.1 build. The
+clock tree check does not measure ``hclk``, so its figures are sign-off's
+mean clock arrival (``clock_arrival_hclk``) on the same build.
 
 ===============  ==========================  =======  ==========================  ==========================
 Clock            Pin                         Period   Insertion, SS               Insertion, FF
 ===============  ==========================  =======  ==========================  ==========================
-``core_clk``     north centre                1.0 ns   408.3 to 508.2 ps           247.1 to 322.5 ps
-``rx<n>_clk``    south, below partition n    2.0 ns   169.6 to 186.7 ps, each n   100.9 to 107.3 ps, each n
-``hclk``         west                        4.0 ns   mean 234.1 ps               mean 143.5 ps
+``core_clk``     north centre                1.0 ns   446.3 to 524.4 ps           260.2 to 335.5 ps
+``rx<n>_clk``    south, below partition n    2.0 ns   169.6 to 186.6 ps, each n   100.9 to 107.2 ps, each n
+``hclk``         west                        4.0 ns   mean 252.6 ps               mean 157.6 ps
 shift clock      every clock pin             10 ns    as in func                  as in func
 ===============  ==========================  =======  ==========================  ==========================
 
 ``core_clk`` must be frequency locked to the lane clocks at exactly twice
 their frequency, and each ``rx<n>_clk`` is treated as asynchronous to every
 other clock. ``hclk`` is unrelated to both. The core clock skew across the
-hierarchy is 99.9 ps at SS and 75.4 ps at FF against the specification's
-100 ps, and 19.7 ps (SS) within each partition; lanes 4 to 7 are clocked
-about 40 ps earlier than lanes 0 to 3. The partition pins hang on a
-trunk of their own from the ``core_clk`` pin (``flow/imc_top/post_cts.tcl``).
-All eight lane clocks were measured.
+hierarchy is 78.1 ps at SS and 75.3 ps at FF against the specification's
+100 ps, and 19.2 ps (SS) within each partition. The eight partitions'
+clocks lie within 7.5 ps of each other at SS, and the skew across the
+hierarchy is set by the top's own registers. On the routed tree before the
+ECO the skew was 101.5 ps at SS and 81.0 ps at FF, and the ECO's clock
+passes brought it to the figures above. The partition pins hang on a trunk
+of their own from the ``core_clk`` pin (``flow/imc_top/post_cts.tcl``). All
+eight lane clocks were measured.
 
 2.2 Receiver clock of the acquisition interface
 -----------------------------------------------
@@ -123,20 +120,19 @@ The acquisition outputs carry 0.65 ns of output delay and
 ``acq_record_active`` 0.65 ns of input delay. Both are referenced to the
 register whose clock arrives nearest the mean core clock arrival over the
 block's registers, so the receiver's flops must be clocked from the chip's
-core tree at that arrival. On the eighth top sign-off's mean core clock
-arrival (``clock_arrival_core_clk``) is 423.5 ps after the ``core_clk`` pin
-at SS, 315.0 ps at TT and 253.0 ps at FF (sign-off's report on the repeat
-at ``faf6c8f``). The arrivals at the port registers spread by up to 25.3 ps
-from the mean against the specification's 50 ps (``runs/top_route_eighth.rst``).
-Sign-off reads each partition as one clock pin. With the partitions' 9,296
-registers counted (flat timing), the register nearest the mean is 17.9 ps
-later at SS on the same tree, which the eighth top keeps from the seventh
-(``runs/top_route_eighth.rst``).
-The acquisition paths meet their budgets against both references (sign-off
-and the flat timing check, ``runs/top_route_eighth.rst``). Any difference
-between the receiver's clock and the reference comes out of the 0.35 ns (the
-1.0 ns period less the 0.65 ns budget) that is left to the receiver for its
-flop and wire.
+core tree at that arrival. On the release 1.1 build sign-off's mean core
+clock arrival (``clock_arrival_core_clk``) is 453.2 ps after the
+``core_clk`` pin at SS, 337.3 ps at TT and 270.2 ps at FF. The arrivals at
+the port registers spread by up to 25.2 ps from the mean (SS) against the
+specification's 50 ps. Sign-off reads each partition as one clock pin. With
+the partitions' 9,296 registers counted (flat timing), the register nearest
+the mean lay 31.9 ps later at SS on the routed tree before the ECO, as read
+by the ECO stage. This shift was not measured after the ECO. The
+acquisition paths meet their budgets against both references, and the worst
+output setup slack is 57.4 ps at SS in sign-off and 80.1 ps in the flat
+timing check. Any difference between the receiver's clock and the reference
+comes out of the 0.35 ns (the 1.0 ns period less the 0.65 ns budget) that is
+left to the receiver for its flop and wire.
 
 2.3 Gray pointer buses
 ----------------------
@@ -145,14 +141,14 @@ Each partition's elastic buffer passes a 5-bit Gray write pointer from
 ``rx<n>_clk`` to ``core_clk`` and a read pointer back, 16 buses in the
 block. The specification (section 10.1) bounds each bit's arrival at its
 first synchronizer stage to 800 ps and the spread between bits to 250 ps.
-``runs/top_route_eighth/gray_pointer_report.txt`` gives every bit of every bus in its eight
-placements, each against its own clock tree: the late arrival at the D pin
-of the first synchronizer stage, counted from the launching edge at the
-top's ``rx<n>_clk`` or ``core_clk`` pin, so that the launch tree counts,
-read flat with extracted parasitics by ``checks/gray_pointer_report.sh``.
-On the eighth top every bus passes at SS and FF. The latest bits are
-the read pointers, 618.1 ps at SS, with a spread of 26.5 ps, and the write
-pointers arrive at 261.3 to 293.6 ps at SS.
+The Gray pointer report of the release 1.1 build gives every bit of every
+bus in its eight placements, each against its own clock tree: the late
+arrival at the D pin of the first synchronizer stage, counted from the
+launching edge at the top's ``rx<n>_clk`` or ``core_clk`` pin, so that the
+launch tree counts, read flat with extracted parasitics by
+``checks/gray_pointer_report.sh``. Every bus passes at SS and FF. The
+latest bits are the read pointers, 634.2 ps at SS, with a spread of 28.2 ps,
+and the write pointers arrive at 261.3 to 293.9 ps at SS.
 
 
 3 Resets
@@ -215,8 +211,10 @@ pending set is swapped only when a record ends or after ``SWAP_NOW``, so a
 system that takes no records must use ``SWAP_NOW``, also for the estimator's
 steps. ``acq_valid`` is 0 for every phase while any lane is not running. The
 latency from the deskew buffer to ``acq_data`` is 9 core cycles after every
-reset (specification, section 7, and ``runs/top_route_eighth/deskew_seed1.txt``), and the
-latency from the lane pins adds each lane's skew and ``rx<n>_clk`` phase.
+reset (specification, section 7). The deskew simulation shows it after each
+of 20 resets, on the RTL of commit ``c46278d`` and on the release 1.1
+build's routed netlists. The latency from the lane pins adds each lane's
+skew and ``rx<n>_clk`` phase.
 
 
 5 Scan and test mode
@@ -226,27 +224,25 @@ In mode ``shift`` both ``scan_en`` and ``test_mode`` are 1, the reset pins
 are held high and the tester drives every clock pin at 100 MHz. Every scan
 port has 4.0 ns of budget on each side against the shift clock of its chain.
 The kit's scan flop has only an inverted output, so data inverts at every
-stage of a chain. The top's chain lengths are those of the placed top of
-the repeat at ``faf6c8f`` (``runs/spare_cells.rst``, baseline). The
-partition's are release 1.0's, from the scan shift check of its top
-(``runs/release_1_0/imc_top_checks.txt``), and were not read on the eighth
-top. The chains are listed below.
+stage of a chain. The chain lengths below were traced by the scan shift
+check of the release 1.1 build, and the top's include its spare flops
+(section 8).
 
 ==================================  ===========  ======  ================
 Chain                               Domain       Flops   Pins
 ==================================  ===========  ======  ================
 Partition n, chain 0                ``rx_clk``   456     south, bit 2n
 Partition n, chain 1                core         1,158   south, bit 2n+1
-Top chains 0 and 1                  core         1,703   west, bits 16, 17
+Top chains 0 and 1                  core         1,705   west, bits 16, 17
                                                  each
-Top chain 2                         ``hclk``     119     west, bit 18
+Top chain 2                         ``hclk``     120     west, bit 18
 ==================================  ===========  ======  ================
 
-On the eighth top the scan shift check flushes a pattern through all 19
-chains and passes, and flat timing in ``shift`` meets hold by 28.3 ps at SS
-and 4.9 ps at FF (``runs/top_route_eighth/imc_top_checks.txt``). Each
-partition has 460 ``rx_clk`` and 1,162 core clock sinks on that build,
-among them synchronizer first stages without a scan twin.
+On the release 1.1 build the scan shift check flushes a pattern through all
+19 chains and passes, and flat timing in ``shift`` meets hold by 18.4 ps at
+SS and 3.9 ps at FF. Each partition has 460 ``rx_clk`` and 1,162 core clock
+sinks on that build, among them synchronizer first stages without a scan
+twin.
 
 
 6 Supplies
@@ -256,23 +252,20 @@ The top's supply pins are its M7 straps, VDD and VSS, 0.544 um wide at a
 10.8 um pitch over the whole core (``flow/imc_top/pdn.tcl``). The chip grid
 must feed the straps along their length. The static drop limit of 3% per rail
 is split between the levels, because their drops add. The split and the
-drops measured by sign-off on the eighth top and its repeat are listed below.
+worst drops measured by sign-off on the release 1.1 build are listed below.
 
 ==========  =======  ==========  =============================================  ============================
 Level       Limit    Measured    Power taken                                    Run
 ==========  =======  ==========  =============================================  ============================
-imc_lane    1.5%     0.37%       its own cells                                  sign-off ir check, repeat
-                                                                                at ``faf6c8f``
-imc_top     1.5%     0.69%       its cells, and each SRAM's Liberty power plus  ``runs/top_route_eighth.rst``
+imc_lane    1.5%     0.37%       its own cells                                  sign-off ir check, VSS
+imc_top     1.5%     0.84%       its cells, and each SRAM's Liberty power plus  sign-off ir check, VDD
                                  3 mW
 ==========  =======  ==========  =============================================  ============================
 
-The block's drop is therefore the sum, 1.06% of the supply, and the chip
-grid's own drop comes on top of it. Both ir checks pass
-(``runs/top_route_eighth/imc_*_signoff.txt``). The power at the sustained
-workload is 111.7 mW (sign-off on the eighth top,
-``runs/top_route_eighth.rst``). It rests on the SRAMs' typical-only Liberty
-views and is an estimate.
+The block's drop is therefore the sum, 1.21% of the supply, and the chip
+grid's own drop comes on top of it. Both ir checks pass. The power at the
+sustained workload is 111.9 mW (sign-off on the release 1.1 build). It
+rests on the SRAMs' typical-only Liberty views and is an estimate.
 
 
 7 Hand-off views
@@ -291,14 +284,15 @@ every file (section 7.4).
 ---------
 
 The views are listed below with what each was checked against on the
-eighth top. Views that rest on the SRAMs' typical-only models are marked as
-estimates.
+release 1.1 build. Views that rest on the SRAMs' typical-only models are
+marked as estimates. The top's stand-alone SDC files were not handed over
+from this build (section 7.3).
 
 ===============================  ========  ============  ==================================  ============================================
 File                             Level     Mode, corner  Built by                            Checked against, run
 ===============================  ========  ============  ==================================  ============================================
 ``imc_top.gds``                  top       all           flow final stage, partition GDS     sign-off DRC and LVS, pass
-                                                         merged in, SRAM cells empty         (``runs/top_route_eighth/imc_top_signoff.txt``)
+                                                         merged in, SRAM cells empty
 ``imc_top.lef``                  top       all           ``write_abstract_lef`` in the func  not checked
                                                          slow session
 ``imc_top_func_slow.lib``        top       func, SS      ``write_timing_model``              not checked, estimate
@@ -308,15 +302,14 @@ File                             Level     Mode, corner  Built by               
 ``imc_top_shift_fast.lib``       top       shift, FF     ``write_timing_model``              not checked, estimate
 ``imc_top_shift_typical.lib``    top       shift, TT     ``write_timing_model``              not checked, estimate
 ``imc_top.v``                    top       all           flow final stage                    sign-off equivalence and gate simulation,
-                                                                                             pass (``runs/top_route_eighth/imc_top_signoff.txt``)
+                                                                                             pass
 ``imc_top.spef``                 top       all           flow final stage, one extraction    read by sign-off timing, parasitics check
-                                                         with the kit's RC rules             pass (``runs/top_route_eighth/imc_top_signoff.txt``)
-``imc_top_func.sdc``             top       func          ``constraints/standalone.sh``       worst paths against the top's sign-off at
-                                                                                             SS and FF (section 7.3)
-``imc_top_shift.sdc``            top       shift         ``constraints/standalone.sh``       as the line above
-``imc_lane.gds``                 lane      all           flow final stage                    sign-off DRC and LVS, pass
-                                                                                             (``runs/top_route_eighth/imc_lane_signoff.txt``), and
-                                                                                             the top's DRC and LVS with it merged
+                                                         with the kit's RC rules             pass
+``imc_top_func.sdc``             top       func          ``constraints/standalone.sh``       not handed over, failed the writer's
+                                                                                             comparison at FF (section 7.3)
+``imc_top_shift.sdc``            top       shift         ``constraints/standalone.sh``       not handed over, not written
+``imc_lane.gds``                 lane      all           flow final stage                    sign-off DRC and LVS, pass, and the top's
+                                                                                             DRC and LVS with it merged
 ``imc_lane.lef``                 lane      all           ``write_abstract_lef`` in the func  used to place and route the top, whose DRC
                                                          slow session                        and LVS pass
 ``imc_lane_func_slow.lib``       lane      func, SS      ``write_timing_model``              used by the top's flow and sign-off, and
@@ -324,33 +317,27 @@ File                             Level     Mode, corner  Built by               
 ``imc_lane_func_fast.lib``       lane      func, FF      ``write_timing_model``              as the line above
 ``imc_lane_func_typical.lib``    lane      func, TT      ``write_timing_model``              used by the top's typical views only
 ``imc_lane_shift_slow.lib``      lane      shift, SS     ``write_timing_model``              not used and not checked
-``imc_lane_shift_fast.lib``      lane      shift, FF     ``write_timing_model``              read by the release's flow in its scan
-                                                                                             corner, whose timer dropped the arcs
-                                                                                             that the func view lacks
-                                                                                             (``runs/top_route_fifth.rst``);
-                                                                                             not checked
+``imc_lane_shift_fast.lib``      lane      shift, FF     ``write_timing_model``              not used and not checked
 ``imc_lane_shift_typical.lib``   lane      shift, TT     ``write_timing_model``              not used and not checked
 ``imc_lane.v``                   lane      all           flow final stage                    sign-off equivalence and gate simulation,
-                                                                                             pass (``runs/top_route_eighth/imc_lane_signoff.txt``)
+                                                                                             pass
 ``imc_lane.spef``                lane      all           flow final stage, one extraction    read by sign-off timing, pass
-                                                                                             (``runs/top_route_eighth/imc_lane_signoff.txt``)
-``imc_lane_func.sdc``            lane      func          ``constraints/standalone.sh``       worst paths against the partition's sign-off
-                                                                                             at SS and FF (section 7.3)
+``imc_lane_func.sdc``            lane      func          ``constraints/standalone.sh``       every endpoint against the committed SDC
+                                                                                             at SS, TT and FF, read-back against
+                                                                                             sign-off not run (section 7.3)
 ``imc_lane_shift.sdc``           lane      shift         ``constraints/standalone.sh``       as the line above
 ===============================  ========  ============  ==================================  ============================================
 
 Every input pin of each Liberty view carries ``max_transition`` of 320 ps, the
 limit of the cells behind it (``VIEW_MAX_TRANSITION`` in the level's
 ``config.mk``), so that the next level's repair and sign-off hold the wires
-into the pins to it. On the eighth top no pin is over its transition limit
-read flat at SS or FF (``runs/top_route_eighth.rst``). The views of release
-1.0 carried no such limit, and read flat its top had 223 pins over 320 ps,
-222 of them inside the partitions behind their input pins (release 1.0's
-figures, ``runs/release_1_0/release1_flat_slew.txt``). The
-partition also has flow views, ``imc_lane_flow_slow.lib`` and
-``imc_lane_flow_fast.lib``: func with ``scan_en`` and ``test_mode`` free,
-as the top's flow constraints are, so that they keep the hold checks at
-the scan inputs. Only the top's flow reads them; they are not handed off.
+into the pins to it. On the release 1.1 build no pin is over its transition
+limit read flat at SS or FF, and at the SDC's 10 fF the outputs leave with
+at most 87.8 ps at the top and 145.6 ps at the partition (``scan_out[1]``
+at SS in both). The partition also has flow views,
+``imc_lane_flow_slow.lib`` and ``imc_lane_flow_fast.lib``: func with
+``scan_en`` and ``test_mode`` free, as the top's flow constraints are, so
+that they keep the hold checks at the scan inputs. Only the top's flow reads them; they are not handed off.
 
 Every timing view of the top is an estimate, because the top's paths through
 the SRAMs use the kit's single typical view, derated by 10% each way at every
@@ -393,11 +380,11 @@ take from elsewhere:
   paths of func remove;
 * in shift, the paths of the registers behind clock gates. The views are
   written with the kit's Liberty, whose clock gates pass no rising edge
-  while they are held open. Read that way in shift, 300 of the partition's
-  1,162 ``core_clk`` registers and 400 of its 460 ``rx_clk`` registers get
-  no clock edge (the measure step of ``constraints/standalone.tcl`` on the
-  kit's files, build of commit ``faf6c8f``, ``runs/repeat_faf6c8f/handoff_views.txt``).
-  Sign-off reads copies of those files with the gates mended;
+  while they are held open, so those registers get no clock edge in shift.
+  Their number was not measured on the release 1.1 build, whose measure
+  step read sign-off's Liberty and found every one of the partition's
+  1,162 ``core_clk`` and 460 ``rx_clk`` registers clocked. Sign-off reads
+  copies of the kit's files with the gates mended;
 * the clock insertion beyond the level's pins (section 9).
 
 
@@ -408,19 +395,24 @@ The committed SDC of a level serves both modes. It reads its mode from
 ``SIGNOFF_MODE``, and it sources the sign-off helper that places each port
 budget against the register clocked nearest the mean arrival of its clock
 (``at_mean_arrival``), so neither chip integration nor another timer can
-read it as it stands. ``make views`` hands over instead the four files
-listed below, each of which holds one mode alone.
+read it as it stands. ``make views`` hands over instead one file for each
+level and mode, each of which holds one mode alone. The release 1.1 build
+handed over the partition's two files, listed below.
 
 ========================  =====  =====  ============================================
 File                      Level  Mode   Test controls
 ========================  =====  =====  ============================================
 ``imc_lane_func.sdc``     lane   func   ``scan_en``, ``test_mode`` 0 by case analysis
 ``imc_lane_shift.sdc``    lane   shift  ``scan_en``, ``test_mode`` and resets 1
-``imc_top_func.sdc``      top    func   ``scan_en``, ``test_mode`` 0 by case analysis
-``imc_top_shift.sdc``     top    shift  ``scan_en``, ``test_mode`` and resets 1
 ========================  =====  =====  ============================================
 
-``constraints/standalone.sh`` writes them from the committed SDC and the
+The top's stand-alone SDC files were not handed over from the release 1.1
+build. Its func file moved 138 of the top's 9,786 hold endpoints by up to
+2.53 ps at FF against the 2.00 ps allowance, so the writer kept it as
+``imc_top_func.sdc.unverified`` and wrote no shift file. Chip integration
+therefore has no stand-alone constraints of the top from this build.
+
+``constraints/standalone.sh`` writes the files from the committed SDC and the
 level's finished database, the ECO variant at the top and the base at the
 partition, with the flow's SPEF and the Liberty that sign-off's own session
 of each mode and corner read. Each mode is read as sign-off reads it, in one
@@ -436,45 +428,36 @@ dates and sha256. OpenSTA's ``write_sdc`` was not used, because it writes
 one command for each port and pin and keeps no comment.
 
 Sign-off reads one corner a session, and the committed file then chooses
-the register nearest that corner's mean, which on the build of ``faf6c8f``
-is another register at each corner. A stand-alone file holds one pin, so it
-takes the register whose latency lies nearest to that of each corner's own
-choice at its worst corner, and lists the choices of the corners with their
-difference in latency. The helper's own rule for several corners, the least
-distance from the mean at every corner, was tried first and left the top's
-``hclk`` ports 5.1 ps apart from the committed file at SS. The lane clocks
-of the top reach no register of the top, so the committed file counts their
-budgets from the clock's edge at its port, and so does the stand-alone one.
-The pins chosen are listed below, with their latency from the clock port
-in ps.
+the register nearest that corner's mean, which on the partition of the
+release 1.1 build is another register at each corner. A stand-alone file
+holds one pin, so it takes the register whose latency lies nearest to that
+of each corner's own choice at its worst corner, and lists the choices of
+the corners with their difference in latency. The lane clocks of the top
+reach no register of the top, so the committed file counts their budgets
+from the clock's edge at its port, and so does the stand-alone one. The
+pins chosen for the partition are listed below, with their latency from the
+clock port in ps.
 
 =====  ==============  ==================================================  =====  =====  =====
 Level  Clock           Reference pin                                       SS     TT     FF
 =====  ==============  ==================================================  =====  =====  =====
-lane   ``core_clk``    ``u_fir.product_carry[163]$_DFF_P_/CLK``            175.2  129.3  103.2
-lane   ``rx_clk``      ``u_buffer.g_word[14].stored[11]$_DFF_P_/CLK``      166.7  121.9  96.7
-top    ``core_clk``    ``u_regs.lane_err[31]$_SDFF_PN0_/CLK``              423.5  315.1  253.1
-top    ``hclk``        ``u_ahb.address[1]$_DFFE_PP_/CLK``                  232.5  172.8  139.2
-top    ``rx<n>_clk``   none, from the clock port
+lane   ``core_clk``    ``u_fir.product_carry[191]$_DFF_P_/CLK``            175.3  129.2  103.0
+lane   ``rx_clk``      ``u_buffer.g_word[14].stored[6]$_DFF_P_/CLK``       166.7  121.8  96.6
 =====  ==============  ==================================================  =====  =====  =====
 
 Before a file is kept, it is read alone in the sessions of the committed
 file, and every endpoint must keep the slack that the committed file gave
 it. The bound is 0.01 ps at a corner that chose the file's pin, and
-otherwise 2 ps at SS and FF and 4 ps at TT, where the top's ``hclk``
-register lies 3.1 ps from the corner's own choice. Only port paths moved on
-the build of ``faf6c8f``, by up to the figures below
-(``runs/repeat_faf6c8f/handoff_views.txt``). The setup endpoints, 3,303 in func and 3,293
-in shift at the partition and 9,865 and 9,855 at the top, add up to
-sign-off's ``timed_endpoints`` of 6,596 and 19,720.
+otherwise 2 ps at SS and FF and 4 ps at TT. On the partition of the release
+1.1 build the endpoints moved by up to the figures below. The setup
+endpoints, 3,303 in func and 3,293 in shift, add up to sign-off's
+``timed_endpoints`` of 6,596.
 
 =====  =====  ====================  =======  =======  =======
 Level  Mode   Endpoints moved       SS (ps)  TT (ps)  FF (ps)
 =====  =====  ====================  =======  =======  =======
-lane   func   200 of 3,303          0.92     0.25     0.18
-lane   shift  204 of 3,293          0.92     0.25     0.18
-top    func   up to 235 of 9,865    0.29     3.32     1.94
-top    shift  up to 244 of 9,855    0.29     3.32     1.94
+lane   func   200 of 3,303          0.23     0.30     0.22
+lane   shift  204 of 3,293          0.23     0.30     0.22
 =====  =====  ====================  =======  =======  =======
 
 ``checks/handoff_sdc.sh`` then reads each file back in sta with the hand-off
@@ -491,29 +474,27 @@ moves port paths by up to 2 ps at SS and FF. The check fails on any file,
 figure or path list that it cannot read and on any message while the SDC is
 read.
 ``tests/test_handoff_sdc.py`` shows it failing in CI on a small partition
-with a clock or a port budget taken out, and ``make test-views`` on the
-build's partition files (``tests/cases/handoff_sdc_*``). The figures of the
-build of ``faf6c8f`` are listed below, in ps (``runs/repeat_faf6c8f/handoff_views.txt``).
+with a clock or a port budget taken out, and ``make test-views`` does the
+same on a build's partition files (``tests/cases/handoff_sdc_*``). Neither
+the read-back nor ``make test-views`` was run on the release 1.1 build,
+because ``make views`` stopped at the top's file. Sign-off's figures that
+the partition's files must reproduce are listed below, in ps.
 
 =====  =====  ======  ===========  ===========  ==========  ==========  ===========
 Level  Mode   Corner  Setup, file  Setup,       Hold, file  Hold,       Largest
                                    sign-off                 sign-off    listed path
                                                                         difference
 =====  =====  ======  ===========  ===========  ==========  ==========  ===========
-lane   func   SS      36.2         36.2         18.5        18.5        1.0
-lane   func   FF      209.8        209.8        6.0         6.0         0.1
-lane   shift  SS      36.2         36.2         18.5        18.5        1.0
-lane   shift  FF      450.5        450.5        6.0         6.0         0.1
-top    func   SS      7.4          7.4          26.7        26.7        0.0
-top    func   FF      187.3        187.2        4.9         4.9         1.9
-top    shift  SS      791.6        791.6        26.7        26.7        0.3
-top    shift  FF      891.5        891.5        4.9         4.9         1.9
+lane   func   SS      not run      29.6         not run     18.8        not run
+lane   func   FF      not run      204.2        not run     6.4         not run
+lane   shift  SS      not run      29.6         not run     18.8        not run
+lane   shift  FF      not run      441.7        not run     6.4         not run
 =====  =====  ======  ===========  ===========  ==========  ==========  ===========
 
 Another timer must read the kit's clock gates as sign-off mends them
 (section 7.2). With the kit's files as they are, the registers behind the
-gates go unclocked in shift, and the partition's worst shift hold at SS
-reads 28.3 ps instead of sign-off's 18.5 ps.
+gates go unclocked in shift. How far that moves the partition's worst
+shift hold was not measured on the release 1.1 build.
 
 
 7.4 Manifest
@@ -540,30 +521,29 @@ date       the time at which the flow wrote the file, kept by the copy, or
 
 The commit is that of the checkout that ran ``make views``. Its views are of
 that commit, because ``make views`` first runs every stage whose inputs
-differ from those recorded in the stage's stamp.
+differ from those recorded in the stage's stamp. On the release 1.1 build
+``make views`` stopped at the top's stand-alone SDC, before this step, so no
+manifest was written.
 
 8 Spare cells
 =============
 
-The spare cells exist only in the newer flow, and the eighth top, the
-build handed off, has none. That flow carries 129 spare cells for a fix in
-metal alone: two groups of five in each partition and four groups of twelve
-or thirteen at the top, each beside the control unit that it serves
-(specification, section 9.3). The places below are the lower left and upper
-right corners of each group's cells, read from the partition's routed
-database and the top's placed database of the spare cell runs on
-``faf6c8f`` (``runs/spare_cells.rst``). The top's groups were placed only
-there, so their places can move by a few microns in a new build.
+The release 1.1 build carries 129 spare cells for a fix in metal alone: two
+groups of five in each partition and four groups of twelve or thirteen at
+the top, each beside the control unit that it serves (specification,
+section 9.3). The places below are the lower left and upper right corners
+of each group's cells, read from the final DEF of each level of that
+build.
 
 ==========  =============  ================================  ======================
 Level       Group          Place (um)                        Flops
 ==========  =============  ================================  ======================
 imc_lane    ``eb``         6.26, 28.62 to 7.67, 28.89        none
 imc_lane    ``coef_swap``  48.44, 68.58 to 50.06, 69.93      none
-imc_top     ``deskew``     242.78, 81.81 to 248.89, 82.08    ``core_clk``
-imc_top     ``regs``       255.85, 116.91 to 259.74, 117.72  ``core_clk``
-imc_top     ``handshake``  182.52, 125.82 to 187.60, 126.36  ``core_clk``, ``hclk``
-imc_top     ``estimator``  278.37, 132.30 to 283.07, 133.38  ``core_clk``
+imc_top     ``deskew``     242.78, 81.81 to 247.54, 82.08    ``core_clk``
+imc_top     ``regs``       256.23, 116.64 to 259.74, 117.99  ``core_clk``
+imc_top     ``handshake``  182.68, 125.82 to 186.95, 126.36  ``core_clk``, ``hclk``
+imc_top     ``estimator``  278.26, 131.76 to 282.15, 133.11  ``core_clk``
 ==========  =============  ================================  ======================
 
 Every input of a group is on the net ``spare_<group>_low``, driven by the
@@ -578,79 +558,66 @@ next flop's SI, and the fix adds its own loads to that net. The partitions
 carry no spare flop, so a fix that needs a new state bit inside a partition
 cannot be made in metal.
 
-The top's five spare flops lengthen its chains to 1,705 flops on each
-``core_clk`` chain and 120 on the ``hclk`` chain, from 1,703 and 119 (the
-chain table of section 5 gives the build without spares). The partition's
-chains keep their lengths.
+The top's five spare flops sit on its chains, which count 1,705 flops on
+each ``core_clk`` chain and 120 on the ``hclk`` chain (section 5). The
+partition's chains hold no spare cell.
 
 9 What was not checked
 ======================
 
-On the eighth top both levels pass sign-off and every project check, and
-flat timing meets setup and hold in both modes at SS and FF
-(``runs/top_route_eighth.rst``). Its hand-off views carry the transition
-limits at the partition's pins. The items below were not checked, or were
-checked only in part, and each is written down with its figure and the
-build that gave it.
+On the release 1.1 build both levels pass sign-off and every project check,
+and flat timing meets setup and hold in both modes at SS and FF. Its
+hand-off views carry the transition limits at the partition's pins. The
+items below were not checked, or were checked only in part, and each is
+written down with its figure from that build, or with the note that the
+build gave none.
 
 * Every Liberty view gives one delay per clocked output arc, the late one,
-  and timing at the next level reads it for hold as well. For the partition
-  the early arrivals were 0.935 (SS) and 0.940 (FF) of the late ones on the
-  second routed top (``runs/flat_timing_parasitics.rst``), and the ratio was
-  not read on the eighth top. The ratio of the top's own outputs
-  was not measured, so hold at chip level on the top's outputs, read from its
-  views, is optimistic by an unknown amount.
+  and timing at the next level reads it for hold as well. The view stage
+  writes beside each view the least ratio of early to late arrival at the
+  output drivers, which is not handed off. On the release 1.1 build it is
+  0.9346 (SS) and 0.9426 (FF) for the partition, at ``lane_valid``, and
+  0.9625 (SS) and 0.9628 (FF) for the top, at ``hrdata[4]``. The top's
+  repair derates the partition's arcs by the smaller of its two ratios.
+  Hold at chip level on the top's outputs, read from its views without such
+  a derate, is optimistic.
 * The top's Liberty leaves flat paths out. Its shift views carry no setup or
   hold arc on ``scan_in[15:0]``, because the top is timed with the partition's
   func view in both modes, and none on ``scan_in[18]`` and ``scan_out[18]``.
   These paths were timed only flat by the project's checks, in ``shift``
   (section 5).
 * The top's Liberty states the clock insertion only to the partitions' pins,
-  while the flops inside lie up to 186.7 ps (``rx<n>_clk``) and 508.2 ps
-  (``core_clk``) from the top's pins at SS on the eighth top (section 2.1).
-  The view figures were not read against these. Clock balancing at chip level
-  should use the flat figures.
+  while the flops inside lie up to 186.6 ps (``rx<n>_clk``) and 524.4 ps
+  (``core_clk``) from the top's pins at SS on the release 1.1 build
+  (section 2.1). The view figures were not read against these. Clock
+  balancing at chip level should use the flat figures.
 * No run compares the top's Liberty or LEF views with the routed database,
   and no run uses the partition's shift views.
-* The views and the project's flat timing check (``checks/run_sta.sh``)
-  read the kit's Liberty as it is, whose clock gates pass no rising edge
-  while they are held open. In shift the registers behind the gates then
-  get no clock edge (section 7.2), so the shift views and the flat shift
-  figures leave out their paths. On the partition of the build of
-  ``faf6c8f`` the worst shift hold at SS reads 28.3 ps that way, against
-  18.5 ps in sign-off, which reads mended copies of the kit's files
-  (``runs/repeat_faf6c8f/handoff_views.txt``).
+* The views read the kit's Liberty as it is, whose clock gates pass no
+  rising edge while they are held open, so the shift views leave out the
+  paths of the registers behind the gates (section 7.2). The project's flat
+  timing check holds the SE pins of the scan flops instead of ``scan_en``
+  (16,442 at the top and 1,614 in the partition on the release 1.1 build)
+  and times those registers. It still leaves 240 endpoints of the top and
+  23 of the partition without a timing check in ``shift``. The shift views
+  were not examined for the paths that they leave out.
 * The stand-alone SDC files are compared with sign-off at SS and FF. At TT
   they are compared only with the committed file, in the sessions of
-  ``constraints/standalone.sh``.
-* In the GDS of the second routed top the pin shape of ``scan_out[16]``
-  carried the name ``net2`` as its property and that of the partition's
-  ``scan_out[0]`` the name ``net1``, the nets that their port buffers drive;
-  their text labels, the DEF and the netlist carry the port names. No record
-  shows the GDS of the eighth top read for this.
+  ``constraints/standalone.sh``. On the release 1.1 build neither the top's
+  files nor the read-back of the partition's (section 7.3) were checked.
+* On the release 1.1 build the top's output ``scan_out[16]`` sits on the
+  net ``net2`` and the partition's ``scan_out[0]`` on ``net1``, the nets
+  that their port buffers drive. The GDS carries these net names as the
+  property of the pin shapes and the port names as their text labels, and
+  the netlist joins port and net by an assign.
 * The ``hclk`` insertion is given only as the sign-off's mean arrival; the
   project's clock tree check does not measure ``hclk``.
-* In ``shift`` the registers behind clock gates are not timed. The constant
-  on ``scan_en`` reaches the SE pin of each gate, and sta then passes only
-  the falling clock edge through the kit's gate, so 700 of the partition's
-  1,622 registers and 7,101 of the top's 16,519, read flat on the repeat at
-  ``faf6c8f``, have no rising edge there (``runs/top_output_ports.rst``).
-  The shift views were written with the same constraints and were not
-  examined for it.
-* Output transitions at the pins were judged by no check before the flat
-  timing check took in the output ports. On the repeat at ``faf6c8f``
-  ``scan_out[17]`` reaches its pin with 619.4 ps at SS and 569.3 ps at FF at
-  10 fF (``runs/top_output_ports.rst``). The flow that drives every output
-  from a buffer at its pin has not been routed.
-* The deskew simulation passed on the RTL
-  (``runs/top_route_eighth/deskew_seed1.txt``) and on the routed netlists
-  of both levels of the eighth top
-  (``runs/top_route_eighth/deskew_netlist_seed1.txt``). The
+* The deskew simulation passed on the RTL of commit ``c46278d`` and on the
+  routed netlists of both levels of the release 1.1 build, with 9 core
+  cycles from the deskew buffer to the output after each of 20 resets. The
   netlist run has no wire or gate delay and 5 ps on every flop and SRAM
   output, so it checks function and not timing, and its reset synchronizer
   checks ran on the RTL only.
 * No fix has been made with the spare cells, so no metal-only change has
-  been routed, extracted or signed off. The partition with its spares is
-  signed off (``runs/spare_cells.rst``); the top with its spares was placed
-  and judged by the early sign-off and the placement checks only, and its
-  routed utilization, timing and sign-off come from the next whole build.
+  been routed, extracted or signed off. Both levels with their spares are
+  signed off on the release 1.1 build.
