@@ -323,8 +323,8 @@ File                             Level     Mode, corner  Built by               
                                                                                              pass
 ``imc_lane.spef``                lane      all           flow final stage, one extraction    read by sign-off timing, pass
 ``imc_lane_func.sdc``            lane      func          ``constraints/standalone.sh``       every endpoint against the committed SDC
-                                                                                             at SS, TT and FF, read-back against
-                                                                                             sign-off not run (section 7.3)
+                                                                                             at SS, TT and FF, and read back against
+                                                                                             sign-off at SS and FF, pass (section 7.3)
 ``imc_lane_shift.sdc``           lane      shift         ``constraints/standalone.sh``       as the line above
 ===============================  ========  ============  ==================================  ============================================
 
@@ -475,20 +475,23 @@ figure or path list that it cannot read and on any message while the SDC is
 read.
 ``tests/test_handoff_sdc.py`` shows it failing in CI on a small partition
 with a clock or a port budget taken out, and ``make test-views`` does the
-same on a build's partition files (``tests/cases/handoff_sdc_*``). Neither
-the read-back nor ``make test-views`` was run on the release 1.1 build,
-because ``make views`` stopped at the top's file. Sign-off's figures that
-the partition's files must reproduce are listed below, in ps.
+same on a build's partition files (``tests/cases/handoff_sdc_*``).
+``make views`` stopped at the top's file on the release 1.1 build, so the
+partition's read-back (``checks/handoff_sdc.sh imc_lane``) and ``make
+test-views`` were run by hand on the same build afterwards: HANDOFF_SDC
+PASS, and the three tests of ``make test-views`` passed
+(``runs/release_1_1/handoff_views.txt``). The figures are listed below, in
+ps.
 
 =====  =====  ======  ===========  ===========  ==========  ==========  ===========
 Level  Mode   Corner  Setup, file  Setup,       Hold, file  Hold,       Largest
                                    sign-off                 sign-off    listed path
                                                                         difference
 =====  =====  ======  ===========  ===========  ==========  ==========  ===========
-lane   func   SS      not run      29.6         not run     18.8        not run
-lane   func   FF      not run      204.2        not run     6.4         not run
-lane   shift  SS      not run      29.6         not run     18.8        not run
-lane   shift  FF      not run      441.7        not run     6.4         not run
+lane   func   SS      29.6         29.6         18.8        18.8        0.3
+lane   func   FF      204.3        204.2        6.4         6.4         0.2
+lane   shift  SS      29.6         29.6         18.8        18.8        0.3
+lane   shift  FF      441.7        441.7        6.4         6.4         0.2
 =====  =====  ======  ===========  ===========  ==========  ==========  ===========
 
 Another timer must read the kit's clock gates as sign-off mends them
@@ -522,8 +525,11 @@ date       the time at which the flow wrote the file, kept by the copy, or
 The commit is that of the checkout that ran ``make views``. Its views are of
 that commit, because ``make views`` first runs every stage whose inputs
 differ from those recorded in the stage's stamp. On the release 1.1 build
-``make views`` stopped at the top's stand-alone SDC, before this step, so no
-manifest was written.
+``make views`` stopped at the top's stand-alone SDC, before this step, and
+``manifest.sh`` refuses the refused file (``imc_top_func.sdc.unverified``)
+as no view. The manifest was therefore written by hand on a copy of
+``build/handoff`` without that file: 22 files, the partition's 12 and the
+top's 10, without SDC (``runs/release_1_1/handoff_views.txt``).
 
 8 Spare cells
 =============
@@ -603,8 +609,8 @@ build gave none.
   were not examined for the paths that they leave out.
 * The stand-alone SDC files are compared with sign-off at SS and FF. At TT
   they are compared only with the committed file, in the sessions of
-  ``constraints/standalone.sh``. On the release 1.1 build neither the top's
-  files nor the read-back of the partition's (section 7.3) were checked.
+  ``constraints/standalone.sh``. On the release 1.1 build the top's files
+  were not handed over, so they were not read back (section 7.3).
 * On the release 1.1 build the top's output ``scan_out[16]`` sits on the
   net ``net2`` and the partition's ``scan_out[0]`` on ``net1``, the nets
   that their port buffers drive. The GDS carries these net names as the

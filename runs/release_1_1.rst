@@ -11,11 +11,18 @@ SIGNOFF PASS with 29 (the lock check is not applicable in that clone), the
 project's 11 checks passing at each level, and the same figures as the
 eighth top (``runs/top_route_eighth.rst``).
 
+A first release build, of commit ``5cabc5d``, failed at the top on the
+router's violations at the partitions' clock pins and at the partition on
+utilization (section 4). Release 1.1 is the second, a clean-checkout
+``make signoff`` of commit ``c46278d``, which signs off both levels
+(section 5). Its excerpts are in ``runs/release_1_1/``, those of the first
+build in ``runs/release_1_1_first/``.
+
 
 1 Changes since the eighth top
 ------------------------------
 
-The changes below are all in the flow of commit ``5cabc5d``, from which the
+The changes below are all in the flow of commit ``c46278d``, from which the
 release was built. The table lists each change with its commit.
 
 ==========================================  ===========  ==============================
@@ -28,14 +35,13 @@ Output buffers at their pins                ``2740914``  ``runs/top_output_ports
 Output ports in the flat timing check       ``3632d0d``  ``runs/top_output_ports.rst``
 Spare cell groups at both levels            ``7a6d166``  ``runs/spare_cells.rst``
 Partition trunk and stray sinks             ``5cabc5d``  section 2
+Output buffers at their pins, top only      ``3a5a28a``  section 8
+Trunk's wide wires off M5 and pin nets      ``f67436a``  section 8
 ==========================================  ===========  ==============================
 
-Later commits add the stand-alone constraints and their read-back check
-(``make views``), the flat timing check's handling of clock gates in
-``shift`` (``b21153f``), tests and documents. None of them is an input of a
-flow stage, so the release build is the build of their checkout too, and
-``make`` redoes no stage there. Commit ``3a5a28a`` changes the flow after
-the release (section 7).
+Between them, commits add the stand-alone constraints and their
+read-back check (``make views``), the flat timing check's handling of
+clock gates in ``shift`` (``b21153f``), tests and documents.
 
 
 2 Core clock tree
@@ -77,37 +83,44 @@ stage: 38 flops moved, the farthest sink 42.5 um from its leaf buffer, the
 eight partition pins within 1.5 ps of each other on the global route, and
 the balanced spread on the global route 33 ps (44 ps before).
 
-**Result on the release build.** Both halves of the trunk ran on M4
-(118.7 and 118.4 um), and every quarter net on M4 (57.7 to 60.9 um). Before
-the ECO, read flat on the base variant (``checks/clock_tree.tcl``), the
-eight partitions' core clocks lie within 5.1 ps of each other:
+**Result.** On the first release build (``5cabc5d``) both halves of the
+trunk ran on M4 (118.7 and 118.4 um), every quarter net on M4 (57.7 to
+60.9 um), and the eight partitions' core clocks lay within 5.1 ps of each
+other before the ECO. Its wide M5 wires broke the routing rules at the
+partition pins, which ``f67436a`` mended (section 8). On the release
+build (``c46278d``) the tree routed clean, and read flat on the base
+variant before the ECO (``checks/clock_tree.tcl``,
+``runs/release_1_1/clock_tree_before_eco.txt``) the partitions' latest
+registers lie within 8.0 ps of each other:
 
-=============================  ======================  ======================
-Core clock, flat, before ECO   Baseline (``faf6c8f``)  Release 1.1 (``5cabc5d``)
-=============================  ======================  ======================
-Skew across the hierarchy, SS  121.9 ps                104.7 ps
-Skew across the hierarchy, FF  not read                79.3 ps
-Insertion, SS                  516.9 ps                563.2 ps
-Top's own registers, SS        395.1 to 485.7 ps       458.5 to 550.5 ps
-Lanes 0 to 3, SS               490.7 to 516.9 ps       541.4 to 563.2 ps
-Lanes 4 to 7, SS               445.8 to 475.3 ps       541.0 to 559.0 ps
-Skew in a partition, SS        19.7 ps                 16.8 ps
-=============================  ======================  ======================
+=============================  ======================  ==========================  ==========================
+Core clock, flat, before ECO   Baseline (``faf6c8f``)  First build (``5cabc5d``)   Release 1.1 (``c46278d``)
+=============================  ======================  ==========================  ==========================
+Skew across the hierarchy, SS  121.9 ps                104.7 ps                    101.5 ps
+Skew across the hierarchy, FF  not read                79.3 ps                     81.0 ps
+Insertion, SS                  516.9 ps                563.2 ps                    539.8 ps
+Top's own registers, SS        395.1 to 485.7 ps       458.5 to 550.5 ps           438.3 to 527.6 ps
+Lanes 0 to 3, SS               490.7 to 516.9 ps       541.4 to 563.2 ps           512.7 to 535.5 ps
+Lanes 4 to 7, SS               445.8 to 475.3 ps       541.0 to 559.0 ps           518.0 to 539.8 ps
+Skew in a partition, SS        19.7 ps                 16.8 ps                     19.2 ps
+=============================  ======================  ==========================  ==========================
 
 The split between the halves is gone, but the implementation's target of
-85 ps at SS is missed before the ECO. The top's own registers still
-spread over 92.0 ps, and the partitions now sit at the late end: the
-balance on the global route took 549.0 ps as its target, the latest sink
-of that route, where the baseline's was 503.1 ps. The estimate of the
-global route overstates the routed delay of the register tree by 25 to
-60 ps, and not evenly, so a tree balanced on it spreads once routed.
+85 ps at SS is missed before the ECO on both release builds. The top's own
+registers alone spread over 89.3 ps on the release build, and the
+partitions sit at the late end. The estimate of the global route, on
+which the tree is balanced, overstates the routed delay of the register
+tree by 25 to 60 ps, and not evenly, so a tree balanced on it spreads once
+routed.
 
 The ECO's clock flavour swaps (``ECO_CLOCK_WINDOW_PS`` = 40) took the
-leaf groups from 459.6 to 550.5 ps down to 469.0 to 536.6 ps. Read flat
-after the ECO, the skew across the hierarchy is 82.7 ps at SS (top's own
-registers 468.8 to 528.5 ps) and 69.5 ps at FF, inside the target, with an insertion of
-551.5 ps (``runs/release_1_1/imc_top_checks.txt``). So the target is met
-only with the ECO's swaps, not by the routed tree alone.
+leaf groups of the release build from 439.1 to 527.6 ps to 447.0 to
+524.4 ps. Read flat after the ECO, the skew across the hierarchy is
+78.1 ps at SS (top's own registers 446.3 to 524.4 ps) and 75.3 ps at FF,
+inside the target, with an insertion of 524.4 ps
+(``runs/release_1_1/imc_top_checks.txt``; the first build gave 82.7 and
+69.5 ps). So the target is met only with the ECO's swaps, not by the
+routed tree alone, and stays open with one attempt made.
 
 
 3 Input target of the ECO
@@ -131,9 +144,14 @@ On the release build the flat reference was ``u_regs.lane_err[2]`` at
 input pass swapped nothing; flat setup at SS is met in both modes
 (section 4).
 
+On the release build the flat reference was
+``g_phase[4].u_slice.coef_data[17]`` at 512.0 ps and the views'
+``g_phase[6].u_slice.beat_index_late[1]`` at 480.2 ps, a shift of 31.9 ps
+and an input target of 36.9 ps. Again no input path was under it.
 
-4 Release build
----------------
+
+4 First release build
+---------------------
 
 ``make signoff`` in a fresh clone of ``5cabc5d`` with an empty ``build/``,
 13:19 to 16:33 (the project checks of the top last). Stage times: partition 28 minutes to its views; top
@@ -142,7 +160,7 @@ detailed route 89.9 (beside other runs), final 4.2, ECO 9.8 (the flat
 reference included), views 2.4. The detailed route of the top stopped at 24
 violations and kept them through its 64 passes.
 
-Sign-off (by ``make signoff``, ``runs/release_1_1/imc_*_signoff.txt``):
+Sign-off (by ``make signoff``, ``runs/release_1_1_first/imc_*_signoff.txt``):
 
 ::
 
@@ -171,7 +189,7 @@ and failed there: 10 passed, 1 failed, the floorplan check on
 utilization (54.54% against the band below 54.5%). At the top the run of
 ``make signoff`` passed the floorplan (52.49%), scan shift, both clock
 tree runs, both Gray pointer runs and flat timing in ``func``
-(``runs/release_1_1/imc_top_checks.txt``); the two ``shift`` runs failed
+(``runs/release_1_1_first/imc_top_checks.txt``); the two ``shift`` runs failed
 for the same reason and passed when run again with the checks of
 ``9944a00``: hold +14.4 ps at SS and +0.8 ps at FF, the worst output
 88.2 ps at ``scan_out[1]`` (SS), every output within its budget. Flat in
@@ -196,22 +214,107 @@ records and the views' manifest as a release were not made on this
 build, since it failed sign-off at the top.
 
 
-5 What failed or was not checked
+5 Release build
+---------------
+
+``make signoff`` in a fresh clone of ``c46278d`` with an empty
+``build/``, 17:12 to 19:16. Stage times: partition 20.9 minutes to
+its views (detailed route 13.8); top synthesis 1.6 minutes, floorplan 1.2,
+placement 7.2, tree 3.2, global and detailed route 52.8, final 3.5, ECO
+8.1 (the flat reference included), views 2.0. The top's detailed route
+ended with no violation.
+
+Sign-off, the project's checks and the release runs are listed below
+(excerpts in ``runs/release_1_1/``).
+
+===========================================  =====================================
+Run                                          Result
+===========================================  =====================================
+``imc_lane`` sign-off (``make signoff``)     SIGNOFF PASS, 28 passed
+``imc_top`` sign-off (``make signoff``)      SIGNOFF PASS, 30 passed
+``imc_lane`` project checks                  11 passed, 0 failed
+``imc_top`` project checks                   11 passed, 0 failed
+``imc_lane`` ``--release``                   SIGNOFF PASS, 28 passed
+``imc_top`` ``--release``                    SIGNOFF PASS, 30 passed
+Gray pointer report                          pass at SS and FF, 16 buses
+Deskew record, RTL and routed netlists       pass, 9 cycles after each of 20 resets
+``make views``                               stopped at the top's ``func`` SDC
+Partition SDC read-back (by hand)            HANDOFF_SDC PASS
+``make test-views``                          3 passed
+``make pictures``                            both levels drawn
+===========================================  =====================================
+
+Both ``--release`` runs read ``signoff/pending`` of ``c46278d``, which
+holds only the project's own rows (the record check passed on
+``runs/signoff.csv``, within 2% of its figures). The top's figures:
+setup +6.7 ps at SS, hold +3.9 ps at FF, clock slew at TT 32.9 ps (target
+55 ps), port skew 27.0 ps, static drop 0.84%, utilization 52.45%, power
+111.9 mW, 32,001 synthesised cells, coverage 98.99% of lines and 98.01% of
+branches, mutants 100%. The partition's: setup +29.6 ps, hold +6.4 ps,
+clock slew 19.3 ps, port skew 8.3 ps, drop 0.37%, utilization 54.49%,
+power 5.26 mW. Flat at the top, after the ECO: setup +6.7 ps at SS, hold
++3.9 ps at FF in both modes, no pin over its transition limit, the worst
+output 87.8 ps at ``scan_out[1]`` (SS), every output within its budget,
+core clock skew 78.1 ps (SS) and 75.3 ps (FF), insertion 524.4 ps, rx
+clocks 186.6 ps with 17.0 ps of skew (section 2).
+
+The ECO swapped 200 cells' flavours (clock passes, one setup pass from
+-11.7 ps, one hold pass from -5.6 ps, 14 drivers of slow transitions) and
+inserted no buffer, so its buffer step is still untried on a clean route.
+
+**Hand-off views.** ``make views`` copied both levels' views and wrote
+and checked the partition's two stand-alone SDC files (every endpoint
+within 0.30 ps of the committed file). At the top the writer's read-back
+of ``func`` moved 138 hold endpoints at FF by up to 2.53 ps against its
+allowance of 2.00 ps, so it kept the file as ``imc_top_func.sdc.unverified``
+and ``make views`` stopped before the ``shift`` file, the read-back checks
+and the manifest. ``checks/handoff_sdc.sh imc_lane`` was then run on its
+own: HANDOFF_SDC PASS, worst setup and hold of each mode at SS and FF
+within 0.1 ps of sign-off's (tolerance 3 ps), and ``make test-views``
+passed its three tests (the check failing with a clock or a budget taken
+out of the partition's files). ``flow/common/manifest.sh``
+refuses the unverified file, so the manifest was written on a copy of
+``build/handoff`` without it: 22 files
+(``runs/release_1_1/handoff_views.txt``).
+
+The writer's miss has the same cause on both release builds. The
+committed SDC takes, at each corner, the register clocked nearest that
+corner's mean arrival, and a stand-alone file can name one register for
+all corners. A different register moves every port path of its clock by
+one amount, larger than the two registers' latencies differ, since the
+clock pessimism removal counts from where its clock path leaves the
+capturing register's. On the first build's database the writer was run
+again with other registers: the next three in latency order moved the
+setup endpoints at SS by 2.44, 2.54 and 2.62 ps, the SS corner's own
+register moved those at FF by 2.95 ps, and the FF corner's moved those at
+SS by 3.23 ps. OpenSTA keeps one reference pin for both the ``-max`` and
+the ``-min`` delay of a port, so a file cannot take the SS register for
+setup and the FF register for hold (a two-flop case in sta). The top's
+stand-alone SDC stays open in ``signoff/pending`` with its best figure.
+
+Pictures: ``runs/imc_top_layout.png`` and ``runs/imc_lane_layout.png``
+were drawn from this build's GDS.
+
+
+6 What failed or was not checked
 --------------------------------
 
-* The top's sign-off fails routing and DRC, and the partition's
-  floorplan check fails utilization (section 4). Release 1.1 is not
-  marked.
+* The top's stand-alone SDC was not handed over from the release build
+  (section 5). Its ``shift`` file was not written, the read-back check
+  ``checks/handoff_sdc.sh imc_top`` did not run, and the manifest was
+  written by hand on a copy of the hand-off folder without it.
 * The core clock skew target of 85 ps at SS is met only after the ECO's
-  clock swaps (82.7 ps), not by the routed tree (104.7 ps).
+  clock swaps (78.1 ps), not by the routed tree (101.5 ps).
 * The ECO's buffer step did not run (no hold miss or slew left after the
   swaps), so its route is still untested on a clean trial.
 * The partition's shift timing views leave out the registers behind clock
   gates (the kit's clock gate passes no rising edge with SE held in sta);
   sign-off's mended copies of the Liberty time them.
+* On the first release build the top failed sign-off on routing and DRC
+  and the partition its floorplan check (section 4).
 
 
-6 Stage hash
+7 Stage hash
 ------------
 
 A stage's hash counted the absolute paths of its inputs, so the same files
@@ -219,11 +322,11 @@ in another checkout ran every stage again. Paths now count from the
 project (``4963b43``).
 
 
-7 After the release
--------------------
+8 After the first build
+-----------------------
 
-Two commits after the release fix its two misses; neither has been
-through a whole build.
+Two commits after the first build fix its two misses, and the release
+build (section 5) takes both.
 
 * ``3a5a28a``: output buffers move to their pins at the top only
   (``SCAN_PORT_AT_PIN``). The partition's outputs were within a few

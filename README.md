@@ -13,122 +13,117 @@ estimator and the acquisition interface.
 
 ![Routed top level: partitions, SRAMs, channels and pins](runs/imc_top_layout.png)
 
-The picture is the routed top of the signed-off build below (the eighth
-top), drawn by `flow/common/picture.py` (`make pictures`). The specification is
+The picture is the routed top of the release 1.1 build below, drawn by
+`flow/common/picture.py` (`make pictures`). The specification is
 `doc/specification.rst`, the ports and registers are in `doc/interface.rst`,
 the review table of the plan is in `doc/design_review.rst`, and
 `doc/integration.rst` holds the notes for chip integration.
 
 ## Sign-off
 
-**Signed-off build.** Both levels are signed off on the build of the
-eighth top: one `make signoff` from a clean checkout of commit `286bba4`
-with an empty `build/`, 2026-12-25 02:27 to 04:42 UTC, both levels from
-RTL to GDS with the top's ECO, their whole sign-off and the project's
-checks (`runs/top_route_eighth.rst`). `imc_lane` SIGNOFF PASS, 28 checks
-passed; `imc_top` SIGNOFF PASS, 30 checks passed; the project's 11 checks
-pass at each level; `--release` PASS at both levels
-(`runs/top_route_eighth/`). A clean `make signoff` of commit `faf6c8f`,
-11:09 to 13:58 UTC the same day, repeated it with the same figures (both
-levels SIGNOFF PASS, 11 project checks passing at each). The RTL is frozen
-at commit `826b608` (specification, section 13). The integration notes and
-the hand-off describe this build.
+**Release 1.1** is the flow of commit `c46278d` (RTL frozen at `826b608`,
+specification, section 13). It was built by one `make signoff` from a
+clean checkout of that commit with an empty `build/`, 2026-12-25 17:12 to
+19:16 UTC, both levels from RTL to GDS with the top's ECO, their whole
+sign-off and the project's checks (`runs/release_1_1.rst`, section 5):
 
-**Release 1.1 is not marked.** Its build, one `make signoff` from a clean
-checkout of commit `5cabc5d` with an empty `build/`, 13:19 to 16:33 UTC,
-missed at both levels (`runs/release_1_1.rst`):
+| Level | `make signoff` | Project checks | `--release` |
+|---|---|---|---|
+| `imc_lane` | SIGNOFF PASS, 28 passed | 11 passed, 0 failed | SIGNOFF PASS, 28 passed |
+| `imc_top` | SIGNOFF PASS, 30 passed | 11 passed, 0 failed | SIGNOFF PASS, 30 passed |
 
-- `imc_lane`: SIGNOFF PASS, 27 checks passed (lock is not applicable in
-  that clone and passed on the same files), but the project's floorplan
-  check fails on utilization, 54.54% against the band below 54.5%. The
-  output-buffer move at the pins and the spare cells took the partition,
-  which had 0.03 points of room, 0.07 points up.
-- `imc_top`: SIGNOFF FAIL, 27 checks passed, routing and DRC failed. The
-  detailed route ended with 24 violations (metal spacing and shape on M5)
-  and sign-off's DRC found 2, each where a wide trunk wire met a
-  partition's `core_clk` pin. The project's 11 checks pass, the flat
-  timing runs in `shift` with the checks of `b21153f`.
+On the same build the Gray pointer report, the deskew records on the RTL
+and the routed netlists, the layout pictures and the hand-off views were
+made (`runs/release_1_1/`). The hand-off lacks the top's stand-alone SDC,
+which the writer refused (Open, below); the partition's two files passed
+their read-back against sign-off. The integration notes, the pictures
+and every figure below come from this build.
 
-Both causes are fixed after the build and not yet built together:
-`3a5a28a` moves output buffers to their pins at the top only (the
-partition alone routes at 54.49% from a clean clone), and `f67436a` keeps
-the trunk's wide wires off M5 and off the nets into the partition pins
-(the top routed again from this build's placement with it: no violation,
-both halves of the trunk on M4). The flow at the head of the repository
-therefore differs from both builds in these two commits, and
-`signoff/pending` lists the release build's misses. Release 1.0 (flow
-`5b858a3`, `runs/top_route_sixth.rst`) stays the last marked release; it
-signed off the partition only.
+Release 1.1 replaces release 1.0 (flow `5b858a3`, `runs/top_route_sixth.rst`),
+which was marked with the top failing sign-off (slack and electrical) and
+only the partition signed off. Release 1.1 signs off both levels from one
+build, judges every output port, carries spare cells at both levels and
+partition SDC files that stand alone. A first build of release 1.1, of
+commit `5cabc5d`, failed at the top on router violations at the partitions'
+clock pins and at the partition on utilization; both were fixed
+(`3a5a28a`, `f67436a`) before this build (`runs/release_1_1.rst`, section 4).
 
 ## Results
 
-The table gives the signed-off build and the release 1.1 build beside it.
-Figures at the top rest on the partition's timing views and the SRAMs'
-typical-only views, except the flat ones, so they are estimates.
+The table gives the release 1.1 build's figures. Figures at the top rest
+on the partition's timing views and the SRAMs' typical-only views, except
+the flat ones, so they are estimates.
 
-| Target | Limit | Signed-off build (`286bba4`, repeated at `faf6c8f`) | Release 1.1 build (`5cabc5d`) |
-|---|---|---|---|
-| Throughput | 8 samples per core cycle | 8.0 | 8.0 |
-| Latency, deskew buffer to output port | at most 11 cycles, fixed | 9 cycles after each of 20 resets, RTL and routed netlists (`runs/top_route_eighth/deskew_*seed1.txt`) | not run on this build |
-| Line / branch coverage | 90% / 90% | top 98.99% / 98.01%, partition 100% / 100% | top 98.99% / 98.01%, partition 100% / 100% |
-| Mutants (all / control) | 85% / 70% | 100% / 100% at both levels | 100% / 100% at both levels |
-| Sign-off verdict | SIGNOFF PASS | PASS at both levels | partition PASS, top **FAIL** (routing, DRC) |
-| Setup slack, SS | not negative | partition +36.2 ps; top +7.4 ps | partition +27.3 ps; top +9.3 ps |
-| Hold slack, SS and FF | not negative | partition +6.0 ps; top +4.9 ps (FF) | partition +6.4 ps; top +0.8 ps (FF) |
-| Clock slew at TT | 60 ps (target 55 ps) | partition 19.9 ps; top 59.3 ps | partition 18.7 ps; top 31.6 ps |
-| Port skew at port registers | 50 ps | partition 8.3 ps; top 25.3 ps | partition 8.1 ps; top 25.4 ps |
-| DRC, LVS, routing rules | clean | pass at both levels | partition pass; top **24 router violations, 2 DRC markers** on M5 at the partitions' `core_clk` pins; LVS pass |
-| Static drop | 1.5% per level | partition 0.37%; top 0.69% | partition 0.34%; top 0.73% |
-| Utilization | partition 54% (53.0 to <54.5), top 52% (51.0 to <52.5) | partition 54.47%; top 52.39% | partition **54.54%**; top 52.49% |
-| Core clock insertion | 600 ps | 508.2 ps (flat, SS) | 551.5 ps (flat, SS; 563.2 ps before the ECO) |
-| Core clock skew across the hierarchy | 100 ps (target 85 ps) | 99.9 ps (SS), 75.4 ps (FF); 121.9 ps at SS before the ECO | 82.7 ps (SS), 69.5 ps (FF) after the ECO; before it 104.7 ps (SS), 79.3 ps (FF) |
-| Core clock skew in a partition | 80 ps | 19.7 ps | 16.7 ps |
-| rx clock insertion / skew | 350 ps / 80 ps | 186.7 ps / 17.0 ps, every lane | 185.9 ps / 16.0 ps, every lane |
-| Gray pointer buses | each bit 800 ps, spread 250 ps | pass at SS and FF, all 16 buses | pass at SS and FF (project's check); report not written |
-| Flat timing, both modes, SS and FF | not negative | setup +7.4 ps (SS), hold +4.8 ps (FF) | setup +9.3 ps (SS, func), hold +0.8 ps (FF, func and shift) |
-| Flat transitions, every cell pin | 320 ps | no pin over | no pin over |
-| Output ports, transition at 10 fF and budget | 320 ps, slack not negative | **fails**: `scan_out[17]` 619.4 ps (SS), 569.3 ps (FF) (`runs/top_output_ports.rst`) | pass: worst 88.2 ps at `scan_out[1]` (SS), slack met |
-| Scan shift through every chain | every chain | pass | pass |
-| Four-state reset simulation | no control output unknown | pass, both levels | pass, both levels |
+| Target | Limit | Release 1.1 build (`c46278d`) |
+|---|---|---|
+| Throughput | 8 samples per core cycle | 8.0 |
+| Latency, deskew buffer to output port | at most 11 cycles, fixed | 9 cycles after each of 20 resets, RTL and routed netlists (`runs/release_1_1/deskew_*seed1.txt`) |
+| Line / branch coverage | 90% / 90% | top 98.99% / 98.01%, partition 100% / 100% |
+| Mutants (all / control) | 85% / 70% | 100% / 100% at both levels |
+| Sign-off verdict | SIGNOFF PASS | PASS at both levels, `--release` too |
+| Setup slack, SS | not negative | partition +29.6 ps; top +6.7 ps |
+| Hold slack, SS and FF | not negative | partition +6.4 ps; top +3.9 ps (FF) |
+| Clock slew at TT | 60 ps (target 55 ps) | partition 19.3 ps; top 32.9 ps |
+| Port skew at port registers | 50 ps | partition 8.3 ps; top 27.0 ps |
+| DRC, LVS, routing rules | clean | pass at both levels |
+| Static drop | 1.5% per level | partition 0.37%; top 0.84% |
+| Utilization | partition 54% (53.0 to <54.5), top 52% (51.0 to <52.5) | partition 54.49%; top 52.45% |
+| Power at the workload | none | top 111.9 mW, partition 5.26 mW |
+| Core clock insertion | 600 ps | 524.4 ps (flat, SS; 539.8 ps before the ECO) |
+| Core clock skew across the hierarchy | 100 ps (target 85 ps) | 78.1 ps (SS), 75.3 ps (FF) after the ECO; **101.5 ps (SS)**, 81.0 ps (FF) before it |
+| Core clock skew in a partition | 80 ps | 19.2 ps |
+| rx clock insertion / skew | 350 ps / 80 ps | 186.6 ps / 17.0 ps, every lane |
+| Gray pointer buses | each bit 800 ps, spread 250 ps | pass at SS and FF, all 16 buses (`runs/release_1_1/gray_pointer_report.txt`) |
+| Flat timing, both modes, SS and FF | not negative | setup +6.7 ps (SS, func), hold +3.9 ps (FF, func and shift) |
+| Flat transitions, every cell pin | 320 ps | no pin over |
+| Output ports, transition at 10 fF and budget | 320 ps, slack not negative | worst 87.8 ps at `scan_out[1]` (SS), every budget met |
+| Scan shift through every chain | every chain | pass |
+| Four-state reset simulation | no control output unknown | pass, both levels |
+| Stand-alone SDC, read back against sign-off | worst setup and hold per mode within 3 ps | partition pass (within 0.1 ps); **top not handed over** |
 
-The signed-off build's figures are in `runs/top_route_eighth/`, those of the
-release 1.1 build in `runs/release_1_1/`.
+The excerpts are in `runs/release_1_1/`, those of earlier builds in their
+runs' folders.
 
 ## Closed
 
+- **Both levels signed off from one build**, with the release runs, the
+  Gray pointer report, the deskew records, the pictures and the views
+  (above).
 - **Output ports.** The flat timing check judges every output port of
   each level, its transition at the SDC's 10 fF against 320 ps and its
   slack against its output delay, and lists a port that has no budget in
-  a mode with its reason. It fails the signed-off build at `scan_out[17]`
+  a mode with its reason. It fails the eighth top at `scan_out[17]`
   (619.4 ps at SS, from a buffer left beside its chain's last flop, 270 um
   from the pin). At the top every output is now driven from a buffer at
-  its pin (`runs/top_output_ports.rst`); on the release 1.1 build
-  the worst output leaves at 88.2 ps (SS) and every port meets its budget.
-- **East and west halves of the core clock.** On the routed tree before
-  the ECO, lanes 4 to 7 were clocked 45 ps before lanes 0 to 3: the one
-  net that fed both 128 um halves of the partition trunk ran on M4 to the
-  west and mostly on M6 to the east. Each half now has a driver of its own
-  and wide wires; on the release 1.1 build both halves run on M4 and the
-  eight partitions' clocks lie within 5.1 ps of each other before the ECO
+  its pin (`runs/top_output_ports.rst`); on the release 1.1 build the
+  worst output leaves at 87.8 ps (SS) and every port meets its budget.
+- **East and west halves of the core clock.** On the eighth top's routed
+  tree before the ECO, lanes 4 to 7 were clocked 45 ps before lanes 0 to 3:
+  the one net that fed both 128 um halves of the partition trunk ran on M4
+  to the west and mostly on M6 to the east. Each half now has a driver of
+  its own and wide wires (kept off M5 and off the nets into the partition
+  pins); on the release 1.1 build the eight partitions' latest registers
+  lie within 8.0 ps of each other before the ECO
   (`runs/release_1_1.rst`, section 2).
 - **Clock slew at TT.** The builder's clusters took in flops up to 65.6 um
   from their leaf buffer, which set the worst clock slew (59.3 ps). Such a
-  flop now moves to a nearer leaf buffer under the same root
-  (worst clock slew at TT on the release 1.1 build 31.6 ps, inside the implementation's 55 ps).
+  flop now moves to a nearer leaf buffer under the same root (worst clock
+  slew at TT on the release 1.1 build 32.9 ps, inside the implementation's
+  55 ps).
 - **Input target of the ECO** is derived from the tree that it works on:
   the ECO stage reads the flat reference register on the routed level
   (`checks/flat_reference.tcl`) and adds its shift against the views' to
-  the setup target (38.1 ps on the release 1.1 build, 17.9 ps on the
+  the setup target (31.9 ps on the release 1.1 build, 17.9 ps on the
   seventh top).
-- **Constraints by mode that stand alone.** `make views` hands over
-  `imc_lane_func.sdc`, `imc_lane_shift.sdc`, `imc_top_func.sdc` and
-  `imc_top_shift.sdc`, written by `constraints/standalone.sh` with the
-  reference registers as literal pins of the build, reads each back in sta
-  against sign-off's worst paths at SS and FF within 3 ps
-  (`checks/handoff_sdc.sh`, seen failing with a clock or a port budget taken
-  out), and writes `build/handoff/manifest.csv` (`runs/repeat_faf6c8f/handoff_views.txt`,
-  on the `faf6c8f` build). On the release 1.1 build the partition's files
-  passed; the top's are open (below).
+- **Constraints by mode that stand alone, partition.** `make views` hands
+  over `imc_lane_func.sdc` and `imc_lane_shift.sdc`, written by
+  `constraints/standalone.sh` with the reference registers as literal pins
+  of the build, and reads each back in sta against sign-off's worst paths
+  at SS and FF within 3 ps (`checks/handoff_sdc.sh`, seen failing with a
+  clock or a port budget taken out, `make test-views`); on the release 1.1
+  build within 0.1 ps. `build/handoff/manifest.csv` lists every hand-off
+  file with its size, sha256, commit and date
+  (`runs/release_1_1/handoff_views.txt`).
 - **Spare cells** in both levels: four groups of 12 or 13 at the top
   (gates, a tie cell and a scan flop on each clock of the unit) and two
   groups of five gates in each partition (specification, section 9.3;
@@ -137,34 +132,44 @@ release 1.1 build in `runs/release_1_1/`.
   `scan_en` held, sta passed only the falling edge through the kit's clock
   gate and left 7,101 of the top's registers untimed in `shift`; the check
   now holds the scan flops' SE pins instead (`b21153f`, with its tests).
-- Run excerpts of earlier builds now sit in their runs' folders with a
-  first line that names run and commit; a stage's hash no longer depends
-  on the checkout's path.
+- Run excerpts of earlier builds sit in their runs' folders with a first
+  line that names run and commit; a stage's hash no longer depends on the
+  checkout's path.
 
 ## Open
 
-- **Release 1.1** is not signed off (above). The next build takes
-  `3a5a28a` and `f67436a`.
-- **Top's stand-alone SDC on the release 1.1 build.** The writer compares
-  every endpoint timed with its file against the committed SDC and allows
-  2.00 ps at SS for the single reference pin; at the top in `func` 235
-  setup endpoints moved by up to 2.03 ps, so it handed nothing over. The
-  allowance comes from the `faf6c8f` build's figures, not from a proof.
+- **Top's stand-alone SDC.** The writer reads its file back against the
+  committed SDC, endpoint by endpoint, and allows 2.00 ps at SS and FF. On
+  the release 1.1 build 138 `func` hold endpoints at FF moved by up to
+  2.53 ps (2.03 ps at SS setup on the first build), so it handed no top
+  SDC over, and `make views` stopped there: the top's `shift` file, its
+  read-back and the manifest as `make views` writes it were not made (the
+  manifest was written by hand without the refused file). The committed
+  SDC takes the reference register of each port budget at each corner,
+  and a stand-alone file names one for all corners. Five other registers
+  were tried on the first build's database (2.44 to 3.23 ps), and OpenSTA
+  keeps one reference pin for a port's `-max` and `-min` delays, so the
+  SS and FF choices cannot both be written. The allowance itself comes
+  from a build's figures, not from a proof (`signoff/pending`;
+  `runs/release_1_1.rst`, section 5).
 - **Core clock skew target.** The implementation's 85 ps at SS
-  (specification, section 10.1) is missed before the ECO on the release
-  1.1 build: 104.7 ps at SS (79.3 ps at FF), with the top's own registers
-  spread over 92.0 ps and the partitions at the late end (541.0 to
-  563.2 ps); the ECO's clock flavour swaps take it to 82.7 ps at SS. The global route's estimate, on which the
-  tree is balanced, overstates the routed delay of the register tree by 25
-  to 60 ps, unevenly across its leaves. One attempt (trunk and stray
-  sinks) is made; the target stays open.
+  (specification, section 10.1) is missed before the ECO: 101.5 ps at SS
+  (81.0 ps at FF), with the top's own registers alone spread over 89.3 ps
+  and the partitions at the late end; the ECO's clock flavour swaps take
+  it to 78.1 ps at SS. The global route's estimate, on which the tree is
+  balanced, overstates the routed delay of the register tree by 25 to
+  60 ps, unevenly across its leaves. One attempt (trunk and stray sinks)
+  is made (`signoff/pending`).
 - **Partition utilization margin.** The partition sits within 0.01 points
-  of its band with the spares and the top-only buffer move; any growth of
-  its cells fails the floorplan check. A fix that needs a new state bit in
-  a partition cannot be made in metal, since it carries no spare flop.
+  of its band (54.49%); any growth of its cells fails the floorplan check.
+  A fix that needs a new state bit in a partition cannot be made in
+  metal, since it carries no spare flop.
 - **The ECO's buffer step has not finished a clean route** (scratch trials
-  of the eighth top, `runs/top_route_eighth.rst`); it did not run on either
-  build.
+  of the eighth top, `runs/top_route_eighth.rst`); the release build's ECO
+  needed only flavour swaps.
+- **`make views` stops at the first level that fails**, so a top failure
+  also skips the partition's read-back and the manifest, which were run by
+  hand on the release build.
 - **Shift timing views.** The partition's shift Liberty views are written
   with `scan_en` held, and the kit's clock gate then passes no rising edge
   in sta, so they leave out the arcs of registers behind clock gates.
