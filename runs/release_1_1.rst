@@ -122,6 +122,47 @@ inside the target, with an insertion of 524.4 ps
 69.5 ps). So the target is met only with the ECO's swaps, not by the
 routed tree alone, and stays open with one attempt made.
 
+**Cause of the spread on the release build.** The top's leaves were read
+at SS on the tree stage's database and on the routed one, with the
+partitions' slow view. The balance measures on the global route of the
+tree stage, to which it adds its buffers by incremental routes, while the
+route stage routes the die afresh. The table gives the sinks' arrivals on
+each parasitic estimate. The balance's own route was not saved, so it was
+rebuilt (its first pass came out within 1.1 ps of the log's).
+
+========================================  =================  ==================
+Parasitics                                Top's own sinks    Partition pins
+                                                             with their view
+========================================  =================  ==================
+Balance's route, rebuilt                  486.8 to 546.9 ps  514.0 to 515.4 ps
+Route stage's global route                485.3 to 581.0 ps  513.9 to 516.6 ps
+Routed and extracted                      438.3 to 527.6 ps  510.8 to 518.4 ps
+========================================  =================  ==================
+
+Two effects set the spread. First, the route stage's global route is not
+the balance's: per leaf the two differ by 13.6 ps on average with a
+standard deviation of 18.4 ps (up to 64 ps), where two full routes of the
+same database differ by 6.1 ps. Long trunk and branch nets changed layer
+and length between them (``clknet_leaf_10_core_clk`` 87 um on M4 and M6
+against 131 um on M4 and M5, 22 ps more), so the gated branches came out
+late. Second, on the kit's layer values and the global route's lengths
+(44% long on leaf nets) every default-width clock net is overstated:
+root 17.5 ps, trunk 10.7, branch 8.8, leaf 1.2, in all 38.1 ps a leaf
+(standard deviation 6.4 ps), while the partition trunk's wide wires are
+estimated within about 3 ps. The west register tree, whose routes did not
+change, keeps the whole overstatement and is earliest (438.7 ps,
+``g_phase[0..2]`` and ``u_regs``, behind two or three balance buffers);
+the estimator's and register file's gated branches behind seven or eight
+balance buffers are latest (527.4 ps). ``set_wire_rc -clock`` does not
+change the global route's estimate.
+
+The fixes that follow, in order: measure each balance pass on a full
+global route; give the balance clock-net layer values fitted to the
+extraction (a fit over the 874 routed clock nets gave M4 17.9 ohm/um and
+0.145 fF/um against the kit's 20.3 and 0.189, with the wide trunk kept
+on its own values); and hold the long nets of the builder's tree to fixed
+layers. The first was tried after the release (section 9).
+
 
 3 Input target of the ECO
 -------------------------
@@ -340,3 +381,35 @@ build (section 5) takes both.
   database (8 threads, 15:17 to 16:29): the detailed route ended with no
   violation, both halves of the trunk on M4 (117.1 and 118.4 um) and
   every quarter net on M4. Its timing, ECO and sign-off were not run.
+
+
+9 Balance on full global routes
+-------------------------------
+
+The first fix of section 2 was tried on the top after the release, in a
+scratch clone of ``1c45f58`` with the release build's partition and the
+top's stages up to placement copied in, so that the flow began at the
+tree stage. Each balance pass routed the die in full, in place of the
+incremental route (``flow/imc_top/clock_balance.tcl``, 8 threads, 19:59
+to 21:01). The balance no longer converged on its own estimate: each full
+route moved the latest sinks later (536.2, 540.4 and 548.7 ps against the
+target of 526.6 ps), and it ended at 495.7 to 559.4 ps, where the release
+build's ended at 494.4 to 523.7 ps. The top routed with no violation.
+Read flat on the routed tree, before any ECO, the result is listed
+below (``runs/release_1_1/trial_full_route_balance.txt``).
+
+=================================  ==================  ==================
+Core clock, flat, before ECO       Release 1.1 build   Full-route balance
+=================================  ==================  ==================
+Skew across the hierarchy, SS      101.5 ps            100.0 ps
+Skew across the hierarchy, FF      81.0 ps             83.9 ps
+Top's own registers, SS            438.3 to 527.6 ps   444.2 to 527.1 ps
+Partitions, SS                     512.7 to 539.8 ps   516.2 to 544.2 ps
+=================================  ==================  ==================
+
+The top's own spread fell by 6.4 ps, and the skew across the hierarchy
+by 1.5 ps, so the change was not taken into the flow. The west register
+tree is still earliest: the overstatement of every default-width clock
+net, which the partition trunk's wide wires do not share, is left, and
+the next attempt is the balance on clock-net layer values fitted to the
+extraction. The target stays open after two attempts.

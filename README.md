@@ -156,10 +156,16 @@ runs' folders.
   (specification, section 10.1) is missed before the ECO: 101.5 ps at SS
   (81.0 ps at FF), with the top's own registers alone spread over 89.3 ps
   and the partitions at the late end; the ECO's clock flavour swaps take
-  it to 78.1 ps at SS. The global route's estimate, on which the tree is
-  balanced, overstates the routed delay of the register tree by 25 to
-  60 ps, unevenly across its leaves. One attempt (trunk and stray sinks)
-  is made (`signoff/pending`).
+  it to 78.1 ps at SS. Read on the release build, the balance's global
+  route differs from the route stage's by 18.4 ps (standard deviation) a
+  leaf, and its lengths with the kit's layer values overstate every default-width clock
+  net by about 38 ps, while the partition trunk's wide wires are estimated
+  within 3 ps, so the top's west register tree comes out earliest. Two
+  attempts are made: the trunk and stray sinks in the release, and after
+  it a balance on full global routes (top only, 100.0 ps at SS, not taken
+  into the flow). The next is a balance on clock-net layer values fitted
+  to the extraction (`runs/release_1_1.rst`, sections 2 and 9;
+  `signoff/pending`).
 - **Partition utilization margin.** The partition sits within 0.01 points
   of its band (54.49%); any growth of its cells fails the floorplan check.
   A fix that needs a new state bit in a partition cannot be made in
