@@ -412,4 +412,43 @@ by 1.5 ps, so the change was not taken into the flow. The west register
 tree is still earliest: the overstatement of every default-width clock
 net, which the partition trunk's wide wires do not share, is left, and
 the next attempt is the balance on clock-net layer values fitted to the
-extraction. The target stays open after two attempts.
+extraction (section 10).
+
+
+10 Balance on fitted clock-net layer values
+-------------------------------------------
+
+The third attempt keeps the incremental routes and changes what the
+balance reads. Each pass measures the partition pins on the kit's layer
+values, which estimate the wide trunk within about 3 ps, and every other
+sink on clock-net layer values fitted to the release build's extraction
+(section 2), and then puts the kit's values back
+(``flow/imc_top/clock_balance.tcl``). It was run as the trial of section
+9, from a scratch clone of ``d280824`` with the change, 21:14 to 22:09.
+The balance converged in four passes, from 214.0 to 471.7 ps to 440.7 to
+470.5 ps against a target of 471.7 ps, with 319 buffers, and the top
+routed with no violation. Read flat on the routed tree before any ECO
+(``runs/release_1_1/trial_fitted_balance.txt``):
+
+=================================  ==================  ==================
+Core clock, flat, before ECO       Release 1.1 build   Fitted balance
+=================================  ==================  ==================
+Skew across the hierarchy, SS      101.5 ps            69.1 ps
+Skew across the hierarchy, FF      81.0 ps             68.0 ps
+Insertion, SS                      539.8 ps            502.5 ps
+Top's own registers, SS            438.3 to 527.6 ps   433.3 to 502.5 ps
+Partitions, SS                     512.7 to 539.8 ps   462.3 to 494.0 ps
+Skew in a partition, SS            19.2 ps             19.2 ps
+=================================  ==================  ==================
+
+So the routed tree meets the implementation's 85 ps at SS and FF before
+any ECO swap, with 15.9 ps to spare at SS, and the insertion falls by
+37.3 ps. The flat timing check on the same routed tree, before the ECO,
+found setup -5.4 ps at SS on one endpoint and three pins up to 13.3 ps
+over the transition limit, which is the ECO's work (on the release
+build the ECO began from -2.9 ps of setup and 14 slow drivers); hold was
++8.6 ps at SS and +3.2 ps at FF. The ECO, sign-off and the project's
+other checks were not run on the trial. The change is in the flow from
+the commit that adds this section on, outside release 1.1, and the next
+clean build judges it. The fitted values come from one build's extraction and are not
+derived from the kit's extraction rules.

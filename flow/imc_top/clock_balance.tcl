@@ -31,6 +31,9 @@ proc sink_arrival {term} {
   if {$pin eq "NULL" || $pin eq ""} {
     error "clock_balance.tcl: no timing pin for [$inst getName]"
   }
+  if {[dict exists $::partition_arrival $term]} {
+    return [dict get $::partition_arrival $term]
+  }
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival]} {
     return ""
@@ -203,15 +206,58 @@ proc sink_spread {} {
   return [list [llength $values] [lindex $values 0] [lindex $values end]]
 }
 
+# Clock-net layer values fitted to the routed top's extraction (release
+# 1.1 build, 874 clock nets). On the kit's values and the global route's
+# lengths every default-width clock net read about 38 ps a leaf later than
+# routed, while the partition trunk's wide wires read within 3 ps, so the
+# partition pins are measured on the kit's values and the rest on these.
+set ::clock_layer_rc {
+  M2 3.05E-02 1.46E-01
+  M3 3.19E-02 1.81E-01
+  M4 1.79E-02 1.45E-01
+  M5 1.80E-02 1.28E-01
+  M6 1.21E-02 1.48E-01
+}
+
+# The kit's values, put back after each measure
+set ::kit_layer_rc {}
+set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+    lappend ::kit_layer_rc $layer $r $c
+  }
+}
+close $channel
+if {[llength $::kit_layer_rc] != 18} {
+  error "clock_balance.tcl: expected the kit's values of M2 to M7 in setRC.tcl"
+}
+
+proc use_layer_rc {values} {
+  foreach {layer r c} $values {
+    set_layer_rc -layer $layer -resistance $r -capacitance $c
+  }
+}
+
 # Sinks of the tree on this session's parasitics, with their spread
 proc measure_tree {} {
+  set ::partition_arrival [dict create]
   estimate_parasitics -global_routing
   build_tree
+  set partition_pins {}
+  foreach term $::sinks {
+    if {[[[$term getInst] getMaster] getName] eq "imc_lane"} {
+      lappend partition_pins $term [sink_arrival $term]
+    }
+  }
+  use_layer_rc $::clock_layer_rc
+  estimate_parasitics -global_routing
+  set ::partition_arrival [dict create {*}$partition_pins]
   set ::late [dict create]
   set ::early [dict create]
   foreach root $::roots {
     measure $root
   }
+  use_layer_rc $::kit_layer_rc
   return [sink_spread]
 }
 

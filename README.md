@@ -152,20 +152,23 @@ runs' folders.
   SS and FF choices cannot both be written. The allowance itself comes
   from a build's figures, not from a proof (`signoff/pending`;
   `runs/release_1_1.rst`, section 5).
-- **Core clock skew target.** The implementation's 85 ps at SS
-  (specification, section 10.1) is missed before the ECO: 101.5 ps at SS
-  (81.0 ps at FF), with the top's own registers alone spread over 89.3 ps
-  and the partitions at the late end; the ECO's clock flavour swaps take
-  it to 78.1 ps at SS. Read on the release build, the balance's global
-  route differs from the route stage's by 18.4 ps (standard deviation) a
-  leaf, and its lengths with the kit's layer values overstate every default-width clock
-  net by about 38 ps, while the partition trunk's wide wires are estimated
-  within 3 ps, so the top's west register tree comes out earliest. Two
-  attempts are made: the trunk and stray sinks in the release, and after
-  it a balance on full global routes (top only, 100.0 ps at SS, not taken
-  into the flow). The next is a balance on clock-net layer values fitted
-  to the extraction (`runs/release_1_1.rst`, sections 2 and 9;
-  `signoff/pending`).
+- **Core clock skew target, in release 1.1.** The implementation's 85 ps
+  at SS (specification, section 10.1) is missed before the ECO on the
+  release build: 101.5 ps at SS (81.0 ps at FF), the top's own registers
+  alone spread over 89.3 ps; the ECO's clock flavour swaps take it to
+  78.1 ps. Read on that build, the balance's global route differs from the
+  route stage's by 18.4 ps (standard deviation) a leaf, and its lengths
+  with the kit's layer values overstate every default-width clock net by
+  about 38 ps, while the partition trunk's wide wires are estimated within
+  3 ps. After the release, `flow/imc_top/clock_balance.tcl` measures the
+  register tree on clock-net layer values fitted to the extraction and
+  the partition pins on the kit's: on a top-only trial from the release
+  build's placement the routed tree came to 69.1 ps at SS and 68.0 ps at
+  FF before any ECO (insertion 502.5 ps). The ECO and sign-off were not
+  run on it, so the flow at the head of the repository differs from
+  release 1.1 in this file, and the next clean build judges it. A balance
+  on full global routes was tried first (100.0 ps, not taken in)
+  (`runs/release_1_1.rst`, sections 2, 9 and 10; `signoff/pending`).
 - **Partition utilization margin.** The partition sits within 0.01 points
   of its band (54.49%); any growth of its cells fails the floorplan check.
   A fix that needs a new state bit in a partition cannot be made in
