@@ -47,11 +47,7 @@ early:
 # The stand-alone SDC files are read back against each level's sign-off
 # report, so make signoff comes first.
 views: imc_lane-abstract imc_top-abstract
-	bash flow/common/handoff.sh imc_lane
-	bash flow/common/handoff.sh imc_top
-	bash checks/handoff_sdc.sh imc_lane
-	bash checks/handoff_sdc.sh imc_top
-	bash flow/common/manifest.sh
+	bash flow/common/views.sh
 
 # The read-back check on the partition's hand-off files, with a clock and
 # a budget taken out; needs make views

@@ -108,6 +108,7 @@ corners() {
 }
 
 declare -A titles=([imc_lane]="Lane partition constraints" [imc_top]="Top level constraints")
+refused=0
 for mode in func shift; do
     file=$out/${level}_$mode.sdc
     rm -f "$file" "$file.unverified"
@@ -121,7 +122,9 @@ for mode in func shift; do
     export STANDALONE_OUT=$file
     if ! corners verify "$mode" verified; then
         mv "$file" "$file.unverified"
-        exit 1
+        refused=1
+        continue
     fi
     grep -h '^standalone.tcl: [a-z]* *\(setup\|hold\)' "$work"/verify_"$mode"_*.log | sed "s/^standalone.tcl: /$mode /"
 done
+exit $refused

@@ -60,8 +60,9 @@ proc endpoint_slacks {} {
     return $slacks
 }
 
-# Each register's rising clock latency and the mean over the clock's
-# registers, as at_mean_arrival ranks them
+# Each register's rising clock latency, midway between its early and late
+# arrivals as at_mean_arrival ranks them, those two arrivals, and the mean
+# over the clock's registers
 proc record_clock {channel clock pin_name} {
     lassign [::clock_arrival::measure $clock] name pins means
     if {[dict size $means] != 1} {
@@ -70,11 +71,26 @@ proc record_clock {channel clock pin_name} {
     set mean [lindex [dict values $means] 0]
     puts $channel [list reference $name $pin_name [ps $mean] [dict size $pins]]
     dict for {pin corners} $pins {
-        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-        if {[dict exists $rising $name]} {
-            set latency [lindex [dict values [dict get $rising $name]] 0]
-            puts $channel [list register $name [sta::get_full_name $pin] [ps $latency]]
+        set vertex [lindex [$pin vertices] 0]
+        set rising [::clock_arrival::at_vertex $vertex rise 1]
+        if {![dict exists $rising $name]} {
+            continue
         }
+        set latency [lindex [dict values [dict get $rising $name]] 0]
+        set window {}
+        foreach side {min max} {
+            set times {}
+            dict for {key time} [::clock_arrival::edges $vertex rise $side] {
+                if {[lindex $key 0] eq $name && [lindex $key 2] eq "rise"} {
+                    lappend times $time
+                }
+            }
+            if {![llength $times]} {
+                error "[sta::get_full_name $pin]: no $side arrival of $name"
+            }
+            lappend window [ps [tcl::mathfunc::$side {*}$times]]
+        }
+        puts $channel [list register $name [sta::get_full_name $pin] [ps $latency] {*}$window]
     }
 }
 
@@ -141,11 +157,13 @@ if {$step eq "measure"} {
 # ---------------------------------------------------------------------------
 # Reference pins of the corners
 # ---------------------------------------------------------------------------
-# {clock {pin P corner {latency mean registers}}} from each corner's file,
-# and every register's latency for the choice across corners
+# {clock {corner {pin mean registers}}} from each corner's file, and every
+# register's latency and early and late arrival for the choice across
+# corners
 set corners {}
 set references {}
 set latencies {}
+set windows {}
 foreach {corner file} [require_env STANDALONE_MEASURED] {
     lappend corners $corner
     set channel [open [require_file $file]]
@@ -156,8 +174,12 @@ foreach {corner file} [require_env STANDALONE_MEASURED] {
                 dict set references $clock $corner [list $pin_name $mean $count]
             }
             register {
-                lassign $line -> clock pin_name latency
+                if {[llength $line] != 6} {
+                    error "$file: cannot read '$line'"
+                }
+                lassign $line -> clock pin_name latency early late
                 dict set latencies $clock $pin_name $corner $latency
+                dict set windows $clock $pin_name $corner [list $early $late]
             }
             unreferenced {
                 dict set references [lindex $line 1] $corner {}
@@ -170,11 +192,29 @@ foreach {corner file} [require_env STANDALONE_MEASURED] {
     close $channel
 }
 
-# Where the corners chose apart, the file takes the register whose
-# latency lies least far, at its worst corner, from that of the corner's
-# own choice, ties by name. The helper's rule for several corners, least
-# distance from the mean, was tried first: on the top of the build of
-# faf6c8f its hclk pin lay 4.6 ps from the SS choice.
+# An input or output delay with a reference pin counts from the pin's late
+# arrival for setup and from its early one for hold, while at_mean_arrival
+# ranks registers by the midpoint of the two. Where a corner chose another
+# register, the clock's port paths move by the two registers' difference
+# in early or late arrival. On the top of the build of c46278d, a register
+# 0.46 ps from the FF choice in midpoint was 2.53 ps from it in early
+# arrival, and its hold endpoints moved by exactly that. Where the corners
+# chose apart, the file therefore takes the register whose early and late
+# arrivals lie least far, at its worst corner, from those of each corner's
+# own choice, ties by name.
+
+# The larger of the early and the late difference, in ps, between a
+# register and the corner's own choice
+proc window_distance {clock pin_name corner} {
+    set chosen [lindex [dict get $::references $clock $corner] 0]
+    if {$chosen eq "" || $chosen eq $pin_name} {
+        return 0.0
+    }
+    lassign [dict get $::windows $clock $pin_name $corner] early late
+    lassign [dict get $::windows $clock $chosen $corner] chosen_early chosen_late
+    return [expr {max(abs($early - $chosen_early), abs($late - $chosen_late))}]
+}
+
 proc reference_pin {clock} {
     set picks {}
     foreach corner $::corners {
@@ -189,29 +229,31 @@ proc reference_pin {clock} {
     if {"" in $picks} {
         error "$clock has a reference pin at some corners only"
     }
-    set latencies [dict get $::latencies $clock]
+    if {[info exists ::picked($clock)]} {
+        return $::picked($clock)
+    }
     set ranked {}
-    dict for {pin_name by_corner} $latencies {
+    dict for {pin_name by_corner} [dict get $::windows $clock] {
         if {[dict size $by_corner] != [llength $::corners]} {
             continue
         }
         set off 0
-        foreach corner $::corners pick $picks {
-            set off [expr {max($off, abs([dict get $by_corner $corner] - [dict get $latencies $pick $corner]))}]
+        foreach corner $::corners {
+            set off [expr {max($off, [window_distance $clock $pin_name $corner])}]
         }
         lappend ranked [list $off $pin_name]
     }
-    return [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+    set ::picked($clock) [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+    return $::picked($clock)
 }
 
-# Latency of the file's pin less that of the corner's own choice
-proc corner_offset {clock corner} {
+# Early and late arrival of the file's pin less those of the corner's own
+# choice
+proc corner_window_offsets {clock corner} {
     set chosen [lindex [dict get $::references $clock $corner] 0]
-    if {$chosen eq ""} {
-        return 0.0
-    }
-    set latencies [dict get $::latencies $clock]
-    return [expr {[dict get $latencies [reference_pin $clock] $corner] - [dict get $latencies $chosen $corner]}]
+    lassign [dict get $::windows $clock [reference_pin $clock] $corner] early late
+    lassign [dict get $::windows $clock $chosen $corner] chosen_early chosen_late
+    return [list [expr {$early - $chosen_early}] [expr {$late - $chosen_late}]]
 }
 
 # ---------------------------------------------------------------------------
@@ -221,19 +263,16 @@ proc corner_offset {clock corner} {
 # the slack that the committed file gave it. The file is read by read_sdc,
 # without the helper or the mode. The timer keeps single-precision times,
 # so 0.01 ps is taken as equal. Where this corner alone chose another
-# reference register, port paths move by more than the two registers'
-# mean latencies differ, since each has its own early and late arrival and
-# shares another part of the tree with the capturing register: on the
-# partition of the build of faf6c8f by up to 0.92 ps for a 0.12 ps offset.
-# Such a corner is held to 2 ps at SS and FF, where setup and hold are
-# signed off closest to their bounds, and to 4 ps at TT, where the hclk
-# register of the top lies 3.1 ps from the corner's own choice.
+# reference register, the port paths of its clock move by that register's
+# difference in early or late arrival (see above), and each endpoint is
+# held to the larger of the two differences at this corner, plus the
+# 0.01 ps.
 if {$step eq "verify"} {
     set corner [require_env STANDALONE_CORNER]
     set match_ps 0.01
     dict for {clock by_corner} $references {
         if {[lindex [dict get $by_corner $corner] 0] ne [reference_pin $clock]} {
-            set match_ps [expr {$corner eq "typical" ? 4.0 : 2.0}]
+            set match_ps [expr {max($match_ps, [window_distance $clock [reference_pin $clock] $corner] + 0.01)}]
         }
     }
     load_level
@@ -485,8 +524,10 @@ proc reference_comment {} {
             lappend pin_row [format %.1f [dict get $::latencies $clock $pin_name $corner]]
             lappend mean_row [format %.1f $mean]
             if {$chosen ne $pin_name} {
-                set offset [expr {round([corner_offset $clock $corner] * 100) / 100.0}]
-                lappend apart [list $clock [dict get $labels $corner] $chosen [format "%+.2f ps" $offset]]
+                lassign [corner_window_offsets $clock $corner] early late
+                lappend apart [list $clock [dict get $labels $corner] $chosen \
+                                   [format "%+.2f" [expr {round($early * 100) / 100.0}]] \
+                                   [format "%+.2f" [expr {round($late * 100) / 100.0}]]]
             }
         }
         lappend rows $pin_row $mean_row
@@ -496,9 +537,10 @@ proc reference_comment {} {
         "# budget counts from a register of its clock. The committed file takes"
         "# the register clocked nearest the mean arrival, and sign-off, reading"
         "# one corner a session, may take another one at each corner. This file"
-        "# holds the register whose latency lies nearest to that of each corner's"
-        "# own choice. Below are its clock pin and its latency from the clock"
-        "# port, and the mean over the clock's registers, in ps."
+        "# holds the register whose early and late arrivals lie nearest to those"
+        "# of each corner's own choice. Below are its clock pin and its latency"
+        "# from the clock port, midway between its early and late arrivals, and"
+        "# the mean over the clock's registers, in ps."
         "#"
     }
     lappend lines {*}[table $rows {left left right right right}]
@@ -518,10 +560,11 @@ proc reference_comment {} {
     if {[llength $apart]} {
         lappend lines "#" \
             "# Where a corner chose another register, listed below with this file's" \
-            "# latency less its own, the port paths of that corner time apart from" \
-            "# the committed file. make views holds every endpoint to 2 ps at SS and" \
-            "# FF and to 4 ps at TT." \
-            "#" {*}[table $apart {left left left right}]
+            "# early and late arrivals less its own in ps, the port paths of that" \
+            "# clock time apart from the committed file at that corner: hold by the" \
+            "# early difference and setup by the late one. make views holds every" \
+            "# endpoint to the larger of the two, plus 0.01 ps." \
+            "#" {*}[table [linsert $apart 0 {Clock Corner "Its own register" Early Late}] {left left left right right}]
     }
     return $lines
 }

@@ -111,6 +111,21 @@ def broken(handoff, case, tmp_path):
     return folder
 
 
+def write_top(tmp_path, measured, mode):
+    """The committed top SDC written out by step write from made-up
+    measurements, a list of corner and file."""
+    out = tmp_path / f"imc_top_{mode}.sdc"
+    environment = dict(os.environ, STANDALONE_STEP="write", SIGNOFF_MODE=mode,
+                       STANDALONE_SDC=os.path.join(ROOT, "constraints", "imc_top.sdc"),
+                       STANDALONE_SDC_NAME="constraints/imc_top.sdc", STANDALONE_MEASURED=" ".join(measured),
+                       STANDALONE_OUT=str(out), STANDALONE_TITLE="Top level constraints",
+                       STANDALONE_PROVENANCE="commit test")
+    result = subprocess.run(["tclsh", os.path.join(ROOT, "constraints", "standalone.tcl")],
+                            env=environment, capture_output=True, text=True, timeout=60)
+    assert result.returncode == 0, result.stdout + result.stderr
+    return out
+
+
 # ---------------------------------------------------------------------------
 # Writer
 # ---------------------------------------------------------------------------
@@ -151,18 +166,10 @@ def test_writer_evaluates_the_top_constraints(tmp_path, mode):
     for corner, latency in (("slow", 400.0), ("typical", 300.0), ("fast", 250.0)):
         path = tmp_path / f"{corner}.txt"
         path.write_text("".join(f"reference {clock} u_{clock}_reg/CLK {latency} 100\n"
-                                f"register {clock} u_{clock}_reg/CLK {latency}\n" for clock in ("core_clk", "hclk"))
+                                f"register {clock} u_{clock}_reg/CLK {latency} {latency - 10} {latency + 10}\n" for clock in ("core_clk", "hclk"))
                         + "".join(f"unreferenced rx{lane}_clk\n" for lane in range(8)))
         measured += [corner, str(path)]
-    out = tmp_path / f"imc_top_{mode}.sdc"
-    environment = dict(os.environ, STANDALONE_STEP="write", SIGNOFF_MODE=mode,
-                       STANDALONE_SDC=os.path.join(ROOT, "constraints", "imc_top.sdc"),
-                       STANDALONE_SDC_NAME="constraints/imc_top.sdc", STANDALONE_MEASURED=" ".join(measured),
-                       STANDALONE_OUT=str(out), STANDALONE_TITLE="Top level constraints",
-                       STANDALONE_PROVENANCE="commit test")
-    result = subprocess.run(["tclsh", os.path.join(ROOT, "constraints", "standalone.tcl")],
-                            env=environment, capture_output=True, text=True, timeout=60)
-    assert result.returncode == 0, result.stdout + result.stderr
+    out = write_top(tmp_path, measured, mode)
     commands = [line.split()[0] for line in out.read_text().splitlines() if line and not line.startswith("#")]
     assert all(command.startswith(("set_", "create_")) for command in commands), sorted(set(commands))
     text = out.read_text()
@@ -175,6 +182,33 @@ def test_writer_evaluates_the_top_constraints(tmp_path, mode):
     assert ("set_case_analysis 1 [get_ports {core_rst_n hresetn rx*_rst_n}]" in text) == (mode == "shift")
     assert ("set_false_path -from [get_ports {scan_in[*]}]" in text) == (mode == "func")
     assert "FLOW_SCAN_FREE" not in text and "With the test controls free" not in text
+
+
+def test_writer_matches_early_and_late_arrival(tmp_path):
+    """Corners that chose apart: u_d lies nearest every choice in midpoint
+    but 5 ps off in early and late arrival, u_c within 1 ps of both, so the
+    file takes u_c and lists its offsets at FF."""
+    windows = {"u_a": {"slow": (380, 420), "typical": (285, 315), "fast": (238, 264)},
+               "u_b": {"slow": (378, 424), "typical": (284, 316), "fast": (235, 265)},
+               "u_c": {"slow": (380.5, 420.5), "typical": (285, 315), "fast": (236, 264.4)},
+               "u_d": {"slow": (375, 425.2), "typical": (280, 320), "fast": (240, 260.2)}}
+    measured = []
+    for corner, chosen in (("slow", "u_a"), ("typical", "u_a"), ("fast", "u_b")):
+        early, late = windows[chosen][corner]
+        rows = [f"reference core_clk {chosen}/CLK {(early + late) / 2} 4\n"]
+        for register, by_corner in windows.items():
+            early, late = by_corner[corner]
+            rows.append(f"register core_clk {register}/CLK {(early + late) / 2} {early} {late}\n")
+        rows.append(f"reference hclk u_h/CLK 200.0 1\nregister hclk u_h/CLK 200.0 190.0 210.0\n")
+        rows += [f"unreferenced rx{lane}_clk\n" for lane in range(8)]
+        path = tmp_path / f"{corner}.txt"
+        path.write_text("".join(rows))
+        measured += [corner, str(path)]
+    out = write_top(tmp_path, measured, "func")
+    text = out.read_text()
+    assert "-reference_pin [get_pins u_c/CLK]" in text
+    assert "u_d/CLK" not in text
+    assert re.search(r"^#   core_clk +FF +u_b/CLK +\+1\.00 +-0\.60$", text, re.M), text
 
 
 def test_writer_refuses_a_file_that_times_apart(handoff, tmp_path):

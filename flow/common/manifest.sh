@@ -23,6 +23,11 @@ for folder in "$handoff"/*/; do
     level=$(basename "$folder")
     for path in "$folder"*; do
         file=$(basename "$path")
+        # A file that failed its read-back is no view
+        if [[ $file == *.unverified ]]; then
+            echo "manifest.sh: $path failed its read-back and is left out" >&2
+            continue
+        fi
         case $file in
             "$level".gds|"$level".lef|"$level".v|"$level".spef)
                 mode=all

@@ -132,25 +132,32 @@ runs' folders.
   `scan_en` held, sta passed only the falling edge through the kit's clock
   gate and left 7,101 of the top's registers untimed in `shift`; the check
   now holds the scan flops' SE pins instead (`b21153f`, with its tests).
+- **`make views` runs every step** (`flow/common/views.sh`) and fails at
+  the end if one failed, so a refused file at one level no longer skips
+  the other level's read-back or the manifest; the manifest leaves out a
+  refused file and names it (`tests/test_manifest.py`).
 - Run excerpts of earlier builds sit in their runs' folders with a first
   line that names run and commit; a stage's hash no longer depends on the
   checkout's path.
 
 ## Open
 
-- **Top's stand-alone SDC.** The writer reads its file back against the
-  committed SDC, endpoint by endpoint, and allows 2.00 ps at SS and FF. On
-  the release 1.1 build 138 `func` hold endpoints at FF moved by up to
-  2.53 ps (2.03 ps at SS setup on the first build), so it handed no top
-  SDC over, and `make views` stopped there: the top's `shift` file, its
-  read-back and the manifest as `make views` writes it were not made (the
-  manifest was written by hand without the refused file). The committed
-  SDC takes the reference register of each port budget at each corner,
-  and a stand-alone file names one for all corners. Five other registers
-  were tried on the first build's database (2.44 to 3.23 ps), and OpenSTA
-  keeps one reference pin for a port's `-max` and `-min` delays, so the
-  SS and FF choices cannot both be written. The allowance itself comes
-  from a build's figures, not from a proof (`signoff/pending`;
+- **Top's stand-alone SDC, in release 1.1.** The writer reads its file
+  back against the committed SDC, endpoint by endpoint. On the release 1.1
+  build it allowed 2.00 ps at SS and FF, a figure of one build, and 138
+  `func` hold endpoints at FF moved by 2.53 ps, so no top SDC was handed
+  over. The cause is now known exactly: a port delay with a reference pin
+  counts from the pin's late arrival for setup and from its early one for
+  hold, while the committed SDC takes, at each corner, the register
+  nearest the mean in the midpoint of the two. The register that the file
+  names lies 0.46 ps from the FF choice in midpoint and 2.53 ps in early
+  arrival. The writer now takes the register nearest each corner's choice
+  in early and late arrival, lists the differences in the file, and holds
+  each endpoint to them plus 0.01 ps. Run by hand on the release build's
+  database, it handed over both top files (every endpoint within its
+  allowance, 2.54 ps at FF), and `checks/handoff_sdc.sh imc_top` passed
+  (worst setup and hold per mode within 1.6 ps of sign-off at SS and FF).
+  The next clean build judges it through `make views` (`signoff/pending`;
   `runs/release_1_1.rst`, section 5).
 - **Core clock skew target, in release 1.1.** The implementation's 85 ps
   at SS (specification, section 10.1) is missed before the ECO on the
@@ -176,9 +183,6 @@ runs' folders.
 - **The ECO's buffer step has not finished a clean route** (scratch trials
   of the eighth top, `runs/top_route_eighth.rst`); the release build's ECO
   needed only flavour swaps.
-- **`make views` stops at the first level that fails**, so a top failure
-  also skips the partition's read-back and the manifest, which were run by
-  hand on the release build.
 - **Shift timing views.** The partition's shift Liberty views are written
   with `scan_en` held, and the kit's clock gate then passes no rising edge
   in sta, so they leave out the arcs of registers behind clock gates.
