@@ -179,7 +179,7 @@ baseline's routed top the flat reference was ``u_regs.staging[69]`` at
 24.6 ps against the fixed 17.9 ps that the ECO carried before (a scratch
 run of the ECO stage on that database).
 
-On the release build the flat reference was ``u_regs.lane_err[2]`` at
+On the first release build (``5cabc5d``) the flat reference was ``u_regs.lane_err[2]`` at
 534.3 ps and the views' ``u_deskew.marker_seen[3]`` at 496.2 ps, a shift of
 38.1 ps, and the input target 43.1 ps. No input path was under it, so the
 input pass swapped nothing; flat setup at SS is met in both modes
@@ -321,17 +321,16 @@ refuses the unverified file, so the manifest was written on a copy of
 The writer's miss has the same cause on both release builds. The
 committed SDC takes, at each corner, the register clocked nearest that
 corner's mean arrival, and a stand-alone file can name one register for
-all corners. A different register moves every port path of its clock by
-one amount, larger than the two registers' latencies differ, since the
-clock pessimism removal counts from where its clock path leaves the
-capturing register's. On the first build's database the writer was run
-again with other registers: the next three in latency order moved the
-setup endpoints at SS by 2.44, 2.54 and 2.62 ps, the SS corner's own
-register moved those at FF by 2.95 ps, and the FF corner's moved those at
-SS by 3.23 ps. OpenSTA keeps one reference pin for both the ``-max`` and
-the ``-min`` delay of a port, so a file cannot take the SS register for
-setup and the FF register for hold (a two-flop case in sta). The top's
-stand-alone SDC stays open in ``signoff/pending`` with its best figure.
+all corners. On the first build's database the writer was run again with
+other registers: the next three in latency order moved the setup
+endpoints at SS by 2.44, 2.54 and 2.62 ps, the SS corner's own register
+moved those at FF by 2.95 ps, and the FF corner's moved those at SS by
+3.23 ps. OpenSTA keeps one reference pin for both the ``-max`` and the
+``-min`` delay of a port, so a file cannot take the SS register for setup
+and the FF register for hold (a two-flop case in sta). This section first
+put the shift down to clock pessimism removal. Section 11 shows that it
+is the difference between the registers' early and late arrivals, and
+gives the writer that followed.
 
 Pictures: ``runs/imc_top_layout.png`` and ``runs/imc_lane_layout.png``
 were drawn from this build's GDS.
@@ -452,3 +451,57 @@ other checks were not run on the trial. The change is in the flow from
 the commit that adds this section on, outside release 1.1, and the next
 clean build judges it. The fitted values come from one build's extraction and are not
 derived from the kit's extraction rules.
+
+
+11 Reference register by early and late arrival
+-----------------------------------------------
+
+**Cause.** The clock paths of the file's register
+(``g_phase[6].u_slice.beat_index_late[1]``, on the register tree) and of
+the FF corner's own choice (``u_estimator.correlations[96]``, behind the
+estimator's clock gate on the main tree) were traced at FF on the release
+build. They part at the clock port, so no pessimism removal is shared. In
+midpoint the two lie 0.46 ps apart (270.74 and 270.27 ps), but the file's
+register arrives from 254.74 to 286.74 ps and the FF choice from 252.20 to
+288.34 ps, since the gated branch is deeper and its derates open a wider
+window. A port delay with a reference pin counts from the pin's late
+arrival for setup and its early one for hold, so the FF hold endpoints of
+the clock move by 254.74 less 252.20 ps, which is the 2.53 ps read, and
+the setup endpoints by 1.61 ps, which is what the writer read too.
+``at_mean_arrival`` ranks registers by the midpoint, so the writer's rule
+of least distance in midpoint and its flat 2 ps allowance could not
+predict this.
+
+**Fix** (``7900161``). The measure step records each register's early and
+late arrival beside its midpoint. Where the corners chose apart, the
+writer takes the register whose early and late arrivals lie least far,
+at its worst corner, from those of each corner's own choice, and lists
+the differences in the file. The read-back holds every endpoint at a
+corner to the larger of the two differences there, plus 0.01 ps of
+timer precision, in place of 2 ps at SS and FF and 4 ps at TT. A test
+with made-up measurements checks the choice; under the old rule it
+takes the register nearest in midpoint and fails. ``make views`` now
+runs every step and fails at the end, and the manifest leaves a refused
+file out and names it.
+
+**Result.** The writer was run by hand on the release build's database
+(22:59 to 23:05, ``runs/release_1_1/standalone_early_late.txt``). It
+kept the same register for ``core_clk``, since no register of the top
+lies nearer both the SS and the FF choice, and every endpoint moved by
+exactly its register's difference, as the table lists.
+
+==================  ==============  ============  ===============
+Corner, ``func``    Setup moved     Hold moved    Allowed
+==================  ==============  ============  ===============
+SS                  0.26 ps         0.19 ps       0.27 ps
+TT                  0.60 ps         1.21 ps       1.22 ps
+FF                  1.61 ps         2.53 ps       2.54 ps
+==================  ==============  ============  ===============
+
+Both top files were written and passed, ``shift`` alike.
+``checks/handoff_sdc.sh imc_top`` then passed: the worst setup and hold of
+each mode at SS and FF lie within 1.6 ps of sign-off's (``func`` setup at
+FF, 166.6 against 168.2 ps), against its tolerance of 3 ps. The
+partition's files moved by up to 0.30 ps, each within its allowance.
+At an input port of ``core_clk`` the file's register arrives later, so
+hold at FF reads up to 2.53 ps better from the file than at sign-off.

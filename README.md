@@ -158,7 +158,7 @@ runs' folders.
   allowance, 2.54 ps at FF), and `checks/handoff_sdc.sh imc_top` passed
   (worst setup and hold per mode within 1.6 ps of sign-off at SS and FF).
   The next clean build judges it through `make views` (`signoff/pending`;
-  `runs/release_1_1.rst`, section 5).
+  `runs/release_1_1.rst`, section 11).
 - **Core clock skew target, in release 1.1.** The implementation's 85 ps
   at SS (specification, section 10.1) is missed before the ECO on the
   release build: 101.5 ps at SS (81.0 ps at FF), the top's own registers
