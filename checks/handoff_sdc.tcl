@@ -9,10 +9,11 @@ source [file join [file dirname [info script]] common.tcl]
 # Two differences are allowed for. Sign-off times on its own extraction,
 # which adds via resistance to the flow's SPEF that is handed off. And
 # where a corner alone chose another reference register, the file's
-# single pin moves that corner's port paths (standalone.tcl holds that to
-# 2 ps at SS and FF). On the clean build of faf6c8f no listed path was
-# more than 1.0 ps apart at the partition and 1.9 ps at the top, where the
-# hclk ports moved with their register at FF. 3 ps is under
+# single pin moves that corner's port paths by that register's difference
+# in early or late arrival, which standalone.tcl lists in the file. On the
+# release 1.1 build of 7900161 no listed path was more than 0.1 ps apart
+# at the partition and 2.8 ps at the top, where the core_clk register of
+# the file lies up to 2.76 ps from the SS corner's own. 3 ps is under
 # the smallest value of the constraints, the 10 ps hold uncertainty, so a
 # constraint lost or changed on a listed path shows.
 set tolerance_ps 3.0

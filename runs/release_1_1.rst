@@ -3,26 +3,31 @@ Release 1.1: one build for the hand-off
 
 This record covers the build of release 1.1 and the work that led to it:
 the core clock tree, the output ports, the spare cells, the ECO's input
-target and the stand-alone constraints. Times are UTC on 2026-12-25, with
-8 threads a flow step. The baseline is one clean-checkout ``make signoff``
-of commit ``faf6c8f``, made at the start of the same day's work, 11:09 to
-13:58: ``imc_lane`` SIGNOFF PASS with 27 checks passed and ``imc_top``
-SIGNOFF PASS with 29 (the lock check is not applicable in that clone), the
-project's 11 checks passing at each level, and the same figures as the
-eighth top (``runs/top_route_eighth.rst``).
+target and the stand-alone constraints. Times are UTC on 2026-12-25 and
+2026-12-26, with 8 threads a flow step. The baseline is one clean-checkout
+``make signoff`` of commit ``faf6c8f``, made at the start of the work,
+11:09 to 13:58: ``imc_lane`` SIGNOFF PASS with 27 checks passed and
+``imc_top`` SIGNOFF PASS with 29 (the lock check is not applicable in that
+clone), the project's 11 checks passing at each level, and the same
+figures as the eighth top (``runs/top_route_eighth.rst``).
 
-A first release build, of commit ``5cabc5d``, failed at the top on the
-router's violations at the partitions' clock pins and at the partition on
-utilization (section 4). Release 1.1 is the second, a clean-checkout
-``make signoff`` of commit ``c46278d``, which signs off both levels
-(section 5). Its excerpts are in ``runs/release_1_1/``, those of the first
-build in ``runs/release_1_1_first/``.
+Three release builds were made, each a clean-checkout ``make signoff``.
+The first, of commit ``5cabc5d``, failed at the top on the router's
+violations at the partitions' clock pins and at the partition on
+utilization (section 4). The second, of commit ``c46278d``, signed off
+both levels and was marked as release 1.1 first, but missed the core
+clock skew target before the ECO and handed over no top SDC (section 5).
+Release 1.1 is the third, of commit ``7900161``, which carries the fixes
+of both misses (sections 10 and 11) and meets every item (section 12).
+Its excerpts are in ``runs/release_1_1/``, those of the first build in
+``runs/release_1_1_first/`` and those of the second in
+``runs/release_1_1_second/``.
 
 
 1 Changes since the eighth top
 ------------------------------
 
-The changes below are all in the flow of commit ``c46278d``, from which the
+The changes below are all in the flow of commit ``7900161``, from which the
 release was built. The table lists each change with its commit.
 
 ==========================================  ===========  ==============================
@@ -37,6 +42,9 @@ Spare cell groups at both levels            ``7a6d166``  ``runs/spare_cells.rst`
 Partition trunk and stray sinks             ``5cabc5d``  section 2
 Output buffers at their pins, top only      ``3a5a28a``  section 8
 Trunk's wide wires off M5 and pin nets      ``f67436a``  section 8
+Balance on fitted clock-net layer values    ``5835627``  section 10
+Reference register by early and late        ``7900161``  section 11
+arrival, ``make views`` runs every step
 ==========================================  ===========  ==============================
 
 Between them, commits add the stand-alone constraints and their
@@ -87,14 +95,14 @@ the balanced spread on the global route 33 ps (44 ps before).
 trunk ran on M4 (118.7 and 118.4 um), every quarter net on M4 (57.7 to
 60.9 um), and the eight partitions' core clocks lay within 5.1 ps of each
 other before the ECO. Its wide M5 wires broke the routing rules at the
-partition pins, which ``f67436a`` mended (section 8). On the release
+partition pins, which ``f67436a`` mended (section 8). On the second
 build (``c46278d``) the tree routed clean, and read flat on the base
 variant before the ECO (``checks/clock_tree.tcl``,
-``runs/release_1_1/clock_tree_before_eco.txt``) the partitions' latest
+``runs/release_1_1_second/clock_tree_before_eco.txt``) the partitions' latest
 registers lie within 8.0 ps of each other:
 
 =============================  ======================  ==========================  ==========================
-Core clock, flat, before ECO   Baseline (``faf6c8f``)  First build (``5cabc5d``)   Release 1.1 (``c46278d``)
+Core clock, flat, before ECO   Baseline (``faf6c8f``)  First build (``5cabc5d``)   Second build (``c46278d``)
 =============================  ======================  ==========================  ==========================
 Skew across the hierarchy, SS  121.9 ps                104.7 ps                    101.5 ps
 Skew across the hierarchy, FF  not read                79.3 ps                     81.0 ps
@@ -106,23 +114,23 @@ Skew in a partition, SS        19.7 ps                 16.8 ps                  
 =============================  ======================  ==========================  ==========================
 
 The split between the halves is gone, but the implementation's target of
-85 ps at SS is missed before the ECO on both release builds. The top's own
-registers alone spread over 89.3 ps on the release build, and the
+85 ps at SS is missed before the ECO on the first two release builds. The top's own
+registers alone spread over 89.3 ps on the second build, and the
 partitions sit at the late end. The estimate of the global route, on
 which the tree is balanced, overstates the routed delay of the register
 tree by 25 to 60 ps, and not evenly, so a tree balanced on it spreads once
 routed.
 
 The ECO's clock flavour swaps (``ECO_CLOCK_WINDOW_PS`` = 40) took the
-leaf groups of the release build from 439.1 to 527.6 ps to 447.0 to
+leaf groups of the second build from 439.1 to 527.6 ps to 447.0 to
 524.4 ps. Read flat after the ECO, the skew across the hierarchy is
 78.1 ps at SS (top's own registers 446.3 to 524.4 ps) and 75.3 ps at FF,
 inside the target, with an insertion of 524.4 ps
-(``runs/release_1_1/imc_top_checks.txt``; the first build gave 82.7 and
+(``runs/release_1_1_second/imc_top_checks.txt``; the first build gave 82.7 and
 69.5 ps). So the target is met only with the ECO's swaps, not by the
 routed tree alone, and stays open with one attempt made.
 
-**Cause of the spread on the release build.** The top's leaves were read
+**Cause of the spread on the second build.** The top's leaves were read
 at SS on the tree stage's database and on the routed one, with the
 partitions' slow view. The balance measures on the global route of the
 tree stage, to which it adds its buffers by incremental routes, while the
@@ -185,10 +193,16 @@ On the first release build (``5cabc5d``) the flat reference was ``u_regs.lane_er
 input pass swapped nothing; flat setup at SS is met in both modes
 (section 4).
 
-On the release build the flat reference was
+On the second build the flat reference was
 ``g_phase[4].u_slice.coef_data[17]`` at 512.0 ps and the views'
 ``g_phase[6].u_slice.beat_index_late[1]`` at 480.2 ps, a shift of 31.9 ps
 and an input target of 36.9 ps. Again no input path was under it.
+
+On the release build (``7900161``) the flat reference was
+``u_lane2/u_fir.product_carry[35]`` at 472.6 ps and the views'
+``g_phase[6].u_slice.coef_data[18]`` at 454.4 ps, a shift of 18.2 ps and an
+input target of 23.2 ps. Three cells on input paths under it were swapped
+to a faster flavour.
 
 
 4 First release build
@@ -255,8 +269,8 @@ records and the views' manifest as a release were not made on this
 build, since it failed sign-off at the top.
 
 
-5 Release build
----------------
+5 Second release build
+----------------------
 
 ``make signoff`` in a fresh clone of ``c46278d`` with an empty
 ``build/``, 17:12 to 19:16. Stage times: partition 20.9 minutes to
@@ -266,7 +280,7 @@ placement 7.2, tree 3.2, global and detailed route 52.8, final 3.5, ECO
 ended with no violation.
 
 Sign-off, the project's checks and the release runs are listed below
-(excerpts in ``runs/release_1_1/``).
+(excerpts in ``runs/release_1_1_second/``).
 
 ===========================================  =====================================
 Run                                          Result
@@ -316,9 +330,9 @@ passed its three tests (the check failing with a clock or a budget taken
 out of the partition's files). ``flow/common/manifest.sh``
 refuses the unverified file, so the manifest was written on a copy of
 ``build/handoff`` without it: 22 files
-(``runs/release_1_1/handoff_views.txt``).
+(``runs/release_1_1_second/handoff_views.txt``).
 
-The writer's miss has the same cause on both release builds. The
+The writer's miss has the same cause on the first two release builds. The
 committed SDC takes, at each corner, the register clocked nearest that
 corner's mean arrival, and a stand-alone file can name one register for
 all corners. On the first build's database the writer was run again with
@@ -336,10 +350,10 @@ Pictures: ``runs/imc_top_layout.png`` and ``runs/imc_lane_layout.png``
 were drawn from this build's GDS.
 
 
-6 What failed or was not checked
---------------------------------
+6 What failed or was not checked on the second build
+----------------------------------------------------
 
-* The top's stand-alone SDC was not handed over from the release build
+* The top's stand-alone SDC was not handed over from the second build
   (section 5). Its ``shift`` file was not written, the read-back check
   ``checks/handoff_sdc.sh imc_top`` did not run, and the manifest was
   written by hand on a copy of the hand-off folder without it.
@@ -365,7 +379,7 @@ project (``4963b43``).
 8 After the first build
 -----------------------
 
-Two commits after the first build fix its two misses, and the release
+Two commits after the first build fix its two misses, and the second
 build (section 5) takes both.
 
 * ``3a5a28a``: output buffers move to their pins at the top only
@@ -376,7 +390,7 @@ build (section 5) takes both.
   are the baseline's, with the spare cells added after detailed placement.
 * ``f67436a``: the trunk's wide-wire rule covers M4, M6 and M7 only, and
   only the trunk nets that do not reach a partition pin. The top's tree
-  and route stages were run again with it on the release build's placed
+  and route stages were run again with it on the second build's placed
   database (8 threads, 15:17 to 16:29): the detailed route ended with no
   violation, both halves of the trunk on M4 (117.1 and 118.4 um) and
   every quarter net on M4. Its timing, ECO and sign-off were not run.
@@ -386,19 +400,19 @@ build (section 5) takes both.
 -------------------------------
 
 The first fix of section 2 was tried on the top after the release, in a
-scratch clone of ``1c45f58`` with the release build's partition and the
+scratch clone of ``1c45f58`` with the second build's partition and the
 top's stages up to placement copied in, so that the flow began at the
 tree stage. Each balance pass routed the die in full, in place of the
 incremental route (``flow/imc_top/clock_balance.tcl``, 8 threads, 19:59
 to 21:01). The balance no longer converged on its own estimate: each full
 route moved the latest sinks later (536.2, 540.4 and 548.7 ps against the
-target of 526.6 ps), and it ended at 495.7 to 559.4 ps, where the release
+target of 526.6 ps), and it ended at 495.7 to 559.4 ps, where the second
 build's ended at 494.4 to 523.7 ps. The top routed with no violation.
 Read flat on the routed tree, before any ECO, the result is listed
-below (``runs/release_1_1/trial_full_route_balance.txt``).
+below (``runs/release_1_1_second/trial_full_route_balance.txt``).
 
 =================================  ==================  ==================
-Core clock, flat, before ECO       Release 1.1 build   Full-route balance
+Core clock, flat, before ECO       Second build        Full-route balance
 =================================  ==================  ==================
 Skew across the hierarchy, SS      101.5 ps            100.0 ps
 Skew across the hierarchy, FF      81.0 ps             83.9 ps
@@ -420,17 +434,17 @@ extraction (section 10).
 The third attempt keeps the incremental routes and changes what the
 balance reads. Each pass measures the partition pins on the kit's layer
 values, which estimate the wide trunk within about 3 ps, and every other
-sink on clock-net layer values fitted to the release build's extraction
+sink on clock-net layer values fitted to the second build's extraction
 (section 2), and then puts the kit's values back
 (``flow/imc_top/clock_balance.tcl``). It was run as the trial of section
 9, from a scratch clone of ``d280824`` with the change, 21:14 to 22:09.
 The balance converged in four passes, from 214.0 to 471.7 ps to 440.7 to
 470.5 ps against a target of 471.7 ps, with 319 buffers, and the top
 routed with no violation. Read flat on the routed tree before any ECO
-(``runs/release_1_1/trial_fitted_balance.txt``):
+(``runs/release_1_1_second/trial_fitted_balance.txt``):
 
 =================================  ==================  ==================
-Core clock, flat, before ECO       Release 1.1 build   Fitted balance
+Core clock, flat, before ECO       Second build        Fitted balance
 =================================  ==================  ==================
 Skew across the hierarchy, SS      101.5 ps            69.1 ps
 Skew across the hierarchy, FF      81.0 ps             68.0 ps
@@ -444,13 +458,13 @@ So the routed tree meets the implementation's 85 ps at SS and FF before
 any ECO swap, with 15.9 ps to spare at SS, and the insertion falls by
 37.3 ps. The flat timing check on the same routed tree, before the ECO,
 found setup -5.4 ps at SS on one endpoint and three pins up to 13.3 ps
-over the transition limit, which is the ECO's work (on the release
+over the transition limit, which is the ECO's work (on the second
 build the ECO began from -2.9 ps of setup and 14 slow drivers); hold was
 +8.6 ps at SS and +3.2 ps at FF. The ECO, sign-off and the project's
 other checks were not run on the trial. The change is in the flow from
-the commit that adds this section on, outside release 1.1, and the next
-clean build judges it. The fitted values come from one build's extraction and are not
-derived from the kit's extraction rules.
+the commit that adds this section on, outside the second build, and the
+release build judged it (section 12). The fitted values come from one
+build's extraction and are not derived from the kit's extraction rules.
 
 
 11 Reference register by early and late arrival
@@ -459,7 +473,7 @@ derived from the kit's extraction rules.
 **Cause.** The clock paths of the file's register
 (``g_phase[6].u_slice.beat_index_late[1]``, on the register tree) and of
 the FF corner's own choice (``u_estimator.correlations[96]``, behind the
-estimator's clock gate on the main tree) were traced at FF on the release
+estimator's clock gate on the main tree) were traced at FF on the second
 build. They part at the clock port, so no pessimism removal is shared. In
 midpoint the two lie 0.46 ps apart (270.74 and 270.27 ps), but the file's
 register arrives from 254.74 to 286.74 ps and the FF choice from 252.20 to
@@ -484,8 +498,8 @@ takes the register nearest in midpoint and fails. ``make views`` now
 runs every step and fails at the end, and the manifest leaves a refused
 file out and names it.
 
-**Result.** The writer was run by hand on the release build's database
-(22:59 to 23:05, ``runs/release_1_1/standalone_early_late.txt``). It
+**Result.** The writer was run by hand on the second build's database
+(22:59 to 23:05, ``runs/release_1_1_second/standalone_early_late.txt``). It
 kept the same register for ``core_clk``, since no register of the top
 lies nearer both the SS and the FF choice, and every endpoint moved by
 exactly its register's difference, as the table lists.
@@ -505,3 +519,113 @@ FF, 166.6 against 168.2 ps), against its tolerance of 3 ps. The
 partition's files moved by up to 0.30 ps, each within its allowance.
 At an input port of ``core_clk`` the file's register arrives later, so
 hold at FF reads up to 2.53 ps better from the file than at sign-off.
+
+
+12 Release build
+----------------
+
+``make signoff`` in a fresh clone of ``7900161`` with an empty
+``build/``, 2026-12-25 23:11 to 2026-12-26 01:12. Stage times: partition
+18.5 minutes to its views (detailed route 12.7); top synthesis 1.2
+minutes, floorplan 0.9, placement 6.7, tree 3.6, global and detailed
+route 47.8, final 3.9, ECO 9.1 (the flat reference included), views 2.3.
+The top's detailed route ended with no violation. The partition's stages
+had the same inputs as the second build's and gave the same figures.
+
+Sign-off, the project's checks and the release runs are listed below
+(excerpts in ``runs/release_1_1/``).
+
+===========================================  =====================================
+Run                                          Result
+===========================================  =====================================
+``imc_lane`` sign-off (``make signoff``)     SIGNOFF PASS, 28 passed
+``imc_top`` sign-off (``make signoff``)      SIGNOFF PASS, 30 passed
+``imc_lane`` project checks                  11 passed, 0 failed
+``imc_top`` project checks                   11 passed, 0 failed
+``imc_lane`` ``--release``                   SIGNOFF PASS, 28 passed
+``imc_top`` ``--release``                    SIGNOFF PASS, 30 passed
+Gray pointer report                          pass at SS and FF, 16 buses
+Deskew record, RTL and routed netlists       pass, 9 cycles after each of 20 resets
+``make views``                               both levels, 24 files, exit 0
+SDC read-back, both levels                   HANDOFF_SDC PASS at each
+``make test-views``                          3 passed
+``make pictures``                            both levels drawn
+===========================================  =====================================
+
+The top's figures: setup +12.8 ps at SS, hold +0.5 ps at FF (at the
+enable of ``g_phase[0].u_slice.u_sram``), clock slew at TT 34.2 ps
+(target 55 ps), port skew 26.1 ps, static drop 0.78%, utilization 52.42%,
+power 111.7 mW, 32,001 synthesised cells, coverage 98.99% of lines and
+98.01% of branches, mutants 100%. The partition's equal the second
+build's: setup +29.6 ps, hold +6.4 ps, clock slew 19.3 ps, port skew
+8.3 ps, drop 0.37%, utilization 54.49%, power 5.26 mW. Flat at the top,
+after the ECO: setup +12.8 ps at SS, hold +0.5 ps at FF in both modes, no
+pin over its transition limit, the worst output 91.1 ps at
+``scan_out[7]`` (SS), every output within its budget, rx clocks 186.6 ps
+with 17.0 ps of skew.
+
+**Core clock tree.** The balance converged in four passes as on the
+trial of section 10 (440.7 to 470.5 ps on its estimate, 319 buffers).
+Read flat on the base variant before the ECO
+(``runs/release_1_1/clock_tree_before_eco.txt``) and after it
+(``runs/release_1_1/clock_tree_after_eco.txt``):
+
+=================================  ==================  ==================
+Core clock, flat                   Before the ECO      After the ECO
+=================================  ==================  ==================
+Skew across the hierarchy, SS      69.1 ps             56.4 ps
+Skew across the hierarchy, FF      68.0 ps             65.6 ps
+Insertion, SS                      502.5 ps            497.5 ps
+Top's own registers, SS            433.3 to 502.5 ps   441.1 to 497.5 ps
+Partitions, SS                     462.3 to 494.0 ps   462.3 to 494.0 ps
+Skew in a partition, SS            19.2 ps             19.2 ps
+=================================  ==================  ==================
+
+So the routed tree meets the implementation's 85 ps at SS and FF before
+any ECO swap, and the clock slew at TT meets its 55 ps target.
+
+**ECO.** It swapped 210 cells' flavours: three clock passes (leaf
+groups from 434.8 to 502.5 ps to 442.2 to 497.5 ps), one setup pass from
+-8.0 ps, three cells on input paths (section 3) and 11 drivers of slow
+transitions. It found no hold miss and inserted no buffer, so its buffer
+step is still untried on a clean route. Hold at FF came out at +0.5 ps,
+the least margin of any release build.
+
+**Hand-off views.** ``make views`` wrote both levels' views and all four
+stand-alone SDC files, and exited 0
+(``runs/release_1_1/handoff_views.txt``). At the top the file's
+``core_clk`` register (``u_estimator.correlations[88]``) is none of the
+corners' own choices. Its early and late arrivals lie up to 2.36 and
+2.76 ps from the SS choice's, 1.25 and 1.66 ps from the TT choice's and
+0.42 and 2.73 ps from the FF choice's, and every endpoint moved by at
+most that (2.76 ps for setup at SS). The ``hclk`` register lies within 0.32 ps of
+each corner's choice, and the partition's files moved by up to 0.30 ps. Read back against sign-off
+(``checks/handoff_sdc.sh``), both levels passed within the check's 3 ps:
+at the top the worst setup in ``func`` at FF reads 175.8 ps against
+sign-off's 173.1 ps (2.7 ps apart), every other worst figure within
+0.1 ps, and the five listed paths of each path group within 2.8 ps (the
+``core_clk`` setup paths); at the partition every figure within 0.1 ps. The manifest lists 24
+files.
+
+Pictures: ``runs/imc_top_layout.png`` and ``runs/imc_lane_layout.png``
+were drawn from this build's GDS.
+
+
+13 What failed or was not checked
+---------------------------------
+
+* The top's hold at FF is +0.5 ps, at an SRAM enable. It passes, with
+  less margin than the 3.9 ps of the second build.
+* The top's stand-alone SDC times ``core_clk`` port paths up to 2.76 ps
+  apart from sign-off, since sign-off takes another reference register
+  at each corner. The worst setup in ``func`` at FF reads 2.7 ps better
+  than sign-off's and the listed ``core_clk`` setup paths up to 2.8 ps
+  apart, within the read-back's 3 ps.
+* The ECO's buffer step did not run (no hold miss or slow pin left after
+  the swaps), so its route is still untested on a clean trial.
+* The partition's shift timing views leave out the registers behind clock
+  gates (the kit's clock gate passes no rising edge with SE held in sta);
+  sign-off's mended copies of the Liberty time them.
+* ``runs/signoff.csv``, against which sign-off's record check compares the
+  main figures within 2%, was not renewed from this build; the check
+  passed on it.

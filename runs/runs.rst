@@ -49,9 +49,12 @@ lane   final   extracted   27.3        0           6.4         0         0    54
 top    final   extracted   -31.4       -254.5      -3.4        0         24   52.49%  release_1_1, first build
 top    eco     extracted   9.3         0           0.8         0         24   52.49%  release_1_1, first build
 lane   final   extracted   n/a         n/a         n/a         0         0    54.49%  release_1_1, first build
+lane   final   extracted   29.6        0           6.4         0         0    54.49%  release_1_1, second build
+top    final   extracted   -2.9        -2.9        -0.4        0         0    52.45%  release_1_1, second build
+top    eco     extracted   6.7         0           3.9         0         0    52.45%  release_1_1, second build
 lane   final   extracted   29.6        0           6.4         0         0    54.49%  release_1_1
-top    final   extracted   -2.9        -2.9        -0.4        0         0    52.45%  release_1_1
-top    eco     extracted   6.7         0           3.9         0         0    52.45%  release_1_1
+top    final   extracted   -5.4        -5.4        3.2         0         0    52.42%  release_1_1
+top    eco     extracted   12.8        0           0.5         0         0    52.42%  release_1_1
 =====  ======  ==========  ==========  ==========  ==========  ========  ===  ======  ==========================
 
 
@@ -72,8 +75,9 @@ specification's limit of 11 cycles.
 The same simulation was then run on the routed netlists
 (``DESKEW_NETLIST=1``). Both records were written on the release 1.0
 build, in its clone at commit ``5b858a3``, on the eighth top, in its clone
-at commit ``286bba4``, and on the release 1.1 build, the RTL's in a clone
-of commit ``c46278d`` and the netlists' in the build's own clone
+at commit ``286bba4``, on the second release 1.1 build, of commit
+``c46278d`` (``runs/release_1_1_second/``), and on the release 1.1 build,
+in its clone of commit ``7900161``
 (``runs/release_1_1/deskew_netlist_seed1.txt``), each time with the same
 seed, skews, phases and latencies; the netlist run took
 506 s on the release 1.0 build and 484 s on the signed-off one. The first
@@ -198,20 +202,26 @@ project check failing (flat setup -1.7 ps at SS); its record is
 6 Release 1.1
 =============
 
-Release 1.1 is the flow of commit ``c46278d`` (RTL of ``826b608``).
+Release 1.1 is the flow of commit ``7900161`` (RTL of ``826b608``).
 
-- ``make signoff`` in a fresh clone of ``c46278d`` with an empty
-  ``build/``, 2026-12-25 17:12 to 19:16 UTC: ``imc_lane`` SIGNOFF PASS, 28
-  passed; ``imc_top`` SIGNOFF PASS, 30 passed; project checks 11 passed, 0
-  failed at each level (``runs/release_1_1/``).
+- ``make signoff`` in a fresh clone of ``7900161`` with an empty
+  ``build/``, 2026-12-25 23:11 to 2026-12-26 01:12 UTC: ``imc_lane``
+  SIGNOFF PASS, 28 passed; ``imc_top`` SIGNOFF PASS, 30 passed; project
+  checks 11 passed, 0 failed at each level (``runs/release_1_1/``).
 - ``signoff run signoff/NAME.toml --release`` on that build, with
-  ``signoff/pending`` of ``c46278d``: SIGNOFF PASS at both levels, 28 and
+  ``signoff/pending`` of ``7900161``: SIGNOFF PASS at both levels, 28 and
   30 passed.
-- On the same build: ``make views`` (stopped at the top's stand-alone
-  SDC), ``checks/handoff_sdc.sh imc_lane``, the manifest, ``make
-  test-views``, ``make pictures``, ``checks/gray_pointer_report.sh`` and
+- On the same build: ``make views`` (both levels, all four stand-alone
+  SDC files read back, the manifest), ``make test-views``, ``make
+  pictures``, ``checks/gray_pointer_report.sh`` and
   ``tests/run_deskew.sh`` on the RTL and the routed netlists. The record
-  is ``runs/release_1_1.rst``, section 5.
+  is ``runs/release_1_1.rst``, section 12.
+
+The second build of release 1.1, ``make signoff`` of ``c46278d`` (17:12 to
+19:16 the same day), signed off both levels and was marked as release 1.1
+first. It handed over no top SDC and missed the core skew target before
+the ECO (``runs/release_1_1.rst``, section 5, excerpts in
+``runs/release_1_1_second/``).
 
 The first build of release 1.1, ``make signoff`` of ``5cabc5d`` (13:19 to
 16:33 the same day), failed at the top on routing and DRC and at the
