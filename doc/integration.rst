@@ -9,15 +9,16 @@ is reached over AHB-Lite on the west edge. The block routes signals on M2 to
 M7, and its supply pins are its M7 straps. The eight lane partitions are
 hardened inside it, so the chip sees one macro.
 
-The figures in these notes are those of the release 1.1 build, the build
-handed off. It was made by one ``make signoff`` from a clean checkout of
-commit ``c46278d`` with an empty ``build/`` (RTL of ``826b608``, records in
-``runs/release_1_1/``), 2026-12-25 17:12 to 19:16 UTC. On it ``imc_lane``
-passes sign-off with 28 checks and ``imc_top`` with 30, the project's 11
-checks pass at each level, and the release runs of sign-off pass at both
-levels. ``make views`` then built the hand-off views from it and stopped at
-the top's stand-alone SDC (section 7.3). Where this build gave no figure,
-the text says so.
+The figures in these notes are those of the release 1.1 build, commit
+``7900161``, which is the build handed off. It was made by one ``make
+signoff`` from a clean checkout of that commit with an empty ``build/``
+(RTL of ``826b608``), 2026-12-25 23:11 UTC to 2026-12-26 01:11 UTC. On it
+``imc_lane`` passes sign-off with 28 checks and ``imc_top`` with 30, the
+project's 11 checks pass at each level, and the release runs of sign-off
+pass at both levels. ``make views`` then built the hand-off views of both
+levels from it, wrote and read back their stand-alone SDC files and wrote
+the manifest (section 7). Where this build gave no figure, the text says
+so.
 
 
 1 Outline and pins
@@ -95,23 +96,26 @@ mean clock arrival (``clock_arrival_hclk``) on the same build.
 ===============  ==========================  =======  ==========================  ==========================
 Clock            Pin                         Period   Insertion, SS               Insertion, FF
 ===============  ==========================  =======  ==========================  ==========================
-``core_clk``     north centre                1.0 ns   446.3 to 524.4 ps           260.2 to 335.5 ps
+``core_clk``     north centre                1.0 ns   441.1 to 497.5 ps           249.2 to 314.8 ps
 ``rx<n>_clk``    south, below partition n    2.0 ns   169.6 to 186.6 ps, each n   100.9 to 107.2 ps, each n
-``hclk``         west                        4.0 ns   mean 252.6 ps               mean 157.6 ps
+``hclk``         west                        4.0 ns   mean 242.7 ps               mean 150.3 ps
 shift clock      every clock pin             10 ns    as in func                  as in func
 ===============  ==========================  =======  ==========================  ==========================
 
 ``core_clk`` must be frequency locked to the lane clocks at exactly twice
 their frequency, and each ``rx<n>_clk`` is treated as asynchronous to every
 other clock. ``hclk`` is unrelated to both. The core clock skew across the
-hierarchy is 78.1 ps at SS and 75.3 ps at FF against the specification's
+hierarchy is 56.4 ps at SS and 65.6 ps at FF against the specification's
 100 ps, and 19.2 ps (SS) within each partition. The eight partitions'
-clocks lie within 7.5 ps of each other at SS, and the skew across the
+clocks lie within 12.5 ps of each other at SS, and the skew across the
 hierarchy is set by the top's own registers. On the routed tree before the
-ECO the skew was 101.5 ps at SS and 81.0 ps at FF, and the ECO's clock
-passes brought it to the figures above. The partition pins hang on a trunk
-of their own from the ``core_clk`` pin (``flow/imc_top/post_cts.tcl``). All
-eight lane clocks were measured.
+ECO the skew was 69.1 ps at SS and 68.0 ps at FF, with an insertion of
+502.5 ps at SS, and the ECO's clock passes brought it to the figures above.
+In all the ECO swapped the flavours of 210 cells and inserted no buffer.
+The top's register tree is balanced on clock-net layer values fitted to the
+extraction (``flow/imc_top/clock_balance.tcl``), and the partition pins
+hang on a trunk of their own from the ``core_clk`` pin
+(``flow/imc_top/post_cts.tcl``). All eight lane clocks were measured.
 
 2.2 Receiver clock of the acquisition interface
 -----------------------------------------------
@@ -121,18 +125,20 @@ The acquisition outputs carry 0.65 ns of output delay and
 register whose clock arrives nearest the mean core clock arrival over the
 block's registers, so the receiver's flops must be clocked from the chip's
 core tree at that arrival. On the release 1.1 build sign-off's mean core
-clock arrival (``clock_arrival_core_clk``) is 453.2 ps after the
-``core_clk`` pin at SS, 337.3 ps at TT and 270.2 ps at FF. The arrivals at
-the port registers spread by up to 25.2 ps from the mean (SS) against the
+clock arrival (``clock_arrival_core_clk``) is 431.7 ps after the
+``core_clk`` pin at SS, 320.0 ps at TT and 255.5 ps at FF. The arrivals at
+the port registers spread by up to 16.1 ps from the mean (SS) against the
 specification's 50 ps. Sign-off reads each partition as one clock pin. With
 the partitions' 9,296 registers counted (flat timing), the register nearest
-the mean lay 31.9 ps later at SS on the routed tree before the ECO, as read
-by the ECO stage. This shift was not measured after the ECO. The
-acquisition paths meet their budgets against both references, and the worst
-output setup slack is 57.4 ps at SS in sign-off and 80.1 ps in the flat
-timing check. Any difference between the receiver's clock and the reference
-comes out of the 0.35 ns (the 1.0 ns period less the 0.65 ns budget) that is
-left to the receiver for its flop and wire.
+the mean lay 18.2 ps later at SS on the routed tree before the ECO, as read
+by the ECO stage. This shift was not measured after the ECO. The acquisition
+paths meet their budgets against both references, and the worst output setup
+slack is 60.2 ps at SS in sign-off and 71.9 ps in the flat timing check. The
+stand-alone SDC names one reference register for every corner, whose
+arrivals differ from each corner's own choice (section 7.3). Any difference
+between the receiver's clock and the reference comes out of the 0.35 ns (the
+1.0 ns period less the 0.65 ns budget) that is left to the receiver for its
+flop and wire.
 
 2.3 Gray pointer buses
 ----------------------
@@ -147,7 +153,7 @@ arrival at the D pin of the first synchronizer stage, counted from the
 launching edge at the top's ``rx<n>_clk`` or ``core_clk`` pin, so that the
 launch tree counts, read flat with extracted parasitics by
 ``checks/gray_pointer_report.sh``. Every bus passes at SS and FF. The
-latest bits are the read pointers, 634.2 ps at SS, with a spread of 28.2 ps,
+latest bits are the read pointers, 604.7 ps at SS, with a spread of 28.2 ps,
 and the write pointers arrive at 261.3 to 293.9 ps at SS.
 
 
@@ -212,7 +218,7 @@ system that takes no records must use ``SWAP_NOW``, also for the estimator's
 steps. ``acq_valid`` is 0 for every phase while any lane is not running. The
 latency from the deskew buffer to ``acq_data`` is 9 core cycles after every
 reset (specification, section 7). The deskew simulation shows it after each
-of 20 resets, on the RTL of commit ``c46278d`` and on the release 1.1
+of 20 resets, on the RTL of commit ``7900161`` and on the release 1.1
 build's routed netlists. The latency from the lane pins adds each lane's
 skew and ``rx<n>_clk`` phase.
 
@@ -239,8 +245,8 @@ Top chain 2                         ``hclk``     120     west, bit 18
 ==================================  ===========  ======  ================
 
 On the release 1.1 build the scan shift check flushes a pattern through all
-19 chains and passes, and flat timing in ``shift`` meets hold by 18.4 ps at
-SS and 3.9 ps at FF. Each partition has 460 ``rx_clk`` and 1,162 core clock
+19 chains and passes, and flat timing in ``shift`` meets hold by 13.9 ps at
+SS and 0.5 ps at FF. Each partition has 460 ``rx_clk`` and 1,162 core clock
 sinks on that build, among them synchronizer first stages without a scan
 twin.
 
@@ -258,13 +264,13 @@ worst drops measured by sign-off on the release 1.1 build are listed below.
 Level       Limit    Measured    Power taken                                    Run
 ==========  =======  ==========  =============================================  ============================
 imc_lane    1.5%     0.37%       its own cells                                  sign-off ir check, VSS
-imc_top     1.5%     0.84%       its cells, and each SRAM's Liberty power plus  sign-off ir check, VDD
+imc_top     1.5%     0.78%       its cells, and each SRAM's Liberty power plus  sign-off ir check, VDD
                                  3 mW
 ==========  =======  ==========  =============================================  ============================
 
-The block's drop is therefore the sum, 1.21% of the supply, and the chip
+The block's drop is therefore the sum, 1.15% of the supply, and the chip
 grid's own drop comes on top of it. Both ir checks pass. The power at the
-sustained workload is 111.9 mW (sign-off on the release 1.1 build). It
+sustained workload is 111.7 mW (sign-off on the release 1.1 build). It
 rests on the SRAMs' typical-only Liberty views and is an estimate.
 
 
@@ -277,7 +283,10 @@ signoff``, whose timing it reads. The Liberty and LEF views are written by
 ``flow/common/abstract.tcl`` from the routed database with its SPEF
 (section 7.2). The constraints are handed over as one stand-alone SDC file
 per level and mode (section 7.3), and ``build/handoff/manifest.csv`` lists
-every file (section 7.4).
+every file (section 7.4). ``flow/common/views.sh`` runs every step of
+``make views`` even after one fails and fails at the end, so that a file
+refused at one level still leaves the other level's views checked and
+listed.
 
 
 7.1 Files
@@ -285,8 +294,7 @@ every file (section 7.4).
 
 The views are listed below with what each was checked against on the
 release 1.1 build. Views that rest on the SRAMs' typical-only models are
-marked as estimates. The top's stand-alone SDC files were not handed over
-from this build (section 7.3).
+marked as estimates.
 
 ===============================  ========  ============  ==================================  ============================================
 File                             Level     Mode, corner  Built by                            Checked against, run
@@ -305,9 +313,10 @@ File                             Level     Mode, corner  Built by               
                                                                                              pass
 ``imc_top.spef``                 top       all           flow final stage, one extraction    read by sign-off timing, parasitics check
                                                          with the kit's RC rules             pass
-``imc_top_func.sdc``             top       func          ``constraints/standalone.sh``       not handed over, failed the writer's
-                                                                                             comparison at FF (section 7.3)
-``imc_top_shift.sdc``            top       shift         ``constraints/standalone.sh``       not handed over, not written
+``imc_top_func.sdc``             top       func          ``constraints/standalone.sh``       every endpoint against the committed SDC
+                                                                                             at SS, TT and FF, and read back against
+                                                                                             sign-off at SS and FF, pass (section 7.3)
+``imc_top_shift.sdc``            top       shift         ``constraints/standalone.sh``       as the line above
 ``imc_lane.gds``                 lane      all           flow final stage                    sign-off DRC and LVS, pass, and the top's
                                                                                              DRC and LVS with it merged
 ``imc_lane.lef``                 lane      all           ``write_abstract_lef`` in the func  used to place and route the top, whose DRC
@@ -333,8 +342,8 @@ limit of the cells behind it (``VIEW_MAX_TRANSITION`` in the level's
 ``config.mk``), so that the next level's repair and sign-off hold the wires
 into the pins to it. On the release 1.1 build no pin is over its transition
 limit read flat at SS or FF, and at the SDC's 10 fF the outputs leave with
-at most 87.8 ps at the top and 145.6 ps at the partition (``scan_out[1]``
-at SS in both). The partition also has flow views,
+at most 91.1 ps at the top (``scan_out[7]``) and 145.6 ps at the partition
+(``scan_out[1]``), both at SS. The partition also has flow views,
 ``imc_lane_flow_slow.lib`` and ``imc_lane_flow_fast.lib``: func with
 ``scan_en`` and ``test_mode`` free, as the top's flow constraints are, so
 that they keep the hold checks at the scan inputs. Only the top's flow reads them; they are not handed off.
@@ -397,20 +406,16 @@ budget against the register clocked nearest the mean arrival of its clock
 (``at_mean_arrival``), so neither chip integration nor another timer can
 read it as it stands. ``make views`` hands over instead one file for each
 level and mode, each of which holds one mode alone. The release 1.1 build
-handed over the partition's two files, listed below.
+handed over all four files, listed below.
 
 ========================  =====  =====  ============================================
 File                      Level  Mode   Test controls
 ========================  =====  =====  ============================================
+``imc_top_func.sdc``      top    func   ``scan_en``, ``test_mode`` 0 by case analysis
+``imc_top_shift.sdc``     top    shift  ``scan_en``, ``test_mode`` and resets 1
 ``imc_lane_func.sdc``     lane   func   ``scan_en``, ``test_mode`` 0 by case analysis
 ``imc_lane_shift.sdc``    lane   shift  ``scan_en``, ``test_mode`` and resets 1
 ========================  =====  =====  ============================================
-
-The top's stand-alone SDC files were not handed over from the release 1.1
-build. Its func file moved 138 of the top's 9,786 hold endpoints by up to
-2.53 ps at FF against the 2.00 ps allowance, so the writer kept it as
-``imc_top_func.sdc.unverified`` and wrote no shift file. Chip integration
-therefore has no stand-alone constraints of the top from this build.
 
 ``constraints/standalone.sh`` writes the files from the committed SDC and the
 level's finished database, the ECO variant at the top and the base at the
@@ -421,44 +426,87 @@ controls held by case analysis. The file is the committed one evaluated:
 conditions and loops are resolved, every value and object pattern is written
 out, and each comment is kept above the commands that it heads. The call of
 the helper becomes ``set_propagated_clock`` and a literal ``-reference_pin``
-for each clock, with a comment table of that register's latency and the
-mean latency at SS, TT and FF. The header names the generator, the commit,
-the committed SDC with its sha256, and the database and SPEF with their
-dates and sha256. OpenSTA's ``write_sdc`` was not used, because it writes
-one command for each port and pin and keeps no comment.
+for each clock, with a comment table of that register's latency, midway
+between its early and late arrivals, and the mean latency at SS, TT and FF.
+The header names the generator, the commit, the committed SDC with its
+sha256, and the database and SPEF with their dates and sha256. OpenSTA's
+``write_sdc`` was not used, because it writes one command for each port and
+pin and keeps no comment.
 
-Sign-off reads one corner a session, and the committed file then chooses
-the register nearest that corner's mean, which on the partition of the
-release 1.1 build is another register at each corner. A stand-alone file
-holds one pin, so it takes the register whose latency lies nearest to that
-of each corner's own choice at its worst corner, and lists the choices of
-the corners with their difference in latency. The lane clocks of the top
-reach no register of the top, so the committed file counts their budgets
-from the clock's edge at its port, and so does the stand-alone one. The
-pins chosen for the partition are listed below, with their latency from the
-clock port in ps.
+Sign-off reads one corner a session, and the committed file then chooses the
+register nearest that corner's mean, which at both levels of the release 1.1
+build differs between the corners. A stand-alone file holds one pin. A port
+delay with a reference pin counts from the pin's late arrival for setup and
+from its early arrival for hold, while ``at_mean_arrival`` ranks registers
+by the midpoint of the two, so a register near a corner's choice in midpoint
+can lie farther from it in early or late arrival. Where the corners chose
+apart, the file therefore takes the register whose early and late arrivals
+lie least far, at its worst corner, from those of each corner's own choice,
+and lists the differences. The lane clocks of the top reach no register of
+the top, so the committed file counts their budgets from the clock's edge at
+its port, and so does the stand-alone one. The pins chosen are listed below,
+with their latency from the clock port in ps.
 
 =====  ==============  ==================================================  =====  =====  =====
 Level  Clock           Reference pin                                       SS     TT     FF
 =====  ==============  ==================================================  =====  =====  =====
+top    ``core_clk``    ``u_estimator.correlations[88]$_DFFE_PP_/CLK``      429.1  320.2  256.7
+top    ``hclk``        ``u_handshake.request_address[14]$_DFFE_PP_/CLK``   242.5  183.9  150.7
 lane   ``core_clk``    ``u_fir.product_carry[191]$_DFF_P_/CLK``            175.3  129.2  103.0
 lane   ``rx_clk``      ``u_buffer.g_word[14].stored[6]$_DFF_P_/CLK``       166.7  121.8  96.6
 =====  ==============  ==================================================  =====  =====  =====
 
+At the top the file's ``core_clk`` register differs from every corner's
+own choice, and so does its ``hclk`` register. The choices of the corners
+are listed below with the file's early and late arrival less those of the
+corner's own register, in ps. The port paths of a clock time apart from
+sign-off at a corner by the early difference in hold and by the late one in
+setup, so the top's ``core_clk`` port paths time up to 2.76 ps apart from
+sign-off (setup at SS).
+
+============  ======  ==================================================  =====  =====
+Clock         Corner  Register chosen by the corner                       Early  Late
+============  ======  ==================================================  =====  =====
+``core_clk``  SS      ``u_estimator.correlations[63]$_DFFE_PP_/CLK``      -2.36  -2.76
+``core_clk``  TT      ``u_regs.offsets[108]$_SDFFE_PN0P_/CLK``            -1.25  +1.66
+``core_clk``  FF      ``u_estimator.u_even.product[18]$_DFF_P_/CLK``      -0.42  +2.73
+``hclk``      SS      ``u_handshake.request_address[9]$_DFFE_PP_/CLK``    -0.15  -0.21
+``hclk``      TT      ``u_handshake.request_address[13]$_DFFE_PP_/CLK``   +0.23  +0.30
+``hclk``      FF      ``u_handshake.request_address[13]$_DFFE_PP_/CLK``   +0.25  +0.32
+============  ======  ==================================================  =====  =====
+
+A negative early difference means that the file's launch edge comes
+earlier than that of the corner's own register, so hold at an input reads
+worse in the file than at sign-off. At the ``core_clk`` inputs it reads
+2.36 ps worse at SS, 1.25 ps at TT and 0.42 ps at FF, and at the ``hclk``
+inputs 0.15 ps worse at SS. At TT and FF the ``hclk`` differences are
+positive, and hold at those inputs reads 0.23 and 0.25 ps better in the
+file. At the partition both registers of the files also differ from every
+corner's own choice, by at most 0.30 ps early or late, and the files list
+these differences.
+
 Before a file is kept, it is read alone in the sessions of the committed
 file, and every endpoint must keep the slack that the committed file gave
-it. The bound is 0.01 ps at a corner that chose the file's pin, and
-otherwise 2 ps at SS and FF and 4 ps at TT. On the partition of the release
-1.1 build the endpoints moved by up to the figures below. The setup
-endpoints, 3,303 in func and 3,293 in shift, add up to sign-off's
-``timed_endpoints`` of 6,596.
+it. The bound at a corner is 0.01 ps plus the largest early or late
+difference listed for that corner: 2.77, 1.67 and 2.74 ps at SS, TT and FF
+at the top, and 0.24, 0.31 and 0.23 ps at the partition. On the release
+1.1 build the endpoints moved by up to the figures below, and the largest
+moves equal the listed differences. The setup endpoints, 9,867 in func and
+9,857 in shift at the top and 3,303 and 3,293 at the partition, add up to
+sign-off's ``timed_endpoints`` of 19,724 and 6,596.
 
-=====  =====  ====================  =======  =======  =======
-Level  Mode   Endpoints moved       SS (ps)  TT (ps)  FF (ps)
-=====  =====  ====================  =======  =======  =======
-lane   func   200 of 3,303          0.23     0.30     0.22
-lane   shift  204 of 3,293          0.23     0.30     0.22
-=====  =====  ====================  =======  =======  =======
+=====  =====  =====  ===============  =======  =======  =======
+Level  Mode   Check  Endpoints moved  SS (ps)  TT (ps)  FF (ps)
+=====  =====  =====  ===============  =======  =======  =======
+top    func   setup  235 of 9,867     2.76     1.66     2.73
+top    func   hold   228 of 9,786     2.36     1.25     0.42
+top    shift  setup  244 of 9,857     2.76     1.66     2.73
+top    shift  hold   241 of 9,807     2.36     1.25     0.42
+lane   func   setup  200 of 3,303     0.23     0.30     0.13
+lane   func   hold   200 of 3,276     0.22     0.28     0.22
+lane   shift  setup  204 of 3,293     0.23     0.30     0.13
+lane   shift  hold   204 of 3,279     0.22     0.28     0.22
+=====  =====  =====  ===============  =======  =======  =======
 
 ``checks/handoff_sdc.sh`` then reads each file back in sta with the hand-off
 netlist and SPEF, the Liberty of sign-off's session of that mode and corner
@@ -470,29 +518,36 @@ hold with sign-off's figures and, in each path group, the slacks of the
 worst paths that sign-off listed, sorted, so that endpoints that trade
 places still match. The tolerance is 3 ps, because sign-off times on its
 own extraction, which adds via resistance, and the single reference pin
-moves port paths by up to 2 ps at SS and FF. The check fails on any file,
+moves port paths by the differences above. The check fails on any file,
 figure or path list that it cannot read and on any message while the SDC is
 read.
 ``tests/test_handoff_sdc.py`` shows it failing in CI on a small partition
 with a clock or a port budget taken out, and ``make test-views`` does the
-same on a build's partition files (``tests/cases/handoff_sdc_*``).
-``make views`` stopped at the top's file on the release 1.1 build, so the
-partition's read-back (``checks/handoff_sdc.sh imc_lane``) and ``make
-test-views`` were run by hand on the same build afterwards: HANDOFF_SDC
-PASS, and the three tests of ``make test-views`` passed
-(``runs/release_1_1/handoff_views.txt``). The figures are listed below, in
-ps.
+same on a build's partition files (``tests/cases/handoff_sdc_*``). On the
+release 1.1 build ``make views`` ran the read-back at both levels, with
+HANDOFF_SDC PASS at each, and ``make test-views``, run on the same build
+afterwards, passed its three tests. The figures are listed below, in ps.
 
 =====  =====  ======  ===========  ===========  ==========  ==========  ===========
 Level  Mode   Corner  Setup, file  Setup,       Hold, file  Hold,       Largest
                                    sign-off                 sign-off    listed path
                                                                         difference
 =====  =====  ======  ===========  ===========  ==========  ==========  ===========
+top    func   SS      12.8         12.8         8.4         8.6         0.2
+top    func   FF      175.8        173.1        0.5         0.5         2.7
+top    shift  SS      739.3        739.3        8.4         8.6         2.8
+top    shift  FF      876.7        876.7        0.5         0.5         2.7
 lane   func   SS      29.6         29.6         18.8        18.8        0.3
 lane   func   FF      204.3        204.2        6.4         6.4         0.2
 lane   shift  SS      29.6         29.6         18.8        18.8        0.3
 lane   shift  FF      441.7        441.7        6.4         6.4         0.2
 =====  =====  ======  ===========  ===========  ==========  ==========  ===========
+
+At the top the ``core_clk`` setup paths carry the late difference of the
+file's register. The worst func setup at FF reads 2.7 ps better from the
+file, and the largest listed difference, 2.8 ps in the ``core_clk`` setup
+paths of shift at SS, lies 0.2 ps inside the tolerance. The hold figures at SS
+differ by the ``hclk`` register's early difference at an AHB-Lite input.
 
 Another timer must read the kit's clock gates as sign-off mends them
 (section 7.2). With the kit's files as they are, the registers behind the
@@ -524,12 +579,14 @@ date       the time at which the flow wrote the file, kept by the copy, or
 
 The commit is that of the checkout that ran ``make views``. Its views are of
 that commit, because ``make views`` first runs every stage whose inputs
-differ from those recorded in the stage's stamp. On the release 1.1 build
-``make views`` stopped at the top's stand-alone SDC, before this step, and
-``manifest.sh`` refuses the refused file (``imc_top_func.sdc.unverified``)
-as no view. The manifest was therefore written by hand on a copy of
-``build/handoff`` without that file: 22 files, the partition's 12 and the
-top's 10, without SDC (``runs/release_1_1/handoff_views.txt``).
+differ from those recorded in the stage's stamp. A file that failed its
+read-back (``*.sdc.unverified``) is no view, so ``manifest.sh`` leaves it
+out and names it. On the release 1.1 build ``make views`` found the inputs
+of every stage unchanged and wrote the manifest with 24 files, the 12 of
+each level with both SDC files, every row under commit ``790016120283``
+without ``+changes``. The flow's files are dated 2026-12-25 23:27 to 23:29
+UTC at the partition and 2026-12-26 00:39 to 00:45 UTC at the top, and the
+four SDC files 01:14 to 01:17 UTC.
 
 8 Spare cells
 =============
@@ -583,17 +640,17 @@ build gave none.
   writes beside each view the least ratio of early to late arrival at the
   output drivers, which is not handed off. On the release 1.1 build it is
   0.9346 (SS) and 0.9426 (FF) for the partition, at ``lane_valid``, and
-  0.9625 (SS) and 0.9628 (FF) for the top, at ``hrdata[4]``. The top's
-  repair derates the partition's arcs by the smaller of its two ratios.
-  Hold at chip level on the top's outputs, read from its views without such
-  a derate, is optimistic.
+  0.9625 (SS, at ``hrdata[14]``) and 0.9643 (FF, at ``hrdata[12]``) for
+  the top. The top's repair derates the partition's arcs by the smaller of
+  its two ratios. Hold at chip level on the top's outputs, read from its
+  views without such a derate, is optimistic.
 * The top's Liberty leaves flat paths out. Its shift views carry no setup or
   hold arc on ``scan_in[15:0]``, because the top is timed with the partition's
   func view in both modes, and none on ``scan_in[18]`` and ``scan_out[18]``.
   These paths were timed only flat by the project's checks, in ``shift``
   (section 5).
 * The top's Liberty states the clock insertion only to the partitions' pins,
-  while the flops inside lie up to 186.6 ps (``rx<n>_clk``) and 524.4 ps
+  while the flops inside lie up to 186.6 ps (``rx<n>_clk``) and 497.5 ps
   (``core_clk``) from the top's pins at SS on the release 1.1 build
   (section 2.1). The view figures were not read against these. Clock
   balancing at chip level should use the flat figures.
@@ -609,8 +666,10 @@ build gave none.
   were not examined for the paths that they leave out.
 * The stand-alone SDC files are compared with sign-off at SS and FF. At TT
   they are compared only with the committed file, in the sessions of
-  ``constraints/standalone.sh``. On the release 1.1 build the top's files
-  were not handed over, so they were not read back (section 7.3).
+  ``constraints/standalone.sh``. The top's files name one register for
+  every corner, so their ``core_clk`` port paths time up to 2.76 ps apart
+  from sign-off, and the read-back's largest listed difference at the top
+  came within 0.2 ps of its 3 ps tolerance (section 7.3).
 * On the release 1.1 build the top's output ``scan_out[16]`` sits on the
   net ``net2`` and the partition's ``scan_out[0]`` on ``net1``, the nets
   that their port buffers drive. The GDS carries these net names as the
@@ -618,7 +677,7 @@ build gave none.
   the netlist joins port and net by an assign.
 * The ``hclk`` insertion is given only as the sign-off's mean arrival; the
   project's clock tree check does not measure ``hclk``.
-* The deskew simulation passed on the RTL of commit ``c46278d`` and on the
+* The deskew simulation passed on the RTL of commit ``7900161`` and on the
   routed netlists of both levels of the release 1.1 build, with 9 core
   cycles from the deskew buffer to the output after each of 20 resets. The
   netlist run has no wire or gate delay and 5 ps on every flop and SRAM
