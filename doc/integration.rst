@@ -12,7 +12,7 @@ hardened inside it, so the chip sees one macro.
 The figures in these notes are those of the release 1.1 build, commit
 ``7900161``, which is the build handed off. It was made by one ``make
 signoff`` from a clean checkout of that commit with an empty ``build/``
-(RTL of ``826b608``), 2026-12-25 23:11 UTC to 2026-12-26 01:11 UTC. On it
+(RTL of ``826b608``), 2026-12-25 23:11 UTC to 2026-12-26 01:12 UTC. On it
 ``imc_lane`` passes sign-off with 28 checks and ``imc_top`` with 30, the
 project's 11 checks pass at each level, and the release runs of sign-off
 pass at both levels. ``make views`` then built the hand-off views of both
