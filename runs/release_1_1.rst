@@ -626,6 +626,8 @@ were drawn from this build's GDS.
 * The partition's shift timing views leave out the registers behind clock
   gates (the kit's clock gate passes no rising edge with SE held in sta);
   sign-off's mended copies of the Liberty time them.
-* ``runs/signoff.csv``, against which sign-off's record check compares the
-  main figures within 2%, was not renewed from this build; the check
-  passed on it.
+* Sign-off's record check passed against ``runs/signoff.csv`` as it was
+  committed (figures of an earlier top). The file was then renewed from
+  this build (``signoff run signoff/NAME.toml --record``, 01:51 to 02:14,
+  SIGNOFF PASS at both levels with the record check not compared), so the
+  record check of the next build compares against the release's figures.
