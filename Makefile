@@ -36,6 +36,12 @@ bench:
 early:
 	bash tests/run_early.sh
 
+# Release 1.2: the released RTL, model and testbench with the ECO's patch,
+# in a copy under build/eco1/src
+.PHONY: eco1-source
+eco1-source:
+	bash eco/apply.sh eco/eco1.patch build/eco1/src
+
 # ---------------------------------------------------------------------------
 # Implementation
 # ---------------------------------------------------------------------------

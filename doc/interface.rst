@@ -43,7 +43,7 @@ Port                     Dir.   Width  Clock           Description
 ``core_rst_n``           in     1      asynchronous    Core reset, active low
 ``acq_data``             out    128    ``core_clk``    Corrected vector, phase p in bits 16p+15:16p
 ``acq_overrange``        out    8      ``core_clk``    Bit p set when phase p saturated
-``acq_valid``            out    1      ``core_clk``    ``acq_data`` holds a valid vector
+``acq_valid``            out    1      ``core_clk``    ``acq_data`` holds a valid vector of a swapped set
 ``acq_record_active``    in     1      ``core_clk``    A record is being taken, coefficients must not change
 =======================  =====  =====  ==============  =========================================================
 
@@ -284,11 +284,23 @@ following order, with no record running:
 
 The coefficient banks have no reset. From power-up until the first swap,
 ``acq_data`` and ``acq_overrange`` carry words filtered with an unknown set,
-and after a core reset with the set that was active before it, while
-``acq_valid`` follows the alignment alone. These words must not be used.
+and after a core reset with the set that was active before it. From release
+1.2 on, ``acq_valid`` is 0 for these words: it stays 0 from every core reset
+until the first swap that the banks apply, and rises with the first word of
+the new set, at the edge where ``SWAP_BUSY`` falls (section 5.5 of the
+specification). A swap cancelled by a record does not count, and a host reset
+alone leaves the flag as it is. In release 1.1 ``acq_valid`` follows the
+alignment alone, and these words carry it although they must not be used.
 ``SWAP_BUSY`` is 0 after a core reset although no set has been swapped, so
-the order above is needed at every bring-up. The estimator's sets are swapped
-at record ends, and ``SWAP_BUSY`` is 1 while one of them is pending.
+the order above is needed at every bring-up.
+
+The estimator samples the registered ``acq_valid``, so from release 1.2 on it
+captures nothing after a core reset until the first applied swap. The host
+starts it by the order above, with a set of its own. A ``SWAP_NOW`` written
+with ``CTRL.EST_EN`` set and no load waits for an estimator set that never
+comes, with ``SWAP_BUSY`` at 1, until the host loads one. The estimator's sets
+are swapped at record ends, and ``SWAP_BUSY`` is 1 while one of them is
+pending.
 ``irq`` is ``CTRL.IRQ_EN`` and any ``LANE_ERR`` bit set, registered in the core
 domain and synchronized into the hclk domain as a level, so it follows
 ``LANE_ERR`` within one core cycle and two ``hclk`` edges. A lane error that

@@ -538,7 +538,9 @@ record end or for ``SWAP_NOW``. A
 ``SWAP_NOW`` stays requested until a swap is applied, so one written while no
 set is pending swaps the next set that becomes pending, whether the host or
 the estimator loaded it. Without records and without ``SWAP_NOW`` a pending set
-is never swapped.
+is never swapped. After a core reset the estimator waits for the first
+applied swap (section 5.5), so a ``SWAP_NOW`` written with the estimator
+enabled and no host load waits until the host loads a set.
 
 A record end is the only swap point that swap control finds by itself, so a
 set loaded while no record runs would stay pending through the next record and
@@ -552,7 +554,8 @@ of the new set, and a record that the capture flop first samples high after
 that edge holds only words of the new set. The estimator's sets are still
 swapped at record ends. The banks have no reset, so until the first swap after
 a core reset ``acq_data`` carries words filtered with whatever set the active
-banks hold (unknown after power-up).
+banks hold (unknown after power-up), and ``acq_valid`` is held at 0 for them
+(section 5.5).
 
 The request (``coef_swap``) and a copy of the captured record-active
 (``record_active``) go to all eight partitions through one fan-out register
@@ -603,6 +606,41 @@ only if R-1 is at least F+9. The acquisition side must therefore hold
 A low time of 2 to 9 cycles would open the record with old words and switch to
 the new set inside it.
 
+5.5 Valid flag after a core reset
+---------------------------------
+
+From release 1.2 on, ``acq_valid`` is 0 from every core reset until the first
+swap that the banks apply after it, and release 1.1 lacks this behaviour.
+Swap control holds one state bit, ``coef_set_active``, which the core reset
+clears synchronously like every core register and which the fourth settling
+stage sets at edge F+8 of the table in section 5.4. The ``acq_valid``
+register takes it at F+9, so ``acq_valid`` rises exactly with the first
+``acq_data`` word filtered with the new set, at the edge where
+``STATUS.SWAP_BUSY`` falls. From then on ``acq_valid`` follows the alignment
+as before. ``acq_data``, ``acq_overrange``, the latency and the minimum reset
+lengths of section 2.4 are unchanged. The events that move the bit are listed
+below.
+
+===================================================  ==========================  ==============================================
+Event                                                ``coef_set_active``         ``acq_valid``
+===================================================  ==========================  ==============================================
+Power-up, before the first core reset                unknown                     unknown until the reset clears it
+Core reset                                           0 at the third edge after   0 at the third edge after the port falls
+                                                     the port falls
+Swap applied at the banks at edge F+4                1 at F+8                    1 from F+9 while all lanes are aligned
+Swap cancelled at the banks by ``record_active``     unchanged                   unchanged
+Host reset alone                                     unchanged                   unchanged
+Lane reset, lane error or realignment                unchanged                   0 until the lanes are aligned again
+===================================================  ==========================  ==============================================
+
+A record armed as soon as ``SWAP_BUSY`` falls therefore opens on a word that
+carries ``acq_valid``. The estimator samples the registered ``acq_valid``
+(section 6.1), so after a core reset it captures nothing until the first
+applied swap. Only a host load can then start it, and a ``SWAP_NOW`` that
+waits for an estimator set waits, with ``SWAP_BUSY`` at 1, until the host
+loads one. The estimator is kept on the registered flag because a step taken
+from an unknown set has no meaning.
+
 
 6 Estimator
 ===========
@@ -612,7 +650,10 @@ the new set inside it.
 
 The estimator runs while ``CTRL.EST_EN`` is set. It captures a block only while
 no set is pending or loading, and starts six cycles after a swap is applied,
-when the first word of the new set reaches the decimator's input register. A
+when the first word of the new set reaches the decimator's input register. It
+samples the registered ``acq_valid``, which is 0 from a core reset until the
+first applied swap (section 5.5), so after a core reset only a host load and
+swap can start it. A
 load, a pending set or a swap during a capture discards the block, and the
 estimator goes back to wait for the set to settle.
 
