@@ -40,7 +40,7 @@ early:
 # in a copy under build/eco1/src
 .PHONY: eco1-source
 eco1-source:
-	bash eco/apply.sh eco/eco1.patch build/eco1/src
+	bash eco/apply.sh eco/eco1 build/eco1/src
 
 # ---------------------------------------------------------------------------
 # Implementation
