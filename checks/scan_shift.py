@@ -564,6 +564,38 @@ def trace_chains(design, first_stage, expected):
     return chains, errors
 
 
+# ---------------------------------------------------------------------------
+# Spare flops
+# ---------------------------------------------------------------------------
+# A spare flop that an ECO takes into use keeps its SI and QN on the chain,
+# so it must still shift like every other flop there.
+def spare_flops(design, chains, pattern):
+    position = {}
+    for chain in chains:
+        for index, path in enumerate(chain.flops):
+            position[path] = (chain, index + 1)
+    rows = []
+    errors = []
+    for cell, path, _ in design.leaves:
+        if not is_scan_flop(cell) or not fnmatch.fnmatchcase(path, pattern):
+            continue
+        net = design.pin_net.get((path, "D"))
+        source, _ = design.source(net) if net else (("undriven", f"{path}/D"), 0)
+        if path not in position:
+            rows.append((path, None, 0, describe(source), "FAIL", "on no chain"))
+            errors.append(f"spare flop {path} is on no chain")
+            continue
+        chain, index = position[path]
+        shifted = chain.complete and chain.result
+        rows.append((path, chain, index, describe(source), "PASS" if shifted else "FAIL",
+                     "shifted" if shifted else "its chain did not shift"))
+        if not shifted:
+            errors.append(f"spare flop {path} is on {chain.scan_in}, which did not shift")
+    if not rows:
+        errors.append(f"no scan flop matches the spare flop pattern {pattern}")
+    return sorted(rows, key=lambda row: row[0]), errors
+
+
 def bit_index(bit):
     match = re.search(r"\[(\d+)\]$", bit)
     return int(match.group(1)) if match else 0
@@ -765,6 +797,7 @@ def main():
     parser.add_argument("--config", help="the level's config.mk, for its chains' clocks")
     parser.add_argument("--first-stage", default="*.stage1*", help="name pattern of synchronizer first stages")
     parser.add_argument("--margin", type=int, default=64, help="shift cycles beyond the longest chain")
+    parser.add_argument("--spare-flops", help="name pattern of spare flops that must each be on a chain")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool run")
     parser.add_argument("--work", required=True, help="build folder for netlists, bench and logs")
@@ -780,6 +813,7 @@ def main():
 
     chains = []
     errors = []
+    design = None
     try:
         expected = {}
         first_stage = options.first_stage
@@ -811,8 +845,9 @@ def main():
         cell_pins = {re.sub(r"_R$", f"_{vt}", cell): pins
                      for cell, pins in cell_pins.items() for vt in ("R", "L", "SL")}
         cell_pins.update(project_cell_pins())
-        design = Design(modules, options.level, cell_pins)
-        design.build()
+        flattened = Design(modules, options.level, cell_pins)
+        flattened.build()
+        design = flattened
 
         chains, errors = trace_chains(design, first_stage, expected)
         clocks = set()
@@ -851,6 +886,15 @@ def main():
         invert = ("yes" if chain.inversions % 2 else "no") if chain.complete else "-"
         say(f"{chain.scan_in:<14} {chain.scan_out:<14} {clock:<12} {len(chain.flops):>7}  "
             f"{invert:>6}  {status}  {chain.result or '; '.join(chain.errors) or 'not simulated'}")
+    if options.spare_flops:
+        say("")
+        rows, spare_errors = spare_flops(design, chains, options.spare_flops) if design and chains else \
+            ([], [f"spare flops {options.spare_flops} not traced"])
+        errors.extend(spare_errors)
+        say(f"{'spare flop':<32} {'chain':<14} {'position':>13}  {'D from':<46} result")
+        for path, chain, index, source, status, note in rows:
+            place = f"{index} of {len(chain.flops)}" if chain else "-"
+            say(f"{path:<32} {chain.scan_in if chain else '-':<14} {place:>13}  {source:<46} {status}  {note}")
     for error in errors:
         say(f"ERROR: {error}")
     passed = bool(chains) and not errors and all(chain.complete and chain.result for chain in chains)

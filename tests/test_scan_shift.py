@@ -16,10 +16,12 @@ GOOD = os.path.join(CASES, "scan_shift_good")
 CONFIG = os.path.join(GOOD, "config.mk")
 
 
-def run_check(work, level, *netlists, config=CONFIG):
+def run_check(work, level, *netlists, config=CONFIG, spares=None):
     command = [sys.executable, SCRIPT, level, *netlists, "--work", str(work)]
     if config:
         command += ["--config", config]
+    if spares:
+        command += ["--spare-flops", spares]
     result = subprocess.run(command, capture_output=True, text=True, timeout=60)
     return result.returncode, result.stdout + result.stderr
 
@@ -61,7 +63,7 @@ def test_hierarchy_passes(tmp_path):
     assert output.rstrip().endswith("SCAN SHIFT PASS")
     assert chain_line(output, "scan_in[2]").split()[2:6] == ["rx1_clk", "3", "no", "PASS"]
     assert chain_line(output, "scan_in[3]").split()[2:6] == ["core_clk", "5", "no", "PASS"]
-    assert chain_line(output, "scan_in[4]").split()[2:6] == ["core_clk", "2", "no", "PASS"]
+    assert chain_line(output, "scan_in[4]").split()[2:6] == ["core_clk", "3", "yes", "PASS"]
 
 
 # ---------------------------------------------------------------------------
@@ -105,6 +107,56 @@ def test_wrong_clock_in_config_fails(tmp_path):
     status, output = run_check(tmp_path / "work", "scan_case", os.path.join(GOOD, "scan_case.v"), config=str(config))
     assert status == 1, output
     assert "is clocked by rx_clk, configured for core_clk" in output
+
+
+# ---------------------------------------------------------------------------
+# Spare flops
+# ---------------------------------------------------------------------------
+SPARES = "spare_*_flop_*"
+
+
+def spare_line(output, name):
+    lines = [line for line in output.splitlines() if line.startswith(name + " ")]
+    assert len(lines) == 1, output
+    return lines[0]
+
+
+def test_spare_flop_on_its_chain_passes(tmp_path):
+    status, output = run_check(tmp_path, "scan_top", os.path.join(GOOD, "scan_top.v"),
+                               os.path.join(GOOD, "scan_case.v"), config=None, spares=SPARES)
+    assert status == 0, output
+    line = spare_line(output, "spare_regs_flop_core_clk")
+    assert line.split()[1:5] == ["scan_in[4]", "2", "of", "3"]
+    assert "TIELOx1_ASAP7_75t_R spare_regs_tie pin L" in line
+    assert line.endswith("PASS  shifted")
+    assert output.rstrip().endswith("SCAN SHIFT PASS")
+
+
+def test_used_spare_flop_passes(tmp_path):
+    netlist = broken(tmp_path, "scan_shift_spare_used", "scan_top.v")
+    status, output = run_check(tmp_path / "work", "scan_top", netlist, os.path.join(GOOD, "scan_case.v"),
+                               config=None, spares=SPARES)
+    assert status == 0, output
+    line = spare_line(output, "spare_regs_flop_core_clk")
+    assert "flop u_regs.ready$_DFF_P_" in line
+    assert line.endswith("PASS  shifted")
+
+
+def test_spare_flop_off_its_chain_fails(tmp_path):
+    netlist = broken(tmp_path, "scan_shift_spare_off", "scan_top.v")
+    status, output = run_check(tmp_path / "work", "scan_top", netlist, os.path.join(GOOD, "scan_case.v"),
+                               config=None, spares=SPARES)
+    assert status == 1, output
+    assert spare_line(output, "spare_regs_flop_core_clk").endswith("FAIL  on no chain")
+    assert "ERROR: spare flop spare_regs_flop_core_clk is on no chain" in output
+    assert output.rstrip().endswith("SCAN SHIFT FAIL")
+
+
+def test_no_spare_flop_fails(tmp_path):
+    status, output = run_check(tmp_path, "scan_case", os.path.join(GOOD, "scan_case.v"), spares=SPARES)
+    assert status == 1, output
+    assert "no scan flop matches the spare flop pattern spare_*_flop_*" in output
+    assert output.rstrip().endswith("SCAN SHIFT FAIL")
 
 
 # ---------------------------------------------------------------------------

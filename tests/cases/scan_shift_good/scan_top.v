@@ -1,6 +1,6 @@
 // ---------------------------------------------------------------------------
 // scan_top.v
-// Two partition copies and a chain of the top
+// Two partition copies and a chain of the top with a spare flop
 // ---------------------------------------------------------------------------
 module scan_top (core_clk,
     rx0_clk,
@@ -27,6 +27,8 @@ module scan_top (core_clk,
  wire lane1_scan_out;
  wire top_q0;
  wire top_q1;
+ wire spare_regs_low;
+ wire spare_regs_flop_core_clk_qn;
 
  BUFx2_ASAP7_75t_R scan_in_0__buffer (.A(scan_in[0]),
     .Y(lane0_scan_in));
@@ -58,10 +60,16 @@ module scan_top (core_clk,
     .SE(scan_en),
     .SI(scan_in[4]),
     .QN(top_q0));
+ TIELOx1_ASAP7_75t_R spare_regs_tie (.L(spare_regs_low));
+ SDFHx1_ASAP7_75t_L spare_regs_flop_core_clk (.CLK(core_clk),
+    .D(spare_regs_low),
+    .SE(scan_en),
+    .SI(top_q0),
+    .QN(spare_regs_flop_core_clk_qn));
  SDFHx1_ASAP7_75t_SL \u_regs.status$_DFF_P_  (.CLK(core_clk),
     .D(top_q0),
     .SE(scan_en),
-    .SI(top_q0),
+    .SI(spare_regs_flop_core_clk_qn),
     .QN(top_q1));
  assign scan_out[4] = top_q1;
 endmodule
