@@ -3,15 +3,16 @@
 # reset_x.sh
 # Four-state reset simulation of both levels, Icarus
 # ---------------------------------------------------------------------------
-# checks/reset_x.sh [--level imc_lane|imc_top] [--rtl DIR] [--out DIR]
-# Without --level both levels run. --rtl DIR takes the RTL from DIR instead
-# of rtl/. The last line is RESET X PASS or RESET X FAIL, and the exit
-# status is 0 only on PASS.
+# checks/reset_x.sh [--level imc_lane|imc_top|imc_top_eco1] [--rtl DIR]
+# [--out DIR]. Without --level both released levels run. The RTL is the
+# level's own (checks/levels.sh), or DIR's with --rtl. The last line is
+# RESET X PASS or RESET X FAIL, and the exit status is 0 only on PASS.
 set -uo pipefail
 cd "$(dirname "$0")/.."
+source checks/levels.sh
 
 levels="imc_lane imc_top"
-rtl_dir=rtl
+rtl_dir=
 out=build/reset_x
 while [ $# -gt 0 ]; do
     case $1 in
@@ -73,9 +74,10 @@ echo "specification: core_rst_n $core_ps ps, hresetn $bus_ps ps, rx_rst_n $lane_
 # About six marker periods of every lane after the release time
 check_ps=400000
 
+# The design's file list, each file taken from the RTL folder
 sources() {
-    python3 -c "import json, sys; print(' '.join(sys.argv[2] + '/' + f[len('rtl/'):] for f in json.load(open(sys.argv[1]))['files']))" \
-        "designs/$1.json" "$rtl_dir"
+    python3 -c "import json, sys; print(' '.join(sys.argv[2] + '/' + f.split('rtl/', 1)[1] for f in json.load(open(sys.argv[1]))['files']))" \
+        "designs/$1.json" "$2"
 }
 
 # ---------------------------------------------------------------------------
@@ -89,7 +91,16 @@ for level in $levels; do
     dir=$out/$level
     rm -rf "$dir"
     mkdir -p "$dir"
-    files=$(sources $level) || fail "reset_x.sh: no file list for $level"
+    level_settings "$level" || fail "reset_x.sh: unknown level $level"
+    rtl=${rtl_dir:-$level_rtl}
+    if [ ! -d "$rtl" ]; then
+        echo "RESET X FAIL $level: no RTL in $rtl"
+        verdict=FAIL
+        continue
+    fi
+    files=$(sources "$level" "$rtl") || fail "reset_x.sh: no file list for $level"
+    echo "$level: RTL from $rtl"
+    level_check_ps=$check_ps
 
     case $level in
         imc_lane)
@@ -100,13 +111,20 @@ for level in $levels; do
             release_ps=$((release_edges * 2000))
             plusargs="+core_reset_ps=$core_ps +lane_reset_ps=$lane_ps"
             ;;
-        imc_top)
+        imc_top|imc_top_eco1)
             bench=checks/reset_x_top_tb.sv
             top=reset_x_top_tb
             models="tests/models/ICGx1_ASAP7_75t_R.v tests/models/fakeram_256x128.v tests/models/fakeram_256x64.v"
             design=$dir/imc_top.v
             release_ps=$((release_edges * 4000))
-            plusargs="+core_reset_ps=$core_ps +bus_reset_ps=$bus_ps +lane_reset_ps=$lane_ps"
+            plusargs="+core_reset_ps=$core_ps +bus_reset_ps=$bus_ps +lane_reset_ps=$lane_ps +level=$level"
+            # From release 1.2 acq_valid stays 0 after a core reset until a
+            # swap is applied. The bench enables the deskew, so that
+            # acq_valid is seen behind out_valid for ten marker periods.
+            if [ "$level" = imc_top_eco1 ]; then
+                plusargs="$plusargs +acq_valid_held"
+                level_check_ps=1000000
+            fi
             cat > "$dir/convert.ys" <<EOF
 read_verilog -lib $models
 read_slang --keep-hierarchy --top imc_top $files
@@ -115,7 +133,7 @@ proc
 opt_clean
 write_verilog -noattr $design
 EOF
-            echo "imc_top: simulating the netlist that Yosys writes from read_slang"
+            echo "$level: simulating the netlist that Yosys writes from read_slang"
             if ! timeout 600 yosys -q -l "$dir/convert.log" "$dir/convert.ys" > /dev/null 2>&1; then
                 tail -n 20 "$dir/convert.log"
                 echo "RESET X FAIL $level: conversion by Yosys failed"
@@ -135,9 +153,9 @@ EOF
         continue
     fi
 
-    timeout 600 vvp -n "$dir/sim.vvp" $plusargs +release_ps=$release_ps +check_ps=$check_ps > "$dir/run.log" 2>&1
+    timeout 600 vvp -n "$dir/sim.vvp" $plusargs +release_ps=$release_ps +check_ps=$level_check_ps > "$dir/run.log" 2>&1
     status=$?
-    grep -E "^(unknown|reset|checked|RESET X)" "$dir/run.log"
+    grep -E "^(unknown|violated|reset|wrote|checked|aligned|RESET X)" "$dir/run.log"
     if [ $status -ne 0 ] || ! grep -qx "RESET X PASS $level" "$dir/run.log"; then
         [ $status -ne 0 ] && echo "RESET X FAIL $level: simulation ended with status $status"
         verdict=FAIL

@@ -4,6 +4,7 @@
 // ---------------------------------------------------------------------------
 // Included in a bench module that declares core_clk, release_ps, check_ps
 // and a function check_all(report) calling check() on each control output.
+// A bench with a required value calls violation() where it is not met.
 
 // Unknown outputs, each reported once
 int unsigned unknown_count = 0;
@@ -23,6 +24,14 @@ function automatic void check(string name, logic unknown, bit report);
       $display("unknown  %-26s at %0d ps", name, $time);
     end
   end
+endfunction
+
+// Required values that were not met, each reported by the bench once
+int unsigned violations = 0;
+
+function automatic void violation(string text);
+  violations++;
+  $display("violated %s at %0d ps", text, $time);
 endfunction
 
 // Samples on every core_clk fall after release
@@ -46,17 +55,27 @@ task automatic check_power_up(string level);
   end
 endtask
 
-task automatic check_after_release(string level);
+task automatic sample_after_release();
   #(release_ps);
   checking = 1'b1;
   #(check_ps);
   checking = 1'b0;
-
   $display("checked  %0d samples from %0d ps", samples, $time - check_ps);
-  if (failures == 0 && samples > 0) begin
+endtask
+
+task automatic verdict(string level);
+  if (failures == 0 && violations == 0 && samples > 0) begin
     $display("RESET X PASS %s", level);
-  end else begin
+  end else if (violations == 0) begin
     $display("RESET X FAIL %s: %0d control outputs unknown after reset", level, failures);
+  end else begin
+    $display("RESET X FAIL %s: %0d control outputs unknown and %0d requirements violated after reset",
+             level, failures, violations);
   end
   $finish;
+endtask
+
+task automatic check_after_release(string level);
+  sample_after_release();
+  verdict(level);
 endtask

@@ -13,6 +13,11 @@ module reset_x_top_tb;
   int unsigned release_ps;
   int unsigned check_ps;
 
+  // With +acq_valid_held the host enables the deskew and the lanes align,
+  // and acq_valid must then stay 0 because no swap follows the core reset
+  bit          acq_valid_held = 1'b0;
+  string       level          = "imc_top";
+
   // ---------------------------------------------------------------------------
   // Clocks
   // ---------------------------------------------------------------------------
@@ -69,6 +74,13 @@ module reset_x_top_tb;
   logic [7:0]    acq_overrange;
   logic [31:0]   hrdata;
   logic          hreadyout;
+  logic          hsel       = 1'b0;
+  logic [15:0]   haddr      = 16'h0000;
+  logic [1:0]    htrans     = 2'b00;
+  logic          hwrite     = 1'b0;
+  logic [31:0]   hwdata     = 32'h0;
+  logic          bus_active = 1'b0;
+  logic          hready;
   logic          hresp;
   logic          irq;
   logic [18:0]   scan_out;
@@ -122,13 +134,13 @@ module reset_x_top_tb;
     .acq_record_active (1'b0),
     .hclk              (hclk),
     .hresetn           (hresetn),
-    .hsel              (1'b0),
-    .haddr             (16'h0000),
-    .htrans            (2'b00),
-    .hwrite            (1'b0),
+    .hsel              (hsel),
+    .haddr             (haddr),
+    .htrans            (htrans),
+    .hwrite            (hwrite),
     .hsize             (3'd2),
-    .hwdata            (32'h0),
-    .hready            (1'b1),
+    .hwdata            (hwdata),
+    .hready            (hready),
     .hrdata            (hrdata),
     .hreadyout         (hreadyout),
     .hresp             (hresp),
@@ -179,10 +191,83 @@ module reset_x_top_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Sequence
+  // Unknown outputs
   // ---------------------------------------------------------------------------
   `include "reset_x_check.svh"
 
+  // ---------------------------------------------------------------------------
+  // Host write
+  // ---------------------------------------------------------------------------
+  // The only slave drives HREADY once the bench uses the bus. Inputs change
+  // at the hclk fall, and a phase ends at the rise after a fall that sees
+  // hready at 1.
+  localparam int unsigned BUS_WAIT_LIMIT = 64;
+
+  assign hready = bus_active ? hreadyout : 1'b1;
+
+  task automatic bus_wait(string phase);
+    int unsigned edges = 0;
+    while (hready !== 1'b1 && edges < BUS_WAIT_LIMIT) begin
+      @(negedge hclk);
+      edges++;
+    end
+    if (hready !== 1'b1) begin
+      violation($sformatf("host write: %s phase held for %0d hclk cycles", phase, BUS_WAIT_LIMIT));
+    end
+  endtask
+
+  task automatic bus_write(logic [15:0] address, logic [31:0] data);
+    @(negedge hclk);
+    bus_active = 1'b1;
+    hsel       = 1'b1;
+    haddr      = address;
+    htrans     = 2'b10;
+    hwrite     = 1'b1;
+    bus_wait("address");
+    @(negedge hclk);
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hwdata = data;
+    bus_wait("data");
+    if (hresp !== 1'b0) begin
+      violation($sformatf("host write of 0x%08h to 0x%04h: response %b", data, address, hresp));
+    end
+    @(negedge hclk);
+    $display("wrote    0x%08h to 0x%04h at %0d ps", data, address, $time);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Valid flag without a swap
+  // ---------------------------------------------------------------------------
+  logic [7:0]  lanes_valid;
+  int unsigned aligned_samples = 0;
+  longint      aligned_first   = -1;
+  longint      aligned_last    = -1;
+  bit          valid_reported  = 1'b0;
+
+  assign lanes_valid = {dut.u_lane7.out_valid, dut.u_lane6.out_valid, dut.u_lane5.out_valid, dut.u_lane4.out_valid,
+                        dut.u_lane3.out_valid, dut.u_lane2.out_valid, dut.u_lane1.out_valid, dut.u_lane0.out_valid};
+
+  always @(negedge core_clk) begin
+    if (checking && acq_valid_held) begin
+      if (lanes_valid === 8'hFF) begin
+        aligned_samples++;
+        aligned_last = $time;
+        if (aligned_first < 0) begin
+          aligned_first = $time;
+        end
+      end
+      if (acq_valid === 1'b1 && !valid_reported) begin
+        valid_reported = 1'b1;
+        violation("acq_valid 1 with no swap since the core reset");
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sequence
+  // ---------------------------------------------------------------------------
   initial begin
     if (!$value$plusargs("core_reset_ps=%d", core_reset_ps) ||
         !$value$plusargs("bus_reset_ps=%d", bus_reset_ps) ||
@@ -192,10 +277,12 @@ module reset_x_top_tb;
       $display("RESET X FAIL imc_top: missing plusargs");
       $finish;
     end
+    acq_valid_held = $test$plusargs("acq_valid_held");
+    void'($value$plusargs("level=%s", level));
 
     // Power-up state
     #9300;
-    check_power_up("imc_top");
+    check_power_up(level);
 
     // Every reset from the same instant, each for its minimum length
     core_rst_n = 1'b0;
@@ -209,7 +296,25 @@ module reset_x_top_tb;
     $display("reset    core_rst_n %0d ps, hresetn %0d ps, rx_rst_n %0d ps, release %0d ps",
              core_reset_ps, bus_reset_ps, lane_reset_ps, release_ps);
 
-    check_after_release("imc_top");
+    if (!acq_valid_held) begin
+      check_after_release(level);
+    end
+
+    // CTRL.ALIGN_EN as soon as both domains run
+    fork
+      sample_after_release();
+      begin
+        #(release_ps);
+        bus_write(16'h0004, 32'h0000_0001);
+      end
+    join
+    if (aligned_samples > 0) begin
+      $display("aligned  %0d samples with out_valid at 1 in all eight partitions, from %0d to %0d ps",
+               aligned_samples, aligned_first, aligned_last);
+    end else begin
+      violation("no sample with the lanes aligned, so acq_valid was not seen behind out_valid");
+    end
+    verdict(level);
   end
 
 endmodule

@@ -6,6 +6,8 @@ import os
 import shutil
 import subprocess
 
+import pytest
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 SCRIPT = os.path.join(ROOT, "checks", "reset_x.sh")
@@ -36,4 +38,56 @@ def test_missing_rtl_fails(tmp_path):
     status, lines = run_check("--level", "imc_lane", "--rtl", str(tmp_path / "none"),
                               "--out", str(tmp_path / "out"))
     assert status != 0
+    assert lines[-1] == "RESET X FAIL"
+
+
+# ---------------------------------------------------------------------------
+# Release 1.2: acq_valid held after a core reset
+# ---------------------------------------------------------------------------
+def eco1_rtl(tmp_path, case=None, patch=None):
+    """The patched copy that make eco1-source builds, with a case's patch."""
+    source = tmp_path / "src"
+    subprocess.run(["bash", os.path.join(ROOT, "eco", "apply.sh"), "eco/eco1", str(source)], cwd=ROOT,
+                   check=True, capture_output=True)
+    rtl = source / "rtl"
+    if case:
+        subprocess.run(["patch", "-p1", "--fuzz=0", "--forward", "-i", os.path.join(CASES, case, patch)],
+                       cwd=rtl, check=True, capture_output=True)
+    return str(rtl)
+
+
+def test_eco1_passes_with_lanes_aligned(tmp_path):
+    status, lines = run_check("--level", "imc_top_eco1", "--rtl", eco1_rtl(tmp_path),
+                              "--out", str(tmp_path / "out"))
+    assert status == 0, "\n".join(lines)
+    assert lines[-1] == "RESET X PASS"
+    assert any(line.startswith("wrote    0x00000001 to 0x0004") for line in lines)
+    assert any(line.startswith("aligned  ") for line in lines)
+
+
+@pytest.mark.parametrize("case, patch, line", [
+    ("reset_x_eco1_set_active", "swap_ctrl.patch", "unknown  acq_valid"),
+    ("reset_x_eco1_no_start", "deskew.patch", "violated no sample with the lanes aligned"),
+])
+def test_eco1_broken_rtl_fails(tmp_path, case, patch, line):
+    status, lines = run_check("--level", "imc_top_eco1", "--rtl", eco1_rtl(tmp_path, case, patch),
+                              "--out", str(tmp_path / "out"))
+    assert status != 0
+    assert lines[-1] == "RESET X FAIL"
+    assert any(text.startswith(line) for text in lines), "\n".join(lines)
+
+
+def test_eco1_released_rtl_fails(tmp_path):
+    status, lines = run_check("--level", "imc_top_eco1", "--rtl", os.path.join(ROOT, "rtl"),
+                              "--out", str(tmp_path / "out"))
+    assert status != 0
+    assert lines[-1] == "RESET X FAIL"
+    assert any(line.startswith("violated acq_valid 1 with no swap since the core reset") for line in lines)
+
+
+def test_eco1_missing_rtl_fails(tmp_path):
+    status, lines = run_check("--level", "imc_top_eco1", "--rtl", str(tmp_path / "none"),
+                              "--out", str(tmp_path / "out"))
+    assert status != 0
+    assert "RESET X FAIL imc_top_eco1: no RTL in " + str(tmp_path / "none") in lines
     assert lines[-1] == "RESET X FAIL"
