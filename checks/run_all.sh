@@ -9,14 +9,19 @@ set -u
 cd "$(dirname "$0")/.."
 
 level=${1:-}
-case $level in imc_lane|imc_top) ;; *) echo "run_all.sh: unknown level '$level'"; echo "0 passed, 1 failed"; exit 1 ;; esac
+source checks/levels.sh
+if ! level_settings "$level"; then
+    echo "run_all.sh: unknown level '$level'"
+    echo "0 passed, 1 failed"
+    exit 1
+fi
+design=$level_design
 
 out=build/checks/$level
 mkdir -p "$out"
 results=build/flow/imc_lane/results/asap7/imc_lane/base
-variant=base
-grep -q '^# ECO$' "flow/$level/config.mk" && variant=eco
-final=build/flow/$level/results/asap7/$level/$variant/6_final.odb
+final=build/flow/$design/results/asap7/$design/$level_variant/6_final.odb
+echo "level $level: $final, RTL $level_rtl"
 passed=0
 failed=0
 
@@ -36,17 +41,20 @@ check() {
 # ---------------------------------------------------------------------------
 # Floorplan, utilization and Vt mix
 # ---------------------------------------------------------------------------
-check floorplan openroad -python -exit checks/floorplan.py --level "$level" --odb "$final"
+check floorplan openroad -python -exit checks/floorplan.py --level "$design" --odb "$final"
 
 # ---------------------------------------------------------------------------
 # Scan shift through every chain
 # ---------------------------------------------------------------------------
-if [ "$level" = imc_lane ]; then
+# At the top every spare flop must stay on its chain, the one that an ECO
+# uses too.
+if [ "$design" = imc_lane ]; then
     check scan_shift python3 checks/scan_shift.py imc_lane "$final" \
         --config flow/imc_lane/config.mk --work "$out/scan_shift"
 else
     check scan_shift python3 checks/scan_shift.py imc_top "$final" "$results/6_final.odb" \
-        --config flow/imc_top/config.mk --work "$out/scan_shift" --timeout 7200
+        --config flow/imc_top/config.mk --work "$out/scan_shift" --timeout 7200 \
+        --spare-flops 'spare_*_flop_*'
 fi
 
 # ---------------------------------------------------------------------------

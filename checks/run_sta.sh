@@ -5,9 +5,10 @@
 # ---------------------------------------------------------------------------
 # run_sta.sh CHECK LEVEL CORNER [MODE], for example
 #   bash checks/run_sta.sh gray_pointer imc_top slow func
-# Reports go to CHECK_OUT (build/checks by default). The flow's netlists,
-# SPEF, constraints and Liberty can be replaced by the CHECK_* variables
-# read below.
+# Reports go to CHECK_OUT (build/checks by default). The level's finished
+# database is the variant that checks/levels.sh gives it. The flow's
+# netlists, SPEF, constraints and Liberty can be replaced by the CHECK_*
+# variables read below.
 set -uo pipefail
 
 check=${1:-}
@@ -22,12 +23,15 @@ fail() {
     exit 1
 }
 
+project=$(cd "$(dirname "$0")/.." && pwd)
+source "$project/checks/levels.sh"
+
 case $check in clock_tree|gray_pointer|flat_timing|flat_reference) ;; *) fail "unknown check '$check'" ;; esac
-case $level in imc_lane|imc_top) ;; *) fail "unknown level '$level'" ;; esac
+level_settings "$level" || fail "unknown level '$level'"
 case $corner in slow|fast) ;; *) fail "unknown corner '$corner'" ;; esac
 case $mode in func|shift) ;; *) fail "unknown mode '$mode'" ;; esac
+design=$level_design
 
-project=$(cd "$(dirname "$0")/.." && pwd)
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 results=$project/build/flow
 
@@ -52,7 +56,7 @@ if [ -z "${CHECK_LIBERTY:-}" ]; then
         CHECK_LIBERTY=$(orfs_print imc_lane BC_NLDM_LIB_FILES)
     fi
     [ -n "$CHECK_LIBERTY" ] || fail "no Liberty for corner $corner from the platform"
-    if [ "$level" = imc_top ]; then
+    if [ "$design" = imc_top ]; then
         sram_libs=$(orfs_print imc_top SRAM_LIBS)
         [ -n "$sram_libs" ] || fail "no SRAM Liberty from flow/imc_top/config.mk"
         CHECK_LIBERTY="$CHECK_LIBERTY $sram_libs"
@@ -63,8 +67,8 @@ fi
 # Design files
 # ---------------------------------------------------------------------------
 lane_base=$results/imc_lane/results/asap7/imc_lane/base
-top_variant=base
-grep -q '^# ECO$' "$project/flow/imc_top/config.mk" && top_variant=eco
+top_variant=eco
+[ "$design" = imc_top ] && top_variant=$level_variant
 top_base=$results/imc_top/results/asap7/imc_top/$top_variant
 export CHECK_LANE_NETLIST=${CHECK_LANE_NETLIST:-$lane_base/6_final.v}
 export CHECK_LANE_SPEF=${CHECK_LANE_SPEF:-$lane_base/6_final.spef}
@@ -74,7 +78,7 @@ export CHECK_TOP_SPEF=${CHECK_TOP_SPEF:-$top_base/6_final.spef}
 export CHECK_TOP_SDC=${CHECK_TOP_SDC:-$project/constraints/imc_top.sdc}
 export CHECK_LIMITS=${CHECK_LIMITS:-}
 export CHECK_LIBERTY
-export CHECK_LEVEL=$level
+export CHECK_LEVEL=$design
 export CHECK_CORNER=$corner
 export SIGNOFF_MODE=$mode
 
@@ -91,7 +95,7 @@ rm -f "$CHECK_REPORT"
 # Flat parasitics of the top
 # ---------------------------------------------------------------------------
 # Written once for each pair of SPEF files, named by their hash
-if [ "$level" = imc_top ] && [ -z "${CHECK_FLAT_SPEF:-}" ]; then
+if [ "$design" = imc_top ] && [ -z "${CHECK_FLAT_SPEF:-}" ]; then
     key=$(cat "$CHECK_TOP_SPEF" "$CHECK_LANE_SPEF" | sha256sum | cut -c1-16) \
         || fail "cannot read the SPEF files"
     CHECK_FLAT_SPEF=$out/flat_$key.spef
