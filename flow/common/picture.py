@@ -178,7 +178,9 @@ def save_picture(view, nodes, frame, arguments, entries):
 SPARE = re.compile(r"^spare_([a-z0-9]+)_")
 # Pins of a spare that are wired whether or not an ECO uses it
 SPARE_FIXED_PINS = {"SI", "SE", "CLK", "QN", "L"}
-NET_COLORS = [0xd62728, 0x1f5fbf, 0x2ca02c, 0x8c2bb5, 0xe07000, 0x00a0c0, 0xc02090, 0x808000]
+# Red is kept for the spares in use
+NET_COLORS = [0x1f5fbf, 0x2ca02c, 0x8c2bb5, 0xe07000, 0x00a0c0, 0xc02090, 0x808000, 0x006060,
+              0x000080, 0x8b4513, 0xff69b4, 0x556b2f]
 
 
 def read_def_area(path, wanted):
@@ -341,10 +343,6 @@ def close_up(arguments, view, layout, top, results, die_um):
     for instance in spares:
         box = cell_box(instance)
         top.shapes(overlay(5 if instance in used else 6)).insert(box)
-    for instance in sorted(used):
-        box = cell_box(instance)
-        top.shapes(overlay(9)).insert(lettering(layout, instance.upper(), 0.6 * text_um, box.left,
-                                                box.top + 0.4 * text_um, centre=False))
     for name in nets:
         for instance in ends[name]:
             if instance not in spares:
@@ -381,7 +379,14 @@ def close_up(arguments, view, layout, top, results, die_um):
         top.shapes(overlay(60 + index)).insert(db.DBox(x, y - text_um, x + 1.6 * text_um, y))
         top.shapes(overlay(9)).insert(lettering(layout, title.upper(), 0.8 * text_um, x + 2.4 * text_um,
                                                 y - 0.9 * text_um, centre=False))
-    legend_box = db.DBox(window.left, legend_top - rows * row_um, window.right, window.bottom)
+    # The cells in use are named below the legend, since their row is too
+    # short at this scale to carry their names
+    prefixes = tuple(f"spare_{group}_" for group in groups)
+    names = [instance[len(next(p for p in prefixes if instance.startswith(p))):] for instance in sorted(used)]
+    in_use = f"in use: {', '.join(names) if names else 'none'}"
+    top.shapes(overlay(9)).insert(lettering(layout, in_use.upper(), 0.8 * text_um, window.left,
+                                            legend_top - (rows + 0.5) * row_um, centre=False))
+    legend_box = db.DBox(window.left, legend_top - (rows + 1) * row_um, window.right, window.bottom)
     heading = f"{arguments.level.upper()} {arguments.variant.upper()}, ECO AREA {window.width():.1f} X {window.height():.1f} UM"
     top.shapes(overlay(9)).insert(lettering(layout, heading, 1.3 * text_um, window.left,
                                             window.top + 0.8 * text_um, centre=False))
