@@ -3,15 +3,16 @@
 # handoff_sdc.sh
 # Reads a level's hand-off SDC back at SS and FF
 # ---------------------------------------------------------------------------
-# handoff_sdc.sh LEVEL times each stand-alone SDC in build/handoff/LEVEL
-# with the hand-off netlist and SPEF, the Liberty of sign-off's session and
-# at the top the partition's hand-off view, and compares worst setup and
-# hold with the sign-off report of the level, and the worst paths of each
-# path group with those that sign-off listed. CHECK_HANDOFF,
-# CHECK_LANE_HANDOFF, CHECK_SIGNOFF_REPORT, CHECK_SIGNOFF_TIMING and
-# CHECK_LIBERTY_slow/_fast replace the inputs.
+# handoff_sdc.sh LEVEL times each stand-alone SDC in build/handoff/DESIGN
+# (checks/levels.sh) with the hand-off netlist and SPEF, the Liberty of
+# sign-off's session and at the top the partition's hand-off view, and
+# compares worst setup and hold with the sign-off report of the level, and
+# the worst paths of each path group with those that sign-off listed.
+# CHECK_HANDOFF, CHECK_LANE_HANDOFF, CHECK_SIGNOFF_REPORT,
+# CHECK_SIGNOFF_TIMING and CHECK_LIBERTY_slow/_fast replace the inputs.
 set -uo pipefail
 cd "$(dirname "$0")/.."
+source checks/levels.sh
 
 fail() {
     echo "handoff_sdc.sh: $*" >&2
@@ -20,14 +21,16 @@ fail() {
 }
 
 level=${1:-}
-case $level in imc_lane|imc_top) ;; *) fail "unknown level '$level'" ;; esac
-handoff=${CHECK_HANDOFF:-build/handoff/$level}
+level_settings "$level" || fail "unknown level '$level'"
+design=$level_design
+handoff=${CHECK_HANDOFF:-build/handoff/$design}
 lane_handoff=${CHECK_LANE_HANDOFF:-build/handoff/imc_lane}
 export CHECK_SIGNOFF_REPORT=${CHECK_SIGNOFF_REPORT:-build/signoff/$level/report.json}
 export CHECK_SIGNOFF_TIMING=${CHECK_SIGNOFF_TIMING:-build/signoff/$level/timing}
-export CHECK_NETLIST=$handoff/$level.v
-export CHECK_SPEF=$handoff/$level.spef
-export CHECK_LEVEL=$level
+export CHECK_NETLIST=$handoff/$design.v
+export CHECK_SPEF=$handoff/$design.spef
+export CHECK_LEVEL=$design
+export CHECK_LEVEL_NAME=$level
 out=${CHECK_OUT:-build/checks/$level/handoff_sdc}
 mkdir -p "$out" || fail "cannot create $out"
 
@@ -59,7 +62,7 @@ for mode in func shift; do
         fi
         stem=$out/${level}_${mode}_$corner
         CHECK_MODE=$mode CHECK_CORNER=$corner CHECK_LIBERTY=$libraries \
-            CHECK_SDC=$handoff/${level}_$mode.sdc CHECK_REPORT=$stem.rpt \
+            CHECK_SDC=$handoff/${design}_$mode.sdc CHECK_REPORT=$stem.rpt \
             timeout "${CHECK_TIMEOUT:-1800}" sta -no_init -no_splash -exit -threads 4 \
             checks/handoff_sdc.tcl >"$stem.log" 2>&1
         status=$?
@@ -74,7 +77,7 @@ for mode in func shift; do
     done
 done
 
-printf '%-9s %-6s %-6s %-6s %10s %10s %11s %10s  %s\n' \
+printf '%-12s %-6s %-6s %-6s %10s %10s %11s %10s  %s\n' \
     level mode corner check generated sign-off difference tolerance result
 printf '%s' "$rows" | sed '/^$/d'
 echo

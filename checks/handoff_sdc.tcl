@@ -56,6 +56,8 @@ proc report_text {side} {
 
 set failed [catch {
     set level  [require_env CHECK_LEVEL]
+    # Rows carry the checked level's name, imc_top_eco1 for the top's ECO
+    set name   [expr {[info exists ::env(CHECK_LEVEL_NAME)] ? $::env(CHECK_LEVEL_NAME) : $level}]
     set mode   [require_env CHECK_MODE]
     set corner [require_env CHECK_CORNER]
     set sdc    [require_file [require_env CHECK_SDC]]
@@ -170,11 +172,11 @@ set failed [catch {
             set result FAIL
             incr misses
         }
-        lappend rows [list $level $mode [dict get $signoff_corners $corner] $check \
+        lappend rows [list $name $mode [dict get $signoff_corners $corner] $check \
                           [format %.1f $worst] [format %.1f $reference] [format %+.1f $difference] \
                           $tolerance_ps $result]
     }
-    set format "%-9s %-6s %-6s %-6s %10s %10s %11s %10s  %s"
+    set format "%-12s %-6s %-6s %-6s %10s %10s %11s %10s  %s"
     foreach row [list {level mode corner check generated sign-off difference tolerance result} {*}$rows] {
         puts [format $format {*}$row]
         puts $report [format $format {*}$row]

@@ -3,25 +3,25 @@
 # standalone.sh
 # Writes a level's stand-alone SDC for each mode
 # ---------------------------------------------------------------------------
-# standalone.sh LEVEL [OUT] writes OUT/LEVEL_func.sdc and LEVEL_shift.sdc,
-# by default into build/handoff/LEVEL, from the committed constraints and
-# the finished database of the level (eco variant where there is one).
-# The Liberty is that of sign-off's sessions, so sign-off must have timed
-# the level. STANDALONE_NETLIST, _SPEF, _LIBERTY_slow/_typical/_fast, _SDC
-# and _WORK replace the build's files, for the tests.
+# standalone.sh LEVEL [OUT] writes OUT/DESIGN_func.sdc and
+# DESIGN_shift.sdc, by default into build/handoff/DESIGN, from the
+# committed constraints and the finished database of the level
+# (checks/levels.sh gives its design and variant). The Liberty is that of
+# sign-off's sessions, so sign-off must have timed the level.
+# STANDALONE_NETLIST, _SPEF, _LIBERTY_slow/_typical/_fast, _SDC and _WORK
+# replace the build's files, for the tests.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 project=$(pwd)
-
-level=${1:-}
-case $level in imc_lane|imc_top) ;; *) echo "standalone.sh: unknown level '$level'" >&2; exit 1 ;; esac
+source checks/levels.sh
+signoff_level=${1:-}
+level_settings "$signoff_level" || { echo "standalone.sh: unknown level '$signoff_level'" >&2; exit 1; }
+level=$level_design
 out=${2:-build/handoff/$level}
-work=${STANDALONE_WORK:-build/standalone/$level}
+work=${STANDALONE_WORK:-build/standalone/$signoff_level}
 mkdir -p "$out" "$work"
 
-variant=base
-grep -q '^# ECO$' "flow/$level/config.mk" && variant=eco
-results=build/flow/$level/results/asap7/$level/$variant
+results=build/flow/$level/results/asap7/$level/$level_variant
 
 # ---------------------------------------------------------------------------
 # Inputs
@@ -49,7 +49,7 @@ liberty() {
     if [ -n "${!name:-}" ]; then
         echo "${!name}"
     else
-        signoff_liberty "$level" "$1" "$2"
+        signoff_liberty "$signoff_level" "$1" "$2"
     fi
 }
 
