@@ -264,11 +264,16 @@ def config_list(path, key):
 
 def close_up(arguments, view, layout, top, results, die_um):
     dbu = layout.dbu
+    # The changed nets as given, or as the ECO stage listed them
     nets = [unescape(name) for name in (arguments.nets or "").replace(",", " ").split()]
+    listed = f"{results}/{arguments.variant}_nets.txt"
+    if not nets and os.path.exists(listed):
+        with open(listed) as handle:
+            nets = handle.read().split()
     if not nets:
         nets = config_list(arguments.config, "ECO1_NETS")
     if not nets:
-        sys.exit(f"picture.py: no --nets and no ECO1_NETS in {arguments.config}")
+        sys.exit(f"picture.py: no --nets, no {listed} and no ECO1_NETS in {arguments.config}")
     def_path = f"{results}/6_final.def"
     if not os.path.exists(def_path):
         sys.exit(f"picture.py: {def_path} is missing")
@@ -428,7 +433,7 @@ def main():
     parser.add_argument("--build", default="build/flow")
     parser.add_argument("--variant", default="base", help="results folder of the database (base, eco, eco1)")
     parser.add_argument("--area", action="store_true", help="close-up of the spare group and the changed nets")
-    parser.add_argument("--nets", help="changed nets, by default ECO1_NETS of the config")
+    parser.add_argument("--nets", help="changed nets, by default those that the ECO stage listed")
     parser.add_argument("--group", help="spare group, by default the one that the nets reach")
     parser.add_argument("--config", default="flow/imc_top/config.mk")
     arguments = parser.parse_args()
