@@ -22,7 +22,7 @@ fail() {
     exit 1
 }
 
-case $check in clock_tree|gray_pointer|flat_timing|flat_reference) ;; *) fail "unknown check '$check'" ;; esac
+case $check in clock_tree|gray_pointer|flat_timing|flat_reference|eco_record) ;; *) fail "unknown check '$check'" ;; esac
 case $level in imc_lane|imc_top) ;; *) fail "unknown level '$level'" ;; esac
 case $corner in slow|fast) ;; *) fail "unknown corner '$corner'" ;; esac
 case $mode in func|shift) ;; *) fail "unknown mode '$mode'" ;; esac

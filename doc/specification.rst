@@ -956,10 +956,43 @@ The partition's spares are therefore added after detailed placement with
 every other cell held in place, which leaves its tree and repairs as they
 are without spares. The top's groups take 5.50 um2, under 0.01% of its core.
 
-A top spare flop is clocked from the root of its clock's tree, one for each
-clock that clocks the unit's flops, and lies on that clock's scan chain like
-any other flop (section 11). With D tied low it holds 0 in ``func``. A block
-thus carries 10 spares in each partition and 49 at the top, 129 in all.
+A top spare flop is added for each clock that clocks the unit's flops,
+before the clock tree is built. The tree builder therefore clocks it from a
+leaf of the balanced tree like any other register of the top, not from the
+root, so its arrival lies within the tree's skew of its neighbours. It lies on
+that clock's scan chain like any other flop (section 11), and with D tied low
+it holds 0 in ``func``. A block thus carries 10 spares in each partition and
+49 at the top, 129 in all.
+
+Release 1.2 (section 5.5) uses five spares of the deskew group, which is the
+group nearest the ``acq_valid`` register. Their tie connections are removed,
+and each spare keeps its place, size and supply. The spare flop keeps its
+clock leaf and its place on the chain, with its D input and QN output now also
+in the function. The uses are listed below.
+
+===============================  =====================================================================
+Spare                            Release 1.2 use
+===============================  =====================================================================
+``spare_deskew_flop_core_clk``   ``coef_set_active``, D is the next state, QN its complement
+``spare_deskew_invx1_0``         complement of the synchronized core reset
+``spare_deskew_aoi21x1_0``       next state, (``coef_set_active`` or ``settling[3]``) and the core reset
+``spare_deskew_invx1_1``         complement of release 1.1's ``acq_valid`` D term
+``spare_deskew_nor2x1_0``        ``acq_valid`` D, release 1.1's term and ``coef_set_active``
+===============================  =====================================================================
+
+The spares that remain after release 1.2 are listed below, with the tie
+cells that still hold them.
+
+==========  =============  ================================================================  =====
+Level       Group          Remaining spares                                                  Cells
+==========  =============  ================================================================  =====
+imc_lane    ``eb``         all, in each partition                                            5
+imc_lane    ``coef_swap``  all, in each partition                                            5
+imc_top     ``deskew``     two NAND2x1, one NOR2x1, OAI21x1, AO22x1, BUFx2 and the tie cell  7
+imc_top     ``regs``       all, with the ``core_clk`` flop                                   12
+imc_top     ``handshake``  all, with the ``core_clk`` and ``hclk`` flops                     13
+imc_top     ``estimator``  all, with the ``core_clk`` flop                                   12
+==========  =============  ================================================================  =====
 
 
 10 Clock trees and power grid

@@ -153,6 +153,24 @@ export ECO_NEIGHBOUR_UM = 1.0
 export ECO_ROUTE_TRIES  = 2
 
 # ---------------------------------------------------------------------------
+# ECO1
+# ---------------------------------------------------------------------------
+# Release 1.2 in metal only on release 1.1's routed database: the set-in-use
+# bit on a spare flop and four spare gates. The groups are timed on
+# placement estimates, nearest first, and the first whose new paths keep
+# both margins is used.
+export ECO1_VALID_FLOP    = u_acq.acq_valid$$_SDFF_PN0_
+export ECO1_SETTLING_FLOP = u_swap.settling\[3\]$$_SDFF_PN0_
+export ECO1_RECORD_FLOP   = u_acq.record_captured$$_DFF_P_
+export ECO1_RESET_NET     = core_rst_n_core
+export ECO1_GROUPS        = deskew estimator regs handshake
+export ECO1_SETUP_MARGIN_PS = 100
+export ECO1_HOLD_MARGIN_PS = 15
+# The changed nets stay below M5, so that every layer from M5 up is
+# release 1.1's
+export ECO1_ROUTING_LAYERS = M2-M4
+
+# ---------------------------------------------------------------------------
 # Views
 # ---------------------------------------------------------------------------
 # Timing models are written at slow, fast and typical, one per session
