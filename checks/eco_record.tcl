@@ -27,17 +27,20 @@ set failed [catch {
         error "no register of the top is clocked by core_clk"
     }
 
-    # Worst path of each kind, and the named endpoints
-    # A spare's input tied low has no path before the ECO
+    # The worst of the path ends found; a spare's input tied low has no
+    # path before the ECO
     proc path_line {label ends} {
-        if {![llength $ends]} {
+        set worst ""
+        foreach end $ends {
+            if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
+                set worst $end
+            }
+        }
+        if {$worst eq ""} {
             return [format "path\t%s\tnone\tnone\tnone" $label]
         }
-        set end [lindex $ends 0]
-        set path [$end path]
-        set start [get_full_name [lindex [$path pins] 0]]
-        return [format "path\t%s\t%.2f\t%s\t%s" $label [get_property $end slack] \
-            $start [get_full_name [[$end vertex] pin]]]
+        return [format "path\t%s\t%.2f\t%s\t%s" $label [get_property $worst slack] \
+            [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
     }
     puts $::report [path_line worst [find_timing_paths -path_delay $side]]
     foreach {label pin} $::env(CHECK_ECO_ENDPOINTS) {

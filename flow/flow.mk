@@ -41,7 +41,9 @@ imc_top_final      :=
 imc_top_eco        := flow/common/eco.tcl flow/imc_top/eco_pre.tcl flow/imc_top/partition_derate.tcl \
                       checks/flat_reference.tcl checks/hierarchy.tcl checks/common.tcl \
                       checks/run_sta.sh checks/spef_stitch.py
-imc_top_eco1       := flow/imc_top/eco1_edit.tcl flow/imc_top/eco1_route.py flow/imc_top/eco_pre.tcl \
+imc_top_eco1       := flow/imc_top/eco1_edit.tcl flow/imc_top/eco1_route.py flow/imc_top/eco1_check.tcl \
+                      flow/imc_top/eco1_drc.py flow/imc_top/eco1_record.sh checks/eco_record.tcl \
+                      checks/eco_compare.py flow/imc_top/eco_pre.tcl \
                       flow/imc_top/partition_derate.tcl flow/common/synth.tcl \
                       eco/eco1/10-rtl.patch $(sort $(wildcard rtl/*.sv))
 imc_top_abstract   := flow/common/abstract.tcl

@@ -29,7 +29,7 @@ gds   = "build/flow/imc_top/results/asap7/imc_top/eco1/6_final.gds"
 [frozen]
 start  = "build/flow/imc_top/results/asap7/imc_top/eco/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
 reason = "release 1.2 changes metal only, with the spares of the deskew group"
 
 [[goal]]

@@ -189,8 +189,31 @@ elif [ "$stage" = eco1 ]; then
     orfs run FLOW_VARIANT=eco1 RUN_SCRIPT="$project/flow/imc_top/eco1_edit.tcl" \
         ECO1_SOURCE="$eco_results/6_final.odb" ECO1_SPEF="$eco_results/6_final.spef" \
         RUN_LOG_NAME_STEM=6_0_eco1_edit >>"$log" 2>&1
-    orfs run FLOW_VARIANT=eco1 RUN_SCRIPT="$project/flow/imc_top/eco1_route.py" \
-        RUN_LOG_NAME_STEM=6_0_eco1_route >>"$log" 2>&1
+    # Rounds of routing, each checked against release 1.1 in the same window
+    reports=$build/reports/asap7/$level/eco1
+    mkdir -p "$reports"
+    rounds=$(orfs print-ECO1_ROUTE_ROUNDS | sed -n 's/^ECO1_ROUTE_ROUNDS: //p')
+    routed=0
+    for round in $(seq 1 "${rounds:?}"); do
+        orfs run FLOW_VARIANT=eco1 RUN_SCRIPT="$project/flow/imc_top/eco1_route.py" \
+            RUN_LOG_NAME_STEM=6_0_eco1_route_$round >>"$log" 2>&1
+        rm -f "$eco1_results/eco1_window.txt"
+        for database in after before; do
+            source=$eco1_results/6_1_fill.odb
+            [ "$database" = before ] && source=$eco_results/6_final.odb
+            orfs run FLOW_VARIANT=eco1 RUN_SCRIPT="$project/flow/imc_top/eco1_check.tcl" \
+                ECO1_CHECK_DB="$source" ECO1_CHECK_WINDOW="$eco1_results/eco1_window.txt" \
+                ECO1_CHECK_OUT="$reports/eco1_drc_${database}_$round.rpt" \
+                RUN_LOG_NAME_STEM=6_0_eco1_check_${database}_$round >>"$log" 2>&1
+        done
+        status=0
+        python3 "$project/flow/imc_top/eco1_drc.py" "$reports/eco1_drc_before_$round.rpt" \
+            "$reports/eco1_drc_after_$round.rpt" "$eco1_results/eco1_nets.txt" \
+            "$eco1_results/eco1_neighbours.txt" >>"$log" 2>&1 || status=$?
+        [ "$status" -eq 1 ] && { echo "stage.sh: eco1 rule check failed, see $log" >&2; exit 1; }
+        [ "$status" -eq 0 ] && { routed=1; break; }
+    done
+    [ "$routed" = 1 ] || { echo "stage.sh: eco1 routing left new rule markers, see $log" >&2; exit 1; }
     cp "$eco_results/6_final.sdc" "$eco1_results/6_1_fill.sdc"
     orfs FLOW_VARIANT=eco1 do-6_report do-gds >>"$log" 2>&1
 

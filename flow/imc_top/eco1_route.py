@@ -20,6 +20,15 @@ threads = int(os.environ["NUM_CORES"])
 with open(os.path.join(results, "eco1_nets.txt")) as handle:
     changed = set(handle.read().split())
 
+# Neighbours that an earlier round left too close to a changed net are
+# routed again with them
+neighbours = set()
+neighbour_file = os.path.join(results, "eco1_neighbours.txt")
+if os.path.exists(neighbour_file):
+    with open(neighbour_file) as handle:
+        neighbours = set(handle.read().split())
+rerouted = changed | neighbours
+
 
 def fail(text):
     print(f"eco1_route.py: {text}")
@@ -43,7 +52,9 @@ block = scratch.getBlock()
 held = 0
 shapes = 0
 for net in block.getNets():
-    if net.getName() in changed or net.isSpecial():
+    if net.getName() in rerouted or net.isSpecial():
+        if net.getName() in neighbours and net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
         continue
     wire = net.getWire()
     if wire is None:
@@ -70,7 +81,7 @@ for net in block.getNets():
     held += 1
 print(f"eco1_route.py: {held} nets held as special wiring, {shapes} shapes")
 
-missing = sorted(name for name in changed if block.findNet(name) is None)
+missing = sorted(name for name in rerouted if block.findNet(name) is None)
 if missing:
     fail(f"changed nets missing from the DEF: {', '.join(missing)}")
 
@@ -84,7 +95,7 @@ scratch.evalTclString("global_route -verbose")
 scratch.evalTclString(
     f"detailed_route -output_drc {reports}/eco1_route_drc.rpt -droute_end_iter 64 -verbose 1")
 
-unrouted = sorted(name for name in changed if block.findNet(name).getWire() is None)
+unrouted = sorted(name for name in rerouted if block.findNet(name).getWire() is None)
 if unrouted:
     fail(f"changed nets left unrouted: {', '.join(unrouted)}")
 with open(f"{reports}/eco1_route_drc.rpt") as handle:
@@ -184,14 +195,17 @@ def copy_wire(source, net):
     encoder.end()
 
 
-for name in sorted(changed):
+for name in sorted(rerouted):
     net = target.findNet(name)
     if net is None:
         fail(f"{name} is not in the edited database")
     if net.getWire() is not None:
-        fail(f"{name} still has a wire in the edited database")
+        if name not in neighbours:
+            fail(f"{name} still has a wire in the edited database")
+        odb.dbWire_destroy(net.getWire())
     copy_wire(block.findNet(name).getWire(), net)
-    print(f"eco1_route.py: {name} routed, {block.findNet(name).getWire().getLength() / 1000:.2f} um")
+    kind = "neighbour" if name in neighbours else "changed net"
+    print(f"eco1_route.py: {kind} {name} routed, {block.findNet(name).getWire().getLength() / 1000:.2f} um")
 
 odb.write_db(target_db, os.path.join(results, "6_1_fill.odb"))
 print("eco1_route.py: 6_1_fill.odb written")
