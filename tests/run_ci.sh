@@ -36,6 +36,7 @@ signoff_step() {
 
 step model        bash -c 'make -s eco1-source && python3 -m pytest -q tests/test_model.py tests/test_model_eco1.py'
 step deskew       bash tests/run_deskew.sh
+step deskew_eco1  env DESKEW_ECO=eco1 bash tests/run_deskew.sh
 step deskew_cases bash tests/run_deskew_cases.sh
 step bench_top    signoff_step signoff/imc_top.toml  build/ci/signoff_top  --only lock,design,bench,coverage,mutants
 step bench_lane   signoff_step signoff/imc_lane.toml build/ci/signoff_lane --only lock,design,bench,coverage,mutants
