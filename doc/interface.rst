@@ -285,10 +285,11 @@ following order, with no record running:
 The coefficient banks have no reset. From power-up until the first swap,
 ``acq_data`` and ``acq_overrange`` carry words filtered with an unknown set,
 and after a core reset with the set that was active before it. From release
-1.2 on, ``acq_valid`` is 0 for these words: it stays 0 from every core reset
-until the first swap that the banks apply, and rises with the first word of
-the new set, at the edge where ``SWAP_BUSY`` falls (section 5.5 of the
-specification). A swap cancelled by a record does not count, and a host reset
+1.2 on, ``acq_valid`` is 0 for these words once a core reset has cleared
+it (it is unknown from power-up until the first core reset): it stays 0 from
+every core reset until the first swap that the banks apply, and rises with
+the first word of the new set, at the edge where ``SWAP_BUSY`` falls (section
+5.5 of the specification). A swap cancelled by a record does not count, and a host reset
 alone leaves the flag as it is. In release 1.1 ``acq_valid`` follows the
 alignment alone, and these words carry it although they must not be used.
 ``SWAP_BUSY`` is 0 after a core reset although no set has been swapped, so
