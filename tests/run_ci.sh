@@ -45,7 +45,7 @@ step place_cases  python3 -m pytest -q tests/test_placement.py
 step reset_x      bash checks/reset_x.sh
 step checks       python3 -m pytest -q tests/test_floorplan.py tests/test_reset_x.py tests/test_scan_shift.py \
                   tests/test_sta_checks.py tests/test_spef_stitch.py tests/test_handoff_sdc.py \
-                  tests/test_manifest.py
+                  tests/test_manifest.py tests/test_targets.py
 
 echo
 [ -n "$failures" ] && echo "failed steps:$failures"
