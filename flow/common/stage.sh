@@ -195,7 +195,7 @@ elif [ "$stage" = eco1 ]; then
     rounds=$(orfs print-ECO1_ROUTE_ROUNDS | sed -n 's/^ECO1_ROUTE_ROUNDS: //p')
     routed=0
     for round in $(seq 1 "${rounds:?}"); do
-        orfs run FLOW_VARIANT=eco1 RUN_SCRIPT="$project/flow/imc_top/eco1_route.py" \
+        orfs run FLOW_VARIANT=eco1 RUN_SCRIPT="$project/flow/imc_top/eco1_route.py" ECO1_ROUND="$round" \
             RUN_LOG_NAME_STEM=6_0_eco1_route_$round >>"$log" 2>&1
         rm -f "$eco1_results/eco1_window.txt"
         for database in after before; do

@@ -169,8 +169,9 @@ export ECO1_HOLD_MARGIN_PS = 15
 # The changed nets stay below M5, so that every layer from M5 up is
 # release 1.1's
 export ECO1_ROUTING_LAYERS = M2-M4
-# Routing rounds; each one adds the neighbours of new rule markers
-export ECO1_ROUTE_ROUNDS = 3
+# Routing rounds; each one adds the neighbours of new rule markers that
+# can move, and routes with a seed of its own
+export ECO1_ROUTE_ROUNDS = 5
 
 # ---------------------------------------------------------------------------
 # Views

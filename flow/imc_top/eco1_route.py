@@ -27,7 +27,7 @@ neighbour_file = os.path.join(results, "eco1_neighbours.txt")
 if os.path.exists(neighbour_file):
     with open(neighbour_file) as handle:
         neighbours = set(handle.read().split())
-rerouted = changed | neighbours
+round_number = int(os.environ.get("ECO1_ROUND", "1"))
 
 
 def fail(text):
@@ -45,6 +45,54 @@ for lef in os.environ["SC_LEF"].split() + os.environ.get("ADDITIONAL_LEFS", "").
 scratch = Design(tech)
 scratch.readDef(os.path.join(results, "6_0_eco1_edit.def"))
 block = scratch.getBlock()
+
+# ---------------------------------------------------------------------------
+# Neighbours that can move
+# ---------------------------------------------------------------------------
+# Only a neighbour with every pin and wire on the ECO's layers is routed
+# again, so that the layers above stay release 1.1's. A marker against any
+# other neighbour is left to the next round's seed.
+top_layer = os.environ["ECO1_ROUTING_LAYERS"].split("-")[1]
+top_level = block.getDataBase().getTech().findLayer(top_layer).getRoutingLevel()
+
+
+def low_enough(layer):
+    return layer is None or layer.getRoutingLevel() <= top_level
+
+
+def movable(net):
+    for term in net.getITerms():
+        shapes = [box for pin in term.getMTerm().getMPins() for box in pin.getGeometry()]
+        if not any(low_enough(box.getTechLayer()) and box.getTechLayer() is not None for box in shapes):
+            return False
+    for term in net.getBTerms():
+        shapes = [box for pin in term.getBPins() for box in pin.getBoxes()]
+        if not any(low_enough(box.getTechLayer()) for box in shapes):
+            return False
+    wire = net.getWire()
+    if wire is not None:
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        item = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(item):
+                shape = item.shape
+                if shape.isVia():
+                    layer = (shape.getTechVia() or shape.getVia()).getTopLayer()
+                else:
+                    layer = shape.getTechLayer()
+                if not low_enough(layer):
+                    return False
+    return True
+
+
+for name in sorted(neighbours):
+    net = block.findNet(name)
+    if net is None or not movable(net):
+        print(f"eco1_route.py: neighbour {name} has pins or wires above the ECO's layers and stays held")
+        neighbours.discard(name)
+rerouted = changed | neighbours
 
 # ---------------------------------------------------------------------------
 # Held nets
@@ -93,7 +141,7 @@ scratch.evalTclString(f"set_thread_count {threads}")
 scratch.evalTclString(f"set_routing_layers -signal {layers}")
 scratch.evalTclString("global_route -verbose")
 scratch.evalTclString(
-    f"detailed_route -output_drc {reports}/eco1_route_drc.rpt -droute_end_iter 64 -verbose 1")
+    f"detailed_route -output_drc {reports}/eco1_route_drc.rpt -droute_end_iter 64 -or_seed {round_number} -verbose 1")
 
 unrouted = sorted(name for name in rerouted if block.findNet(name).getWire() is None)
 if unrouted:
