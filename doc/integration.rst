@@ -686,3 +686,39 @@ build gave none.
 * No fix has been made with the spare cells, so no metal-only change has
   been routed, extracted or signed off. Both levels with their spares are
   signed off on the release 1.1 build.
+
+
+10 Release 1.2
+==============
+
+Release 1.2 changes one behaviour of the top and is made in metal alone on
+release 1.1's routed top. Everything else that these notes give holds for
+both releases, and release 1.1's database stays the one that ``make``
+rebuilds, with release 1.2 as a stage on it.
+
+10.1 Behaviour
+--------------
+
+``acq_valid`` is 0 from every core reset until the first coefficient swap
+that the banks apply after it, and rises with the first ``acq_data`` word
+filtered with the new set, at the edge where ``STATUS.SWAP_BUSY`` falls
+(specification, section 5.5). A swap that a record cancels at the banks does
+not count, and a host reset alone leaves the flag as it is. ``acq_data``,
+``acq_overrange`` and the latency are unchanged. The bring-up order of
+section 4 already swaps a set before the first record, so it is unchanged,
+and ``acq_valid`` rises once the lanes are aligned in step 6. The estimator
+samples the registered ``acq_valid``, so after a core reset it waits for
+that first swap: a system that relies on the estimator alone must load and
+swap a set of its own after every core reset.
+
+10.2 Layout
+-----------
+
+The change uses five spare cells of the top's deskew group (section 8): the
+``core_clk`` spare flop holds the new state bit, and two inverters, the
+AOI21 and a NOR2 form its next state and the new term of the ``acq_valid``
+register. No cell was added, removed, moved or resized, and the partition is
+untouched. The changed nets were routed with every other net of the top held
+as it was, so the clock trees and every other wire keep release 1.1's shapes.
+The masks that change and the figures before and after are listed below.
+

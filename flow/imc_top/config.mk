@@ -163,6 +163,11 @@ export ECO1_VALID_FLOP    = u_acq.acq_valid$$_SDFF_PN0_
 export ECO1_SETTLING_FLOP = u_swap.settling\[3\]$$_SDFF_PN0_
 export ECO1_RECORD_FLOP   = u_acq.record_captured$$_DFF_P_
 export ECO1_RESET_NET     = core_rst_n_core
+# The copy of the core reset that feeds the spare inverter. The nearest copy
+# (net7468, 16 sinks) left corner-spacing markers against held wires at two
+# of its sinks in each of five rounds; net7470, the copy with the fewest
+# sinks whose wires lie on M2 to M4, routes clean in the first.
+export ECO1_RESET_COPY    = net7470
 export ECO1_GROUPS        = deskew estimator regs handshake
 export ECO1_SETUP_MARGIN_PS = 100
 export ECO1_HOLD_MARGIN_PS = 15

@@ -142,16 +142,30 @@ proc apply_group {group} {
 
   set flop [dict get $cells flop]
   set bit_n [net_of $flop QN]
-  set reset [nearest_reset [centre [dict get $cells reset_inv]]]
+  if {[info exists ::env(ECO1_RESET_COPY)] && $::env(ECO1_RESET_COPY) ne ""} {
+    if {![dict exists $::resets $::env(ECO1_RESET_COPY)]} {
+      error "eco1_edit.tcl: $::env(ECO1_RESET_COPY) is no copy of $::env(ECO1_RESET_NET)"
+    }
+    lassign [dict get $::resets $::env(ECO1_RESET_COPY)] reset inverted
+  } else {
+    set reset [nearest_reset [centre [dict get $cells reset_inv]]]
+    set inverted 0
+  }
 
-  set reset_b  [new_net eco1_reset_b]
   set set_next [new_net eco1_set_next]
   set valid_b  [new_net eco1_valid_b]
   set valid_next [new_net eco1_valid_next]
 
-  set inv [dict get $cells reset_inv]
-  connect [$inv findITerm A] $reset
-  connect [$inv findITerm Y] $reset_b
+  # An inverted copy feeds the AOI21 itself, and the spare inverter stays
+  # on its tie
+  if {$inverted} {
+    set reset_b $reset
+  } else {
+    set reset_b [new_net eco1_reset_b]
+    set inv [dict get $cells reset_inv]
+    connect [$inv findITerm A] $reset
+    connect [$inv findITerm Y] $reset_b
+  }
 
   set aoi [dict get $cells set_gate]
   connect [$aoi findITerm A1] $bit_n
@@ -170,7 +184,7 @@ proc apply_group {group} {
   connect [$nor findITerm Y] $valid_next
   connect [$::valid_flop findITerm D] $valid_next
 
-  return [list $reset $::settling_qn $::valid_d $bit_n $tie $reset_b $set_next $valid_b $valid_next]
+  return [lsort -unique [list $reset $::settling_qn $::valid_d $bit_n $tie $reset_b $set_next $valid_b $valid_next]]
 }
 
 proc undo_group {} {
