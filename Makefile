@@ -118,13 +118,14 @@ signoff-all: signoff-imc_lane signoff-imc_top signoff-imc_top_eco1 \
 signoff-imc_lane: imc_lane-abstract
 	signoff run signoff/imc_lane.toml --out build/signoff/imc_lane
 
-signoff-imc_top: imc_top-abstract
+# Release 1.1's top reads the partition's views and its own ECO database
+signoff-imc_top: imc_top-eco
 	signoff run signoff/imc_top.toml --out build/signoff/imc_top
 
 run-checks-imc_lane: imc_lane-abstract
 	bash checks/run_all.sh imc_lane
 
-run-checks-imc_top: imc_top-abstract
+run-checks-imc_top: imc_top-eco
 	bash checks/run_all.sh imc_top
 
 signoff-imc_top_eco1: imc_top-eco1 eco1-source
