@@ -113,7 +113,7 @@ signoff:
 	$(MAKE) -k -j4 signoff-all
 
 signoff-all: signoff-imc_lane signoff-imc_top signoff-imc_top_eco1 \
-             run-checks-imc_lane run-checks-imc_top run-checks-imc_top_eco1
+             run-checks-imc_lane run-checks-imc_top run-checks-imc_top_eco1 imc_top-abstract
 
 signoff-imc_lane: imc_lane-abstract
 	signoff run signoff/imc_lane.toml --out build/signoff/imc_lane
