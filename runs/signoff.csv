@@ -29,3 +29,18 @@ imc_top,setup_slack_ns,0.012839
 imc_top,synth_cells,32001
 imc_top,timed_endpoints,19724
 imc_top,wire_length_um,582782
+imc_top_eco1,bench_cycles,2994
+imc_top_eco1,bench_samples_per_cycle,8
+imc_top_eco1,cell_area_um2,4773.4
+imc_top_eco1,core_area_um2,93655.4
+imc_top_eco1,die_area_um2,97193.8
+imc_top_eco1,excepted_endpoints,412
+imc_top_eco1,exceptions,17
+imc_top_eco1,hold_slack_ns,0.000536
+imc_top_eco1,max_delays_ns,1
+imc_top_eco1,period_ns,1
+imc_top_eco1,power_mw,111.718
+imc_top_eco1,setup_slack_ns,0.012839
+imc_top_eco1,synth_cells,32136
+imc_top_eco1,timed_endpoints,19726
+imc_top_eco1,wire_length_um,582850
