@@ -238,3 +238,92 @@ test covers part of its case.
        the latency after a full reset) and the deskew simulation (a lane
        reset alone and back at 12,000 ps in every fourth reset,
        ``runs/top_route_eighth/deskew_seed1.txt``)
+
+
+2 Release 1.2
+=============
+
+The first functional change after release 1.1, which holds ``acq_valid`` at
+0 from each core reset until the first applied swap (specification, section
+5.5), was reviewed against the released RTL, specification and flow before
+it was made. The findings are listed below with the test or run that covers
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Set from the last settling stage, the state bit reads 1 only after
+       F+9, so the ``acq_valid`` register samples 0 at F+9. The first word of
+       the new set leaves without ``acq_valid``, a record armed when
+       ``SWAP_BUSY`` falls opens on an unflagged word, and the estimator's
+       first block starts a vector late.
+     - high
+     - The bit is set from ``settling[3]``, one stage earlier, so
+       ``acq_valid`` rises exactly with the first word of the new set.
+     - bench runs of ``imc_top_eco1`` test=valid_power_up (``acq_valid``
+       low after power-up and each core reset, rising in the cycle of the
+       first word of the new set and in no other) and
+       test=valid_record_armed (a record armed when ``SWAP_BUSY`` falls
+       opens on a word with ``acq_valid``), model test
+       test_valid_rises_with_the_first_word_of_the_new_set, and the deskew
+       simulation of the patched RTL, which checks ``acq_valid`` at the edge
+       where ``SWAP_BUSY`` falls after each of its core resets
+   * - E2
+     - The estimator samples the registered ``acq_valid``. After a core reset
+       with the estimator enabled and ``SWAP_NOW`` alone, no block is
+       captured, no set becomes pending and ``SWAP_BUSY`` stays 1, where
+       release 1.1 captured, stepped and swapped.
+     - medium
+     - Accepted as behaviour and written into the specification's swap and
+       estimator sections and the interface's bring-up order: after a core
+       reset only a host load starts the estimator.
+     - bench runs test=valid_swap_now_alone (nothing captured or pending,
+       ``SWAP_BUSY`` held at 1, then the start after a host load) and
+       test=valid_estimator (an estimator swap after a host start), model
+       tests test_swap_now_alone_waits_after_a_core_reset and
+       test_host_load_then_starts_the_estimator
+   * - E3
+     - An incremental route also moves neighbouring wires and the clock
+       trunk, and the router's pin-access failures can force untouched nets
+       to be routed again. The top has +0.5 ps of hold at FF, which a
+       metal-only change cannot restore with added cells.
+     - medium
+     - The changed nets are routed in a scratch design with every other net
+       held as special wiring, and their wires are copied into release
+       1.1's database. Clock arrivals, hold at FF and the new paths are
+       compared before and after.
+     - the ECO's run record (``runs/release_1_2.rst``, section 3), with
+       every core clock arrival of the top within 0.13 ps and the worst hold
+       at FF unchanged at +0.54 ps, and sign-off's ``frozen`` check of
+       ``imc_top_eco1`` (no cell added, removed, moved or resized, base
+       layers, clock tree and V4 to M9 unchanged)
+   * - E4
+     - The plan placed the spare flop at the root of ``core_clk``, but it is
+       a balanced leaf. A flop at the root would miss hold into
+       ``acq_valid`` by its FF insertion.
+     - low
+     - The specification's spare-cell section says leaf. The new short paths
+       (settling stage to the spare flop, spare flop to ``acq_valid``) are
+       timed for hold at FF before the spares are chosen and after the
+       route.
+     - the timing of every spare group on placement estimates before the
+       choice, and after the route the run record (hold at FF +28.7 ps into
+       the spare flop and +37.6 ps into ``acq_valid``), sign-off's slack and
+       the flat timing check of ``imc_top_eco1``
+   * - E5
+     - The ECO's configuration would judge the released RTL unless its
+       design points at the patched copy, would lose the clock-slew target
+       that only the top's own configuration states, and has no record for
+       its new name.
+     - low
+     - ``signoff/imc_top_eco1.toml`` points at the patched copy, repeats the
+       project's targets and has its own record in ``runs/signoff.csv``.
+     - the sign-off and release runs of ``imc_top_eco1``
+       (``runs/release_1_2.rst``, section 4)
