@@ -18,7 +18,7 @@ diff -ruN a/tb/deskew_tb.sv b/tb/deskew_tb.sv
      coef_set_t set;
      set = '0;
      for (int p = 0; p < 8; p++)
-@@ -256,11 +257,56 @@
+@@ -256,11 +257,57 @@
        for (int w = 0; w < 4; w++)
          u_ahb.write(COEF_ADDR | 16'(p << 12) | 16'(w << 2), set.taps[p][32*w +: 32]);
      void'(add_set(set));
@@ -53,6 +53,7 @@ diff -ruN a/tb/deskew_tb.sv b/tb/deskew_tb.sv
 +        for (int p = 0; p < 8; p++)
 +          u_ahb.write(OFFSET_ADDR + 16'(4 * p), 32'h0);
 +        u_ahb.write(CMD_ADDR, 32'h3);
++        expect_swap_now(-1);
 +        wait_status(32'h8, 32'h0, 2000, $sformatf("bring-up swap %s", what));
 +      end
 +      for (int cycle = 0; cycle < 4000 && !fell; cycle++) begin
@@ -80,7 +81,7 @@ diff -ruN a/tb/deskew_tb.sv b/tb/deskew_tb.sv
      active_set = 0;
    endtask
  
-@@ -292,6 +338,8 @@
+@@ -292,6 +339,8 @@
        @(negedge core_clk);
        if (dut.acq_data[15:0] === expected_phase0 && dut.acq_data[31:16] === expected_phase1) begin
          edges = count;
@@ -89,7 +90,15 @@ diff -ruN a/tb/deskew_tb.sv b/tb/deskew_tb.sv
          break;
        end
      end
-@@ -384,7 +432,8 @@
+@@ -329,6 +378,7 @@
+     word_before = -1;
+     fork
+       u_ahb.write(CMD_ADDR, 32'h3);
++      expect_swap_now(-1);
+       for (int cycle = 0; cycle < 2000 && !fell; cycle++) begin
+         @(posedge core_clk);
+         #0.01;
+@@ -384,7 +434,8 @@
      hresetn    = 1'b1;
      rx_rst_n   = 8'hff;
      repeat (4) @(posedge hclk);
@@ -99,7 +108,7 @@ diff -ruN a/tb/deskew_tb.sv b/tb/deskew_tb.sv
      check_enable = 1'b1;
  
      for (int round = 0; round < RESETS; round++) begin
-@@ -429,6 +478,7 @@
+@@ -429,6 +480,7 @@
        wait_status(32'h0000_ff01, 32'h0000_ff01, 3000, $sformatf("alignment after reset %0d", round));
        slip_limit_ps[late] = 2000;
        repeat (40) @(posedge core_clk);
@@ -107,7 +116,7 @@ diff -ruN a/tb/deskew_tb.sv b/tb/deskew_tb.sv
        u_ahb.write(ERR_ADDR, 32'hffff_ffff);
        gap_allowed = 1'b0;
        measure(latency[round]);
-@@ -477,6 +527,7 @@
+@@ -477,6 +529,7 @@
  `else
      $display("reset synchronizer edge checks not run, the netlists have no synchronizer hierarchy");
  `endif
