@@ -34,10 +34,16 @@ signoff_step() {
     signoff run "$config" --out "$out" "$@"
 }
 
+# The ECO level is judged on a patched copy of the released sources
+eco1_step() {
+    make eco1-source && signoff_step "$@"
+}
+
 step model        python3 -m pytest -q tests/test_model.py
 step deskew       bash tests/run_deskew.sh
 step deskew_cases bash tests/run_deskew_cases.sh
 step bench_top    signoff_step signoff/imc_top.toml  build/ci/signoff_top  --only lock,design,bench,coverage,mutants
+step bench_top_eco1 eco1_step signoff/imc_top_eco1.toml build/ci/signoff_top_eco1 --only lock,design,bench,coverage,mutants
 step bench_lane   signoff_step signoff/imc_lane.toml build/ci/signoff_lane --only lock,design,bench,coverage,mutants
 step early        bash tests/run_early.sh
 step place        bash tests/run_ci_place.sh
