@@ -61,7 +61,7 @@ diff -ruN a/tb/acq_checker.sv b/tb/acq_checker.sv
    function automatic void report_mismatch(int m);
      logic [135:0] expected;
      expected = filter_vector(sets[active_set < 0 ? 0 : active_set], m);
-@@ -66,12 +95,66 @@
+@@ -66,12 +95,65 @@
      end
    endfunction
  
@@ -93,7 +93,6 @@ diff -ruN a/tb/acq_checker.sv b/tb/acq_checker.sv
 +      valid_state  = VALID_LOW;
 +      swap_at_fall = 1'b0;
 +      fall_edge    = -1;
-+      core_clears  = core_clears + 1;
 +      if (rise_edge >= edge_index)
 +        rise_edge = -1;
 +    end else if (swap_at_fall && reset_edges == 0) begin
@@ -131,7 +130,7 @@ diff -ruN a/tb/acq_checker.sv b/tb/acq_checker.sv
      if (window_open) begin
        window_cycles = window_cycles + 1;
        if (acq_valid === 1'b1)
-@@ -82,74 +165,90 @@
+@@ -82,74 +164,90 @@
        fail("acq_valid unknown");
  
      if (!check_enable) begin
@@ -280,7 +279,7 @@ diff -ruN a/tb/acq_checker.sv b/tb/acq_checker.sv
  
      // Every word of a record from its first one, with no gap, from one set
      if (record_expected >= 0 && acq_record_active === 1'b1) begin
-@@ -159,6 +258,50 @@
+@@ -159,6 +257,50 @@
          fail($sformatf("record word at vector time %0d is not filtered with set %0d (%0s)", current_vector,
                         record_expected, word_set < 0 ? "no set explains it" : $sformatf("set %0d", word_set)));
      end
@@ -381,7 +380,7 @@ diff -ruN a/tb/imc_tb_pkg.sv b/tb/imc_tb_pkg.sv
      if (failures == 0)
        first_failure = message;
      failures = failures + 1;
-@@ -222,4 +225,59 @@
+@@ -222,4 +225,58 @@
      return 1'b0;
    endfunction
  
@@ -412,7 +411,6 @@ diff -ruN a/tb/imc_tb_pkg.sv b/tb/imc_tb_pkg.sv
 +  int     swaps_at_fall   = 0;
 +  int     cancels_at_fall = 0;
 +  int     valid_rises     = 0;
-+  int     core_clears     = 0;
 +  longint rise_edge       = -1;
 +
 +  // SWAP_NOW after a core reset. Given a set whose words differ from the
