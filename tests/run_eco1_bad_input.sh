@@ -5,7 +5,8 @@
 # ---------------------------------------------------------------------------
 # Every acq_valid test of the ECO's bench must fail on the released RTL,
 # where acq_valid is not held after a core reset, and on the ECO's RTL with
-# coef_set_active set one edge late, from the last settling stage.
+# coef_set_active set one edge early or late (settling stage 2 or 4 in
+# place of 3).
 set -u
 cd "$(dirname "$0")/.."
 make eco1-source >/dev/null || exit 1
@@ -14,7 +15,7 @@ tests="valid_power_up valid_record_armed valid_cancel valid_reset_record
        valid_reset_settling valid_host_reset valid_estimator valid_swap_now_alone"
 status=0
 
-for fault in released late_flag; do
+for fault in released early_flag late_flag; do
     dir=build/eco1_bad/$fault
     rm -rf "$dir"
     mkdir -p "$dir"
@@ -25,9 +26,10 @@ for fault in released late_flag; do
         released)
             cp rtl/*.sv "$dir/src/rtl/"
             ;;
-        late_flag)
-            sed -i 's/end else if (settling\[3\]) begin/end else if (settling[4]) begin/' "$dir/src/rtl/swap_ctrl.sv"
-            if ! grep -q 'else if (settling\[4\]) begin' "$dir/src/rtl/swap_ctrl.sv"; then
+        early_flag|late_flag)
+            stage=$([ $fault = early_flag ] && echo 2 || echo 4)
+            sed -i "s/end else if (settling\[3\]) begin/end else if (settling[$stage]) begin/" "$dir/src/rtl/swap_ctrl.sv"
+            if ! grep -q "else if (settling\[$stage\]) begin" "$dir/src/rtl/swap_ctrl.sv"; then
                 echo "FAIL  $fault: settling[3] not found in swap_ctrl.sv"
                 status=1
                 continue
