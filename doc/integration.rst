@@ -9,16 +9,19 @@ is reached over AHB-Lite on the west edge. The block routes signals on M2 to
 M7, and its supply pins are its M7 straps. The eight lane partitions are
 hardened inside it, so the chip sees one macro.
 
-The figures in these notes are those of the release 1.1 build, commit
-``7900161``, which is the build handed off. It was made by one ``make
-signoff`` from a clean checkout of that commit with an empty ``build/``
-(RTL of ``826b608``), 2026-12-25 23:11 UTC to 2026-12-26 01:12 UTC. On it
-``imc_lane`` passes sign-off with 28 checks and ``imc_top`` with 30, the
-project's 11 checks pass at each level, and the release runs of sign-off
+Release 1.2 changes the behaviour of ``acq_valid`` after a core reset and is
+made in metal alone on release 1.1's top, so the outline, pins, cells, clock
+trees and supplies below are release 1.1's. Section 10 lists what changes
+for chip integration, with the figures of the release 1.2 build. The other
+figures in these notes are those of the release 1.1 build, commit
+``7900161``. It was made by one ``make signoff`` from a clean checkout of
+that commit with an empty ``build/`` (RTL of ``826b608``), 2026-12-25 23:11
+UTC to 2026-12-26 01:12 UTC, and was the build handed off until release 1.2.
+On it ``imc_lane`` passes sign-off with 28 checks and ``imc_top`` with 30,
+the project's 11 checks pass at each level, and the release runs of sign-off
 pass at both levels. ``make views`` then built the hand-off views of both
 levels from it, wrote and read back their stand-alone SDC files and wrote
-the manifest (section 7). Where this build gave no figure, the text says
-so.
+the manifest (section 7). Where this build gave no figure, the text says so.
 
 
 1 Outline and pins
@@ -722,3 +725,51 @@ untouched. The changed nets were routed with every other net of the top held
 as it was, so the clock trees and every other wire keep release 1.1's shapes.
 The masks that change and the figures before and after are listed below.
 
+=================================  ==========================================  ==========================
+Item                               Release 1.1                                 Release 1.2
+=================================  ==========================================  ==========================
+Cells                              as placed                                   none added, removed, moved
+                                                                               or resized
+Base layers and fill               as drawn                                    unchanged
+Signal wiring, M1 to M4, V1 to V3  as routed                                   9 nets routed again, 4 of
+                                                                               them new
+Wiring from V4 and M5 up           as routed                                   unchanged
+Core clock arrival, top registers  SS and FF as routed                         within 0.13 ps (SS) and
+                                                                               0.09 ps (FF)
+Worst hold at FF                   +0.54 ps, enable of ``g_phase[0]``'s SRAM   +0.54 ps, the same path
+Worst setup at SS                  +12.84 ps                                   +12.84 ps, the same path
+``acq_valid`` register D           setup +382.9 ps, hold +87.8 ps              setup +336.3 ps, hold
+                                                                               +37.6 ps
+Spare flop D                       tied low                                    setup +427.4 ps, hold
+                                                                               +28.7 ps
+``acq_valid`` port                 setup +135.4 ps, hold +67.6 ps              +135.2 ps, +67.6 ps
+``acq_record_active`` capture      setup +51.5 ps, hold +52.7 ps               +51.7 ps, +52.7 ps
+=================================  ==========================================  ==========================
+
+
+10.3 Views
+----------
+
+``make views`` hands the top over from the ECO's database and the partition
+as in release 1.1. On the release 1.2 build the manifest lists 24 files and
+marks each against release 1.1's hand-off by content, as below
+(``runs/release_1_2/handoff_views.txt``).
+
+================================  =========================================================
+Files                             Against release 1.1
+================================  =========================================================
+the partition's 12 files          unchanged
+``imc_top.lef``                   unchanged, since pins, outline and obstructions are kept
+``imc_top.gds``                   changed, metal and vias M1 to M4 only
+``imc_top.v``, ``imc_top.spef``   changed, the spare cells' new connections and their wires
+six Liberty views of the top      changed, arc values by a few femtoseconds from the new wires
+both stand-alone SDC files        changed: database named, and another reference register for
+                                  ``core_clk``, whose arrivals moved by 0.13 ps at most
+================================  =========================================================
+
+Both of the top's stand-alone SDC files were written and read back against
+the ECO level's sign-off at SS and FF, within 0.3 ps of its worst setup and
+hold in each mode, and no endpoint of the committed SDC moved by more than
+0.54 ps. The masks to change are those of M1 to M4 and V1 to V3 of the top.
+A chip database that holds release 1.1's top takes release 1.2 as a new GDS,
+netlist, SPEF and timing views of ``imc_top``, with the same LEF.

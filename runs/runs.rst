@@ -55,7 +55,15 @@ top    eco     extracted   6.7         0           3.9         0         0    52
 lane   final   extracted   29.6        0           6.4         0         0    54.49%  release_1_1
 top    final   extracted   -5.4        -5.4        3.2         0         0    52.42%  release_1_1
 top    eco     extracted   12.8        0           0.5         0         0    52.42%  release_1_1
+lane   final   extracted   29.6        0           6.4         0         0    54.49%  release_1_2
+top    eco     extracted   12.8        0           0.5         0         0    52.42%  release_1_2
+top    eco1    extracted   12.8        0           0.5         0         0    52.42%  release_1_2
 =====  ======  ==========  ==========  ==========  ==========  ========  ===  ======  ==========================
+
+The release 1.2 rows' partition and release 1.1 top are those of the
+release 1.2 build, which rebuilt them unchanged. The ``eco1`` row gives the
+flat timing of the ECO's run record and the router's count of the stage's
+own routing (``runs/release_1_2/eco1_record.txt``, ``eco1_stage.txt``).
 
 
 2 Deskew simulation

@@ -903,8 +903,13 @@ def make_table(build):
     each = table.per_level
 
     each("Throughput", "8 samples per core cycle", throughput)
-    table.row("Latency, deskew buffer to output port", "at most 11 cycles, fixed",
-              [("RTL", latency, "deskew/run.log"), ("routed netlists", latency, "deskew_netlist/run.log")])
+    # A build with the ECO level has the deskew records of release 1.2
+    if any(level.name == "imc_top_eco1" for level in tops):
+        records = [("patched RTL", latency, "deskew_eco1/run.log"),
+                   ("ECO's routed netlists", latency, "deskew_eco1_netlist/run.log")]
+    else:
+        records = [("RTL", latency, "deskew/run.log"), ("routed netlists", latency, "deskew_netlist/run.log")]
+    table.row("Latency, deskew buffer to output port", "at most 11 cycles, fixed", records)
     each("Line / branch coverage", "90% / 90%", coverage)
     each("Mutants (all / control)", "85% / 70%", mutants)
     each("Sign-off verdict", "SIGNOFF PASS", signoff_verdict)
@@ -947,8 +952,12 @@ def make_table(build):
     each("Output ports, transition at 10 fF and budget", "320 ps, slack not negative", output_ports)
     each("Scan shift through every chain", "every chain", scan_shift)
     each("Four-state reset simulation", "no control output unknown", reset_x)
-    each("Stand-alone SDC, read back against sign-off", "worst setup and hold per mode within 3 ps",
-         standalone_sdc)
+    # The top is handed off from its ECO level where the build has one
+    handed = build.levels
+    if any(level.name == "imc_top_eco1" for level in tops):
+        handed = [level for level in build.levels if level.name != "imc_top"]
+    table.row("Stand-alone SDC, read back against sign-off", "worst setup and hold per mode within 3 ps",
+              [(level.label, standalone_sdc, level) for level in handed])
     return table
 
 
