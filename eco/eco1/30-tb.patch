@@ -563,7 +563,7 @@ diff -ruN a/tb/imc_top_tb.sv b/tb/imc_top_tb.sv
      u_ahb.write(CMD_ADDR, LOAD | SWAP_NOW);
      record_after_swap(index, "first set after power-up");
      end_record(index, "first record after power-up");
-@@ -2240,6 +2272,484 @@
+@@ -2240,6 +2272,488 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -704,6 +704,10 @@ diff -ruN a/tb/imc_top_tb.sv b/tb/imc_top_tb.sv
 +    wait_status(32'h0000_ff01, 32'h0000_ff01, 3000, "alignment after power-up");
 +    write_valid_sets();
 +    u_ahb.expect_read(STATUS_ADDR, 32'h0, SWAP_BUSY | PENDING, "no set pending after power-up");
++
++    // The offsets are written as in the bring-up order, since the testbench's
++    // mirror of them starts unknown when every variable powers up random.
++    write_offsets(random_set());
 +
 +    // First set swapped at a record end, whose edges the testbench sees
 +    check_enable = 1'b1;
@@ -1048,7 +1052,7 @@ diff -ruN a/tb/imc_top_tb.sv b/tb/imc_top_tb.sv
    // test=golden: the reference model's vectors
    // ---------------------------------------------------------------------------
    task automatic test_golden();
-@@ -2289,24 +2799,53 @@
+@@ -2289,24 +2803,53 @@
      finish_bench();
    end
  
