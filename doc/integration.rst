@@ -695,7 +695,8 @@ build gave none.
 ==============
 
 Release 1.2 changes one behaviour of the top and is made in metal alone on
-release 1.1's routed top. Everything else that these notes give holds for
+release 1.1's routed top. It is signed off at commit ``f829b73``, with the
+ECO level's release run of sign-off passing all 31 checks. Everything else that these notes give holds for
 both releases, and release 1.1's database stays the one that ``make``
 rebuilds, with release 1.2 as a stage on it.
 

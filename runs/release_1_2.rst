@@ -215,23 +215,34 @@ Level               ``make signoff``                              Project checks
 ==================  ============================================  ====================  =====================
 ``imc_lane``        SIGNOFF PASS, 28 passed                       11 passed, 0 failed   SIGNOFF PASS, 28
 ``imc_top``         SIGNOFF PASS, 30 passed                       11 passed, 0 failed   not run, release 1.1
-``imc_top_eco1``    SIGNOFF FAIL, 30 passed, ``gatesim`` failed   11 passed, 0 failed   not run
+``imc_top_eco1``    SIGNOFF FAIL, 30 passed, ``gatesim`` failed   11 passed, 0 failed   SIGNOFF PASS, 31, at
+                                                                                        ``f829b73``
 ==================  ============================================  ====================  =====================
 
-At the ECO level every check but one passes: equivalence with the synthesis
-of the patched RTL, the RTL check against the patched RTL, ``frozen`` (17
-items, no cell added, removed, resized or moved, 9 nets routed again),
-slack (+12.8 ps setup at SS, +0.5 ps hold at FF), routing, DRC and LVS,
-power (111.7 mW) and drop (0.78%), clock slew at TT (34.2 ps, target 55),
-the bench (all runs) with line and branch coverage of 99.50% and 98.68%,
-and every mutant caught. The gate-level simulation fails one of its twelve
-runs on both the synthesized and the final netlist: the run of the eight
-new tests, in its first test, ``valid_power_up``. Gate-level simulation
-starts every flop and memory from random or all-ones contents, and with
-them the bench could not follow the words after power-up (``word launched
-at F+9 of a swap to set 0 was not followed``, ``set -1 active, expected
-0``). The other seven tests of that run pass at gate level, and all eight
-pass on the RTL. The project's eleven checks pass on the ECO's database:
+At the ECO level every check but one passed in the build: equivalence with
+the synthesis of the patched RTL, the RTL check against the patched RTL,
+``frozen`` (17 items, no cell added, removed, resized or moved, 9 nets
+routed again), slack (+12.8 ps setup at SS, +0.5 ps hold at FF), routing,
+DRC and LVS, power (111.7 mW) and drop (0.78%), clock slew at TT (34.2 ps,
+target 55), the bench with line and branch coverage of 99.50% and 98.68%,
+and every mutant caught. Gate-level simulation failed one of its twelve
+runs on the synthesized and the final netlist, the run of the eight new
+tests, in its first test, ``valid_power_up`` (``set -1 active, expected
+0``, ``imc_top_eco1_signoff_build.txt``). Gate-level simulation starts
+every variable of the bench random or at ones, and the test took the
+bench's mirror of the offsets as it powered up, where the bring-up order
+writes them first. The test now writes the offsets before its first load
+(``f829b73``, a change of the bench alone). The clone was moved on to
+``f829b73`` and the ECO level signed off again on the build's databases.
+A first run, 08:17 to 08:50, passed every check including gate-level
+simulation (24 of 24) but routing, whose tile process the machine's
+out-of-memory killer stopped while a ``--release`` run ran beside it
+(``imc_top_eco1_signoff_rerun.txt``). The ``--release`` run, 08:40 to
+09:02, passed all 31 checks (``imc_top_eco1_release.txt``), and the plain
+run was made again alone, 09:03 to 09:24, and passed all 31 checks
+(``imc_top_eco1_signoff.txt``).
+
+The project's eleven checks pass on the ECO's database:
 scan shift through every chain with ``spare_deskew_flop_core_clk`` 174th of
 1,705 flops on the chain of ``scan_in[16]``, the four-state reset simulation
 with ``acq_valid`` known and at 0 after the core reset, clock trees, Gray
@@ -255,13 +266,13 @@ the Gray pointer report of the ECO's top passes at SS and FF
 5 Misses and weak points
 ------------------------
 
-* The ECO level fails sign-off's gate-level simulation in the test
-  ``valid_power_up`` (section 4), so release 1.2 is not signed off and
-  its ``--release`` run was not made. The test follows the words from
-  power-up, which gate-level simulation fills with random or all-ones
-  contents. A first ``--release`` run of the ECO level, started beside the
-  build's own sign-off, was stopped by the machine's out-of-memory killer
-  and is not counted.
+* Release 1.2's flow comes from one clean-checkout ``make signoff``, but
+  the ECO level's sign-off from runs at ``f829b73`` after a bench fix, on
+  that build's databases, so no single ``make signoff`` gave all three
+  verdicts. The first ``--release`` run of the ECO level, started beside
+  the build's own sign-off, and the routing check of the first run at
+  ``f829b73`` were stopped by the out-of-memory killer and are not
+  counted.
 * The reset copy that feeds the spare inverter is named in
   ``flow/imc_top/config.mk`` (``net7470``). The name holds while release
   1.1's database rebuilds bit for bit, as it did on the trial and release

@@ -30,33 +30,30 @@ RTL, model and testbench changes are patches under `eco/eco1/` applied to a
 copy (`runs/release_1_2.rst`). Release 1.1 stays the base that `make`
 rebuilds, and its top database is the start of the ECO stage.
 
-The release 1.2 build is the flow of commit `6ae7f24`, built by one
-`make signoff` in a clean clone with an empty `build/`, 2026-12-26 05:02
-to 07:52 UTC (`runs/release_1_2.rst`, section 4). The build began at
-commit `00414c8`; before the top reached its ECO stage the clone was moved
-on to `6ae7f24`, whose changes are the bench's patch with its design list,
-CI step and bad-input script, two lines of the deskew simulation's patch
-and the design review, so every flow stage ran as at `6ae7f24` and the ECO
-level's sign-off judged `6ae7f24`'s bench. **Release 1.2 is not signed
-off:** the ECO level fails one check, gate-level simulation, in one test.
+**Release 1.2 is signed off at commit `f829b73`.** Its flow was built by
+one `make signoff` in a clean clone with an empty `build/`, 2026-12-26
+05:02 to 07:52 UTC (`runs/release_1_2.rst`, section 4). The build began at
+commit `00414c8`, and before the top reached its ECO stage the clone was
+moved on to `6ae7f24`, whose changes are the bench's patch with its design
+list, CI step and bad-input script, two lines of the deskew simulation's
+patch and the design review, so every flow stage ran as at `6ae7f24`. In
+that build the ECO level failed gate-level simulation in one bench test,
+`valid_power_up`, whose offset mirror powered up random at gate level. The
+test was changed (`f829b73`, a bench change only, with no input of a flow
+stage), the clone moved on to it, and the ECO level signed off again on the
+same databases:
 
-| Level | Database | `make signoff` | Project checks | `--release` |
+| Level | Database | Sign-off | Project checks | `--release` |
 |---|---|---|---|---|
-| `imc_lane` | partition, release 1.1's | SIGNOFF PASS, 28 passed | 11 passed, 0 failed | SIGNOFF PASS, 28 passed |
-| `imc_top` | release 1.1's top | SIGNOFF PASS, 30 passed | 11 passed, 0 failed | not run, release 1.1's |
-| `imc_top_eco1` | release 1.2's top | SIGNOFF FAIL, 30 passed, `gatesim` failed | 11 passed, 0 failed | not run |
+| `imc_lane` | partition, release 1.1's | SIGNOFF PASS, 28 passed (`make signoff`) | 11 passed, 0 failed | SIGNOFF PASS, 28 passed |
+| `imc_top` | release 1.1's top | SIGNOFF PASS, 30 passed (`make signoff`) | 11 passed, 0 failed | not run, release 1.1's |
+| `imc_top_eco1` | release 1.2's top | SIGNOFF PASS, 31 passed (at `f829b73`) | 11 passed, 0 failed | SIGNOFF PASS, 31 passed (at `f829b73`) |
 
-At the ECO level equivalence, the RTL check, `frozen`, slack, routing,
-DRC, LVS, power, drop, the bench, coverage and mutants pass. The
-gate-level simulation fails the run of the eight new tests in its first
-test, `valid_power_up`, on the synthesized and the final netlist: from
-random power-up contents the bench could not follow the words before the
-first swap. All eight tests pass on the RTL, and the other seven at gate
-level. On the same build the deskew records of the patched RTL and the
-ECO's routed netlist (9 cycles after each of 20 resets, `acq_valid`
-rising at the fall of `SWAP_BUSY` after each core reset), the hand-off
-views with the top's from the ECO's database, the Gray pointer report and
-the pictures were made (`runs/release_1_2/`).
+On the same build the deskew records of the patched RTL and the ECO's
+routed netlist (9 cycles after each of 20 resets, `acq_valid` rising at
+the fall of `SWAP_BUSY` after each core reset), the hand-off views with
+the top's from the ECO's database, the Gray pointer report and the
+pictures were made (`runs/release_1_2/`).
 
 **Release 1.1** is the flow of commit `7900161` (RTL frozen at `826b608`,
 specification, section 13). It was built by one `make signoff` from a
@@ -95,7 +92,7 @@ figure.
 | Latency, deskew buffer to output port | at most 11 cycles, fixed | patched RTL 9 cycles after each of 20 resets, skew up to 12.0 ns, seed 1, pass; ECO's routed netlists 9 cycles after each of 20 resets, skew up to 12.0 ns, seed 1, pass | `build/deskew_eco1/run.log`, `build/deskew_eco1_netlist/run.log` |
 | Line / branch coverage | 90% / 90% | partition 100% / 100%; top 98.99% / 98.01%; ECO1 top 99.5% / 98.68% | `build/signoff/imc_{lane,top}/report.json`, `build/signoff/imc_top_eco1/report.json` |
 | Mutants (all / control) | 85% / 70% | partition 100% / 100%; top 100% / 100%; ECO1 top 100% / 100% | `build/signoff/imc_{lane,top}/report.json`, `build/signoff/imc_top_eco1/report.json` |
-| Sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS (28 passed), `--release` SIGNOFF PASS (28 passed); top SIGNOFF PASS (30 passed), no `--release` run; ECO1 top SIGNOFF FAIL (30 passed), no `--release` run | `build/signoff/imc_{lane,top}/report.json`, `build/signoff_release/imc_lane/report.json`, `build/signoff/imc_top_eco1/report.json` |
+| Sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS (28 passed), `--release` SIGNOFF PASS (28 passed); top SIGNOFF PASS (30 passed), no `--release` run; ECO1 top SIGNOFF PASS (31 passed), `--release` SIGNOFF PASS (31 passed) | `build/signoff/imc_{lane,top}/report.json`, `build/signoff_release/imc_lane/report.json`, `build/signoff/imc_top_eco1/report.json`, `build/signoff_release/imc_top_eco1/report.json` |
 | Clocks, period and setup / hold uncertainty | `core_clk` 1 ns, 30 / 10 ps; `rx_clk` 2 ns, 60 / 10 ps; `hclk` 4 ns, 120 / 10 ps; shift 10 ns, 120 / 10 ps | partition func `core_clk` 1 ns (30 / 10 ps), `rx_clk` 2 ns (60 / 10 ps), shift every clock 10 ns (120 / 10 ps); top func `core_clk` 1 ns (30 / 10 ps), `rx0_clk` to `rx7_clk` 2 ns (60 / 10 ps), `hclk` 4 ns (120 / 10 ps), shift every clock 10 ns (120 / 10 ps); ECO1 top func `core_clk` 1 ns (30 / 10 ps), `rx0_clk` to `rx7_clk` 2 ns (60 / 10 ps), `hclk` 4 ns (120 / 10 ps), shift every clock 10 ns (120 / 10 ps) | `build/signoff/imc_{lane,top}/timing/{func,shift}/SS/sta.tsv`, `build/signoff/imc_top_eco1/timing/{func,shift}/SS/sta.tsv` |
 | Setup slack, SS | not negative | partition +29.6 ps (SS, func and shift); top +12.8 ps (SS, func); ECO1 top +12.8 ps (SS, func) | `build/signoff/imc_{lane,top}/report.json`, `build/signoff/imc_top_eco1/report.json` |
 | Hold slack, SS and FF | not negative | partition +6.4 ps (FF, func and shift); top +0.5 ps (FF, func and shift); ECO1 top +0.5 ps (FF, func and shift) | `build/signoff/imc_{lane,top}/report.json`, `build/signoff/imc_top_eco1/report.json` |
@@ -135,8 +132,7 @@ runs' folders.
 
 ## Closed
 
-- **Release 1.2's change, acq_valid held until the first swap, in metal
-  only** (signed off but for one gate-level test, under Open).
+- **Release 1.2, acq_valid held until the first swap, in metal only.**
   The behaviour is specified (specification, sections 5.3, 5.5 and 6.1;
   interface, section 3) with the estimator's wait after a core reset, and
   the RTL, model, bench and deskew simulation changes are patches under
@@ -236,19 +232,13 @@ runs' folders.
 
 ## Open
 
-- **Release 1.2 sign-off: gate-level simulation of `valid_power_up`.**
-  On the release 1.2 build the ECO level passes every check but
-  `gatesim`, whose run of the eight new `acq_valid` tests fails in its
-  first test on the synthesized and the final netlist (four failures at
-  each of sign-off's four power-up states,
-  `runs/release_1_2/imc_top_eco1_signoff.txt`). The test follows the
-  words from power-up, which the specification leaves unknown and
-  gate-level simulation fills at random, so the bench cannot lock on
-  before the first swap; the design's behaviour is not in question, and
-  the test passes on the RTL. The test is to be changed so that it does
-  not depend on power-up contents, then the ECO level signed off again
-  with its `--release` run. Until then release 1.1 is the signed-off
-  release.
+- **Release 1.2 was not signed off by one `make signoff` alone.** The
+  flow stages come from the clean build, and the ECO level's sign-off
+  from runs at `f829b73` on that build's databases, after a bench fix
+  (above). Its first run there was stopped in the routing check by the
+  machine's out-of-memory killer while the `--release` run ran beside it
+  (`runs/release_1_2/imc_top_eco1_signoff_rerun.txt`) and was run again
+  alone.
 - **Hold margin at the top.** Hold at FF is +0.5 ps on release 1.1's top
   and unchanged on release 1.2's, at the enable of a coefficient SRAM
   (`g_phase[0].u_slice.u_sram`). It passes, with less margin than any
