@@ -3,27 +3,32 @@
 # run_ci.sh
 # Runs every CI step and counts the results
 # ---------------------------------------------------------------------------
+# The steps run in four lanes side by side, each lane's steps one after
+# another, since a later step of a lane reads what an earlier one wrote
+# (place_cases reads the placement of place). Each step's thread count is
+# pinned (CI_JOBS for the benches, 4 by default), so that a step's results
+# do not depend on the machine's load. The results are printed in the
+# order of the list below once every lane has ended.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=""
+results=build/ci/results
+rm -rf "$results"
+mkdir -p "$results"
+jobs=${CI_JOBS:-4}
 
 step() {
     local name=$1
     shift
     local log=build/ci/$name.log
     local start=$SECONDS
+    local status
     if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS  $name  ($((SECONDS - start)) s)"
+        status=pass
     else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
-        tail -n 25 "$log" | sed 's/^/    /'
+        status=fail
     fi
+    echo "$status $((SECONDS - start))" >"$results/$name"
 }
 
 # Sign-off verdict must be PASS, OPEN or PARTIAL with exit status 0
@@ -31,31 +36,44 @@ signoff_step() {
     local config=$1
     local out=$2
     shift 2
-    signoff run "$config" --out "$out" "$@"
+    signoff run -j "$jobs" "$config" --out "$out" "$@"
 }
 
-# The ECO level is judged on a patched copy of the released sources
-eco1_step() {
-    make eco1-source && signoff_step "$@"
-}
+# The patched copy of the released sources, which several lanes read, is
+# made once before the lanes start (eco/apply.sh leaves an up-to-date copy
+# as it is)
+step eco1_source  make -s eco1-source
 
-step model        bash -c 'make -s eco1-source && python3 -m pytest -q tests/test_model.py tests/test_model_eco1.py'
-step deskew       bash tests/run_deskew.sh
-step deskew_eco1  env DESKEW_ECO=eco1 bash tests/run_deskew.sh
-step deskew_cases bash tests/run_deskew_cases.sh
-step bench_top    signoff_step signoff/imc_top.toml  build/ci/signoff_top  --only lock,design,bench,coverage,mutants
-step bench_top_eco1 eco1_step signoff/imc_top_eco1.toml build/ci/signoff_top_eco1 --only lock,design,bench,coverage,mutants
-step bench_lane   signoff_step signoff/imc_lane.toml build/ci/signoff_lane --only lock,design,bench,coverage,mutants
-step early        bash tests/run_early.sh
-step place        bash tests/run_ci_place.sh
-step place_cases  python3 -m pytest -q tests/test_placement.py
-step reset_x      bash checks/reset_x.sh
-step checks       python3 -m pytest -q tests/test_floorplan.py tests/test_reset_x.py tests/test_scan_shift.py \
-                  tests/test_sta_checks.py tests/test_spef_stitch.py tests/test_handoff_sdc.py \
-                  tests/test_manifest.py tests/test_eco_compare.py tests/test_eco1_drc.py \
-                  tests/test_targets.py
+# Lane 1: the ECO level
+(
+    step model        python3 -m pytest -q tests/test_model.py tests/test_model_eco1.py
+    step deskew_eco1  env DESKEW_ECO=eco1 bash tests/run_deskew.sh
+    step bench_top_eco1 signoff_step signoff/imc_top_eco1.toml build/ci/signoff_top_eco1 \
+                      --only lock,design,bench,coverage,mutants
+) &
+# Lane 2: release 1.1's top
+(
+    step deskew       bash tests/run_deskew.sh
+    step deskew_cases bash tests/run_deskew_cases.sh
+    step bench_top    signoff_step signoff/imc_top.toml  build/ci/signoff_top  --only lock,design,bench,coverage,mutants
+) &
+# Lane 3: the partition's bench, early sign-off and the project's own checks
+(
+    step bench_lane   signoff_step signoff/imc_lane.toml build/ci/signoff_lane --only lock,design,bench,coverage,mutants
+    step early        bash tests/run_early.sh
+    step reset_x      bash checks/reset_x.sh
+    step checks       python3 -m pytest -q tests/test_floorplan.py tests/test_reset_x.py tests/test_scan_shift.py \
+                      tests/test_sta_checks.py tests/test_spef_stitch.py tests/test_handoff_sdc.py \
+                      tests/test_manifest.py tests/test_eco_compare.py tests/test_eco1_drc.py \
+                      tests/test_targets.py tests/test_ci_summary.py
+) &
+# Lane 4: the partition placed afresh
+(
+    step place        bash tests/run_ci_place.sh
+    step place_cases  python3 -m pytest -q tests/test_placement.py
+) &
+wait
 
-echo
-[ -n "$failures" ] && echo "failed steps:$failures"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+bash tests/ci_summary.sh "$results" build/ci \
+    eco1_source model deskew_eco1 bench_top_eco1 deskew deskew_cases bench_top \
+    bench_lane early reset_x checks place place_cases
