@@ -695,8 +695,10 @@ build gave none.
 ==============
 
 Release 1.2 changes one behaviour of the top and is made in metal alone on
-release 1.1's routed top. It is signed off at commit ``f829b73``, with the
-ECO level's release run of sign-off passing all 31 checks. Everything else that these notes give holds for
+release 1.1's routed top. It is signed off at commit ``379b860``, from one
+``make signoff`` of that commit in which all three levels passed, with the
+ECO level's release run of sign-off passing all 31 checks
+(``runs/release_1_2.rst``, section 4). Everything else that these notes give holds for
 both releases, and release 1.1's database stays the one that ``make``
 rebuilds, with release 1.2 as a stage on it.
 

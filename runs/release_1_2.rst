@@ -7,7 +7,8 @@ each core reset until the first coefficient swap that the banks apply, and
 rises with the first word of the new set (specification, section 5.5). The
 change was made in metal alone on release 1.1's routed top, with spare
 cells that release 1.1 carries. Times are UTC on 2026-12-26, with 8 threads
-a flow step. Excerpts are in ``runs/release_1_2/``.
+a flow step. Excerpts of the release build are in ``runs/release_1_2/``,
+those of the first release build in ``runs/release_1_2_first/``.
 
 
 1 The change and its tests
@@ -197,82 +198,90 @@ and 37.6 ps (into ``acq_valid``, from the spare flop) of hold at FF.
 4 Build
 -------
 
-The release build was one ``make signoff`` in a clean clone with an empty
-``build/``, 05:02 to 07:52. It began at commit ``00414c8``. At 06:47 and
-06:54, while the top was in its own ECO stage and before it reached
-``eco1``, the clone was moved on to ``fead048`` and ``6ae7f24``, whose
-changes are the bench's patch with its design list, CI step and bad-input
-script, two lines of the deskew simulation's patch and the design review.
-No input of a flow stage changed, so every stage ran as at ``6ae7f24``, and
-the sign-off of the ECO level judged ``6ae7f24``'s bench. The partition and
-release 1.1's top came out as in release 1.1's build, and the ECO's stage
-as in its trial build. The verdicts are listed below
+Release 1.2 is marked from one ``make signoff`` in a clean clone of commit
+``379b860`` with an empty ``build/``, 10:15 to 12:45. It built the partition
+and release 1.1's top from RTL to GDS, made the ECO stage on that top,
+signed off all three levels and ran the project's checks on each
 (``runs/release_1_2/levels_signoff.txt``, ``imc_top_eco1_signoff.txt`` and
-the ``*_checks.txt`` files).
+the ``*_checks.txt`` files). The ``--release`` runs came after the build,
+one after the other, the ECO level's alone
+(``imc_top_eco1_release.txt``, ``imc_lane_release.txt``).
 
-==================  ============================================  ====================  =====================
-Level               ``make signoff``                              Project checks        ``--release``
-==================  ============================================  ====================  =====================
-``imc_lane``        SIGNOFF PASS, 28 passed                       11 passed, 0 failed   SIGNOFF PASS, 28
-``imc_top``         SIGNOFF PASS, 30 passed                       11 passed, 0 failed   not run, release 1.1
-``imc_top_eco1``    SIGNOFF FAIL, 30 passed, ``gatesim`` failed   11 passed, 0 failed   SIGNOFF PASS, 31, at
-                                                                                        ``f829b73``
-==================  ============================================  ====================  =====================
+==================  ============================  ====================  ============================
+Level               ``make signoff``              Project checks        ``--release``
+==================  ============================  ====================  ============================
+``imc_lane``        SIGNOFF PASS, 28 passed       11 passed, 0 failed   SIGNOFF PASS, 28 passed
+``imc_top``         SIGNOFF PASS, 30 passed       11 passed, 0 failed   not run, release 1.1's
+``imc_top_eco1``    SIGNOFF PASS, 31 passed       11 passed, 0 failed   SIGNOFF PASS, 31 passed
+==================  ============================  ====================  ============================
 
-At the ECO level every check but one passed in the build: equivalence with
-the synthesis of the patched RTL, the RTL check against the patched RTL,
-``frozen`` (17 items, no cell added, removed, resized or moved, 9 nets
-routed again), slack (+12.8 ps setup at SS, +0.5 ps hold at FF), routing,
-DRC and LVS, power (111.7 mW) and drop (0.78%), clock slew at TT (34.2 ps,
-target 55), the bench with line and branch coverage of 99.50% and 98.68%,
-and every mutant caught. Gate-level simulation failed one of its twelve
-runs on the synthesized and the final netlist, the run of the eight new
-tests, in its first test, ``valid_power_up`` (``set -1 active, expected
-0``, ``imc_top_eco1_signoff_build.txt``). Gate-level simulation starts
-every variable of the bench random or at ones, and the test took the
-bench's mirror of the offsets as it powered up, where the bring-up order
-writes them first. The test now writes the offsets before its first load
-(``f829b73``, a change of the bench alone). The clone was moved on to
-``f829b73`` and the ECO level signed off again on the build's databases.
-A first run, 08:17 to 08:50, passed every check including gate-level
-simulation (24 of 24) but routing, whose tile process the machine's
-out-of-memory killer stopped while a ``--release`` run ran beside it
-(``imc_top_eco1_signoff_rerun.txt``). The ``--release`` run, 08:40 to
-09:02, passed all 31 checks (``imc_top_eco1_release.txt``), and the plain
-run was made again alone, 09:03 to 09:24, and passed all 31 checks
-(``imc_top_eco1_signoff.txt``).
+The databases are those of the first release build (section 4.1): the
+final DEF and netlist of the partition, of release 1.1's top and of the
+ECO's top are byte for byte the same, the ECO's record and stage excerpt
+are the same line for line, and the GDS files differ only in the date
+fields of their library and structure records (compared record by record).
 
-The project's eleven checks pass on the ECO's database:
-scan shift through every chain with ``spare_deskew_flop_core_clk`` 174th of
-1,705 flops on the chain of ``scan_in[16]``, the four-state reset simulation
-with ``acq_valid`` known and at 0 after the core reset, clock trees, Gray
-pointers and flat timing in both modes at SS and FF.
+At the ECO level every check passed: equivalence with the synthesis of the
+patched RTL, the RTL check against the patched RTL, ``frozen`` (17 items,
+no cell added, removed, resized or moved, 9 nets routed again), slack
+(+12.8 ps setup at SS, +0.5 ps hold at FF), routing, DRC and LVS, power
+(111.7 mW) and drop (0.78%), clock slew at TT (34.2 ps, target 55), the
+bench's 12 runs with line and branch coverage of 99.50% and 98.68%, every
+mutant caught (30 of 30, control 20 of 20), and gate-level simulation, the
+12 runs on the synthesized and on the final netlist, each from three random
+power-up states and from ones.
 
-The deskew records of the patched RTL and of the ECO's routed netlists
-show 8 edges (9 cycles) from the read register to ``acq_data`` after each
-of the 20 resets, with ``acq_valid`` rising at the fall of ``SWAP_BUSY``
-after each of the 5 core resets (``runs/release_1_2/deskew_eco1_seed1.txt``,
+The project's eleven checks pass on the ECO's database: scan shift through
+every chain with ``spare_deskew_flop_core_clk`` 174th of 1,705 flops on the
+chain of ``scan_in[16]``, the four-state reset simulation with ``acq_valid``
+known and at 0 after the core reset, clock trees, Gray pointers and flat
+timing in both modes at SS and FF.
+
+After the release runs, on the same build: the deskew records of the
+patched RTL and of the ECO's routed netlists show 8 edges (9 cycles) from
+the read register to ``acq_data`` after each of the 20 resets, with
+``acq_valid`` rising at the fall of ``SWAP_BUSY`` after each of the 5 core
+resets (``runs/release_1_2/deskew_eco1_seed1.txt``,
 ``deskew_eco1_netlist_seed1.txt``). ``make views`` handed the top over from
-the ECO's database with both stand-alone SDC files read back against the
-ECO level's sign-off within 0.3 ps of its worst slack (HANDOFF_SDC PASS at
-both levels), and the manifest marks the partition's 12 files and the top's
-LEF unchanged against release 1.1's hand-off, and the top's GDS, netlist,
-SPEF, six Liberty views and two SDC files changed
-(``runs/release_1_2/handoff_views.txt``). ``make test-views`` passed, and
-the Gray pointer report of the ECO's top passes at SS and FF
-(``runs/release_1_2/gray_pointer_report.txt``).
+the ECO's database with both stand-alone SDC files read back against
+sign-off (HANDOFF_SDC PASS at both levels), and the manifest marks the
+partition's 12 files and the top's LEF unchanged against release 1.1's
+hand-off, and the top's GDS, netlist, SPEF, six Liberty views and two SDC
+files changed (``runs/release_1_2/handoff_views.txt``). ``make
+test-views`` passed (3 tests), the Gray pointer report of the ECO's top
+passes at SS and FF (``runs/release_1_2/gray_pointer_report.txt``), and
+``make pictures`` drew the four pictures of ``runs/`` again, identical to
+the committed ones.
+
+4.1 First release build
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A first build, 05:02 to 07:52, was one ``make signoff`` in a clean clone
+begun at ``00414c8`` and moved on to ``fead048`` and ``6ae7f24`` at 06:47 and
+06:54, before the top reached ``eco1``; those commits changed the bench's
+patch with its design list, CI step and bad-input script, two lines of the
+deskew simulation's patch and the design review, and no input of a flow
+stage. ``imc_lane`` and ``imc_top`` passed as above, with 11 project
+checks each, and ``imc_lane --release`` passed 28 checks. The ECO level
+failed gate-level simulation in one of twelve runs, the run of the eight new
+tests, in ``valid_power_up`` (``set -1 active, expected 0``): gate-level
+simulation starts every variable of the bench random or at ones, and the
+test took the bench's mirror of the offsets as it powered up, where the
+bring-up order writes them first. Every other check passed. The test now
+writes the offsets before its first load (``f829b73``, a change of the
+bench alone), and the ECO level, signed off again on that build's
+databases, passed with ``--release`` (08:40 to 09:02) and alone (09:03 to
+09:24), each with 31 checks. A first run of those, beside the release run,
+lost its routing check to the machine's out-of-memory killer and is not
+counted. Release 1.2 was first marked at ``f829b73`` on those runs; since
+no single ``make signoff`` had then given all three verdicts, the build of
+``379b860`` above replaces it. Its excerpts are in
+``runs/release_1_2_first/``.
 
 
 5 Misses and weak points
 ------------------------
 
-* Release 1.2's flow comes from one clean-checkout ``make signoff``, but
-  the ECO level's sign-off from runs at ``f829b73`` after a bench fix, on
-  that build's databases, so no single ``make signoff`` gave all three
-  verdicts. The first ``--release`` run of the ECO level, started beside
-  the build's own sign-off, and the routing check of the first run at
-  ``f829b73`` were stopped by the out-of-memory killer and are not
-  counted.
 * The reset copy that feeds the spare inverter is named in
   ``flow/imc_top/config.mk`` (``net7470``). The name holds while release
   1.1's database rebuilds bit for bit, as it did on the trial and release
@@ -286,5 +295,9 @@ the Gray pointer report of the ECO's top passes at SS and FF
 * ``acq_valid`` is unknown from power-up until the first core reset, as in
   the specification; the bench and the four-state reset check start from
   a core reset.
-* CI takes about 32 minutes with the ECO level's bench, over its aim of
-  20 (``runs/release_1_2/ci.txt``).
+* CI took 23 to 32 minutes in one line of steps with the ECO level's
+  bench, over its aim of 20. Its steps now run in four lanes side by side
+  (``tests/run_ci.sh``): 13 passed, 0 failed in 11.4 minutes with an
+  empty HOME on a clean clone of ``379b860`` with the CI change of
+  ``182243e`` copied in, beside the release build's partition flow
+  (``runs/release_1_2/ci.txt``).

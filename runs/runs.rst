@@ -61,7 +61,9 @@ top    eco1    extracted   12.8        0           0.5         0         0    52
 =====  ======  ==========  ==========  ==========  ==========  ========  ===  ======  ==========================
 
 The release 1.2 rows' partition and release 1.1 top are those of the
-release 1.2 build, which rebuilt them unchanged. The ``eco1`` row gives the
+release 1.2 build of ``379b860`` (``runs/release_1_2.rst``, section 4),
+which rebuilt them unchanged, with the same databases as the first release
+build. The ``eco1`` row gives the
 flat timing of the ECO's run record and the router's count of the stage's
 own routing (``runs/release_1_2/eco1_record.txt``, ``eco1_stage.txt``).
 
