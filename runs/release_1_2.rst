@@ -297,7 +297,6 @@ no single ``make signoff`` had then given all three verdicts, the build of
   a core reset.
 * CI took 23 to 32 minutes in one line of steps with the ECO level's
   bench, over its aim of 20. Its steps now run in four lanes side by side
-  (``tests/run_ci.sh``): 13 passed, 0 failed in 11.4 minutes with an
-  empty HOME on a clean clone of ``379b860`` with the CI change of
-  ``182243e`` copied in, beside the release build's partition flow
-  (``runs/release_1_2/ci.txt``).
+  (``tests/run_ci.sh``): 13 passed, 0 failed in 10.9 minutes with an
+  empty HOME on a clean clone of ``e8320a3`` (``runs/release_1_2/ci.txt``),
+  and in 11.4 minutes beside the release build's partition flow.

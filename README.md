@@ -152,10 +152,10 @@ runs' folders.
   ECO level's bench, over its aim of 20. The steps now run in four lanes
   side by side with the benches' thread count pinned (`tests/run_ci.sh`),
   and a step that leaves no result counts as failed
-  (`tests/ci_summary.sh`, with its tests): 13 passed, 0 failed in 11.4
-  minutes with an empty HOME on a clean clone of `379b860` with the CI
-  change of `182243e` copied in, beside the release build's partition
-  flow (`runs/release_1_2/ci.txt`).
+  (`tests/ci_summary.sh`, with its tests): 13 passed, 0 failed in 10.9
+  minutes with an empty HOME on a clean clone of `e8320a3`
+  (`runs/release_1_2/ci.txt`), and in 11.4 minutes beside the release
+  build's partition flow.
 - **Targets table** with every target of the specification, the SLVT
   share, channel width, routing layers, port budgets, cell counts and die
   areas among them, generated from a build by `runs/targets.py`.
