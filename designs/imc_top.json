@@ -155,13 +155,13 @@
       "+test=deskew +seed=3 +marker=66",
       "+test=resets +seed=4",
       "+test=reset_min +seed=5",
-      "+test=ahb +seed=6",
+      "+test=ahb,golden +seed=6",
       "+test=swap +seed=7",
       "+test=estimator +seed=8",
       "+test=lane_errors +seed=9",
-      "+test=golden",
       "+test=restart +seed=10",
-      "+test=swap_idle +seed=11"
+      "+test=swap_idle +seed=11",
+      "+test=valid_power_up,valid_record_armed,valid_cancel,valid_reset_record,valid_reset_settling,valid_host_reset,valid_estimator,valid_swap_now_alone +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

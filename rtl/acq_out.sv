@@ -8,6 +8,7 @@ module acq_out (
   input  logic [7:0][15:0] out_data,
   input  logic [7:0]       out_overrange,
   input  logic [7:0]       out_valid,
+  input  logic             coef_set_active,
   input  logic             acq_record_active,
   output logic [127:0]     acq_data,
   output logic [7:0]       acq_overrange,
@@ -27,7 +28,7 @@ module acq_out (
     if (!rst_n) begin
       acq_valid <= 1'b0;
     end else begin
-      acq_valid <= &out_valid;
+      acq_valid <= &out_valid & coef_set_active;
     end
   end
 

@@ -5,6 +5,7 @@
 module estimator (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            enable,
   input  logic [3:0]      decimation,
   input  logic            pending,
@@ -271,23 +272,44 @@ module estimator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The step counters load only when a step ends, so their clock is gated
+  // by that or the domain's synchronized reset, which they take
+  // synchronously.
+  logic counters_load;
+  logic counters_clk;
+
+  assign counters_load = step_done | step_cancelled | ~rst_n;
+
+  clock_gate u_counters_gate (
+    .clk     (clk),
+    .enable  (counters_load),
+    .scan_en (scan_en),
+    .gclk    (counters_clk)
+  );
+
+  always_ff @(posedge counters_clk) begin
     if (!rst_n) begin
-      state        <= IDLE;
-      count        <= 3'd0;
-      step_request <= 1'b0;
-      load_step    <= 1'b0;
-      steps        <= 16'd0;
-      cancels      <= 16'd0;
+      steps   <= 16'd0;
+      cancels <= 16'd0;
     end else begin
-      load_step <= 1'b0;
-      count     <= count + 3'd1;
       if (step_done) begin
         steps <= steps + 16'd1;
       end
       if (step_cancelled) begin
         cancels <= cancels + 16'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state        <= IDLE;
+      count        <= 3'd0;
+      step_request <= 1'b0;
+      load_step    <= 1'b0;
+    end else begin
+      load_step <= 1'b0;
+      count     <= count + 3'd1;
 
       case (state)
         IDLE: begin

@@ -453,6 +453,7 @@ module imc_top (
   logic swap_now;
   logic applied;
   logic swap_busy;
+  logic coef_set_active;
 
   acq_out u_acq (
     .clk               (core_clk),
@@ -460,6 +461,7 @@ module imc_top (
     .out_data          (out_data),
     .out_overrange     (out_overrange),
     .out_valid         (out_valid),
+    .coef_set_active   (coef_set_active),
     .acq_record_active (acq_record_active),
     .acq_data          (acq_data),
     .acq_overrange     (acq_overrange),
@@ -477,7 +479,8 @@ module imc_top (
     .coef_swap       (coef_swap),
     .record_active   (record_active),
     .applied         (applied),
-    .swap_busy       (swap_busy)
+    .swap_busy       (swap_busy),
+    .coef_set_active (coef_set_active)
   );
 
   // ---------------------------------------------------------------------------
@@ -568,6 +571,7 @@ module imc_top (
   estimator u_estimator (
     .clk            (core_clk),
     .rst_n          (core_rst_n_core),
+    .scan_en        (scan_en),
     .enable         (estimator_enable),
     .decimation     (decimation),
     .pending        (pending),
@@ -655,6 +659,7 @@ module imc_top (
   regs u_regs (
     .clk                (core_clk),
     .rst_n              (core_rst_n_core),
+    .scan_en            (scan_en),
     .request            (request),
     .request_address    (request_address),
     .request_write      (request_write),

@@ -5,6 +5,7 @@
 module regs (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // Host access from the crossing
   input  logic              request,
@@ -140,7 +141,22 @@ module regs (
   // ---------------------------------------------------------------------------
   assign marker_period = {marker_half, 1'b0};
 
-  always_ff @(posedge clk) begin
+  // The control fields load only on their host writes, so their clock is
+  // gated by those writes or the domain's synchronized reset, which each
+  // field takes synchronously.
+  logic config_load;
+  logic config_clk;
+
+  assign config_load = write_ctrl | write_marker | write_set | write_est_ctrl | ~rst_n;
+
+  clock_gate u_config_gate (
+    .clk     (clk),
+    .enable  (config_load),
+    .scan_en (scan_en),
+    .gclk    (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       align_enable     <= 1'b0;
       estimator_enable <= 1'b0;
@@ -151,10 +167,6 @@ module regs (
       offset_step      <= 4'd1;
       gain_step        <= 4'd1;
       time_step        <= 4'd1;
-      load_command     <= 1'b0;
-      swap_now         <= 1'b0;
-      set_changed      <= 1'b0;
-      irq_level        <= 1'b0;
     end else begin
       if (write_ctrl) begin
         align_enable     <= request_wdata[0];
@@ -173,6 +185,16 @@ module regs (
         gain_step   <= request_wdata[19:16];
         time_step   <= request_wdata[27:24];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_command     <= 1'b0;
+      swap_now         <= 1'b0;
+      set_changed      <= 1'b0;
+      irq_level        <= 1'b0;
+    end else begin
       load_command <= write_command & request_wdata[0];
       swap_now     <= write_command & request_wdata[1];
       set_changed  <= conflict;
@@ -258,6 +280,20 @@ module regs (
     offset_signs_local <= offset_signs;
   end
 
+  // The offsets load on a host write of one of them or an estimator step,
+  // so their clock is gated by those or the domain's synchronized reset.
+  logic offsets_load;
+  logic offsets_clk;
+
+  assign offsets_load = write_offset | step_commit | ~rst_n;
+
+  clock_gate u_offsets_gate (
+    .clk     (clk),
+    .enable  (offsets_load),
+    .scan_en (scan_en),
+    .gclk    (offsets_clk)
+  );
+
   for (genvar phase = 0; phase < 8; phase++) begin : g_offset
     saturating_step u_step (
       .value     (offsets[phase]),
@@ -266,7 +302,7 @@ module regs (
       .result    (offsets_stepped[phase])
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge offsets_clk) begin
       if (!rst_n) begin
         offsets[phase] <= 16'd0;
       end else if (write_offset && register_index[2:0] == 3'(phase)) begin

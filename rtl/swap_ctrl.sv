@@ -12,7 +12,8 @@ module swap_ctrl (
   output logic [7:0] coef_swap,
   output logic [7:0] record_active,
   output logic       applied,
-  output logic       swap_busy
+  output logic       swap_busy,
+  output logic       coef_set_active
 );
 
   // ---------------------------------------------------------------------------
@@ -102,5 +103,18 @@ module swap_ctrl (
   end
 
   assign swap_busy = swap_now | swap_requested | pending | (|settling);
+
+  // ---------------------------------------------------------------------------
+  // Set in use
+  // ---------------------------------------------------------------------------
+  // Set from the stage one edge ahead of the last, so that acq_valid rises
+  // at F+9 together with the first word of the new set
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      coef_set_active <= 1'b0;
+    end else if (settling[3]) begin
+      coef_set_active <= 1'b1;
+    end
+  end
 
 endmodule

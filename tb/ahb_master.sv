@@ -85,8 +85,27 @@ module ahb_master (
   endtask
 
   // As run, with the first address phase driven at once, so that the next
-  // hclk edge samples it
+  // hclk edge samples it. The simulator compiles a task afresh at every call
+  // site, so the transfers are served by one process and a call only hands
+  // over its count, in the same time step.
+  bit serve_request = 1'b0;
+  int serve_count   = 0;
+
   task automatic run_driven(int count);
+    serve_count   = count;
+    serve_request = 1'b1;
+    wait (serve_request == 1'b0);
+  endtask
+
+  initial begin
+    forever begin
+      wait (serve_request == 1'b1);
+      serve(serve_count);
+      serve_request = 1'b0;
+    end
+  end
+
+  task automatic serve(int count);
     int   address_index;
     int   data_index;
     int   cycles;

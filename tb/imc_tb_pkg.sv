@@ -192,10 +192,13 @@ package imc_tb_pkg;
   int     marker_out_vector = -1;
 
   string  first_failure  = "";
+  int     shown          = 0;
 
+  // Up to 20 lines for each test of a run
   function automatic void fail(string message);
-    if (failures < 20)
+    if (shown < 20)
       $display("[%0t] FAIL %s", $realtime, message);
+    shown = shown + 1;
     if (failures == 0)
       first_failure = message;
     failures = failures + 1;
@@ -220,6 +223,60 @@ package imc_tb_pkg;
       if (candidates[i] >= 0)
         return 1'b1;
     return 1'b0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Reference of acq_valid
+  // ---------------------------------------------------------------------------
+  // LOW: cleared by a core reset, with no swap applied since. WAIT: a swap
+  // was requested whose edge the testbench cannot see. RISING: as WAIT, with
+  // the rise due exactly on the first word of swap_set. FREE: acq_valid
+  // follows the alignment. HIGH: the lanes stay aligned, so it must be 1.
+  localparam int VALID_UNKNOWN = 0;
+  localparam int VALID_LOW     = 1;
+  localparam int VALID_WAIT    = 2;
+  localparam int VALID_RISING  = 3;
+  localparam int VALID_FREE    = 4;
+  localparam int VALID_HIGH    = 5;
+
+  // Edges from the captured record fall (F) to the first word of the new
+  // set, and from a core reset port's fall to the cleared flops
+  localparam int FALL_TO_WORD   = 9;
+  localparam int RESET_TO_CLEAR = 3;
+
+  int     valid_state     = VALID_UNKNOWN;
+  bit     dark_track      = 1'b0;
+  bit     word_tracked    = 1'b0;
+  int     swap_set        = -1;
+  bit     swap_at_fall    = 1'b0;
+  int     swaps_at_fall   = 0;
+  int     cancels_at_fall = 0;
+  int     valid_rises     = 0;
+  longint rise_edge       = -1;
+
+  // SWAP_NOW after a core reset. Given a set whose words differ from the
+  // active set's and words that are followed while acq_valid is low, the
+  // rise is due on the first word of that set, else when SWAP_BUSY clears.
+  function automatic void expect_swap_now(int set_index);
+    swap_set = set_index;
+    if (valid_state == VALID_LOW)
+      valid_state = (set_index >= 0 && dark_track) ? VALID_RISING : VALID_WAIT;
+  endfunction
+
+  // A set is pending and no load runs, so the next record end swaps it
+  // unless a record is sampled again in the cycle after the fall
+  function automatic void expect_swap_at_fall(int set_index);
+    swap_set     = set_index;
+    swap_at_fall = 1'b1;
+  endfunction
+
+  function automatic void swap_busy_clear(string what);
+    if (valid_state == VALID_RISING) begin
+      fail($sformatf("%s: SWAP_BUSY reads 0 before acq_valid rose", what));
+      valid_state = VALID_FREE;
+    end
+    if (valid_state == VALID_WAIT)
+      valid_state = VALID_FREE;
   endfunction
 
 endpackage
