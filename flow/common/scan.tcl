@@ -55,14 +55,34 @@ proc scan_swap_flops {} {
 # Clock gate test enables
 # ---------------------------------------------------------------------------
 # Synthesis ties SE of the gates it inserts low. Moving SE to scan_en keeps
-# every gated register clocked during shift.
+# every gated register clocked during shift. An SRAM's gate keeps its SE
+# low, so that in shift the SRAM is clocked only when its access enable
+# flop holds 1, as without the gate.
+proc drives_sram {gate} {
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    return 0
+  }
+  foreach term [$output getITerms] {
+    if {[string match fakeram* [[[$term getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc scan_connect_gates {} {
   set block [ord::get_db_block]
   set scan_enable [scan_port_net scan_en]
   set moved 0
+  set kept 0
 
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[drives_sram $inst]} {
+      incr kept
       continue
     }
     set enable [$inst findITerm SE]
@@ -87,7 +107,7 @@ proc scan_connect_gates {} {
     }
     incr moved
   }
-  puts "scan.tcl: $moved clock gate enables moved to scan_en"
+  puts "scan.tcl: $moved clock gate enables moved to scan_en, $kept SRAM gates left with SE low"
 }
 
 # ---------------------------------------------------------------------------

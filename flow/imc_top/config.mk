@@ -119,6 +119,10 @@ export SLEW_MARGIN      = 20
 export PRE_CTS_TCL      = $(LEVEL_DIR)/pre_cts.tcl
 export POST_CTS_TCL     = $(LEVEL_DIR)/post_cts.tcl
 export CTS_BUF_LIST     = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# The SRAMs' clock gates, for the pin's 25 fF: about 33 ps of transition
+# at TT and 53 ps at SS (the macro allows 227), where the RTL's gate gives
+# about 228 ps at TT
+export SRAM_CLOCK_GATE  = ICGx8DC_ASAP7_75t_R
 
 # ---------------------------------------------------------------------------
 # Routing and finishing
@@ -143,40 +147,16 @@ export ECO_MAX_TRANSITION_PS = 320
 # sign-off's extraction at one pin of the fourth top. Hold: the flow's
 # routed hold equalled sign-off's on the sixth top (-7.6 ps both), and the
 # buffers' own nets are timed on placement estimates until the final
-# report extracts them.
+# report extracts them. Hold is repaired to 5 ps, 2 ps above the top's
+# hold target at FF.
 export ECO_SLEW_MARGIN  = 10
-export ECO_HOLD_MARGIN  = 2
+export ECO_HOLD_TARGET_PS = 5
+export ECO_HOLD_MARGIN  = 7
 # Cells this close to a pin that the router finds no access to have their
 # nets routed again
 export ECO_NEIGHBOUR_UM = 1.0
 # Detailed routes of the changed nets before the whole die is routed again
 export ECO_ROUTE_TRIES  = 2
-
-# ---------------------------------------------------------------------------
-# ECO1
-# ---------------------------------------------------------------------------
-# Release 1.2 in metal only on release 1.1's routed database: the set-in-use
-# bit on a spare flop and four spare gates. The groups are timed on
-# placement estimates, nearest first, and the first whose new paths keep
-# both margins is used.
-export ECO1_VALID_FLOP    = u_acq.acq_valid$$_SDFF_PN0_
-export ECO1_SETTLING_FLOP = u_swap.settling\[3\]$$_SDFF_PN0_
-export ECO1_RECORD_FLOP   = u_acq.record_captured$$_DFF_P_
-export ECO1_RESET_NET     = core_rst_n_core
-# The copy of the core reset that feeds the spare inverter. The nearest copy
-# (net7468, 16 sinks) left corner-spacing markers against held wires at two
-# of its sinks in each of five rounds; net7470, the copy with the fewest
-# sinks whose wires lie on M2 to M4, routes clean in the first.
-export ECO1_RESET_COPY    = net7470
-export ECO1_GROUPS        = deskew estimator regs handshake
-export ECO1_SETUP_MARGIN_PS = 100
-export ECO1_HOLD_MARGIN_PS = 15
-# The changed nets stay below M5, so that every layer from M5 up is
-# release 1.1's
-export ECO1_ROUTING_LAYERS = M2-M4
-# Routing rounds; each one adds the neighbours of new rule markers that
-# can move, and routes with a seed of its own
-export ECO1_ROUTE_ROUNDS = 5
 
 # ---------------------------------------------------------------------------
 # Views

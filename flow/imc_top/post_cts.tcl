@@ -383,13 +383,14 @@ detailed_placement
 puts "post_cts.tcl: $moved leaf buffers moved beside their sinks"
 
 # ---------------------------------------------------------------------------
-# SRAM clock pins
+# SRAM clock gates
 # ---------------------------------------------------------------------------
 # An SRAM clock pin takes 25 fF, fifty flops' worth, and hung on a leaf it
-# made that leaf and its flops 40 to 60 ps late. Each SRAM gets a buffer of
-# its own instead, fed from the net that feeds the nearest leaf buffer, so
-# it is clocked like that leaf's flops.
-set root_name [lindex [lindex $::sram_clock_pins 0] 1]
+# made that leaf and its flops 40 to 60 ps late. Each SRAM's gate is fed
+# instead from the net that feeds the nearest leaf buffer, in the leaf
+# buffer's place, and stands at the SRAM's clock pin. The balance after the
+# global route then delays the gates that come out early.
+set root_name [lindex [lindex $::sram_gates 0] 2]
 set root [$block findNet $root_name]
 if {$root eq "NULL"} {
   error "post_cts.tcl: clock net $root_name is gone"
@@ -399,9 +400,8 @@ if {[llength $leaves] == 0} {
   error "post_cts.tcl: no leaf buffer drives flops"
 }
 
-set sram_buffer [$db findMaster BUFx4_ASAP7_75t_L]
-foreach entry $::sram_clock_pins {
-  lassign $entry sram old_net
+foreach entry $::sram_gates {
+  lassign $entry gate sram old_net
   set pin [$sram findITerm clk]
   lassign [$pin getAvgXY] found x y
   set best ""
@@ -415,15 +415,9 @@ foreach entry $::sram_clock_pins {
     }
   }
   set feed [[$best findITerm A] getNet]
-  set name [regsub -all {\W+} [$sram getName] _]
-  set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$name"]
-  set net [odb::dbNet_create $block "clknet_sram_$name"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  place_near $buffer $x $y
-  puts "post_cts.tcl: [$sram getName] clk from [$feed getName] beside [$best getName]"
+  [$gate findITerm CLK] connect $feed
+  place_near $gate $x $y
+  puts "post_cts.tcl: [$sram getName] gate [$gate getName] clocked from [$feed getName] beside [$best getName]"
 }
 
 # ---------------------------------------------------------------------------

@@ -6,20 +6,33 @@
 # which has 19, and with the stock model the builder overbuffers the trunk.
 set_wire_rc -clock -layer M5
 
-# The builder puts the SRAMs on the partitions' macro tree, which clocked
-# them about 150 ps ahead of their flops. Their clock pins are taken off
-# here and joined to the register tree in post_cts.tcl.
-set ::sram_clock_pins {}
+# Each SRAM's clock comes through its own gate. The builder would put the
+# SRAMs on the partitions' macro tree, which clocked them about 150 ps
+# ahead of their flops, so the gates' clock pins are taken off here and
+# joined to the register tree in post_cts.tcl. The kit's smallest gate
+# drives the SRAM pin (25 fF) with about 228 ps of transition at TT, so
+# each gate becomes the strongest gate, about 33 ps there.
+set sram_gate_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
+set ::sram_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match fakeram_* [[$inst getMaster] getName]]} {
     continue
   }
-  set pin [$inst findITerm clk]
-  set net [$pin getNet]
-  lappend ::sram_clock_pins [list $inst [$net getName]]
+  set gate ""
+  foreach term [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$term isOutputSignal] && [string match ICG* [[[$term getInst] getMaster] getName]]} {
+      set gate [$term getInst]
+    }
+  }
+  if {$gate eq ""} {
+    error "pre_cts.tcl: [$inst getName] has no clock gate at its clock pin"
+  }
+  $gate swapMaster $sram_gate_master
+  set pin [$gate findITerm CLK]
+  lappend ::sram_gates [list $gate $inst [[$pin getNet] getName]]
   $pin disconnect
 }
-puts "pre_cts.tcl: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+puts "pre_cts.tcl: [llength $::sram_gates] SRAM clock gates taken off the tree"
 
 # ---------------------------------------------------------------------------
 # Clock gate clones
