@@ -362,13 +362,16 @@ eco_constraints
 # ---------------------------------------------------------------------------
 # A cell is swapped only where its setup slack, read before the round,
 # keeps ECO_SETUP_MARGIN, which covers the slower flavour's own delay.
+# Hold is repaired up to ECO_HOLD_TARGET_PS, above the level's own hold
+# target, since sign-off's extraction moves it by a picosecond or two.
+set hold_target $::env(ECO_HOLD_TARGET_PS)
 eco_constraints
 # Slacks from sta's properties are in the library's unit, ps
 set setup_margin $::env(ECO_SETUP_MARGIN)
-for {set pass 1} {$pass <= 6 && [worst min] < 0} {incr pass} {
+for {set pass 1} {$pass <= 6 && [worst min] < $hold_target} {incr pass} {
   puts [format "eco.tcl: hold pass %d at %.1f ps" $pass [worst min]]
   set chosen {}
-  foreach cell [candidates min] {
+  foreach cell [candidates min $hold_target] {
     lassign $cell name output
     set slack [get_property [sta::find_pin $output] slack_max]
     if {[string is double -strict $slack] && $slack >= $setup_margin} {
@@ -421,7 +424,7 @@ proc slew_violations {} {
   }
   return $count
 }
-set hold_left [expr {[worst min] < 0}]
+set hold_left [expr {[worst min] < $hold_target}]
 set slew_left [slew_violations]
 puts [format "eco.tcl: after the swaps, hold %.1f ps, %d pins over the transition limit" \
   [worst min] $slew_left]
@@ -458,7 +461,7 @@ if {$hold_left || $slew_left} {
     repair_design -match_cell_footprint -slew_margin $::env(ECO_SLEW_MARGIN)
     unset_case_analysis [get_ports {scan_en test_mode}]
   }
-  if {[worst min] < 0} {
+  if {[worst min] < $hold_target} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint \
       -max_buffer_percent 1
   }
