@@ -4,8 +4,7 @@
 # ---------------------------------------------------------------------------
 # make imc_lane-place runs every stage up to placement whose inputs changed.
 # Stages: synth floorplan place cts route final eco abstract; eco only
-# where config.mk has an ECO section, and eco1 (release 1.2, on the eco
-# variant) where it has an ECO1 section. LEVEL-report and
+# where config.mk has an ECO section. LEVEL-report and
 # LEVEL-report-final record the placed and the finished level under runs/.
 
 FLOW_HOME     ?= /opt/orfs/flow
@@ -41,11 +40,6 @@ imc_top_final      :=
 imc_top_eco        := flow/common/eco.tcl flow/imc_top/eco_pre.tcl flow/imc_top/partition_derate.tcl \
                       checks/flat_reference.tcl checks/hierarchy.tcl checks/common.tcl \
                       checks/run_sta.sh checks/spef_stitch.py
-imc_top_eco1       := flow/imc_top/eco1_edit.tcl flow/imc_top/eco1_route.py flow/imc_top/eco1_check.tcl \
-                      flow/imc_top/eco1_drc.py flow/imc_top/eco1_record.sh checks/eco_record.tcl \
-                      checks/eco_compare.py flow/imc_top/eco_pre.tcl \
-                      flow/imc_top/partition_derate.tcl flow/common/synth.tcl \
-                      eco/eco1/10-rtl.patch $(sort $(wildcard rtl/*.sv))
 imc_top_abstract   := flow/common/abstract.tcl
 
 # ---------------------------------------------------------------------------
@@ -89,13 +83,9 @@ endef
 flow_source_stage = $(patsubst 3_place,place,$(patsubst 4_cts,cts,$(patsubst 6_final,final,$(FLOW_ABSTRACT_SOURCE))))
 
 # The top reads the partition's abstract from synthesis on, and its own
-# views come from release 1.2's ECO
+# views come from its ECO
 $(eval $(call flow_level,imc_lane,,$(flow_source_stage)))
-$(eval $(call flow_level,imc_top,imc_lane-abstract,eco1))
-
-.PHONY: imc_top-eco1
-imc_top-eco1: imc_top-eco eco1-source
-	$(FLOW_STAGE) imc_top eco1 $(imc_top_eco1)
+$(eval $(call flow_level,imc_top,imc_lane-abstract,eco))
 
 .PHONY: flow
-flow: imc_top-eco1 imc_top-abstract
+flow: imc_top-abstract

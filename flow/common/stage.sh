@@ -67,9 +67,7 @@ abstract_source=${FLOW_ABSTRACT_SOURCE:-6_final}
 # A level whose config.mk has an ECO section is finished by the eco stage,
 # which writes the variant that its views and sign-off read
 variant=base
-if grep -q '^# ECO1$' "$config"; then
-    variant=eco1
-elif grep -q '^# ECO$' "$config"; then
+if grep -q '^# ECO$' "$config"; then
     variant=eco
 fi
 case $stage in
@@ -80,7 +78,6 @@ case $stage in
     route)     previous=cts;       sections=("Routing and finishing");  targets=(do-route);      output=$results/5_route.odb ;;
     final)     previous=route;     sections=("Routing and finishing");  targets=(do-finish do-gds); output=$results/6_final.gds ;;
     eco)       previous=final;     sections=(ECO);                      targets=();              output=$build/results/asap7/$level/eco/6_final.gds ;;
-    eco1)      previous=eco;       sections=(ECO1);                     targets=();              output=$build/results/asap7/$level/eco1/6_final.gds ;;
     abstract)
         case $abstract_source in
             3_place) previous=place ;;
@@ -176,51 +173,6 @@ if [ "$stage" = eco ]; then
         ECO_FLAT_REFERENCE="$reference" \
         RUN_LOG_NAME_STEM=6_0_eco >>"$log" 2>&1
     orfs FLOW_VARIANT=eco do-6_report do-gds >>"$log" 2>&1
-elif [ "$stage" = eco1 ]; then
-    # Release 1.2 in metal only on release 1.1's routed database, and the
-    # synthesis of the patched RTL that equivalence proves it against
-    eco_results=$build/results/asap7/$level/eco
-    eco1_results=$build/results/asap7/$level/eco1
-    rm -rf "$eco1_results" "$build/logs/asap7/$level/eco1" "$build/reports/asap7/$level/eco1"
-    mkdir -p "$eco1_results"
-    patched=$(sed -n 's/^VERILOG_FILES: //p' <<<"$settings" | sed "s|$project/rtl/|$project/build/eco1/src/rtl/|g")
-    orfs FLOW_VARIANT=eco1 VERILOG_FILES="$patched" do-yosys-canonicalize do-yosys >"$log" 2>&1
-
-    orfs run FLOW_VARIANT=eco1 RUN_SCRIPT="$project/flow/imc_top/eco1_edit.tcl" \
-        ECO1_SOURCE="$eco_results/6_final.odb" ECO1_SPEF="$eco_results/6_final.spef" \
-        RUN_LOG_NAME_STEM=6_0_eco1_edit >>"$log" 2>&1
-    # Rounds of routing, each checked against release 1.1 in the same window
-    reports=$build/reports/asap7/$level/eco1
-    mkdir -p "$reports"
-    rounds=$(orfs print-ECO1_ROUTE_ROUNDS | sed -n 's/^ECO1_ROUTE_ROUNDS: //p')
-    routed=0
-    for round in $(seq 1 "${rounds:?}"); do
-        orfs run FLOW_VARIANT=eco1 RUN_SCRIPT="$project/flow/imc_top/eco1_route.py" ECO1_ROUND="$round" \
-            RUN_LOG_NAME_STEM=6_0_eco1_route_$round >>"$log" 2>&1
-        rm -f "$eco1_results/eco1_window.txt"
-        for database in after before; do
-            source=$eco1_results/6_1_fill.odb
-            [ "$database" = before ] && source=$eco_results/6_final.odb
-            orfs run FLOW_VARIANT=eco1 RUN_SCRIPT="$project/flow/imc_top/eco1_check.tcl" \
-                ECO1_CHECK_DB="$source" ECO1_CHECK_WINDOW="$eco1_results/eco1_window.txt" \
-                ECO1_CHECK_OUT="$reports/eco1_drc_${database}_$round.rpt" \
-                RUN_LOG_NAME_STEM=6_0_eco1_check_${database}_$round >>"$log" 2>&1
-        done
-        status=0
-        python3 "$project/flow/imc_top/eco1_drc.py" "$reports/eco1_drc_before_$round.rpt" \
-            "$reports/eco1_drc_after_$round.rpt" "$eco1_results/eco1_nets.txt" \
-            "$eco1_results/eco1_neighbours.txt" >>"$log" 2>&1 || status=$?
-        [ "$status" -eq 1 ] && { echo "stage.sh: eco1 rule check failed, see $log" >&2; exit 1; }
-        [ "$status" -eq 0 ] && { routed=1; break; }
-    done
-    [ "$routed" = 1 ] || { echo "stage.sh: eco1 routing left new rule markers, see $log" >&2; exit 1; }
-    cp "$eco_results/6_final.sdc" "$eco1_results/6_1_fill.sdc"
-    orfs FLOW_VARIANT=eco1 do-6_report do-gds >>"$log" 2>&1
-
-    # Clock arrivals, named paths and wiring before and after
-    rm -rf "$build/eco1_record"
-    bash "$project/flow/imc_top/eco1_record.sh" "$build/eco1_record" >"$build/eco1_record.txt" 2>&1 \
-        || { echo "stage.sh: eco1 record failed, see $build/eco1_record.txt" >&2; exit 1; }
 elif [ "$stage" = abstract ]; then
     # One corner per session, from constraints without a driving cell
     mkdir -p "$build/views"
