@@ -24,13 +24,25 @@ set failed [catch {
     # derate counts once. The skew with OCV (latest late less earliest
     # early) is listed beside it and not judged. A clock that is not
     # defined, or reaches no register, gives no group.
+    # SRAM clock pins are leaves of the core tree like the registers. The
+    # gates in front of them are early by their own delay, so their clock
+    # pins are left to the clock-gating checks.
+    proc sram_clock_pins {} {
+        set srams [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*"]
+        return [get_pins -quiet -of_objects $srams -filter "lib_pin_name == clk"]
+    }
+
     proc latencies {clock group_of} {
         set found {}
         if {![llength [get_clocks -quiet $clock]]} {
             return $found
         }
         foreach edge {rise fall} {
-            foreach pin [all_registers -${edge}_clock $clock -clock_pins] {
+            set pins [all_registers -${edge}_clock $clock -clock_pins]
+            if {$clock eq "core_clk" && $edge eq "rise"} {
+                lappend pins {*}[sram_clock_pins]
+            }
+            foreach pin $pins {
                 set late  [clock_arrival $pin $clock max $edge]
                 set early [clock_arrival $pin $clock min $edge]
                 if {$late eq "" || $early eq ""} {
@@ -128,6 +140,24 @@ set failed [catch {
         row rx_clk all [concat {*}[dict values [latencies rx_clk whole]]] $rx_insertion $rx_skew
     }
 
+    # SRAM clock pins
+    set sram_rows {}
+    if {$level eq "imc_top"} {
+        set srams [sram_clock_pins]
+        if {[llength $srams] != 10} {
+            incr failures
+            lappend notes "[llength $srams] SRAM clock pins found, 10 expected"
+        }
+        foreach pin $srams {
+            set late  [clock_arrival $pin core_clk max rise]
+            set early [clock_arrival $pin core_clk min rise]
+            if {$late eq "" || $early eq ""} {
+                error "core_clk has no arrival at [get_full_name $pin]"
+            }
+            lappend sram_rows [list [get_full_name $pin] [format %.1f $late] [format %.1f $early]]
+        }
+    }
+
     # Table
     set format "%-9s %-9s %6s %8s %8s %7s %7s %10s %6s  %s"
     say ""
@@ -137,6 +167,11 @@ set failed [catch {
     }
     say_table $format {clock group sinks min max skew "OCV skew" insertion skew result} \
         {----- ----- ----- --- --- ---- -------- limit limit ------} $rows
+    if {[llength $sram_rows]} {
+        say ""
+        say "SRAM clock pins, core_clk latency in ps from the source pin (in the top group above)"
+        say_table "%-52s %8s %8s" {pin late early} {--- ---- -----} [lsort -index 0 $sram_rows]
+    }
     foreach note $notes {
         say "FAIL: $note"
     }
