@@ -118,3 +118,20 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------------------
+# Release 1.3 goals
+# ---------------------------------------------------------------------------
+# Power at the workload, 19% below release 1.2's 111.7 mW: the SRAM clock
+# pins took 26.9 mW while the core clock reached them in every cycle, and
+# their gates now pass only the access cycles
+[[goal]]
+figure = "power_mw"
+max    = 90.0
+
+# Hold at FF, 3 ps above zero: release 1.2 had 0.5 ps left at a coefficient
+# SRAM's ce_in, and a new tree and new SRAM clock arrivals must not take it
+# below its margin again
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.003
