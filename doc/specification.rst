@@ -125,9 +125,12 @@ at the moment it is asserted could otherwise clear one flop of a running
 transfer and not its neighbour. The first two stages are the only flops with
 an asynchronous clear, because the kit has no scan flop with a reset. All other
 control flops take the synchronized reset synchronously, and datapath flops and
-SRAMs have no reset. No logic uses a reset port except the synchronizers and
-their bypass. In ``test_mode`` each synchronizer is bypassed and its output
-follows the reset port.
+SRAMs have no reset. The three register clock gates of the top's RTL
+(section 10.2) open while the synchronized reset is asserted, so the flops
+behind them are cleared at the same edge as the rest of their domain. No
+logic uses a reset port except the synchronizers and their bypass. In
+``test_mode`` each synchronizer is bypassed and its output follows the reset
+port.
 
 The synchronizers and the logic behind each are listed below. Where two
 synchronized resets of one clock are combined, both change only at that
@@ -609,17 +612,18 @@ the new set inside it.
 5.5 Valid flag after a core reset
 ---------------------------------
 
-From release 1.2 on, ``acq_valid`` is 0 from every core reset until the first
-swap that the banks apply after it, and release 1.1 lacks this behaviour.
-Swap control holds one state bit, ``coef_set_active``, which the core reset
-clears synchronously like every core register and which the fourth settling
-stage sets at edge F+8 of the table in section 5.4. The ``acq_valid``
-register takes it at F+9, so ``acq_valid`` rises exactly with the first
+``acq_valid`` is 0 from every core reset until the first swap that the banks
+apply after it. Swap control holds one state bit for this,
+``coef_set_active``. It is a core register like the others, cleared
+synchronously by the core reset and set by the fourth settling stage
+(``settling[3]``) at edge F+8 of the table in section 5.4. The ``acq_valid``
+register takes the bit at F+9, so ``acq_valid`` rises exactly with the first
 ``acq_data`` word filtered with the new set, at the edge where
 ``STATUS.SWAP_BUSY`` falls. From then on ``acq_valid`` follows the alignment
-as before. ``acq_data``, ``acq_overrange``, the latency and the minimum reset
-lengths of section 2.4 are unchanged. The events that move the bit are listed
-below.
+of the lanes. The flag does not change ``acq_data``, ``acq_overrange``, the
+latency or the minimum reset lengths of section 2.4. The block behaves so
+from release 1.2 on, and in release 1.1 ``acq_valid`` follows the alignment
+alone. The events that move the bit are listed below.
 
 ===================================================  ==========================  ==============================================
 Event                                                ``coef_set_active``         ``acq_valid``
@@ -728,8 +732,10 @@ past its block completes.
 6.4 SRAM access and addresses
 -----------------------------
 
-Each SRAM takes one access per cycle. The coefficient SRAMs serve the host
-first, then the estimator's step, then the loader's beats, and a loser waits.
+Each SRAM takes one access per cycle, and its clock pin receives an edge only
+in the cycles with an access (section 10.2). The coefficient SRAMs serve the
+host first, then the estimator's step, then the loader's beats, and a loser
+waits.
 A block SRAM serves the decimator's write first, and a host read waits while
 the decimator writes the same block.
 
@@ -822,14 +828,16 @@ core utilization does. Counted over the free area alone, 52% would leave no
 room north of a partition row 98 um tall.
 
 Both outlines were derived again from the first synthesis and placement of
-each level, and are now fixed at the size of the frozen RTL (section 13). The
-partition's core is sized from its synthesized cell area, with the scan flops'
-extra area and 6% for repair, the clock tree and hold buffers, at 54% and an
-aspect of 1.35. Its die adds the power ring and pin margins. The top's core is
-sized so that its own cells, the ten SRAMs and the eight partition dies fill
-52% of it, at about 3:1, with channels of at most 12 um between the
-partitions. The table below gives the outlines with the routed figures
-(``runs/lane_signoff_pass/imc_lane_6_final.txt`` and ``runs/top_route_second/imc_top_6_final.txt``).
+each level. The floorplan scripts size them from every synthesis, so they move
+only with the RTL (section 13). The partition's core is sized from its
+synthesized cell area, with the scan flops' extra area and 6% for repair, the
+clock tree and hold buffers, at 54% and an aspect of 1.35. Its die adds the
+power ring and pin margins. The top's core is sized so that its own cells, the
+ten SRAMs and the eight partition dies fill 52% of it, at about 3:1, with
+channels of at most 12 um between the partitions. The table below gives the
+outlines with the routed figures
+(``runs/lane_signoff_pass/imc_lane_6_final.txt`` and
+``runs/top_route_second/imc_top_6_final.txt``).
 
 ==========  ================  ==================  ====================  ==================  ===========
 Level       Cells, planned    Cells, routed       Core (um)             Die (um, um2)       Utilization
@@ -964,35 +972,11 @@ that clock's scan chain like any other flop (section 11), and with D tied low
 it holds 0 in ``func``. A block thus carries 10 spares in each partition and
 49 at the top, 129 in all.
 
-Release 1.2 (section 5.5) uses five spares of the deskew group, which is the
-group nearest the ``acq_valid`` register. Their tie connections are removed,
-and each spare keeps its place, size and supply. The spare flop keeps its
-clock leaf and its place on the chain, with its D input and QN output now also
-in the function. The uses are listed below.
-
-===============================  =====================================================================
-Spare                            Release 1.2 use
-===============================  =====================================================================
-``spare_deskew_flop_core_clk``   ``coef_set_active``, D is the next state, QN its complement
-``spare_deskew_invx1_0``         complement of the synchronized core reset
-``spare_deskew_aoi21x1_0``       next state, (``coef_set_active`` or ``settling[3]``) and the core reset
-``spare_deskew_invx1_1``         complement of release 1.1's ``acq_valid`` D term
-``spare_deskew_nor2x1_0``        ``acq_valid`` D, release 1.1's term and ``coef_set_active``
-===============================  =====================================================================
-
-The spares that remain after release 1.2 are listed below, with the tie
-cells that still hold them.
-
-==========  =============  ================================================================  =====
-Level       Group          Remaining spares                                                  Cells
-==========  =============  ================================================================  =====
-imc_lane    ``eb``         all, in each partition                                            5
-imc_lane    ``coef_swap``  all, in each partition                                            5
-imc_top     ``deskew``     two NAND2x1, one NOR2x1, OAI21x1, AO22x1, BUFx2 and the tie cell  7
-imc_top     ``regs``       all, with the ``core_clk`` flop                                   12
-imc_top     ``handshake``  all, with the ``core_clk`` and ``hclk`` flops                     13
-imc_top     ``estimator``  all, with the ``core_clk`` flop                                   12
-==========  =============  ================================================================  =====
+Release 1.2 made the change of section 5.5 in metal alone on release 1.1's
+routed top, with five spares of the deskew group (record "Release 1.2:
+acq_valid held until the first swap, in metal only", section 2). From
+release 1.3 on that change is part of the RTL and the top is implemented
+anew, so every spare of both levels is unused and tied low.
 
 
 10 Clock trees and power grid
@@ -1009,9 +993,11 @@ The core tree is built in four steps. The tree builder first builds the
 register tree, after each clock gate whose registers span more than one
 45 um tile has been cloned into every further tile, so that no gated leaf
 runs far. The builder puts the partitions and the SRAMs on a macro tree of
-their own, so the SRAM clock pins are taken off before the tree is built,
-and each SRAM then gets a clock buffer fed from the net that feeds its
-nearest register leaf.
+their own, so the clock pins of the SRAMs' clock gates (section 10.2) are
+taken off before the tree is built. Each gate is placed at its SRAM's clock
+pin and then fed from the net that feeds the nearest leaf buffer of the
+register tree, so that the gate takes the place of a leaf buffer and the
+SRAM clock pin is a leaf like a register's.
 
 The eight partition pins get a trunk of their own. A buffer below the pin
 drives the drop to the channel above the partitions, where the pins are
@@ -1029,17 +1015,23 @@ whose flops lie within 40 um is moved to their centre.
 The tree is then balanced on the parasitics of a first global route, since
 the placement estimate put the top's flops up to 40 ps off their routed
 arrivals. Every sink is counted, partitions at their pin's arrival plus
-the view's insertion, and every branch whose sinks are early is delayed by
-buffers at the highest point where the whole branch can take the delay,
-until each sink lies within 25 ps of a buffer step below the latest. Setup
-and hold are repaired after that. On the routed database the ECO can still
-swap the flavour of clock buffers, a faster one for a late leaf and a
+the view's insertion and SRAMs at their clock pin behind the gate, and
+every branch whose sinks are early is delayed by buffers at the highest
+point where the whole branch can take the delay, until each sink lies
+within 25 ps of a buffer step below the latest. Setup and hold are repaired
+after that. The ECO stage of the flow then repairs hold at FF on the routed
+database to 5 ps, with hold buffers on the SRAM inputs where needed, and
+can swap the flavour of clock buffers, a faster one for a late leaf and a
 slower one for an early leaf, which keeps every wire.
 
-The limits are listed below and are measured flat across the hierarchy. The
-implementation holds two of them to a tighter target of its own, so that a
-late fix that moves one clock buffer still meets the limit. The targets are
-judged by the project's clock tree check (skew) and by the sign-off
+The limits are listed below. Insertion and skew are measured flat across the
+hierarchy at the leaves, which are the clock pins of the registers of both
+levels and of the ten SRAMs. A clock gate's own clock pin is never counted,
+because the tap that feeds an SRAM's gate is early by the gate's delay by
+design. The implementation holds two of the limits to a tighter target of
+its own, so that a late fix that moves one clock buffer still meets the
+limit. The targets are judged by the project's clock tree check (skew, with
+the arrival of each SRAM clock pin listed at SS and FF) and by the sign-off
 configurations of both levels (clock slew).
 
 ===============  =======================  ====================================  ===============================
@@ -1051,11 +1043,75 @@ Clock            Insertion                Skew                                  
 every clock      clock slew at TT 60 ps                                         clock slew at TT 55 ps
 ===============  =======================  ====================================  ===============================
 
+Hold at FF at the top is held to an implementation target of +3 ps, a goal of
+the top's sign-off configuration.
+
 Every Gray pointer bus (a write and a read pointer per lane, 16 in all) must
 arrive at its first synchronizer stage within 800 ps for each bit, with a
 bit-to-bit spread under 250 ps.
 
-10.2 Power grid
+10.2 Clock gates
+----------------
+
+Up to release 1.2 the core clock reached the ten SRAM clock pins in every
+cycle, while the SRAMs are accessed only for loads, estimator steps and host
+accesses, and of the two block SRAMs only the one being filled, which takes
+four writes every D vectors. At the workload (the testbench's sustained
+run) these clock pins took 26.9 mW of the top's 111.7 mW in release 1.2
+(record "Power of release 1.2", power table). The top's power at that
+workload is held to at most 90.0 mW, a goal of the top's sign-off
+configuration.
+
+Each SRAM wrapper (``sram_coef``, ``sram_block``) therefore clocks its macro
+through a clock gate, ``u_clock_gate``. The gate's enable is the registered
+access enable that also drives the macro's ``ce_in``, so the macro receives
+a rising edge in exactly the cycles in which ``ce_in`` is 1 and works as an
+ungated macro does. Its test input is tied low (section 11). In the
+sustained workload run the rising edges at each SRAM clock pin must equal
+the cycles with ``ce_in`` at 1. The project counts both for every SRAM, and
+a gate whose enable is tied high must fail the count.
+
+The wrapper holds the kit's smallest gate, ``ICGx1_ASAP7_75t_R``, which
+gives about 228 ps of transition at TT into the SRAM clock pin's 0.025 pF.
+The flow swaps every SRAM gate for the kit's strongest,
+``ICGx8DC_ASAP7_75t_R``, whose transition into the pin alone is about 33 ps
+at TT and 53 ps at SS by the kit's tables, against the clock slew target of
+55 ps at TT and the macro's maximum transition of 0.227 ns at SS. The gate
+is placed at the pin, so its output wire stays short, and it is fed from the
+tree as section 10.1 gives. Its delay does not scale from SS to FF as the tree's
+buffers do, so a tap matched at SS is early at FF, and the SRAM clock pins
+are therefore measured at both corners.
+
+The gates themselves are judged by the kit's clock-gating setup and hold
+checks at their enable pins in sign-off timing. The SRAM inputs and the
+gate enables are held to the top's hold target at FF and to setup at SS.
+
+Three register groups of the top that load seldom at the workload are also
+gated in the RTL, through the same wrapper, with ``scan_en`` on the test
+input. Their flops take the synchronized core reset synchronously and need
+a clock edge for it, so each gate's enable is its group's load or that
+reset. Without the reset term, a core reset between two host writes would
+leave ``CTRL`` as the host wrote it. The groups are listed below.
+
+=================================  ==========================================  ==============================================
+Gate                               Registers                                   Enable, besides the synchronized core reset
+=================================  ==========================================  ==============================================
+``u_regs.u_config_gate``           ``CTRL``, ``MARKER_PERIOD``,                host write of one of these registers
+                                   ``SET_SELECT``, ``EST_CTRL``
+``u_regs.u_offsets_gate``          ``OFFSET[0]`` to ``OFFSET[7]``              host write of an ``OFFSET[p]``, or the commit
+                                                                               of an estimator step
+``u_estimator.u_counters_gate``    ``EST_STATUS.STEPS`` and ``CANCELLED``      end of a completed or a cancelled step
+=================================  ==========================================  ==============================================
+
+Groups that load in most cycles at the workload stay ungated, among them the
+deskew, broadcast and output registers. The partition is unchanged, since
+its registers load in every cycle at the workload apart from the elastic
+buffer's words and the coefficient bank, which it already gates.
+
+The power of release 1.3 at the workload, by unit and by SRAM against release
+1.2, is recorded from the release 1.3 build.
+
+10.3 Power grid
 ---------------
 
 The partition's grid has rails on M1 and M2 along the rows and straps on M5
@@ -1072,7 +1128,7 @@ imc_top     1.5%                 its cells, and each SRAM's Liberty power
 ==========  ===================  ===========================================
 
 Adding 3 mW to each SRAM's own power keeps every SRAM at 3 mW or more whatever
-its activity, which is stricter than 3 mW in total.
+its activity or clock gating, which is stricter than 3 mW in total.
 
 
 11 Design for test
@@ -1107,9 +1163,15 @@ by the flop that it feeds, so that no chain ends on a first stage.
 
 ``test_mode`` bypasses every reset synchronizer, so the reset ports control the
 synchronized resets directly and are held released during shift. ``scan_en``
-drives the SE pin of every clock gate, so every gated flop shifts. The first
-two stages of each reset synchronizer carry an asynchronous clear, have no
-scan twin in the kit and are not on a chain. The two retiming stages behind
+drives the SE pin of every clock gate in front of flops, so every gated flop
+shifts. The SE pins of the ten SRAM clock gates are tied low, and scan
+insertion keeps them low. In shift an SRAM is therefore clocked whenever the
+scan flop that holds its access enable holds 1, and those are the only
+cycles in which the macro acted before it had a gate. An SE on ``scan_en``
+would add edges that change nothing in the SRAM and a term that no
+functional test reaches. The first two stages of each reset synchronizer
+carry an asynchronous clear, have no scan twin in the kit and are not on a
+chain. The two retiming stages behind
 them have no clear and are on the chains like any other flop. The bypass by
 ``test_mode`` keeps the logic behind them controllable.
 
@@ -1163,13 +1225,22 @@ Completed block                                 No register tells which of the t
 13 RTL freeze
 =============
 
-The RTL in ``rtl/`` is frozen at commit ``826b608``, after both levels had been
-routed to GDS and had run the whole sign-off once. That commit holds the last
-changes that those runs and the second review of the plan called for: the
-retimed reset synchronizers, the AHB transfers held after ``hresetn``, the
-realignment of all lanes at a stop, ``STATUS.SWAP_BUSY`` and the registered
-AHB request. From then on an RTL change needs a reason from a report, a review
-or a failing test, and the reason is recorded with the change.
+The RTL in ``rtl/`` was first frozen at commit ``826b608``, after both levels
+had been routed to GDS and had run the whole sign-off once. That commit holds
+the last changes that those runs and the second review of the plan called
+for: the retimed reset synchronizers, the AHB transfers held after
+``hresetn``, the realignment of all lanes at a stop, ``STATUS.SWAP_BUSY`` and
+the registered AHB request. Releases 1.1 and 1.2 are built from that RTL, and
+release 1.2 applies its change of section 5.5 to a copy of it.
+
+The freeze was lifted for release 1.3, because the power table of the record
+"Power of release 1.2" shows that a large share of the top's power is taken
+at the SRAM clock pins, which the core clock reached in every cycle, and
+only clock gates in the RTL can recover it (section 10.2). The RTL is frozen
+again at commit ``cdb52db``, which holds release 1.2's change of section 5.5
+in ``rtl/`` itself and adds the clock gates of section 10.2. From then on an
+RTL change needs a reason from a report, a review or a failing test, and the
+reason is recorded with the change.
 
 
 14 Verification
