@@ -80,7 +80,7 @@ chains on the west edge.
 =================  =====  =====  ==============  ==========================================================
 Port               Dir.   Width  Clock           Description
 =================  =====  =====  ==============  ==========================================================
-``scan_en``        in     1      static          Shift enable, also the SE pin of every clock gate
+``scan_en``        in     1      static          Shift enable, also the SE pin of every register clock gate
 ``test_mode``      in     1      static          Bypasses every reset synchronizer
 ``scan_in``        in     19     chain's clock   Bit 2n lane n ``rx_clk`` chain, bit 2n+1 lane n core chain,
                                                  bits 16 and 17 top core chains, bit 18 top ``hclk`` chain
@@ -284,24 +284,24 @@ following order, with no record running:
 
 The coefficient banks have no reset. From power-up until the first swap,
 ``acq_data`` and ``acq_overrange`` carry words filtered with an unknown set,
-and after a core reset with the set that was active before it. From release
-1.2 on, ``acq_valid`` is 0 for these words once a core reset has cleared
-it (it is unknown from power-up until the first core reset): it stays 0 from
-every core reset until the first swap that the banks apply, and rises with
-the first word of the new set, at the edge where ``SWAP_BUSY`` falls (section
-5.5 of the specification). A swap cancelled by a record does not count, and a host reset
-alone leaves the flag as it is. In release 1.1 ``acq_valid`` follows the
-alignment alone, and these words carry it although they must not be used.
-``SWAP_BUSY`` is 0 after a core reset although no set has been swapped, so
-the order above is needed at every bring-up.
+and after a core reset with the set that was active before it. ``acq_valid``
+is unknown from power-up until the first core reset. It is 0 from every core
+reset until the first swap that the banks apply, and rises with the first
+word of the new set, at the edge where ``SWAP_BUSY`` falls (specification,
+section 5.5), so after a core reset these words do not carry it. A swap
+cancelled by a record does not count, and a host reset alone leaves the flag
+as it is. ``SWAP_BUSY`` is 0 after a core reset although no set has been
+swapped, so the order above is needed at every bring-up. The block behaves
+so from release 1.2 on. In release 1.1 ``acq_valid`` follows the alignment
+alone, and these words carry it although they must not be used.
 
-The estimator samples the registered ``acq_valid``, so from release 1.2 on it
-captures nothing after a core reset until the first applied swap. The host
-starts it by the order above, with a set of its own. A ``SWAP_NOW`` written
-with ``CTRL.EST_EN`` set and no load waits for an estimator set that never
-comes, with ``SWAP_BUSY`` at 1, until the host loads one. The estimator's sets
-are swapped at record ends, and ``SWAP_BUSY`` is 1 while one of them is
-pending.
+The estimator samples the registered ``acq_valid``, so it captures nothing
+after a core reset until the first applied swap. The host starts it by the
+order above, with a set of its own. A ``SWAP_NOW`` written with
+``CTRL.EST_EN`` set and no load waits for an estimator set that never comes,
+with ``SWAP_BUSY`` at 1, until the host loads one. The estimator's sets are
+swapped at record ends, and ``SWAP_BUSY`` is 1 while one of them is pending.
+
 ``irq`` is ``CTRL.IRQ_EN`` and any ``LANE_ERR`` bit set, registered in the core
 domain and synchronized into the hclk domain as a level, so it follows
 ``LANE_ERR`` within one core cycle and two ``hclk`` edges. A lane error that
@@ -392,6 +392,13 @@ Refused access                                 1, then the two-cycle ERROR
 
 The slave takes one transfer at a time, and the next address phase is held by
 ``hreadyout`` until the previous data phase ends.
+
+From release 1.3 on every SRAM is clocked only in the cycles in which it is
+accessed (specification, section 10.2). This is not seen at any port. The
+wait states above, the contents of both windows and the outcomes of
+section 7 are those of release 1.2, and no register controls or shows the
+gating. It changes the block's power alone, which the integration notes
+give from the release build.
 
 Both resets reach the AHB slave through reset synchronizers (section 2.3 of
 the specification). Each synchronized reset falls at the second ``hclk`` edge
