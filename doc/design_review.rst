@@ -247,7 +247,11 @@ The first functional change after release 1.1, which holds ``acq_valid`` at
 0 from each core reset until the first applied swap (specification, section
 5.5), was reviewed against the released RTL, specification and flow before
 it was made. The findings are listed below with the test or run that covers
-each.
+each. Release 1.2 was made as the ECO level ``imc_top_eco1``, with its RTL,
+model and testbench changes as patches under ``eco/eco1/``. Both exist at
+commit ``379b860``, where ``make signoff`` rebuilds and signs off release
+1.2. From release 1.3 on the change is part of the RTL, model and testbench
+themselves, and its bench runs and model tests are those of the top.
 
 .. list-table::
    :header-rows: 1
@@ -267,14 +271,14 @@ each.
      - high
      - The bit is set from ``settling[3]``, one stage earlier, so
        ``acq_valid`` rises exactly with the first word of the new set.
-     - bench runs of ``imc_top_eco1`` test=valid_power_up (``acq_valid``
-       low after power-up and each core reset, rising in the cycle of the
-       first word of the new set and in no other) and
+     - bench runs test=valid_power_up (``acq_valid`` low after power-up and
+       each core reset, rising in the cycle of the first word of the new set
+       and in no other) and
        test=valid_record_armed (a record armed when ``SWAP_BUSY`` falls
        opens on a word with ``acq_valid``), model test
        test_valid_rises_with_the_first_word_of_the_new_set, and the deskew
-       simulation of the patched RTL, which checks ``acq_valid`` at the edge
-       where ``SWAP_BUSY`` falls after each of its core resets
+       simulation, which checks ``acq_valid`` at the edge where
+       ``SWAP_BUSY`` falls after each of its core resets
    * - E2
      - The estimator samples the registered ``acq_valid``. After a core reset
        with the estimator enabled and ``SWAP_NOW`` alone, no block is
@@ -302,8 +306,9 @@ each.
      - the ECO's run record (``runs/release_1_2.rst``, section 3), with
        every core clock arrival of the top within 0.13 ps and the worst hold
        at FF unchanged at +0.54 ps, and sign-off's ``frozen`` check of
-       ``imc_top_eco1`` (no cell added, removed, moved or resized, base
-       layers, clock tree and V4 to M9 unchanged)
+       ``imc_top_eco1`` at commit ``379b860`` (no cell added, removed, moved
+       or resized, base layers, clock tree and V4 to M9 unchanged). Release
+       1.3 routes the top anew, so the case is release 1.2's alone.
    * - E4
      - The plan placed the spare flop at the root of ``core_clk``, but it is
        a balanced leaf. A flop at the root would miss hold into
@@ -316,14 +321,18 @@ each.
      - the timing of every spare group on placement estimates before the
        choice, and after the route the run record (hold at FF +28.7 ps into
        the spare flop and +37.6 ps into ``acq_valid``), sign-off's slack and
-       the flat timing check of ``imc_top_eco1``
+       the flat timing check of ``imc_top_eco1`` at commit ``379b860``. From
+       release 1.3 on ``coef_set_active`` is a register of the RTL and no
+       spare is used.
    * - E5
      - The ECO's configuration would judge the released RTL unless its
        design points at the patched copy, would lose the clock-slew target
        that only the top's own configuration states, and has no record for
        its new name.
      - low
-     - ``signoff/imc_top_eco1.toml`` points at the patched copy, repeats the
-       project's targets and has its own record in ``runs/signoff.csv``.
-     - the sign-off and release runs of ``imc_top_eco1``
-       (``runs/release_1_2.rst``, section 4)
+     - At commit ``379b860`` the ECO level's configuration points at the
+       patched copy, repeats the project's targets and has its own record in
+       ``runs/signoff.csv``. From release 1.3 on the top's own configuration
+       judges the RTL that holds the change.
+     - the sign-off and release runs of ``imc_top_eco1`` at commit
+       ``379b860`` (``runs/release_1_2.rst``, section 4)

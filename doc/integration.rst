@@ -12,16 +12,19 @@ hardened inside it, so the chip sees one macro.
 Release 1.2 changes the behaviour of ``acq_valid`` after a core reset and is
 made in metal alone on release 1.1's top, so the outline, pins, cells, clock
 trees and supplies below are release 1.1's. Section 10 lists what changes
-for chip integration, with the figures of the release 1.2 build. The other
-figures in these notes are those of the release 1.1 build, commit
-``7900161``. It was made by one ``make signoff`` from a clean checkout of
-that commit with an empty ``build/`` (RTL of ``826b608``), 2026-12-25 23:11
-UTC to 2026-12-26 01:12 UTC, and was the build handed off until release 1.2.
-On it ``imc_lane`` passes sign-off with 28 checks and ``imc_top`` with 30,
-the project's 11 checks pass at each level, and the release runs of sign-off
-pass at both levels. ``make views`` then built the hand-off views of both
-levels from it, wrote and read back their stand-alone SDC files and wrote
-the manifest (section 7). Where this build gave no figure, the text says so.
+for chip integration, with the figures of the release 1.2 build. Release 1.3
+keeps release 1.2's behaviour and implements the top anew to lower its
+power, on release 1.1's partition, and section 11 lists what changes with
+it. The other figures in these notes are those of the release 1.1 build,
+commit ``7900161``. It was made by one ``make signoff`` from a clean
+checkout of that commit with an empty ``build/`` (RTL of ``826b608``),
+2026-12-25 23:11 UTC to 2026-12-26 01:12 UTC, and was the build handed off
+until release 1.2. On it ``imc_lane`` passes sign-off with 28 checks and
+``imc_top`` with 30, the project's 11 checks pass at each level, and the
+release runs of sign-off pass at both levels. ``make views`` then built the
+hand-off views of both levels from it, wrote and read back their stand-alone
+SDC files and wrote the manifest (section 7). Where this build gave no
+figure, the text says so.
 
 
 1 Outline and pins
@@ -616,13 +619,13 @@ Every input of a group is on the net ``spare_<group>_low``, driven by the
 group's ``spare_<group>_tie``, and every spare output is open. A fix moves
 the inputs that it needs from that net to the logic and joins the outputs.
 The spare gates, the tie cells and the tie nets carry dont_touch in the
-database, and odb refuses to connect a pin to a dont_touch net, so the ECO
-script clears the flag of every spare and net that it changes. A top spare
-flop keeps its SI and SE on its chain, so a fix that uses it changes
-neither the length nor the order of the chain. Its QN already drives the
-next flop's SI, and the fix adds its own loads to that net. The partitions
-carry no spare flop, so a fix that needs a new state bit inside a partition
-cannot be made in metal.
+database, and odb refuses to connect a pin to a dont_touch net, so a fix
+must clear the flag of every spare and net that it changes, as release 1.2's
+ECO script did. A top spare flop keeps its SI and SE on its chain, so a fix
+that uses it changes neither the length nor the order of the chain. Its QN
+already drives the next flop's SI, and the fix adds its own loads to that
+net. The partitions carry no spare flop, so a fix that needs a new state bit
+inside a partition cannot be made in metal.
 
 The top's five spare flops sit on its chains, which count 1,705 flops on
 each ``core_clk`` chain and 120 on the ``hclk`` chain (section 5). The
@@ -686,9 +689,9 @@ build gave none.
   netlist run has no wire or gate delay and 5 ps on every flop and SRAM
   output, so it checks function and not timing, and its reset synchronizer
   checks ran on the RTL only.
-* No fix has been made with the spare cells, so no metal-only change has
-  been routed, extracted or signed off. Both levels with their spares are
-  signed off on the release 1.1 build.
+* On the release 1.1 build no fix had been made with the spare cells, so no
+  metal-only change had been routed, extracted or signed off. Release 1.2 is
+  the first such change (section 10).
 
 
 10 Release 1.2
@@ -698,9 +701,13 @@ Release 1.2 changes one behaviour of the top and is made in metal alone on
 release 1.1's routed top. It is signed off at commit ``379b860``, from one
 ``make signoff`` of that commit in which all three levels passed, with the
 ECO level's release run of sign-off passing all 31 checks
-(``runs/release_1_2.rst``, section 4). Everything else that these notes give holds for
-both releases, and release 1.1's database stays the one that ``make``
-rebuilds, with release 1.2 as a stage on it.
+(``runs/release_1_2.rst``, section 4). Everything else that these notes give
+holds for both releases. Release 1.2 is rebuilt by ``make signoff`` in a
+checkout of commit ``379b860``, which builds release 1.1's top and then the
+ECO level ``imc_top_eco1`` on its database, with the patches under
+``eco/eco1/`` applied to a copy of the RTL, model and testbench. The later
+commits hold neither the patches nor that level, and build release 1.3
+(section 11).
 
 10.1 Behaviour
 --------------
@@ -753,10 +760,10 @@ Spare flop D                       tied low                                    s
 10.3 Views
 ----------
 
-``make views`` hands the top over from the ECO's database and the partition
-as in release 1.1. On the release 1.2 build the manifest lists 24 files and
-marks each against release 1.1's hand-off by content, as below
-(``runs/release_1_2/handoff_views.txt``).
+At commit ``379b860``, ``make views`` hands the top over from the ECO level's
+database and the partition as in release 1.1. On the release 1.2 build the
+manifest lists 24 files and marks each against release 1.1's hand-off by
+content, as below (``runs/release_1_2/handoff_views.txt``).
 
 ================================  =========================================================
 Files                             Against release 1.1
@@ -776,3 +783,55 @@ hold in each mode, and no endpoint of the committed SDC moved by more than
 0.54 ps. The masks to change are those of M1 to M4 and V1 to V3 of the top.
 A chip database that holds release 1.1's top takes release 1.2 as a new GDS,
 netlist, SPEF and timing views of ``imc_top``, with the same LEF.
+
+
+11 Release 1.3
+==============
+
+Release 1.3 keeps release 1.2's behaviour and every target of the
+specification, and lowers the power of the top. Its RTL holds release 1.2's
+change of ``acq_valid`` itself (specification, section 5.5) and gates the
+clocks of the ten SRAMs and of three register groups of the top
+(specification, section 10.2). The top is synthesized, placed, clocked and
+routed anew around release 1.1's partition, and ``make signoff`` on the
+release's commit builds and signs off both levels.
+
+11.1 Ports and behaviour
+------------------------
+
+Nothing changes at the pins. The ports' functions, the register map, the
+bring-up order of section 4, the port budgets, the minimum reset lengths and
+the latency are those of release 1.2. The SRAM clock gates are not seen at
+any port (interface, section 6).
+
+11.2 Layout, clocks and power
+-----------------------------
+
+The top's floorplan is derived by the same scripts as in release 1.1, with
+the same layers, pin edges and supply straps. Its outline and pin positions
+follow from its synthesis, its cells, clock tree and wires are new, and all
+of them are those of the release 1.3 build. Each SRAM is clocked through a
+clock gate beside its clock pin, and the SRAM clock pins are leaves of the
+balanced core tree like the registers. The core clock insertion and skew
+(section 2.1) and the mean core clock arrival from which the acquisition
+budgets count (section 2.2) are those that the release 1.3 build gives, so
+the receiver's clock must be matched to the new arrival, which the top's
+stand-alone SDC files name. Hold at FF at the top is held to at least +3 ps
+(specification, section 10.1).
+
+The top's power at the sustained workload must be at most 90.0 mW, against
+the 111.7 mW of release 1.2 (sign-off of the release 1.2 build). The release
+1.3 figure and its table by unit and by SRAM, and the static drop of both
+levels, are those of the release 1.3 build's sign-off. The spare groups of
+the top are placed anew and none of them is used. Their places are read from
+that build's final DEF.
+
+11.3 Views
+----------
+
+A chip database that holds release 1.2's top takes release 1.3 as a new
+database of ``imc_top`` with all of its views: GDS, LEF, netlist, SPEF, the
+six Liberty views and both stand-alone SDC files. The top's masks all
+change, since its cells and wires are new. The partition's 12 files are
+release 1.1's, unchanged, and stay in place. The manifest of the release 1.3
+build marks every file against release 1.1's hand-off.
