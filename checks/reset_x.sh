@@ -3,21 +3,20 @@
 # reset_x.sh
 # Four-state reset simulation of both levels, Icarus
 # ---------------------------------------------------------------------------
-# checks/reset_x.sh [--level imc_lane|imc_top|imc_top_eco1] [--rtl DIR]
-# [--out DIR]. Without --level both released levels run. The RTL is the
-# level's own (checks/levels.sh), or DIR's with --rtl. The last line is
-# RESET X PASS or RESET X FAIL, and the exit status is 0 only on PASS.
+# checks/reset_x.sh [--level imc_lane|imc_top] [--rtl DIR] [--out DIR].
+# Without --level both levels run. The RTL is rtl/, or DIR's with --rtl.
+# The last line is RESET X PASS or RESET X FAIL, and the exit status is 0
+# only on PASS.
 set -uo pipefail
 cd "$(dirname "$0")/.."
-source checks/levels.sh
 
 levels="imc_lane imc_top"
-rtl_dir=
+rtl=rtl
 out=build/reset_x
 while [ $# -gt 0 ]; do
     case $1 in
         --level) levels=$2; shift 2 ;;
-        --rtl)   rtl_dir=$2; shift 2 ;;
+        --rtl)   rtl=$2; shift 2 ;;
         --out)   out=$2; shift 2 ;;
         *) echo "reset_x.sh: unknown argument $1"; echo "RESET X FAIL"; exit 1 ;;
     esac
@@ -71,9 +70,6 @@ EOF
 read -r core_ps bus_ps lane_ps release_edges <<< "$timing"
 echo "specification: core_rst_n $core_ps ps, hresetn $bus_ps ps, rx_rst_n $lane_ps ps, logic runs from edge $release_edges"
 
-# About six marker periods of every lane after the release time
-check_ps=400000
-
 # The design's file list, each file taken from the RTL folder
 sources() {
     python3 -c "import json, sys; print(' '.join(sys.argv[2] + '/' + f.split('rtl/', 1)[1] for f in json.load(open(sys.argv[1]))['files']))" \
@@ -91,8 +87,7 @@ for level in $levels; do
     dir=$out/$level
     rm -rf "$dir"
     mkdir -p "$dir"
-    level_settings "$level" || fail "reset_x.sh: unknown level $level"
-    rtl=${rtl_dir:-$level_rtl}
+    case $level in imc_lane|imc_top) ;; *) fail "reset_x.sh: unknown level $level" ;; esac
     if [ ! -d "$rtl" ]; then
         echo "RESET X FAIL $level: no RTL in $rtl"
         verdict=FAIL
@@ -100,7 +95,6 @@ for level in $levels; do
     fi
     files=$(sources "$level" "$rtl") || fail "reset_x.sh: no file list for $level"
     echo "$level: RTL from $rtl"
-    level_check_ps=$check_ps
 
     case $level in
         imc_lane)
@@ -109,22 +103,21 @@ for level in $levels; do
             models=tests/models/ICGx1_ASAP7_75t_R.v
             design=$files
             release_ps=$((release_edges * 2000))
+            # About six marker periods of every lane after the release time
+            check_ps=400000
             plusargs="+core_reset_ps=$core_ps +lane_reset_ps=$lane_ps"
             ;;
-        imc_top|imc_top_eco1)
+        imc_top)
             bench=checks/reset_x_top_tb.sv
             top=reset_x_top_tb
             models="tests/models/ICGx1_ASAP7_75t_R.v tests/models/fakeram_256x128.v tests/models/fakeram_256x64.v"
             design=$dir/imc_top.v
             release_ps=$((release_edges * 4000))
-            plusargs="+core_reset_ps=$core_ps +bus_reset_ps=$bus_ps +lane_reset_ps=$lane_ps +level=$level"
-            # From release 1.2 acq_valid stays 0 after a core reset until a
-            # swap is applied. The bench enables the deskew, so that
-            # acq_valid is seen behind out_valid for ten marker periods.
-            if [ "$level" = imc_top_eco1 ]; then
-                plusargs="$plusargs +acq_valid_held"
-                level_check_ps=1000000
-            fi
+            # acq_valid stays 0 after a core reset until a swap is applied.
+            # The bench enables the deskew, so that acq_valid is seen behind
+            # out_valid for ten marker periods.
+            check_ps=1000000
+            plusargs="+core_reset_ps=$core_ps +bus_reset_ps=$bus_ps +lane_reset_ps=$lane_ps"
             cat > "$dir/convert.ys" <<EOF
 read_verilog -lib $models
 read_slang --keep-hierarchy --top imc_top $files
@@ -141,9 +134,6 @@ EOF
                 continue
             fi
             ;;
-        *)
-            fail "reset_x.sh: unknown level $level"
-            ;;
     esac
 
     if ! timeout 600 iverilog -g2012 -I checks -o "$dir/sim.vvp" -s $top $models $design $bench > "$dir/compile.log" 2>&1; then
@@ -153,7 +143,7 @@ EOF
         continue
     fi
 
-    timeout 600 vvp -n "$dir/sim.vvp" $plusargs +release_ps=$release_ps +check_ps=$level_check_ps > "$dir/run.log" 2>&1
+    timeout 600 vvp -n "$dir/sim.vvp" $plusargs +release_ps=$release_ps +check_ps=$check_ps > "$dir/run.log" 2>&1
     status=$?
     grep -E "^(unknown|violated|reset|wrote|checked|aligned|RESET X)" "$dir/run.log"
     if [ $status -ne 0 ] || ! grep -qx "RESET X PASS $level" "$dir/run.log"; then

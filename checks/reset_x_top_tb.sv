@@ -13,11 +13,6 @@ module reset_x_top_tb;
   int unsigned release_ps;
   int unsigned check_ps;
 
-  // With +acq_valid_held the host enables the deskew and the lanes align,
-  // and acq_valid must then stay 0 because no swap follows the core reset
-  bit          acq_valid_held = 1'b0;
-  string       level          = "imc_top";
-
   // ---------------------------------------------------------------------------
   // Clocks
   // ---------------------------------------------------------------------------
@@ -250,7 +245,7 @@ module reset_x_top_tb;
                         dut.u_lane3.out_valid, dut.u_lane2.out_valid, dut.u_lane1.out_valid, dut.u_lane0.out_valid};
 
   always @(negedge core_clk) begin
-    if (checking && acq_valid_held) begin
+    if (checking) begin
       if (lanes_valid === 8'hFF) begin
         aligned_samples++;
         aligned_last = $time;
@@ -277,12 +272,10 @@ module reset_x_top_tb;
       $display("RESET X FAIL imc_top: missing plusargs");
       $finish;
     end
-    acq_valid_held = $test$plusargs("acq_valid_held");
-    void'($value$plusargs("level=%s", level));
 
     // Power-up state
     #9300;
-    check_power_up(level);
+    check_power_up("imc_top");
 
     // Every reset from the same instant, each for its minimum length
     core_rst_n = 1'b0;
@@ -296,11 +289,8 @@ module reset_x_top_tb;
     $display("reset    core_rst_n %0d ps, hresetn %0d ps, rx_rst_n %0d ps, release %0d ps",
              core_reset_ps, bus_reset_ps, lane_reset_ps, release_ps);
 
-    if (!acq_valid_held) begin
-      check_after_release(level);
-    end
-
-    // CTRL.ALIGN_EN as soon as both domains run
+    // CTRL.ALIGN_EN as soon as both domains run. The lanes then align, and
+    // acq_valid must stay 0 because no swap follows the core reset.
     fork
       sample_after_release();
       begin
@@ -314,7 +304,7 @@ module reset_x_top_tb;
     end else begin
       violation("no sample with the lanes aligned, so acq_valid was not seen behind out_valid");
     end
-    verdict(level);
+    verdict("imc_top");
   end
 
 endmodule

@@ -39,22 +39,14 @@ signoff_step() {
     signoff run -j "$jobs" "$config" --out "$out" "$@"
 }
 
-# The patched copy of the released sources, which several lanes read, is
-# made once before the lanes start (eco/apply.sh leaves an up-to-date copy
-# as it is)
-step eco1_source  make -s eco1-source
-
-# Lane 1: the ECO level
+# Lane 1: model and deskew simulation
 (
-    step model        python3 -m pytest -q tests/test_model.py tests/test_model_eco1.py
-    step deskew_eco1  env DESKEW_ECO=eco1 bash tests/run_deskew.sh
-    step bench_top_eco1 signoff_step signoff/imc_top_eco1.toml build/ci/signoff_top_eco1 \
-                      --only lock,design,bench,coverage,mutants
-) &
-# Lane 2: release 1.1's top
-(
+    step model        python3 -m pytest -q tests/test_model.py tests/test_model_valid.py
     step deskew       bash tests/run_deskew.sh
     step deskew_cases bash tests/run_deskew_cases.sh
+) &
+# Lane 2: the top's bench
+(
     step bench_top    signoff_step signoff/imc_top.toml  build/ci/signoff_top  --only lock,design,bench,coverage,mutants
 ) &
 # Lane 3: the partition's bench, early sign-off and the project's own checks
@@ -75,5 +67,4 @@ step eco1_source  make -s eco1-source
 wait
 
 bash tests/ci_summary.sh "$results" build/ci \
-    eco1_source model deskew_eco1 bench_top_eco1 deskew deskew_cases bench_top \
-    bench_lane early reset_x checks place place_cases
+    model deskew deskew_cases bench_top bench_lane early reset_x checks place place_cases

@@ -42,23 +42,18 @@ def test_missing_rtl_fails(tmp_path):
 
 
 # ---------------------------------------------------------------------------
-# Release 1.2: acq_valid held after a core reset
+# Top: acq_valid held after a core reset
 # ---------------------------------------------------------------------------
-def eco1_rtl(tmp_path, case=None, patch=None):
-    """The patched copy that make eco1-source builds, with a case's patch."""
-    source = tmp_path / "src"
-    subprocess.run(["bash", os.path.join(ROOT, "eco", "apply.sh"), "eco/eco1", str(source)], cwd=ROOT,
-                   check=True, capture_output=True)
-    rtl = source / "rtl"
-    if case:
-        subprocess.run(["patch", "-p1", "--fuzz=0", "--forward", "-i", os.path.join(CASES, case, patch)],
-                       cwd=rtl, check=True, capture_output=True)
+def top_rtl(tmp_path, case, patch):
+    rtl = tmp_path / "rtl"
+    shutil.copytree(os.path.join(ROOT, "rtl"), rtl)
+    subprocess.run(["patch", "-p1", "--fuzz=0", "--forward", "-i", os.path.join(CASES, case, patch)],
+                   cwd=rtl, check=True, capture_output=True)
     return str(rtl)
 
 
-def test_eco1_passes_with_lanes_aligned(tmp_path):
-    status, lines = run_check("--level", "imc_top_eco1", "--rtl", eco1_rtl(tmp_path),
-                              "--out", str(tmp_path / "out"))
+def test_top_passes_with_lanes_aligned(tmp_path):
+    status, lines = run_check("--level", "imc_top", "--out", str(tmp_path / "out"))
     assert status == 0, "\n".join(lines)
     assert lines[-1] == "RESET X PASS"
     assert any(line.startswith("wrote    0x00000001 to 0x0004") for line in lines)
@@ -66,28 +61,27 @@ def test_eco1_passes_with_lanes_aligned(tmp_path):
 
 
 @pytest.mark.parametrize("case, patch, line", [
-    ("reset_x_eco1_set_active", "swap_ctrl.patch", "unknown  acq_valid"),
-    ("reset_x_eco1_no_start", "deskew.patch", "violated no sample with the lanes aligned"),
+    ("reset_x_set_active", "swap_ctrl.patch", "unknown  acq_valid"),
+    ("reset_x_no_start", "deskew.patch", "violated no sample with the lanes aligned"),
+    ("reset_x_valid_ungated", "acq_out.patch", "violated acq_valid 1 with no swap since the core reset"),
 ])
-def test_eco1_broken_rtl_fails(tmp_path, case, patch, line):
-    status, lines = run_check("--level", "imc_top_eco1", "--rtl", eco1_rtl(tmp_path, case, patch),
+def test_top_broken_rtl_fails(tmp_path, case, patch, line):
+    status, lines = run_check("--level", "imc_top", "--rtl", top_rtl(tmp_path, case, patch),
                               "--out", str(tmp_path / "out"))
     assert status != 0
     assert lines[-1] == "RESET X FAIL"
     assert any(text.startswith(line) for text in lines), "\n".join(lines)
 
 
-def test_eco1_released_rtl_fails(tmp_path):
-    status, lines = run_check("--level", "imc_top_eco1", "--rtl", os.path.join(ROOT, "rtl"),
+def test_top_missing_rtl_fails(tmp_path):
+    status, lines = run_check("--level", "imc_top", "--rtl", str(tmp_path / "none"),
                               "--out", str(tmp_path / "out"))
     assert status != 0
+    assert "RESET X FAIL imc_top: no RTL in " + str(tmp_path / "none") in lines
     assert lines[-1] == "RESET X FAIL"
-    assert any(line.startswith("violated acq_valid 1 with no swap since the core reset") for line in lines)
 
 
-def test_eco1_missing_rtl_fails(tmp_path):
-    status, lines = run_check("--level", "imc_top_eco1", "--rtl", str(tmp_path / "none"),
-                              "--out", str(tmp_path / "out"))
+def test_unknown_level_fails(tmp_path):
+    status, lines = run_check("--level", "imc_core", "--out", str(tmp_path / "out"))
     assert status != 0
-    assert "RESET X FAIL imc_top_eco1: no RTL in " + str(tmp_path / "none") in lines
     assert lines[-1] == "RESET X FAIL"
