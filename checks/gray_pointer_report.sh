@@ -4,8 +4,8 @@
 # Writes the top's Gray pointer report for runs/
 # ---------------------------------------------------------------------------
 # gray_pointer_report.sh [OUTPUT [LEVEL]], runs/gray_pointer_report.txt of
-# imc_top by default (imc_top_eco1 for release 1.2). The report is written
-# whatever the verdicts, and the script fails unless both corners pass.
+# imc_top by default. The report is written whatever the verdicts, and the
+# script fails unless both corners pass.
 set -uo pipefail
 cd "$(dirname "$0")/.." || exit 1
 project=$(pwd)

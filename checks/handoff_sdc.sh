@@ -30,7 +30,6 @@ export CHECK_SIGNOFF_TIMING=${CHECK_SIGNOFF_TIMING:-build/signoff/$level/timing}
 export CHECK_NETLIST=$handoff/$design.v
 export CHECK_SPEF=$handoff/$design.spef
 export CHECK_LEVEL=$design
-export CHECK_LEVEL_NAME=$level
 out=${CHECK_OUT:-build/checks/$level/handoff_sdc}
 mkdir -p "$out" || fail "cannot create $out"
 

@@ -56,8 +56,6 @@ proc report_text {side} {
 
 set failed [catch {
     set level  [require_env CHECK_LEVEL]
-    # Rows carry the checked level's name, imc_top_eco1 for the top's ECO
-    set name   [expr {[info exists ::env(CHECK_LEVEL_NAME)] ? $::env(CHECK_LEVEL_NAME) : $level}]
     set mode   [require_env CHECK_MODE]
     set corner [require_env CHECK_CORNER]
     set sdc    [require_file [require_env CHECK_SDC]]
@@ -172,7 +170,7 @@ set failed [catch {
             set result FAIL
             incr misses
         }
-        lappend rows [list $name $mode [dict get $signoff_corners $corner] $check \
+        lappend rows [list $level $mode [dict get $signoff_corners $corner] $check \
                           [format %.1f $worst] [format %.1f $reference] [format %+.1f $difference] \
                           $tolerance_ps $result]
     }

@@ -21,7 +21,7 @@ out=build/checks/$level
 mkdir -p "$out"
 results=build/flow/imc_lane/results/asap7/imc_lane/base
 final=build/flow/$design/results/asap7/$design/$level_variant/6_final.odb
-echo "level $level: $final, RTL $level_rtl"
+echo "level $level: $final"
 passed=0
 failed=0
 

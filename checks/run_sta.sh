@@ -26,7 +26,7 @@ fail() {
 project=$(cd "$(dirname "$0")/.." && pwd)
 source "$project/checks/levels.sh"
 
-case $check in clock_tree|gray_pointer|flat_timing|flat_reference|eco_record) ;; *) fail "unknown check '$check'" ;; esac
+case $check in clock_tree|gray_pointer|flat_timing|flat_reference) ;; *) fail "unknown check '$check'" ;; esac
 level_settings "$level" || fail "unknown level '$level'"
 case $corner in slow|fast) ;; *) fail "unknown corner '$corner'" ;; esac
 case $mode in func|shift) ;; *) fail "unknown mode '$mode'" ;; esac

@@ -263,16 +263,8 @@ def test_gray_pointer_hierarchy_has_sixteen_buses(tmp_path):
         assert row(output, f"u_lane{lane}", "read")[2] == "core_clk"
 
 
-def test_gray_pointer_eco_level_reads_the_top(tmp_path):
-    verdict, output = run(tmp_path, "gray_pointer", "imc_top_eco1")
-    assert verdict == "PASS", output
-    for lane in range(8):
-        assert row(output, f"u_lane{lane}", "write")[2] == f"rx{lane}_clk"
-    assert os.path.isfile(tmp_path / "out" / "gray_pointer_imc_top_eco1_func_slow.rpt")
-
-
 def test_unknown_level_fails(tmp_path):
-    verdict, output = run(tmp_path, "gray_pointer", "imc_top_eco9")
+    verdict, output = run(tmp_path, "gray_pointer", "imc_core")
     assert verdict == "FAIL"
 
 

@@ -4,9 +4,9 @@
 # Collects a level's hand-off views in one folder
 # ---------------------------------------------------------------------------
 # handoff.sh LEVEL copies the finished database of LEVEL (checks/levels.sh)
-# and its views into build/handoff/DESIGN, so imc_top_eco1 is handed off
-# as imc_top. The views must exist (make DESIGN-abstract); a missing one,
-# or one older than the database, fails the target.
+# and its views into build/handoff/LEVEL. The views must exist (make
+# LEVEL-abstract); a missing one, or one older than the database, fails
+# the target.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 source checks/levels.sh

@@ -4,12 +4,9 @@
 # ---------------------------------------------------------------------------
 # Run with the Python that carries the klayout module:
 #     $PYTHON_EXE flow/common/picture.py LEVEL OUT.png [--variant VARIANT]
-#     $PYTHON_EXE flow/common/picture.py imc_top OUT.png --variant eco1 --area
 # The GDS gives the die, the macros, the cells, the wires and the pins. The
 # flow's DEF of the same run gives only names: of the macros, and of the
-# flops, which keep their unit's name after flattening. With --area the
-# picture is a close-up of an ECO: the spare group and the changed nets,
-# whose routes come from the DEF.
+# flops, which keep their unit's name after flattening.
 import argparse
 import os
 import re
@@ -172,270 +169,13 @@ def save_picture(view, nodes, frame, arguments, entries):
     return width, height
 
 
-# ---------------------------------------------------------------------------
-# ECO close-up: placements, connections and routes from the DEF
-# ---------------------------------------------------------------------------
-SPARE = re.compile(r"^spare_([a-z0-9]+)_")
-# Pins of a spare that are wired whether or not an ECO uses it
-SPARE_FIXED_PINS = {"SI", "SE", "CLK", "QN", "L"}
-# Red is kept for the spares in use
-NET_COLORS = [0x1f5fbf, 0x2ca02c, 0x8c2bb5, 0xe07000, 0x00a0c0, 0xc02090, 0x808000, 0x006060,
-              0x000080, 0x8b4513, 0xff69b4, 0x556b2f]
-
-
-def read_def_area(path, wanted):
-    """Placements of every component, the connections of the wanted nets
-    and of every net on a spare cell, and the routes of the wanted nets."""
-    placements = {}
-    connections = {}
-    routes = {}
-    pin = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
-    statement = []
-    for section, line in def_sections(path, ("COMPONENTS", "NETS")):
-        if section == "COMPONENTS":
-            match = DEF_COMPONENT.match(line)
-            if match:
-                name, master, x, y, orient = match.groups()
-                placements[unescape(name)] = (master, int(x), int(y))
-        else:
-            statement.append(line)
-            if not line.rstrip().endswith(";"):
-                continue
-            text = "".join(statement)
-            statement = []
-            name = unescape(text.split(None, 2)[1])
-            if name not in wanted and "spare_" not in text:
-                continue
-            head, _, routing = text.partition("+ ROUTED")
-            connections[name] = [(unescape(instance), pin_name) for instance, pin_name in pin.findall(head)
-                                 if instance != "PIN"]
-            if name in wanted:
-                routes[name] = read_route(routing)
-    return placements, connections, routes, def_units(path)
-
-
-def read_route(text):
-    """Wire segments and via points of one net's routing, in DEF units."""
-    tokens = text.replace("(", " ( ").replace(")", " ) ").replace(";", " ; ").split()
-    segments = []
-    vias = []
-    layer = None
-    last = None
-    index = 0
-    while index < len(tokens):
-        token = tokens[index]
-        if token == ";":
-            break
-        if token == "NEW":
-            layer = tokens[index + 1]
-            last = None
-            index += 2
-            continue
-        if token in ("RECT", "VIRTUAL"):
-            index = tokens.index(")", index) + 1
-            continue
-        if token in ("MASK", "STYLE", "TAPERRULE"):
-            index += 2
-            continue
-        if token == "(":
-            x, y = tokens[index + 1], tokens[index + 2]
-            x = last[0] if x == "*" else int(x)
-            y = last[1] if y == "*" else int(y)
-            if last is not None and (x, y) != last:
-                segments.append((layer, last, (x, y)))
-            last = (x, y)
-            index = tokens.index(")", index) + 1
-            continue
-        if layer is None:
-            layer = token
-        elif last is not None:
-            vias.append(last)
-        index += 1
-    return segments, vias
-
-
-def config_list(path, key):
-    """A whitespace-separated setting of a config.mk, lines joined."""
-    with open(path) as handle:
-        text = handle.read().replace("\\\n", " ")
-    match = re.search(rf"^export\s+{key}\s*\??=\s*(.*)$", text, re.MULTILINE)
-    return match.group(1).split() if match else []
-
-
-def close_up(arguments, view, layout, top, results, die_um):
-    dbu = layout.dbu
-    # The changed nets as given, or as the ECO stage listed them
-    nets = [unescape(name) for name in (arguments.nets or "").replace(",", " ").split()]
-    listed = f"{results}/{arguments.variant}_nets.txt"
-    if not nets and os.path.exists(listed):
-        with open(listed) as handle:
-            nets = handle.read().split()
-    if not nets:
-        nets = config_list(arguments.config, "ECO1_NETS")
-    if not nets:
-        sys.exit(f"picture.py: no --nets, no {listed} and no ECO1_NETS in {arguments.config}")
-    def_path = f"{results}/6_final.def"
-    if not os.path.exists(def_path):
-        sys.exit(f"picture.py: {def_path} is missing")
-    placements, connections, routes, units = read_def_area(def_path, set(nets))
-    missing = [name for name in nets if name not in routes]
-    if missing:
-        sys.exit(f"picture.py: nets not in {def_path}: {' '.join(missing)}")
-    unrouted = [name for name in nets if not routes[name][0]]
-    if unrouted:
-        sys.exit(f"picture.py: nets without a routed wire: {' '.join(unrouted)}")
-
-    # Spare group: the one that the nets reach, or the one named
-    groups = set(arguments.group.split()) if arguments.group else set()
-    for name in nets:
-        for instance, pin_name in connections[name]:
-            match = SPARE.match(instance)
-            if match and not instance.endswith("_tie"):
-                groups.add(match.group(1))
-    if not groups:
-        sys.exit("picture.py: no listed net reaches a spare cell; name the spare group with --group")
-    spares = sorted(name for name in placements if SPARE.match(name) and SPARE.match(name).group(1) in groups)
-    if not spares:
-        sys.exit(f"picture.py: no spare cell of group {' '.join(sorted(groups))} in {def_path}")
-    low = {f"spare_{group}_low" for group in groups}
-    used = set()
-    for name, pins in connections.items():
-        if name in low:
-            continue
-        for instance, pin_name in pins:
-            if instance in spares and pin_name not in SPARE_FIXED_PINS:
-                used.add(instance)
-
-    # Boxes in um: each placed cell from its master's size
-    def cell_box(instance):
-        master, x, y = placements[instance]
-        index = layout.cell_by_name(master)
-        if index is None:
-            sys.exit(f"picture.py: no layout of {master} for {instance}")
-        size = layout.cell(index).dbbox()
-        return db.DBox(x / units, y / units, x / units + size.width(), y / units + size.height())
-
-    window = db.DBox()
-    for instance in spares:
-        window += cell_box(instance)
-    ends = {}
-    for name in nets:
-        for layer, start, end in routes[name][0]:
-            window += db.DPoint(start[0] / units, start[1] / units)
-            window += db.DPoint(end[0] / units, end[1] / units)
-        ends[name] = [instance for instance, pin_name in connections[name] if instance in placements]
-        for instance in ends[name]:
-            window += cell_box(instance)
-    margin = max(2.0, 0.08 * max(window.width(), window.height()))
-    window = window.enlarged(margin, margin)
-    if window.height() < window.width() / 2.5:
-        grow = (window.width() / 2.5 - window.height()) / 2
-        window = window.enlarged(0, grow)
-    window = window & die_um.enlarged(margin, margin)
-
-    def overlay(index):
-        return layout.layer(OVERLAY + index, 0)
-
-    # Cells in the window, the spare group and the cells on the nets
-    window_dbu = window.to_itype(dbu)
-    outlines = db.Region()
-    for instance in top.each_overlapping_inst(window_dbu):
-        master = instance.cell.name
-        if "_ASAP7_75t_" in master and not PHYSICAL_ONLY.match(master):
-            outlines.insert(instance.bbox())
-    top.shapes(overlay(4)).insert(outlines)
-    text_um = 0.018 * window.width()
-    for instance in spares:
-        box = cell_box(instance)
-        top.shapes(overlay(5 if instance in used else 6)).insert(box)
-    for name in nets:
-        for instance in ends[name]:
-            if instance not in spares:
-                top.shapes(overlay(7)).insert(cell_box(instance))
-
-    # Routes of the nets, one colour each, drawn wider than the wires
-    wire_um = window.width() / 400
-    for index, name in enumerate(nets):
-        segments, vias = routes[name]
-        layer = overlay(30 + index % len(NET_COLORS))
-        for _, start, end in segments:
-            points = [db.DPoint(start[0] / units, start[1] / units), db.DPoint(end[0] / units, end[1] / units)]
-            top.shapes(layer).insert(db.DPath(points, wire_um, wire_um / 2, wire_um / 2))
-        for x, y in vias:
-            top.shapes(layer).insert(db.DBox(x / units, y / units, x / units, y / units).enlarged(wire_um, wire_um))
-
-    # Legend below the window
-    legend = [
-        ("cells of this level", 4, 0xe4e4e4, 0),
-        (f"spare group {' '.join(sorted(groups))}, unused ({len(spares) - len(used)})", 6, 0xe07000, 1),
-        (f"spare cells in use ({len(used)})", 5, 0xd62728, 0),
-        ("other cells on the nets", 7, 0x1f5fbf, 1),
-    ]
-    for index, name in enumerate(nets):
-        legend.append((f"net {name}", 30 + index % len(NET_COLORS), NET_COLORS[index % len(NET_COLORS)], 0))
-    row_um = 1.7 * text_um
-    columns = 2
-    rows = (len(legend) + columns - 1) // columns
-    column_um = window.width() / columns
-    legend_top = window.bottom - 1.2 * text_um
-    for index, (title, layer_index, color, dither) in enumerate(legend):
-        x = window.left + (index // rows) * column_um
-        y = legend_top - (index % rows) * row_um
-        top.shapes(overlay(60 + index)).insert(db.DBox(x, y - text_um, x + 1.6 * text_um, y))
-        top.shapes(overlay(9)).insert(lettering(layout, title.upper(), 0.8 * text_um, x + 2.4 * text_um,
-                                                y - 0.9 * text_um, centre=False))
-    # The cells in use are named below the legend, since their row is too
-    # short at this scale to carry their names
-    prefixes = tuple(f"spare_{group}_" for group in groups)
-    names = [instance[len(next(p for p in prefixes if instance.startswith(p))):] for instance in sorted(used)]
-    in_use = f"in use: {', '.join(names) if names else 'none'}"
-    top.shapes(overlay(9)).insert(lettering(layout, in_use.upper(), 0.8 * text_um, window.left,
-                                            legend_top - (rows + 0.5) * row_um, centre=False))
-    legend_box = db.DBox(window.left, legend_top - (rows + 1) * row_um, window.right, window.bottom)
-    heading = f"{arguments.level.upper()} {arguments.variant.upper()}, ECO AREA {window.width():.1f} X {window.height():.1f} UM"
-    top.shapes(overlay(9)).insert(lettering(layout, heading, 1.3 * text_um, window.left,
-                                            window.top + 0.8 * text_um, centre=False))
-
-    # Drawing order and styles
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "false")
-    view.set_config("ghost-cells-visible", "false")
-    view.clear_layers()
-    # The wires of other nets are left out, which at this scale would hide
-    # the cells
-    nodes = [layer_node(f"{OVERLAY + 4}/0@1", 0xe4e4e4, 0, frame=0xa0a0a0)]
-    nodes.append(layer_node(f"{OVERLAY + 6}/0@1", 0xe07000, 1, width=2, transparent=True))
-    nodes.append(layer_node(f"{OVERLAY + 7}/0@1", 0x1f5fbf, 1, width=2, transparent=True))
-    nodes.append(layer_node(f"{OVERLAY + 5}/0@1", 0xd62728, 0, width=2))
-    for index in range(min(len(nets), len(NET_COLORS))):
-        nodes.append(layer_node(f"{OVERLAY + 30 + index}/0@1", NET_COLORS[index], 0))
-    for index, (title, layer_index, color, dither) in enumerate(legend):
-        nodes.append(layer_node(f"{OVERLAY + 60 + index}/0@1", color, dither, width=2))
-    nodes.append(layer_node(f"{OVERLAY + 9}/0@1", 0x000000, 0))
-    frame = (window + legend_box).enlarged(text_um, text_um)
-    frame = db.DBox(frame.left, frame.bottom, frame.right, window.top + 3 * text_um)
-    width, height = save_picture(view, nodes, frame, arguments, [
-        ("Title", f"{arguments.level} {arguments.variant} ECO area"),
-        ("Source", f"{results}/6_final.gds, {def_path}"),
-        ("Nets", " ".join(nets)),
-    ])
-    print(f"picture.py: {arguments.out}, {width} x {height} px, window {window.width():.1f} x "
-          f"{window.height():.1f} um, spare group {' '.join(sorted(groups))}, "
-          f"{len(used)} of {len(spares)} spares in use: {' '.join(sorted(used)) or 'none'}")
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=["imc_top", "imc_lane"])
     parser.add_argument("out")
     parser.add_argument("--width", type=int, default=1300)
     parser.add_argument("--build", default="build/flow")
-    parser.add_argument("--variant", default="base", help="results folder of the database (base, eco, eco1)")
-    parser.add_argument("--area", action="store_true", help="close-up of the spare group and the changed nets")
-    parser.add_argument("--nets", help="changed nets, by default those that the ECO stage listed")
-    parser.add_argument("--group", help="spare group, by default the one that the nets reach")
-    parser.add_argument("--config", default="flow/imc_top/config.mk")
+    parser.add_argument("--variant", default="base", help="results folder of the database (base, eco)")
     arguments = parser.parse_args()
 
     level = arguments.level
@@ -459,9 +199,6 @@ def main():
     die_layer = layout.find_layer(*DIE)
     die = top.shapes(die_layer).bbox() if die_layer is not None else top.bbox()
     die_um = die.to_dtype(dbu)
-    if arguments.area:
-        close_up(arguments, view, layout, top, results, die_um)
-        return
 
     # ---------------------------------------------------------------------------
     # Macros: the partitions and the SRAMs

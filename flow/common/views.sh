@@ -5,12 +5,10 @@
 # ---------------------------------------------------------------------------
 # Every step runs even after one fails, so that a refused file at one
 # level still leaves the other level's views checked and listed. The top
-# is handed off from the level HANDOFF_TOP (checks/levels.sh), release
-# 1.2's ECO by default, and the partition stays release 1.1's.
+# is handed off from its eco variant, and the partition stays release
+# 1.1's.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
-
-top=${HANDOFF_TOP:-imc_top_eco1}
 
 failed=()
 step() {
@@ -18,9 +16,9 @@ step() {
 }
 
 step bash flow/common/handoff.sh imc_lane
-step bash flow/common/handoff.sh "$top"
+step bash flow/common/handoff.sh imc_top
 step bash checks/handoff_sdc.sh imc_lane
-step bash checks/handoff_sdc.sh "$top"
+step bash checks/handoff_sdc.sh imc_top
 step bash flow/common/manifest.sh
 
 if [ ${#failed[@]} -gt 0 ]; then
