@@ -20,12 +20,11 @@ class Missing(Exception):
 # Levels and their files in the build folder
 # ---------------------------------------------------------------------------
 class Level:
-    def __init__(self, name, label, design, variant, synth_variant):
+    def __init__(self, name, label, design, variant):
         self.name = name
         self.label = label
         self.design = design
         self.variant = variant
-        self.synth_variant = synth_variant
 
     def results(self):
         return f"flow/{self.design}/results/asap7/{self.design}/{self.variant}"
@@ -34,7 +33,7 @@ class Level:
         return f"{self.results()}/6_final.def"
 
     def synth_stat(self):
-        return f"flow/{self.design}/reports/asap7/{self.design}/{self.synth_variant}/synth_stat.txt"
+        return f"flow/{self.design}/reports/asap7/{self.design}/base/synth_stat.txt"
 
     def final_report(self):
         return f"flow/{self.design}/logs/asap7/{self.design}/{self.variant}/6_report.json"
@@ -49,45 +48,40 @@ class Level:
         return f"checks/{self.name}/{name}.log"
 
 
-PARTITION = Level("imc_lane", "partition", "imc_lane", "base", "base")
-TOP = Level("imc_top", "top", "imc_top", "eco", "base")
-ECO1 = Level("imc_top_eco1", "ECO1 top", "imc_top", "eco1", "eco1")
+PARTITION = Level("imc_lane", "partition", "imc_lane", "base")
+TOP = Level("imc_top", "top", "imc_top", "eco")
 
 CORNERS = (("slow", "SS"), ("fast", "FF"))
 MODES = ("func", "shift")
 
 
 class Build:
-    def __init__(self, root, before_eco):
+    def __init__(self, root):
         self.root = root
-        self.before_eco = before_eco
         self.cache = {}
         self.sources = []
         self.levels = [PARTITION, TOP]
-        if any(os.path.exists(os.path.join(root, path))
-               for path in (f"signoff/{ECO1.name}", f"checks/{ECO1.name}", ECO1.results())):
-            self.levels.append(ECO1)
-        self.tops = self.levels[1:]
+        self.tops = [TOP]
 
-    def path(self, name, outside=False):
-        full = name if outside else os.path.join(self.root, name)
+    def path(self, name):
+        full = os.path.join(self.root, name)
         if not os.path.isfile(full):
             raise Missing(f"no {name}")
-        if shown(name, outside) not in self.sources:
-            self.sources.append(shown(name, outside))
+        if f"build/{name}" not in self.sources:
+            self.sources.append(f"build/{name}")
         return full
 
-    def cached(self, kind, name, reader, outside=False):
-        full = self.path(name, outside)
+    def cached(self, kind, name, reader):
+        full = self.path(name)
         if (kind, name) not in self.cache:
             self.cache[kind, name] = reader(full, name)
         return self.cache[kind, name]
 
-    def lines(self, name, outside=False):
+    def lines(self, name):
         def read(full, _):
             with open(full, errors="replace") as handle:
                 return handle.read().splitlines()
-        return self.cached("lines", name, read, outside)
+        return self.cached("lines", name, read)
 
     def json(self, name):
         def read(full, _):
@@ -272,21 +266,6 @@ def read_tree(lines, where):
 def clock_tree(build, level, corner):
     name = level.check(f"clock_tree_{corner}")
     return read_tree(build.lines(name), name)
-
-
-def clock_tree_before_eco(build, corner):
-    """The top's clock tree check on the routed tree before the ECO: a folder
-    of its logs, or one excerpt that holds both corners"""
-    if build.before_eco is None:
-        raise Missing("no --before-eco given")
-    name = build.before_eco
-    if os.path.isdir(name):
-        name = os.path.join(name, f"clock_tree_{corner}.log")
-    parts = re.split(r"\n(?=level \S+, mode \S+, corner )", "\n".join(build.lines(name, outside=True)))
-    for part in parts:
-        if re.match(rf"(.*\n)?level imc_top, mode func, corner {corner}\n", part):
-            return read_tree(part.splitlines(), name)
-    raise Missing(f"no {corner} corner of imc_top in {name}")
 
 
 def tree_row(rows, clock, group, where):
@@ -491,9 +470,9 @@ class Table:
         self.rows.append((target, limit, "; ".join(texts), sources(self.build)))
 
     def per_level(self, target, limit, function, levels=None):
-        """One part per level; a row of the top levels alone names only the ECO level"""
+        """One part per level; a row of the top alone carries no label"""
         only_tops = levels is not None
-        self.row(target, limit, [("" if only_tops and level is TOP else level.label, function, level)
+        self.row(target, limit, [("" if only_tops else level.label, function, level)
                                  for level in levels or self.build.levels])
 
 
@@ -520,10 +499,6 @@ def sources(build):
     texts = ["".join(word[0] if len(word) == 1 else "{" + ",".join(word) + "}" for word in item)
              for item in items]
     return ", ".join(code(text) for text in texts) if texts else "none"
-
-
-def shown(name, outside=False):
-    return name if outside else f"build/{name}"
 
 
 # ---------------------------------------------------------------------------
@@ -765,30 +740,21 @@ def power(build, level):
     return f"{figure(build, level, 'power_mw'):.4g} mW"
 
 
-def core_tree(build, level, column, corners=CORNERS, before=False):
+def core_tree(build, level, column):
     """One column of the core_clk row across the hierarchy, at each corner"""
     texts = []
-    for corner, short in corners:
-        if before:
-            rows, where = clock_tree_before_eco(build, corner), build.before_eco
-        else:
-            rows, where = clock_tree(build, level, corner), level.check(f"clock_tree_{corner}")
+    for corner, short in CORNERS:
+        rows, where = clock_tree(build, level, corner), level.check(f"clock_tree_{corner}")
         texts.append(f"{ps(tree_row(rows, 'core_clk', 'all', where)[column], unit=1.0)} ({short})")
     return ", ".join(texts)
 
 
 def insertion(build, level):
-    text = core_tree(build, level, 3)
-    if level is TOP:
-        text += f", before the ECO {core_tree(build, level, 3, CORNERS[:1], before=True)}"
-    return text
+    return core_tree(build, level, 3)
 
 
 def hierarchy_skew(build, level):
-    text = core_tree(build, level, 4)
-    if level is TOP:
-        text = f"before the ECO {core_tree(build, level, 4, before=True)}, after it {text}"
-    return text
+    return core_tree(build, level, 4)
 
 
 def partition_skew(build, level):
@@ -903,13 +869,8 @@ def make_table(build):
     each = table.per_level
 
     each("Throughput", "8 samples per core cycle", throughput)
-    # A build with the ECO level has the deskew records of release 1.2
-    if any(level.name == "imc_top_eco1" for level in tops):
-        records = [("patched RTL", latency, "deskew_eco1/run.log"),
-                   ("ECO's routed netlists", latency, "deskew_eco1_netlist/run.log")]
-    else:
-        records = [("RTL", latency, "deskew/run.log"), ("routed netlists", latency, "deskew_netlist/run.log")]
-    table.row("Latency, deskew buffer to output port", "at most 11 cycles, fixed", records)
+    table.row("Latency, deskew buffer to output port", "at most 11 cycles, fixed",
+              [("RTL", latency, "deskew/run.log"), ("routed netlists", latency, "deskew_netlist/run.log")])
     each("Line / branch coverage", "90% / 90%", coverage)
     each("Mutants (all / control)", "85% / 70%", mutants)
     each("Sign-off verdict", "SIGNOFF PASS", signoff_verdict)
@@ -952,12 +913,7 @@ def make_table(build):
     each("Output ports, transition at 10 fF and budget", "320 ps, slack not negative", output_ports)
     each("Scan shift through every chain", "every chain", scan_shift)
     each("Four-state reset simulation", "no control output unknown", reset_x)
-    # The top is handed off from its ECO level where the build has one
-    handed = build.levels
-    if any(level.name == "imc_top_eco1" for level in tops):
-        handed = [level for level in build.levels if level.name != "imc_top"]
-    table.row("Stand-alone SDC, read back against sign-off", "worst setup and hold per mode within 3 ps",
-              [(level.label, standalone_sdc, level) for level in handed])
+    each("Stand-alone SDC, read back against sign-off", "worst setup and hold per mode within 3 ps", standalone_sdc)
     return table
 
 
@@ -975,12 +931,10 @@ def commit(build):
 def main():
     parser = argparse.ArgumentParser(description="Print the README's targets table from a build folder.")
     parser.add_argument("build", help="build folder, e.g. the build/ of a make signoff")
-    parser.add_argument("--before-eco", help="the top's clock tree check before the ECO: "
-                        "a folder with clock_tree_slow.log and clock_tree_fast.log, or one excerpt of both")
     parser.add_argument("--label", default="Build", help="heading of the figures' column")
     arguments = parser.parse_args()
 
-    build = Build(arguments.build, arguments.before_eco)
+    build = Build(arguments.build)
     table = make_table(build)
     try:
         heading = f"{arguments.label} (`{commit(build)}`)"
@@ -988,9 +942,7 @@ def main():
         heading = f"{arguments.label} (**FAIL**: {error})"
         table.failures.append(f"heading: {error}")
 
-    command = shlex.join(["python3", "runs/targets.py", arguments.build] +
-                         (["--before-eco", arguments.before_eco] if arguments.before_eco else []) +
-                         ["--label", arguments.label])
+    command = shlex.join(["python3", "runs/targets.py", arguments.build, "--label", arguments.label])
     print(f"<!-- Generated by {command}, from the build folder {arguments.build} "
           f"(build/ in the Source column); do not edit by hand -->")
     print(f"| Target | Limit | {heading} | Source |")

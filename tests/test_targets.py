@@ -12,12 +12,10 @@ import pytest
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPT = os.path.join(ROOT, "runs", "targets.py")
 CASE = os.path.join(ROOT, "tests", "cases", "targets")
-BEFORE_ECO = os.path.join(CASE, "before_eco.txt")
 
 
-def run(build, before_eco=BEFORE_ECO):
-    command = [sys.executable, SCRIPT, str(build)] + (["--before-eco", before_eco] if before_eco else [])
-    return subprocess.run(command, capture_output=True, text=True, timeout=120)
+def run(build):
+    return subprocess.run([sys.executable, SCRIPT, str(build)], capture_output=True, text=True, timeout=120)
 
 
 def rows(output):
@@ -52,8 +50,7 @@ def test_every_figure_is_found(build):
     assert "top M1 to M7 (signal wires M2 to M7, supply M1 to M7, pins M4, M5 and M7)" in table["Routing layers"]
     assert "partition 10.0% (1 of 10); top 25.0% (3 of 12)" in table["SLVT share of placed cells"]
     assert "hold +6.1 ps (FF, `hwdata[0]`)" in table["AHB-Lite inputs, worst slack"]
-    assert "before the ECO 71.0 ps (SS), 69.0 ps (FF), after it 55.0 ps (SS)" in \
-        table["Core clock skew across the hierarchy"]
+    assert "| 55.0 ps (SS), " in table["Core clock skew across the hierarchy"]
     assert "top SIGNOFF PASS (6 passed), no `--release` run" in table["Sign-off verdict"]
     assert "`build/signoff/imc_{lane,top}/report.json`" in table["Throughput"]
 
@@ -106,18 +103,3 @@ def test_a_malformed_input_fails(build, path, old, new, target, message):
     assert result.returncode != 0
     assert "**FAIL**" in rows(result.stdout)[target]
     assert message in rows(result.stdout)[target]
-
-
-def test_no_record_before_the_eco_fails(build):
-    result = run(build, before_eco=None)
-    assert result.returncode != 0
-    assert "**FAIL** (no --before-eco given)" in rows(result.stdout)["Core clock insertion"]
-
-
-def test_an_eco_level_without_its_files_fails(build):
-    (build / "signoff/imc_top_eco1").mkdir()
-    result = run(build)
-    assert result.returncode != 0
-    assert "ECO1 top **FAIL** (no signoff/imc_top_eco1/report.json)" in rows(result.stdout)["Throughput"]
-    assert "ECO1 top **FAIL** (no flow/imc_top/results/asap7/imc_top/eco1/6_final.def)" in \
-        rows(result.stdout)["Routing layers"]
