@@ -39,11 +39,12 @@ signoff_step() {
     signoff run -j "$jobs" "$config" --out "$out" "$@"
 }
 
-# Lane 1: model and deskew simulation
+# Lane 1: model, deskew simulation and the SRAM clock edge check
 (
     step model        python3 -m pytest -q tests/test_model.py tests/test_model_valid.py
     step deskew       bash tests/run_deskew.sh
     step deskew_cases bash tests/run_deskew_cases.sh
+    step sram_edges   env WORKLOAD_JOBS="$jobs" bash checks/sram_edges.sh --out build/ci/sram_edges
 ) &
 # Lane 2: the top's bench
 (
@@ -58,12 +59,15 @@ signoff_step() {
                       tests/test_sta_checks.py tests/test_spef_stitch.py tests/test_handoff_sdc.py \
                       tests/test_manifest.py tests/test_targets.py tests/test_ci_summary.py
 ) &
-# Lane 4: the partition placed afresh
+# Lane 4: the partition placed afresh, and the SRAM clock edge check on a
+# copy of the RTL with a gate's enable tied high
 (
     step place        bash tests/run_ci_place.sh
     step place_cases  python3 -m pytest -q tests/test_placement.py
+    step sram_edges_cases env WORKLOAD_JOBS="$jobs" python3 -m pytest -q tests/test_sram_edges.py
 ) &
 wait
 
 bash tests/ci_summary.sh "$results" build/ci \
-    model deskew deskew_cases bench_top bench_lane early reset_x checks place place_cases
+    model deskew deskew_cases sram_edges bench_top bench_lane early reset_x checks place place_cases \
+    sram_edges_cases
