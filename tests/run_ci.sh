@@ -57,7 +57,8 @@ signoff_step() {
     step reset_x      bash checks/reset_x.sh
     step checks       python3 -m pytest -q tests/test_floorplan.py tests/test_reset_x.py tests/test_scan_shift.py \
                       tests/test_sta_checks.py tests/test_spef_stitch.py tests/test_handoff_sdc.py \
-                      tests/test_manifest.py tests/test_targets.py tests/test_ci_summary.py
+                      tests/test_manifest.py tests/test_targets.py tests/test_ci_summary.py \
+                      tests/test_register_loads.py
 ) &
 # Lane 4: the partition placed afresh, and the SRAM clock edge check on a
 # copy of the RTL with a gate's enable tied high
