@@ -525,6 +525,41 @@ foreach lane_name [lsort $lanes] {
 }
 
 # ---------------------------------------------------------------------------
+# Wide wires on the tree's upper levels
+# ---------------------------------------------------------------------------
+# Once the builder's latency buffers are out, a net of the tree's first
+# level reaches buffers up to 138 um from its driver. On the first release
+# 1.3 top the router gave it M2 and M3 where the global route had balanced
+# it, and its far loads came out 75 ps late with 268 ps of transition at SS
+# (skew 113.7 ps against the 85 ps target). Every net of the register tree
+# that drives only buffers and gates takes the trunk's wide wires, so that
+# the layer it is given moves its delay less.
+create_ndr -name clock_levels \
+  -width   {M4 0.12 M6 0.16 M7 0.16} \
+  -spacing {M4 0.048 M6 0.064 M7 0.064}
+set widened 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+    continue
+  }
+  set driver ""
+  set inner 1
+  foreach term [$net getITerms] {
+    set master [[[$term getInst] getMaster] getName]
+    if {[$term isOutputSignal]} {
+      set driver $master
+    } elseif {![string match BUF* $master] && ![string match ICG* $master]} {
+      set inner 0
+    }
+  }
+  if {$inner && ([string match BUF* $driver] || [string match ICG* $driver])} {
+    assign_ndr -ndr clock_levels -net [$net getName]
+    incr widened
+  }
+}
+puts "post_cts.tcl: $widened nets of the tree's upper levels on wide wires"
+
+# ---------------------------------------------------------------------------
 # Balance on global-route parasitics
 # ---------------------------------------------------------------------------
 # The placement estimate put the top's flops up to 40 ps off their routed
