@@ -31,17 +31,14 @@ proc sink_arrival {term} {
   if {$pin eq "NULL" || $pin eq ""} {
     error "clock_balance.tcl: no timing pin for [$inst getName]"
   }
-  if {[dict exists $::partition_arrival $term]} {
-    return [dict get $::partition_arrival $term]
-  }
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival]} {
     return ""
   }
   if {[[$inst getMaster] getName] eq "imc_lane"} {
-    set arrival [expr {$arrival + $::partition_inside}]
+    return [expr {$arrival + $::partition_inside}]
   }
-  return $arrival
+  return [expr {$arrival - $::register_offset_ps}]
 }
 
 proc is_sink {term} {
@@ -206,20 +203,17 @@ proc sink_spread {} {
   return [list [llength $values] [lindex $values 0] [lindex $values end]]
 }
 
-# Clock-net layer values fitted to the routed top's extraction (release
-# 1.1 build, 874 clock nets). On the kit's values and the global route's
-# lengths every default-width clock net read about 38 ps a leaf later than
-# routed, while the partition trunk's wide wires read within 3 ps, so the
-# partition pins are measured on the kit's values and the rest on these.
-set ::clock_layer_rc {
-  M2 3.05E-02 1.46E-01
-  M3 3.19E-02 1.81E-01
-  M4 1.79E-02 1.45E-01
-  M5 1.80E-02 1.28E-01
-  M6 1.21E-02 1.48E-01
-}
+# The register tree is measured on the kit's values less a fixed offset.
+# On the global route's lengths every default-width clock net reads later
+# than the extraction, by 38 ps a leaf on the release 1.1 build and by
+# 36.3 ps (standard deviation 9.1 ps) over the 3,445 top sinks of the
+# second release 1.3 trial, while the partition trunk's wide wires read
+# within 3 ps. Layer values fitted to release 1.1's extraction had read
+# that trial's sinks within 11.3 ps but up to 37 ps early, on the first
+# level's long nets, and its skew came out at 99.5 ps.
+set ::register_offset_ps 36.0
 
-# The kit's values, put back after each measure
+# The kit's values
 set ::kit_layer_rc {}
 set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
 foreach line [split [read $channel] "\n"] {
@@ -240,24 +234,14 @@ proc use_layer_rc {values} {
 
 # Sinks of the tree on this session's parasitics, with their spread
 proc measure_tree {} {
-  set ::partition_arrival [dict create]
+  use_layer_rc $::kit_layer_rc
   estimate_parasitics -global_routing
   build_tree
-  set partition_pins {}
-  foreach term $::sinks {
-    if {[[[$term getInst] getMaster] getName] eq "imc_lane"} {
-      lappend partition_pins $term [sink_arrival $term]
-    }
-  }
-  use_layer_rc $::clock_layer_rc
-  estimate_parasitics -global_routing
-  set ::partition_arrival [dict create {*}$partition_pins]
   set ::late [dict create]
   set ::early [dict create]
   foreach root $::roots {
     measure $root
   }
-  use_layer_rc $::kit_layer_rc
   return [sink_spread]
 }
 
