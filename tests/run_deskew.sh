@@ -32,7 +32,7 @@ done
 
 # Commit of the checkout, or plainly uncommitted
 commit=$(git rev-parse HEAD 2>/dev/null || echo none)
-changed=$(git status --porcelain -- rtl tb tests/models tests/run_deskew.sh 2>/dev/null | awk '{print $2}' | tr '\n' ' ' || true)
+changed=$(git status --porcelain -- rtl tb tests/models tests/run_deskew.sh tests/netlist_cells.sh 2>/dev/null | awk '{print $2}' | tr '\n' ' ' || true)
 if [ -n "${DESKEW_RTL:-}" ]; then
     commit="uncommitted, RTL from $DESKEW_RTL, checkout at $commit"
 elif [ -n "$changed" ]; then
@@ -55,33 +55,9 @@ if [ "$netlist" = 1 ]; then
         [ -s "$file" ] || { echo "DESKEW FAIL netlist $file is missing"; exit 1; }
     done
 
-    # The kit's cell models exist for RVT only. The L and SL flavours are
-    # the same functions, so the models are copied under their names, and
-    # the UDPs that every file repeats are kept once.
-    kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-    cells=$out/asap7_cells.v
-    awk 'FNR == 1 { file++ } /^primitive/ { skip = (file > 1) } !skip { print } /^endprimitive/ { skip = 0 }' \
-        "$kit"/asap7sc7p5t_SIMPLE_RVT_TT_201020.v "$kit"/asap7sc7p5t_AO_RVT_TT_201020.v \
-        "$kit"/asap7sc7p5t_OA_RVT_TT_201020.v "$kit"/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
-        "$kit"/asap7sc7p5t_SEQ_RVT_TT_220101.v > "$out/cells_R.v"
-
-    # The clock buffers have no delay here, so a flop on a deeper branch of
-    # the tree would take its neighbour's new value at the same edge. Every
-    # flop, latch and SRAM output is therefore delayed by 5 ps, which is
-    # less than the 10 ps after a core edge at which the bench reads status.
-    sed -i -E -e 's/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #(0.005) (\2, \3);/' \
-        -e 's|^`timescale 1ns/10ps|`timescale 1ns/1ps|' "$out/cells_R.v"
-    awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' "$out/cells_R.v" > "$out/cells_body.v"
-    {
-        cat "$out/cells_R.v"
-        sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g'  "$out/cells_body.v"
-        sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' "$out/cells_body.v"
-    } > "$cells"
-    for ram in $rams; do
-        { echo '`timescale 1ns/1ps'; sed 's/rd_out <= /rd_out <= #0.005 /' "$ram"; } > "$out/$(basename "$ram")"
-    done
-    rams="$out/fakeram_256x128.v $out/fakeram_256x64.v"
-    design="$rams $cells $lane_netlist $top_netlist"
+    source tests/netlist_cells.sh
+    netlist_cells "$out" || { echo "DESKEW FAIL cell models"; exit 1; }
+    design="$netlist_models $lane_netlist $top_netlist"
     defines=+define+DESKEW_NETLIST
     echo "netlists $top_netlist $lane_netlist"
 else
