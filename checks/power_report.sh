@@ -109,9 +109,8 @@ done
 # Workload on the top's final netlist
 # ---------------------------------------------------------------------------
 # The partitions run as their RTL, as a hardened block does in the
-# sign-off's own simulation, and their power is their own run's. The
-# traced model with the partitions' netlists is too large to compile in
-# useful time.
+# sign-off's own simulation, and their power is their own run's. A traced
+# model with their netlists has three times as many C++ files.
 source tests/netlist_cells.sh
 netlist_cells "$out/sim" || fail "cannot write the cell models"
 
