@@ -55,6 +55,7 @@ signoff_step() {
     step bench_lane   signoff_step signoff/imc_lane.toml build/ci/signoff_lane --only lock,design,bench,coverage,mutants
     step early        bash tests/run_early.sh
     step reset_x      bash checks/reset_x.sh
+    step power_cases  bash tests/run_power_bad_input.sh
     step checks       python3 -m pytest -q tests/test_floorplan.py tests/test_reset_x.py tests/test_scan_shift.py \
                       tests/test_sta_checks.py tests/test_spef_stitch.py tests/test_handoff_sdc.py \
                       tests/test_manifest.py tests/test_targets.py tests/test_ci_summary.py \
@@ -70,5 +71,5 @@ signoff_step() {
 wait
 
 bash tests/ci_summary.sh "$results" build/ci \
-    model deskew deskew_cases sram_edges bench_top bench_lane early reset_x checks place place_cases \
+    model deskew deskew_cases sram_edges bench_top bench_lane early reset_x power_cases checks place place_cases \
     sram_edges_cases
