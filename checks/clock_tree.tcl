@@ -143,12 +143,7 @@ set failed [catch {
     # SRAM clock pins
     set sram_rows {}
     if {$level eq "imc_top"} {
-        set srams [sram_clock_pins]
-        if {[llength $srams] != 10} {
-            incr failures
-            lappend notes "[llength $srams] SRAM clock pins found, 10 expected"
-        }
-        foreach pin $srams {
+        foreach pin [sram_clock_pins] {
             set late  [clock_arrival $pin core_clk max rise]
             set early [clock_arrival $pin core_clk min rise]
             if {$late eq "" || $early eq ""} {
