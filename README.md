@@ -13,73 +13,74 @@ estimator and the acquisition interface.
 
 ![Routed top level: partitions, SRAMs, channels and pins](runs/imc_top_eco1_layout.png)
 
-The picture is the routed top of release 1.2 from the build below, drawn by
-`flow/common/picture.py` (`make pictures`), and
-`runs/imc_top_eco1_area.png` shows the ECO's spare group and changed nets. The specification is
-`doc/specification.rst`, the ports and registers are in `doc/interface.rst`,
-the review table of the plan is in `doc/design_review.rst`, and
-`doc/integration.rst` holds the notes for chip integration.
+The picture is the routed top of release 1.2, drawn by
+`flow/common/picture.py` (`make pictures`) from release 1.2's build. The
+specification is `doc/specification.rst`, the ports and registers are in
+`doc/interface.rst`, the review table of the plan is in
+`doc/design_review.rst`, and `doc/integration.rst` holds the notes for chip
+integration.
 
 ## Sign-off
 
-**Release 1.2** holds `acq_valid` at 0 from every core reset until the
-first coefficient swap that the banks apply, and raises it with the first
-word of the new set (specification, section 5.5). It is made in metal
-alone on release 1.1's routed top with five of its spare cells, and the
-RTL, model and testbench changes are patches under `eco/eco1/` applied to a
-copy (`runs/release_1_2.rst`). Release 1.1 stays the base that `make`
-rebuilds, and its top database is the start of the ECO stage.
+**Release 1.3** recovers power at the top in a new implementation of it,
+with release 1.2's function and release 1.1's partition
+(`runs/release_1_3.rst`). Release 1.2's change is part of `rtl/`, `model/`
+and `tb/`, every SRAM's clock comes through a gate enabled by its
+registered access enable, and three seldom-loaded register groups of the
+top are gated in the RTL. Its goals are at most 90.0 mW at the workload,
+against release 1.2's 111.7 mW (`runs/power_release_1_2.rst`), and +3 ps
+of hold at FF (`signoff/imc_top.toml`). `make signoff` on main builds and
+signs off release 1.3.
 
-**Release 1.2 is signed off at commit `379b860`.** It was built by one
-`make signoff` in a clean clone of that commit with an empty `build/`,
-2026-12-26 10:15 to 12:45 UTC: the partition and release 1.1's top from RTL
-to GDS, the ECO stage on that top, the sign-off of all three levels and the
-project's checks on each. The `--release` runs followed, one after the
-other (`runs/release_1_2.rst`, section 4):
+**Release 1.3 is not signed off yet.** Its release build is one `make signoff` in a
+clean clone of `a6f6c8a` with an empty `build/`, started 2026-12-26 17:18
+UTC. The partition came out as release 1.1's and signed off again
+(SIGNOFF PASS, 28 passed, 5.26 mW); the top was still in routing when this
+README was written, so no figure of release 1.3's top is given here.
 
-| Level | Database | `make signoff` | Project checks | `--release` |
-|---|---|---|---|---|
-| `imc_lane` | partition, release 1.1's | SIGNOFF PASS, 28 passed | 11 passed, 0 failed | SIGNOFF PASS, 28 passed |
-| `imc_top` | release 1.1's top | SIGNOFF PASS, 30 passed | 11 passed, 0 failed | not run, release 1.1's |
-| `imc_top_eco1` | release 1.2's top | SIGNOFF PASS, 31 passed | 11 passed, 0 failed | SIGNOFF PASS, 31 passed |
+Releases 1.1 and 1.2 rebuild from their commits, each in a clean clone
+with an empty `build/`. Their own benches differ from the bench that is
+locked for release 1.3, so in a checkout beside the locked files their
+`signoff run` fails its lock check, while their databases are unchanged.
 
-On the same build the deskew records of the patched RTL and the ECO's
-routed netlist, the hand-off views with the top's from the ECO's database,
-the Gray pointer report and the pictures were made (`runs/release_1_2/`).
-Its databases are byte for byte those of a first release build, of
-`6ae7f24`, from which release 1.2 had been marked at `f829b73` after a
-bench fix with the ECO level signed off in separate runs
-(`runs/release_1_2.rst`, section 4.1).
+| Release | Commit | Rebuild | State |
+|---|---|---|---|
+| 1.3 | main | `make signoff` | not signed off (above) |
+| 1.2 | `379b860` | `git checkout 379b860 && make signoff` | signed off: `imc_lane`, `imc_top` and `imc_top_eco1` SIGNOFF PASS with 28, 30 and 31 checks, `--release` PASS (`runs/release_1_2.rst`, section 4) |
+| 1.1 | `7900161` | `git checkout 7900161 && make signoff` | signed off: `imc_lane` and `imc_top` SIGNOFF PASS with 28 and 30 checks, `--release` PASS (`runs/release_1_1.rst`, section 12) |
 
-**Release 1.1** is the flow of commit `7900161` (RTL frozen at `826b608`,
-specification, section 13). It was built by one `make signoff` from a
-clean checkout of that commit with an empty `build/`, 2026-12-25 23:11 to
-2026-12-26 01:12 UTC, both levels from RTL to GDS with the top's ECO,
-their whole sign-off and the project's checks (`runs/release_1_1.rst`,
-section 12): `imc_lane` and `imc_top` SIGNOFF PASS with 28 and 30 checks,
-11 project checks passing at each, and `--release` SIGNOFF PASS at both.
+Release 1.2 was made in metal alone on release 1.1's routed top with five
+of its spare cells, with its RTL, model and testbench changes as patches
+applied to a copy and its own sign-off level `imc_top_eco1`; both left
+main with release 1.3. Release 1.1 replaces release 1.0 (flow `5b858a3`,
+`runs/top_route_sixth.rst`), which was marked with the top failing
+sign-off and only the partition signed off.
 
-Release 1.1 replaces release 1.0 (flow `5b858a3`, `runs/top_route_sixth.rst`),
-which was marked with the top failing sign-off (slack and electrical) and
-only the partition signed off. Release 1.1 signs off both levels from one
-build, judges every output port, carries spare cells at both levels, hands
-over stand-alone SDC files of both levels, and meets the core clock's
-skew target before any ECO. It was first marked from a build of commit
-`c46278d`, which signed off both levels but handed over no top SDC and
-missed the skew target before the ECO (101.5 ps); the build of `7900161`
-carries the fixes of both and replaces it (`runs/release_1_1.rst`,
-sections 5, 10 and 11). A first build, of `5cabc5d`, had failed at the
-top on router violations and at the partition on utilization (section 4).
+### Power
+
+Release 1.2's 111.7 mW at the workload break down as below, from the
+project's power report on release 1.2's build (`runs/power_release_1_2.rst`,
+reconciled with sign-off within 0.03 mW). The release 1.3 column waits for
+the release build.
+
+| Part | Release 1.2, mW | What release 1.3 changes |
+|---|---|---|
+| Eight partitions | 42.08 | nothing, release 1.1's database (at 54.49% of its utilization band) |
+| Ten SRAM clock pins | 26.90 | gated: 47 edges in 4,612 cycles at each coefficient SRAM, 1,024 and 768 at the block SRAMs |
+| Ten SRAMs, leakage and other pins | 1.33 | nothing |
+| Ten SRAMs, the limits' 3 mW each | 30.00 | nothing |
+| Top's own cells (clock 4.53, sequential 3.28, combinational 3.62) | 11.43 | three register groups (202 flops) gated in the RTL, ten SRAM gates added |
+| Total | 111.74 (sign-off 111.72) | goal at most 90.0 |
 
 ## Results
 
-The table gives the release 1.2 build's figures, of the partition, of
-release 1.1's top (rebuilt unchanged in that build) and of release 1.2's
-top (ECO1 top), whose stand-alone SDC is the top's hand-off. Figures at
-the top rest on the partition's timing views and the SRAMs' typical-only
-views, except the flat ones, so they are estimates. `runs/targets.py`
-writes the table from the build folder and names the file behind each
-figure.
+The table gives the figures of release 1.2's build (`379b860`), of the
+partition, of release 1.1's top (rebuilt unchanged in that build) and of
+release 1.2's top (ECO1 top). Figures at the top rest on the partition's
+timing views and the SRAMs' typical-only views, except the flat ones, so
+they are estimates. `runs/targets.py` wrote the table from that build
+folder as the script stood at `e8320a3`; on main it writes the table of a
+build with the partition and the top alone.
 
 <!-- Generated by python3 runs/targets.py /var/cache/gummite/r15_build --before-eco runs/release_1_1/clock_tree_before_eco.txt --label 'Release 1.2 build', from the build folder /var/cache/gummite/r15_build (build/ in the Source column); do not edit by hand -->
 | Target | Limit | Release 1.2 build (`379b860`) | Source |
@@ -128,26 +129,42 @@ runs' folders.
 
 ## Closed
 
-- **Release 1.2, acq_valid held until the first swap, in metal only.**
-  The behaviour is specified (specification, sections 5.3, 5.5 and 6.1;
-  interface, section 3) with the estimator's wait after a core reset, and
-  the RTL, model, bench and deskew simulation changes are patches under
-  `eco/eco1/`. The ECO stage (`imc_top-eco1`) times every spare group
-  before it chooses one, uses the deskew group's `core_clk` spare flop and
-  four spare gates, routes the nine changed nets with every other net held
-  as special wiring and copies their wires into release 1.1's database,
-  and checks the router's rules against release 1.1 in their window. No
-  cell is added, removed, moved or resized, the partition is untouched,
-  every core clock arrival of the top moves by 0.13 ps at most, and the
-  worst hold at FF stays +0.54 ps on the same path (`runs/release_1_2.rst`,
-  sections 2 and 3). `signoff/imc_top_eco1.toml` judges the patched RTL,
-  repeats the clock-slew target, holds ports, pins, outline, placement,
-  base layers, clock tree and V4 to M9 to release 1.1's database, bars any
-  added, removed, moved or resized cell, and has its own record. The
-  project's checks run on the ECO's database (`checks/run_all.sh
-  imc_top_eco1`), `make views` hands the top over from it, and the
-  manifest marks each file against release 1.1's hand-off. The design
-  review's findings E1 to E5 are in `doc/design_review.rst`, section 2.
+- **Release 1.2's change in the RTL.** The set-in-use bit and its term at
+  `acq_valid` are in `rtl/` and `model/`, `tb/` is release 1.2's patched
+  bench with its twelve runs, and the specification (sections 5.5, 10, 11
+  and 13) and the interface notes state the behaviour as the block's own.
+  The RTL was frozen again at `cdb52db`. The top's bench passes its twelve
+  runs with line and branch coverage of 99.50% and 98.70% and mutants at
+  100% and 100% of control (CI). The model tests, the deskew simulation (20
+  resets, random lane phases, up to 12 samples of skew, with the bring-up
+  swap) and the four-state reset check (with `acq_valid` known and 0) run
+  on the folded tree in CI, and `tests/run_valid_bad_input.sh` sees the
+  `acq_valid` tests fail on three faulty copies of the RTL.
+- **Where release 1.2's power goes.** `checks/power_report.sh` simulates
+  the workload on the top's final netlist, dumps every pin as SAIF and runs
+  `sta`'s power report at TT with the final SPEF. On release 1.2's build it
+  gives 111.744 mW against the sign-off's 111.718 mW, by partition, by SRAM
+  and by unit (`runs/power_release_1_2.rst`). It fails on a missing file,
+  on more than 5% of pins unannotated and on an unparsed line
+  (`tests/run_power_bad_input.sh`, in CI).
+- **SRAM clock edges against accesses.** `checks/sram_edges.sh` counts, in
+  the workload run on the RTL, each SRAM's clock edges and its access
+  cycles and fails unless they are equal. On `rtl/` each coefficient SRAM
+  takes 47 edges in 4,612 cycles and the block SRAMs 1,024 and 768, each
+  equal to its accesses; release 1.2 clocked every SRAM 4,612 times
+  (`runs/release_1_3/sram_access.txt`,
+  `runs/power_release_1_2/sram_access.txt`). With a gate's enable tied high
+  the check fails (`tests/test_sram_edges.py`). Both run in CI.
+- **Loads of the top's register groups** per 1,000 workload cycles
+  (`checks/register_loads.sh`, `runs/release_1_3/register_loads.txt`),
+  which chose the three groups that are now gated in the RTL.
+- **The ECO level leaves main.** `eco/`, `signoff/imc_top_eco1.toml`, the
+  eco1 stage and its checks are gone, and no target names them. Release
+  1.2 rebuilds from `379b860`.
+
+- **Release 1.2, acq_valid held until the first swap, in metal only**,
+  signed off at `379b860` (`runs/release_1_2.rst`; design review
+  findings E1 to E5 in `doc/design_review.rst`, section 2).
 - **CI time.** In one line of steps CI took 23 to 32 minutes with the
   ECO level's bench, over its aim of 20. The steps now run in four lanes
   side by side with the benches' thread count pinned (`tests/run_ci.sh`),
@@ -236,48 +253,52 @@ runs' folders.
 
 ## Open
 
-- **Hold margin at the top.** Hold at FF is +0.5 ps on release 1.1's top
-  and unchanged on release 1.2's, at the enable of a coefficient SRAM
-  (`g_phase[0].u_slice.u_sram`). It passes, with less margin than any
-  earlier build (3.9 ps on the second), and a metal-only change cannot
-  add a cell to restore it.
-- **Release 1.2's reset copy is named in `config.mk`.** The ECO feeds its
-  spare inverter from `net7470`, a buffered copy of the core reset chosen
-  after the nearest copy left corner-spacing markers against held wires
-  in five routing rounds (`runs/release_1_2.rst`, section 2.3). The name
-  holds for release 1.1's database, which rebuilds bit for bit; a changed
-  release 1.1 flow needs it chosen again. The router does not hold every
-  rule against the held special wiring, which the stage's own rule check
-  makes up for.
+- **Release 1.3 sign-off.** The release build of `a6f6c8a` had signed off
+the partition and was routing the top when this README was written.
+- **Core clock skew of the new top.** Two trial tops of release 1.3
+  routed their core tree at 113.7 ps and 99.5 ps of skew at SS before the
+  ECO, over the 85 ps target, because the balance's global-route estimate
+  read the first level's long nets up to 37 ps early
+  (`runs/release_1_3.rst`, section 2). The register tree now takes wide
+  wires on its upper nets and is balanced on the kit's layer values less a
+  36 ps offset, measured on one trial; the release build is its first
+  routed test.
+- **Hold margin at the top.** The release 1.3 goal is +3 ps at FF, and the
+  ECO stage repairs to 5 ps. On both trials the flavour swaps left hold at
+  +0.8 ps and -4.1 ps, and the buffer step then ran, whose route has not
+  finished clean on any top: on the second trial its first try stopped on
+  a pin without access and its second had 967 markers after the first
+  pass when it was stopped.
 - **Stand-alone SDC against sign-off.** A stand-alone file names one
   reference register for all corners, and sign-off takes another at each
-  corner, so the top's `core_clk` port paths time up to 2.76 ps apart
-  from sign-off. The read-back allows 3 ps, and the listed `core_clk`
-  setup paths read up to 2.8 ps apart, so a later build may exceed it.
+  corner, so release 1.2's top timed `core_clk` port paths up to 2.76 ps
+  apart from sign-off against a read-back allowance of 3 ps.
 - **Partition utilization margin.** The partition sits within 0.01 points
-  of its band (54.49%); any growth of its cells fails the floorplan check.
-  A fix that needs a new state bit in a partition cannot be made in
-  metal, since it carries no spare flop.
-- **The ECO's buffer step has not finished a clean route** (scratch trials
-  of the eighth top, `runs/top_route_eighth.rst`); the release build's ECO
-  needed only flavour swaps.
+  of its band (54.49%); any growth of its cells fails the floorplan check,
+  so release 1.3 leaves it as it is.
+- **Top utilization margin.** Release 1.2's top used 52.42% against its
+  band's upper bound of 52.5%, about 73 um2 of cells.
 - **Shift timing views.** The partition's shift Liberty views are written
   with `scan_en` held, and the kit's clock gate then passes no rising edge
   in sta, so they leave out the arcs of registers behind clock gates.
   Sign-off reads mended copies of the kit's Liberty and times those
   registers.
-- **Clock-net layer values of the balance** were fitted to one build's
-  extraction and are not derived from the kit's extraction rules; a
-  change of the top's floorplan or tree needs them fitted again.
+- **Clock-net offset of the balance** (36 ps) rests on one trial's
+  extraction and release 1.1's 38 ps, not on the kit's extraction rules.
+- **The clock tree check's SRAM pins** have no bad-input test of their
+  own; the small test netlists carry no SRAM.
+- **The power report** counts each partition at its own sign-off's 5.26 mW
+  (the partitions run as RTL), at TT only and without glitches
+  (`runs/power_release_1_2.rst`, section 8).
 - Weak points: the reset-pin crossings into the partitions are listed with
   scheme `other`; before the first swap after reset the outputs carry
-  whatever set the banks hold (in release 1.2 without `acq_valid`);
-  release 1.1's four-state reset check never enables the deskew, so it
-  checks nothing behind `out_valid` (the ECO level's does); each kind of host write cancels a step in
-  one landing cycle, where the specification allows two, and the bench does
-  not hold the window; three partition mutants are caught only by the
-  partition's own bench; the top's own logic is about twice its planned
-  size, mostly the estimator.
+  whatever set the banks hold, without `acq_valid`; each kind of host
+  write cancels a step in one landing cycle, where the specification
+  allows two, and the bench does not hold the window; three partition
+  mutants are caught only by the partition's own bench; the top's own
+  logic is about twice its planned size, mostly the estimator; the
+  register loads are measured on the synthesized top before clock gating,
+  not on the RTL source, and count enable cycles, not data changes.
 
 ## Tools
 
@@ -291,14 +312,16 @@ SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command, its steps in four lanes side by side: model tests of both releases, deskew simulation of both and its bad-RTL cases, benches with coverage and mutants of both levels and of the ECO level on the patched RTL, `--early` of both levels, the partition placed afresh in `build/ci/place` and held to the placement check (`checks/run_placement.sh`), `--early` and the floorplan check, the four-state reset simulation and the tests of the project's own checks; ends with `N passed, N failed` |
-| `make eco1-source` | release 1.2's patched copy of the RTL, model and testbench in `build/eco1/src` (`eco/apply.sh`) |
-| `make imc_lane-final`, `make imc_top-eco`, `make imc_top-eco1` | the flow to GDS (stages `synth floorplan place cts route final eco abstract`, `eco` at the top only), and release 1.2's ECO on release 1.1's top (`eco1`), each stage redone when its inputs' content changes |
-| `make signoff` | both levels and the ECO level signed off and held to the own checks as soon as each database is built (`make -k -j4`), and the views of both levels |
-| `make views` | after `make signoff`, the hand-off views in `build/handoff/`, the top's from the ECO's database: GDS, LEF, Liberty for func and shift at slow, fast and typical, netlist, SPEF, and one stand-alone SDC for each mode (`constraints/standalone.sh`), read back against sign-off's timing (`checks/handoff_sdc.sh`), with `manifest.csv` of every file's size, sha256, commit, date and change against release 1.1's hand-off |
+| `bash .ci/run` | the test command, its steps in four lanes side by side: model tests, deskew simulation and its bad-RTL cases, the SRAM clock edge check and its failure with a gate's enable tied high, benches with coverage and mutants of both levels, `--early` of both levels, the partition placed afresh in `build/ci/place` and held to the placement check (`checks/run_placement.sh`), the four-state reset simulation, the power report's bad inputs and the tests of the project's own checks; ends with `N passed, N failed` |
+| `make imc_lane-final`, `make imc_top-eco` | the flow to GDS (stages `synth floorplan place cts route final eco abstract`, `eco` at the top only), each stage redone when its inputs' content changes |
+| `make signoff` | both levels signed off and held to the own checks as soon as each database is built (`make -k -j4`), and the views of both levels |
+| `make views` | after `make signoff`, the hand-off views in `build/handoff/`: GDS, LEF, Liberty for func and shift at slow, fast and typical, netlist, SPEF, and one stand-alone SDC for each mode (`constraints/standalone.sh`), read back against sign-off's timing (`checks/handoff_sdc.sh`), with `manifest.csv` of every file's size, sha256, commit, date and change against release 1.1's hand-off |
 | `make test-views` | the read-back check on the partition's hand-off files, and its failure with a clock or a port budget taken out |
-| `make checks` | the project's own checks on the routed levels (`checks/run_all.sh LEVEL`, also `imc_top_eco1`) |
-| `make pictures` | the layout pictures of both routed levels and of the ECO's top, with a close-up of its spare group, in `runs/` |
+| `make checks` | the project's own checks on the routed levels (`checks/run_all.sh LEVEL`) |
+| `make pictures` | the layout pictures of both routed levels in `runs/` |
+| `bash checks/power_report.sh build eco` | after `make signoff`, the top's power at the workload by partition, SRAM and unit (`POWER_COMPARE=build/signoff/imc_top/report.json` reconciles it with sign-off) |
+| `bash checks/sram_edges.sh`, `bash checks/register_loads.sh` | per SRAM, clock edges against access cycles in the workload run; per register group of the top, loads per 1,000 workload cycles |
+| `bash tests/run_deskew.sh` | the deskew simulation on `rtl/`, or with `DESKEW_NETLIST=1` on the routed netlists |
 | `python3 runs/targets.py BUILD` | the Results table from a build folder |
-| `bash tests/run_eco1_bad_input.sh` | the ECO bench's `acq_valid` tests on the released RTL and with the state bit set one edge late, each of which must fail |
+| `bash tests/run_valid_bad_input.sh` | the bench's `acq_valid` tests on three faulty copies of the RTL, each of which must fail |
 | `make golden` | the model's golden vectors in `tests/cases` |
