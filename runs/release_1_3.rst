@@ -153,5 +153,62 @@ figures follow in section 4.
 The release build is one ``make signoff`` in a clean clone of ``a6f6c8a``
 with an empty ``build/``, started at 17:18. The partition was rebuilt and
 signed off again (SIGNOFF PASS, 28 passed, setup +29.6 ps, hold +6.4 ps,
-5.26 mW, as in release 1.1). The top was in its detailed route when this
-record was written, and its figures are not yet in this record.
+5.26 mW, as in release 1.1). The top's route ended at 19:07 with no
+router marker, and its balance had ended at 422.8 to 459.3 ps, as from the
+same placement before. The routed tree before the ECO stage misses the
+skew target and the specification's limit at SS:
+
+==========================  ==========  ==========  ==========  ==========
+Routed top before the ECO   Top group   Skew SS     Skew FF     Hold
+==========================  ==========  ==========  ==========  ==========
+Release build               419.5 to    113.6 ps    98.9 ps     -22.6 ps
+                            533.2 ps
+==========================  ==========  ==========  ==========  ==========
+
+The latest registers are again ``u_estimator.gain_signs`` and
+``time_signs`` behind a gate of synthesis (533.2 ps at SS), as on trial 1,
+so neither the wide wires nor the balance on the kit's values moved them.
+The measure that section 2 derived from trial 2's database did not carry
+over to this tree. The ECO stage's clock pass brought the leaf groups from
+420.1 to 533.2 ps to 427.6 to 530.1 ps. Its flavour swaps left hold at
+-8.5 ps (setup -31.5 ps before them), and it added 24 hold buffers and
+began the route of their 48 nets at 19:20. This record was written while
+that route ran, so the top's sign-off, the project's checks of the top,
+the power of release 1.3, the views and the pictures of this build are
+not in it. Release 1.3 is not signed off.
+
+The SRAM clock pins of the release build before its ECO arrived as below
+(ps from the ``core_clk`` pin, late).
+
+==================================================  ========  ========
+SRAM clock pin                                      SS        FF
+==================================================  ========  ========
+``g_phase[0].u_slice.u_sram.u_ram``                 436.9     261.7
+``g_phase[1].u_slice.u_sram.u_ram``                 430.1     255.7
+``g_phase[2].u_slice.u_sram.u_ram``                 447.0     270.0
+``g_phase[3].u_slice.u_sram.u_ram``                 437.8     263.1
+``g_phase[4].u_slice.u_sram.u_ram``                 459.5     279.6
+``g_phase[5].u_slice.u_sram.u_ram``                 449.1     270.2
+``g_phase[6].u_slice.u_sram.u_ram``                 461.9     277.6
+``g_phase[7].u_slice.u_sram.u_ram``                 452.3     283.3
+``u_estimator.u_decimator.g_block[0]...u_ram``      461.5     281.7
+``u_estimator.u_decimator.g_block[1]...u_ram``      461.5     281.7
+==================================================  ========  ========
+
+
+5 Not run and open
+------------------
+
+- The top of release 1.3 has no sign-off run. Its power at the workload,
+  and so the table of release 1.2 against release 1.3 by unit and by SRAM,
+  is not measured. The goal of 90.0 mW, the hold goal of +3 ps and every
+  other target of the top are unjudged.
+- The core skew of the new top is over its target and the specification's
+  100 ps before the ECO on every routed top so far. The cause found is the
+  first level's long nets, which the balance's estimate reads early. Wide
+  wires and a kit-based measure each moved one trial and not the release
+  build. A measure that follows the routed extraction, or a tree whose
+  first level has no net of that reach, is still to be made.
+- The ECO stage's buffer step has not finished a route on any top.
+- The SRAM gates' clock-gating checks, the clock slew at TT and the SRAM
+  pins' transition at SS are not yet read from a sign-off run.

@@ -29,14 +29,19 @@ and `tb/`, every SRAM's clock comes through a gate enabled by its
 registered access enable, and three seldom-loaded register groups of the
 top are gated in the RTL. Its goals are at most 90.0 mW at the workload,
 against release 1.2's 111.7 mW (`runs/power_release_1_2.rst`), and +3 ps
-of hold at FF (`signoff/imc_top.toml`). `make signoff` on main builds and
-signs off release 1.3.
+of hold at FF (`signoff/imc_top.toml`). `make signoff` on main builds release
+1.3 and runs its sign-off.
 
 **Release 1.3 is not signed off yet.** Its release build is one `make signoff` in a
 clean clone of `a6f6c8a` with an empty `build/`, started 2026-12-26 17:18
 UTC. The partition came out as release 1.1's and signed off again
-(SIGNOFF PASS, 28 passed, 5.26 mW); the top was still in routing when this
-README was written, so no figure of release 1.3's top is given here.
+(SIGNOFF PASS, 28 passed, 5.26 mW). The top routed with no router marker,
+but its core clock tree spreads over 113.6 ps at SS and 98.9 ps at FF
+before the ECO stage, over the 85 ps target and the specification's
+100 ps, with hold at -22.6 ps and setup at -31.5 ps; the ECO stage's swaps
+left hold at -8.5 ps, and its buffer step was routing when this README
+was written (`runs/release_1_3.rst`, section 4). The top has no sign-off
+run, so its power and every target of the top are unjudged.
 
 Releases 1.1 and 1.2 rebuild from their commits, each in a clean clone
 with an empty `build/`. Their own benches differ from the bench that is
@@ -253,19 +258,22 @@ runs' folders.
 
 ## Open
 
-- **Release 1.3 sign-off.** The release build of `a6f6c8a` had signed off
-the partition and was routing the top when this README was written.
-- **Core clock skew of the new top.** Two trial tops of release 1.3
-  routed their core tree at 113.7 ps and 99.5 ps of skew at SS before the
-  ECO, over the 85 ps target, because the balance's global-route estimate
-  read the first level's long nets up to 37 ps early
-  (`runs/release_1_3.rst`, section 2). The register tree now takes wide
-  wires on its upper nets and is balanced on the kit's layer values less a
-  36 ps offset, measured on one trial; the release build is its first
-  routed test.
+- **Release 1.3 sign-off.** The top of the release build has no
+  sign-off run; its power against the 90.0 mW goal, its hold against
+  +3 ps and the table of release 1.2 against release 1.3 by unit and by
+  SRAM are not measured.
+- **Core clock skew of the new top.** Every routed top of release 1.3 so
+  far spreads its core tree over 99.5 to 113.7 ps at SS before the ECO,
+  over the 85 ps target and the specification's 100 ps. The latest
+  registers sit behind one first-level net that reaches buffers 138 um
+  from its driver, which the balance's global-route estimate reads up to
+  37 ps early. Wide wires on the tree's upper nets and a balance on the
+  kit's layer values less 36 ps each came from one trial and did not move
+  the release build (`runs/release_1_3.rst`, sections 2 and 4).
 - **Hold margin at the top.** The release 1.3 goal is +3 ps at FF, and the
-  ECO stage repairs to 5 ps. On both trials the flavour swaps left hold at
-  +0.8 ps and -4.1 ps, and the buffer step then ran, whose route has not
+  ECO stage repairs to 5 ps. On the trials and the release build the
+  flavour swaps left hold at +0.8, -4.1 and -8.5 ps, and the buffer step
+  then ran, whose route has not
   finished clean on any top: on the second trial its first try stopped on
   a pin without access and its second had 967 markers after the first
   pass when it was stopped.
