@@ -196,13 +196,47 @@ SRAM clock pin                                      SS        FF
 ==================================================  ========  ========
 
 
+4.1 Power
+~~~~~~~~~
+
+The project's power report (``checks/power_report.sh`` at ``9ab2668``,
+19:22 to 19:34, 749 s) ran the workload on the release build's routed top
+before its ECO stage, with 16 of 132,250 pins unannotated. The table sets
+it against release 1.2's build (record "Release 1.2: power at the
+workload"). All figures are in mW at TT.
+
+==========================================  =============  =============
+Part                                        Release 1.2    Release 1.3
+==========================================  =============  =============
+Eight partitions, own runs                  42.081         42.081
+Coefficient SRAM clock pin, each            2.690          0.029
+Block SRAM clock pins, 0 and 1              2.690, 2.690   0.598, 0.450
+Ten SRAMs, other pins and leakage           1.332          1.296
+Ten SRAMs, the limits' 3 mW each            30.000         30.000
+Top's clock tree                            4.493          4.247
+``u_estimator``                             3.575          3.460
+``u_deskew``                                1.233          1.213
+``g_phase`` slices                          0.918          0.874
+``u_acq``                                   0.450          0.463
+``u_regs``                                  0.322          0.118
+``u_loader``, ``u_swap``, AHB, others       0.439          0.436
+Total                                       111.744        85.464
+==========================================  =============  =============
+
+The SRAM clock pins fall from 26.90 to 1.28 mW, as their edges fall to
+the access cycles, and the gated control fields and offsets take
+``u_regs`` from 0.322 to 0.118 mW. The total is 23.5% below release 1.2's
+and under the 90.0 mW goal, but it is not sign-off's figure.
+
+
 5 Not run and open
 ------------------
 
-- The top of release 1.3 has no sign-off run. Its power at the workload,
-  and so the table of release 1.2 against release 1.3 by unit and by SRAM,
-  is not measured. The goal of 90.0 mW, the hold goal of +3 ps and every
-  other target of the top are unjudged.
+- The top of release 1.3 has no sign-off run. The goal of 90.0 mW, the
+  hold goal of +3 ps and every other target of the top are unjudged by
+  sign-off. Its power rests on the project's report of the routed top
+  before the ECO stage (section 4), which the 24 hold buffers of the ECO
+  would change little.
 - The core skew of the new top is over its target and the specification's
   100 ps before the ECO on every routed top so far. The cause found is the
   first level's long nets, which the balance's estimate reads early. Wide

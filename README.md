@@ -41,7 +41,8 @@ before the ECO stage, over the 85 ps target and the specification's
 100 ps, with hold at -22.6 ps and setup at -31.5 ps; the ECO stage's swaps
 left hold at -8.5 ps, and its buffer step was routing when this README
 was written (`runs/release_1_3.rst`, section 4). The top has no sign-off
-run, so its power and every target of the top are unjudged.
+run, so every target of the top is unjudged; the project's power report
+puts its routed top before the ECO at 85.46 mW (below).
 
 Releases 1.1 and 1.2 rebuild from their commits, each in a clean clone
 with an empty `build/`. Their own benches differ from the bench that is
@@ -63,19 +64,26 @@ sign-off and only the partition signed off.
 
 ### Power
 
-Release 1.2's 111.7 mW at the workload break down as below, from the
-project's power report on release 1.2's build (`runs/power_release_1_2.rst`,
-reconciled with sign-off within 0.03 mW). The release 1.3 column waits for
-the release build.
+The table compares release 1.2's power at the workload with release
+1.3's, both from the project's power report (`checks/power_report.sh`).
+Release 1.2's is that of its release build, reconciled with sign-off
+within 0.03 mW (`runs/power_release_1_2.rst`). Release 1.3's is that of
+the release build's routed top before its ECO stage, which had no sign-off
+run, so it is an estimate (`runs/release_1_3/power_before_eco.txt`).
 
-| Part | Release 1.2, mW | What release 1.3 changes |
+| Part | Release 1.2, mW | Release 1.3, mW |
 |---|---|---|
-| Eight partitions | 42.08 | nothing, release 1.1's database (at 54.49% of its utilization band) |
-| Ten SRAM clock pins | 26.90 | gated: 47 edges in 4,612 cycles at each coefficient SRAM, 1,024 and 768 at the block SRAMs |
-| Ten SRAMs, leakage and other pins | 1.33 | nothing |
-| Ten SRAMs, the limits' 3 mW each | 30.00 | nothing |
-| Top's own cells (clock 4.53, sequential 3.28, combinational 3.62) | 11.43 | three register groups (202 flops) gated in the RTL, ten SRAM gates added |
-| Total | 111.74 (sign-off 111.72) | goal at most 90.0 |
+| Eight partitions (release 1.1's, left alone at 54.49% of their utilization band) | 42.08 | 42.08 |
+| Ten SRAM clock pins | 26.90 | 1.28 |
+| Ten SRAMs, leakage and other pins | 1.33 | 1.30 |
+| Ten SRAMs, the limits' 3 mW each | 30.00 | 30.00 |
+| Top's clock tree | 4.49 | 4.25 |
+| Top's units (`u_estimator` 3.58 and 3.46, `u_deskew` 1.23 and 1.21, `u_regs` 0.32 and 0.12, others) | 6.94 | 6.56 |
+| Total (goal at most 90.0) | 111.74 (sign-off 111.72) | 85.46 |
+
+Per SRAM, release 1.3 takes 0.029 mW at each coefficient SRAM's clock pin
+(47 edges in 4,612 cycles) and 0.598 and 0.450 mW at the block SRAMs',
+against 2.690 mW at each in release 1.2.
 
 ## Results
 
@@ -259,9 +267,9 @@ runs' folders.
 ## Open
 
 - **Release 1.3 sign-off.** The top of the release build has no
-  sign-off run; its power against the 90.0 mW goal, its hold against
-  +3 ps and the table of release 1.2 against release 1.3 by unit and by
-  SRAM are not measured.
+  sign-off run; its power against the 90.0 mW goal and its hold against
+  +3 ps are unjudged, and the release 1.3 power figures rest on the
+  project's report of the routed top before its ECO stage.
 - **Core clock skew of the new top.** Every routed top of release 1.3 so
   far spreads its core tree over 99.5 to 113.7 ps at SS before the ECO,
   over the 85 ps target and the specification's 100 ps. The latest
