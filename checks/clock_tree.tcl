@@ -26,7 +26,9 @@ set failed [catch {
     # defined, or reaches no register, gives no group.
     # SRAM clock pins are leaves of the core tree like the registers. The
     # gates in front of them are early by their own delay, so their clock
-    # pins are left to the clock-gating checks.
+    # pins are left to the clock-gating checks. all_registers already lists
+    # the SRAM pins that core_clk reaches, so the two lists are merged to
+    # count each pin once, and a pin that core_clk misses stops the check.
     proc sram_clock_pins {} {
         set srams [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*"]
         return [get_pins -quiet -of_objects $srams -filter "lib_pin_name == clk"]
@@ -40,7 +42,7 @@ set failed [catch {
         foreach edge {rise fall} {
             set pins [all_registers -${edge}_clock $clock -clock_pins]
             if {$clock eq "core_clk" && $edge eq "rise"} {
-                lappend pins {*}[sram_clock_pins]
+                set pins [lsort -unique [concat $pins [sram_clock_pins]]]
             }
             foreach pin $pins {
                 set late  [clock_arrival $pin $clock max $edge]

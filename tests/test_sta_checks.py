@@ -24,15 +24,23 @@ CORNER_LIBRARIES = {
              "asap7sc7p5t_SEQ_RVT_FF_nldm_*"],
 }
 
+# The SRAM views exist at one corner only and serve both, as in run_sta.sh
+SRAM_LIBRARIES = ["fakeram_256x128.lib", "fakeram_256x64.lib"]
+
 OUTPUTS = {"Y", "Q", "QN"}
 
 
-def liberty(corner):
+def liberty(corner, level):
     files = []
     for pattern in CORNER_LIBRARIES[corner]:
         found = sorted(glob.glob(os.path.join(LIBRARY_DIR, pattern)))
         assert found, f"no Liberty {pattern} under {LIBRARY_DIR}"
         files.append(found[0])
+    if level == "imc_top":
+        for name in SRAM_LIBRARIES:
+            path = os.path.join(LIBRARY_DIR, name)
+            assert os.path.isfile(path), f"no Liberty {path}"
+            files.append(path)
     return " ".join(files)
 
 
@@ -115,13 +123,16 @@ def write_spef(netlists, module, path, drop=(), heavy=None, far=None):
 # Runs
 # ---------------------------------------------------------------------------
 def netlist(tmp_path, case, good, name):
-    """The good netlist, or a copy with the case's patch applied."""
+    """The good netlist, or a copy with the case's patch applied. A tuple
+    of cases applies their patches in turn."""
     if case == good:
         return os.path.join(CASES, good, name + ".v")
-    folder = tmp_path / case
+    cases = (case,) if isinstance(case, str) else case
+    folder = tmp_path / cases[-1]
     shutil.copytree(os.path.join(CASES, good), folder)
-    subprocess.run(["patch", "-p1", "--fuzz=0", "--forward", "-i", os.path.join(CASES, case, name + ".patch")],
-                   cwd=folder, check=True, capture_output=True)
+    for each in cases:
+        subprocess.run(["patch", "-p1", "--fuzz=0", "--forward", "-i", os.path.join(CASES, each, name + ".patch")],
+                       cwd=folder, check=True, capture_output=True)
     return str(folder / (name + ".v"))
 
 
@@ -148,7 +159,7 @@ def run(tmp_path, check, level, corner="slow", lane="sta_lane", top="sta_top",
     environment = dict(
         os.environ,
         CHECK_OUT=str(tmp_path / "out"),
-        CHECK_LIBERTY=liberty(corner),
+        CHECK_LIBERTY=liberty(corner, level),
         CHECK_LANE_NETLIST=lane_netlist,
         CHECK_LANE_SPEF=str(lane_spef),
         CHECK_LANE_SDC=constraints(tmp_path, lane_sdc, "sta_lane", "imc_lane"),
@@ -242,6 +253,31 @@ def test_clock_tree_skew_target_never_relaxes(tmp_path):
     verdict, output = run(tmp_path, "clock_tree", "imc_top", limits="loose_target.limits")
     assert verdict == "PASS", output
     assert row(output, "core_clk", "all")[8] == "85"
+
+
+# SRAM clock pins
+SRAM_PINS = ["g_phase[0].u_slice.u_sram.u_ram/clk", "u_estimator.u_decimator.g_block[0].u_sram.u_ram/clk"]
+
+
+@pytest.mark.parametrize("corner", ["slow", "fast"])
+def test_clock_tree_sram_pins_are_sinks(tmp_path, corner):
+    verdict, output = run(tmp_path, "clock_tree", "imc_top", corner, top="sta_top_sram")
+    assert verdict == "PASS", output
+    assert row(output, "core_clk", "all")[2] == str(3 + 2 + 8 * 11)
+    assert row(output, "core_clk", "top")[2] == "5"
+    table = output[output.index("SRAM clock pins"):]
+    for pin in SRAM_PINS:
+        late, early = (float(value) for value in row(table, pin)[1:3])
+        assert 0 < early <= late < 600
+
+
+# The block SRAM's gate with its clock input open, and on rx0_clk
+@pytest.mark.parametrize("case", ["sta_top_sram_open_gate", "sta_top_sram_lane_clock"])
+def test_clock_tree_sram_pin_without_core_clk_fails(tmp_path, case):
+    verdict, output = run(tmp_path, "clock_tree", "imc_top", top=("sta_top_sram", case))
+    assert verdict == "FAIL"
+    missing = [line for line in output.splitlines() if "has no arrival" in line]
+    assert missing == [f"ERROR: core_clk has no arrival at {SRAM_PINS[1]}"], output
 
 
 # ---------------------------------------------------------------------------

@@ -301,8 +301,16 @@ runs' folders.
   registers.
 - **Clock-net offset of the balance** (36 ps) rests on one trial's
   extraction and release 1.1's 38 ps, not on the kit's extraction rules.
-- **The clock tree check's SRAM pins** have no bad-input test of their
-  own; the small test netlists carry no SRAM.
+- **An SRAM clock pin that `core_clk` does not reach** stops the clock
+  tree check with an error that names the first such pin, before the table
+  is printed. A second pin of that kind, and the rest of the table, show
+  only once the first is mended.
+- **Sink counts in the clock tree excerpts.** Until the check merged its
+  SRAM pins with `all_registers`, which already returns the SRAM pins that
+  `core_clk` reaches, each SRAM clock pin was counted twice. The counts in
+  the release 1.2 and release 1.3 excerpts (3,434 top sinks, 12,730 and
+  12,731 in all) are therefore likely ten high. They were not taken again.
+  Skew and insertion do not depend on the count.
 - **The power report** counts each partition at its own sign-off's 5.26 mW
   (the partitions run as RTL), at TT only and without glitches
   (`runs/power_release_1_2.rst`, section 8).
