@@ -237,3 +237,15 @@ The first build of release 1.1, ``make signoff`` of ``5cabc5d`` (13:19 to
 16:33 the same day), failed at the top on routing and DRC and at the
 partition on its utilization check (``runs/release_1_1.rst``, section 4,
 excerpts in ``runs/release_1_1_first/``).
+
+
+7 Releases 1.2 and 1.3
+======================
+
+Release 1.2 is recorded in "Release 1.2: acq_valid held until the first
+swap, in metal only" and its power in "Release 1.2: power at the
+workload". The trial tops and the release build of release 1.3, which is
+not signed off yet, are in "Release 1.3: power recovery at the top". The
+record "Releases and earlier builds" lists every release with its commit,
+rebuild command and verdicts, and holds the items closed so far and the
+open items and weak points in full.

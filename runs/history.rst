@@ -1,0 +1,308 @@
+Releases and earlier builds
+===========================
+
+Gummite-IMC is handed off as two levels, the lane partition ``imc_lane``
+and the top ``imc_top``. Each release is one clean-checkout ``make
+signoff`` of its commit with an empty ``build/``. Release 1.2 is the
+signed-off hand-off. Release 1.3, a new implementation of the top that
+recovers power, is not signed off yet.
+
+
+1 Releases
+----------
+
+The releases are listed below with the verdicts of their release builds.
+
+=======  ===========  ===================================  =========================================  =================================
+Release  Commit       Change                               Sign-off                                   Record
+=======  ===========  ===================================  =========================================  =================================
+1.0      ``5b858a3``  first hand-off (RTL of ``826b608``)  ``imc_lane`` PASS (28), ``imc_top`` FAIL   "Sixth routed top: release 1.0"
+                                                           (27 passed)
+1.1      ``7900161``  clock tree, output ports, spare      ``imc_lane`` PASS (28), ``imc_top`` PASS   "Release 1.1: one build for the
+                      cells, stand-alone SDC               (30), ``--release`` PASS at both           hand-off", section 12
+1.2      ``379b860``  ``acq_valid`` held until the first   ``imc_lane`` PASS (28), release 1.1's      "Release 1.2: acq_valid held
+                      swap, in metal only                  ``imc_top`` PASS (30), ``imc_top_eco1``    until the first swap, in metal
+                                                           PASS (31), ``--release`` PASS on           only", section 4
+                                                           ``imc_lane`` and ``imc_top_eco1``
+1.3      main         power recovery at the top            not signed off (section 3)                 "Release 1.3: power recovery at
+                                                                                                      the top"
+=======  ===========  ===================================  =========================================  =================================
+
+Release 1.1 replaces release 1.0, which was marked with the top failing
+sign-off and only the partition signed off. Release 1.2 was made in metal
+alone on release 1.1's routed top with five of its spare cells. Its RTL,
+model and testbench changes were patches applied to a copy, and it had a
+sign-off level of its own, ``imc_top_eco1``. The patches and that level
+left main with release 1.3, whose RTL holds the change itself.
+
+Releases 1.1 and 1.2 rebuild from their commits with ``git checkout
+7900161 && make signoff`` and ``git checkout 379b860 && make signoff``,
+each in a clean clone with an empty ``build/``. Their benches differ from
+the bench that is locked for release 1.3, so in a checkout beside the
+locked files their ``signoff run`` fails its lock check, while their
+databases are unchanged.
+
+
+2 Release 1.2 figures
+---------------------
+
+``runs/release_1_2/targets.md`` is the targets table of the release 1.2
+build, unchanged as ``runs/targets.py`` printed it from that build's folder
+with the script as it stood at ``e8320a3``. It gives the partition, release
+1.1's top (rebuilt unchanged in that build) and release 1.2's top
+(``imc_top_eco1``), with the build file behind every figure. The build
+folder is not kept. On main the script prints the table of a build with
+the partition and the top alone, so it cannot print this table again. The
+README carries the same rows for the partition and release 1.2's top,
+shortened.
+
+
+3 Release 1.3 builds
+--------------------
+
+Two trial tops and one release build have been routed from the release
+1.3 RTL (record "Release 1.3: power recovery at the top", sections 2
+and 4). The release build is one ``make signoff`` in a clean clone of
+``a6f6c8a``, started 2026-12-26 17:18 UTC. The partition came out as
+release 1.1's. The top routed with no router marker, and its routed core tree before the ECO
+stage is compared with the trials below (project clock tree check, late
+latencies).
+
+===============  ============  ============  ==========  ===================================
+Routed top       Skew SS       Skew FF       Hold        Hold after the ECO's swaps
+===============  ============  ============  ==========  ===================================
+Trial 1          113.7 ps      98.9 ps       -11.2 ps    +0.8 ps
+Trial 2          99.5 ps       89.7 ps       -18.2 ps    -4.1 ps
+Release build    113.6 ps      98.9 ps       -22.6 ps    -8.5 ps
+===============  ============  ============  ==========  ===================================
+
+All three are over the 85 ps target at SS and FF, and trial 1 and the
+release build are also over the specification's 100 ps at SS. The release
+build's setup slack before the swaps was -31.5 ps. The ECO stage's buffer
+step was routing on the release build when its record was written, and it
+has not finished a route on any top. The top of release 1.3 has had no
+sign-off run, so no target of the top is judged.
+
+3.1 Power
+~~~~~~~~~
+
+The table compares release 1.2's power at the workload with release 1.3's,
+both from the project's power report (``checks/power_report.sh``), in mW
+at TT. Release 1.2's is that of its release build, reconciled with
+sign-off within 0.03 mW (record "Release 1.2: power at the workload").
+Release 1.3's is that of the release build's routed top before its ECO
+stage, which had no sign-off run, so it is an estimate
+(``runs/release_1_3/power_before_eco.txt``).
+
+=============================================  ============  ============
+Part                                           Release 1.2   Release 1.3
+=============================================  ============  ============
+Eight partitions (release 1.1's)               42.08         42.08
+Ten SRAM clock pins                            26.90         1.28
+Ten SRAMs, leakage and other pins              1.33          1.30
+Ten SRAMs, the limits' 3 mW each               30.00         30.00
+Top's clock tree                               4.49          4.25
+``u_estimator``                                3.58          3.46
+``u_deskew``                                   1.23          1.21
+``u_regs``                                     0.32          0.12
+Other units of the top                         1.81          1.77
+Total (goal at most 90.0)                      111.74        85.46
+=============================================  ============  ============
+
+Release 1.2's sign-off gave 111.72 mW. Per SRAM, release 1.3 takes
+0.029 mW at each coefficient SRAM's clock pin (47 edges in 4,612 cycles)
+and 0.598 and 0.450 mW at the block SRAMs', against 2.690 mW at each in
+release 1.2.
+
+
+4 Closed items
+--------------
+
+The items below were closed on the way to the present main.
+
+* **Release 1.2's change in the RTL.** The set-in-use bit and its term at
+  ``acq_valid`` are in ``rtl/`` and ``model/``, and ``tb/`` is release
+  1.2's patched bench with its twelve runs. The specification (sections
+  5.5, 10, 11 and 13) and the interface notes state the behaviour as the
+  block's own, and the RTL was frozen again at ``cdb52db``. The top's bench
+  passes its twelve runs with line and branch coverage of 99.50% and
+  98.70% and every mutant caught (CI). The model tests, the deskew
+  simulation (20 resets, random lane phases, up to 12 samples of skew,
+  with the bring-up swap) and the four-state reset check (``acq_valid``
+  known and 0) run on the folded tree in CI, and
+  ``tests/run_valid_bad_input.sh`` sees the ``acq_valid`` tests fail on
+  three faulty copies of the RTL.
+* **Where release 1.2's power goes.** ``checks/power_report.sh`` simulates
+  the workload on the top's final netlist, dumps every pin as SAIF and runs
+  ``sta``'s power report at TT with the final SPEF. On release 1.2's build
+  it gives 111.744 mW against sign-off's 111.718 mW, by partition, SRAM
+  and unit. It fails on a missing file, on more than 5% of pins
+  unannotated and on an unparsed line (``tests/run_power_bad_input.sh``,
+  in CI).
+* **SRAM clock edges against accesses.** ``checks/sram_edges.sh`` counts,
+  in the workload run on the RTL, each SRAM's clock edges and access cycles
+  and fails unless they are equal. On ``rtl/`` each coefficient SRAM takes
+  47 edges in 4,612 cycles and the block SRAMs 1,024 and 768, each equal to
+  its accesses, where release 1.2 clocked every SRAM 4,612 times
+  (``runs/release_1_3/sram_access.txt``,
+  ``runs/power_release_1_2/sram_access.txt``). With a gate's enable tied
+  high the check fails (``tests/test_sram_edges.py``). Both run in CI.
+* **Loads of the top's register groups** per 1,000 workload cycles
+  (``checks/register_loads.sh``, ``runs/release_1_3/register_loads.txt``),
+  which chose the three groups that are gated in the RTL.
+* **The ECO level leaves main.** ``eco/``, ``signoff/imc_top_eco1.toml``,
+  the eco1 stage and its checks are gone, and no target names them.
+  Release 1.2 rebuilds from ``379b860``.
+* **Release 1.2**, ``acq_valid`` held until the first swap, in metal only,
+  signed off at ``379b860`` (design review findings E1 to E5, Gummite-IMC
+  Design Review, section 2).
+* **CI time.** In one line of steps CI took 23 to 32 minutes with the ECO
+  level's bench, over its aim of 20. The steps now run in four lanes side
+  by side with the benches' thread count pinned (``tests/run_ci.sh``), and
+  a step that leaves no result counts as failed (``tests/ci_summary.sh``,
+  with its tests). CI passed 13 steps with none failed in 10.9 minutes with
+  an empty HOME on a clean clone of ``e8320a3``
+  (``runs/release_1_2/ci.txt``), and in 11.4 minutes beside the release
+  build's partition flow.
+* **Targets table** with every target of the specification, among them the
+  SLVT share, channel width, routing layers, port budgets, cell counts and
+  die areas, printed from a build by ``runs/targets.py``.
+* **Both levels signed off from one build** (release 1.1), with the
+  release runs, the views of both levels, the Gray pointer report, the
+  deskew records and the pictures.
+* **Core clock skew target before any ECO.** On the second build of
+  release 1.1 the routed tree spread over 101.5 ps at SS before the ECO.
+  The balance's global route overstated every default-width clock net by
+  about 38 ps against the extraction, while the partition trunk's wide
+  wires were estimated within 3 ps, so the west register tree came out
+  earliest. The balance (``flow/imc_top/clock_balance.tcl``) then measured
+  the register tree on clock-net layer values fitted to the extraction and
+  the partition pins on the kit's, and release 1.1's routed tree read
+  69.1 ps at SS and 68.0 ps at FF before the ECO, against the target of
+  85 ps (record "Release 1.1: one build for the hand-off", sections 2, 10
+  and 12). Two other attempts came first: a driver per trunk half and
+  stray sinks moved (kept), and a balance on full global routes (100.0 ps,
+  not taken in). Release 1.3 replaced the fitted values with the kit's less
+  36 ps (section 3 and the open items of section 5).
+* **Top's stand-alone SDC.** A port delay with a reference pin counts from
+  the pin's late arrival for setup and from its early one for hold, while
+  the committed SDC takes, at each corner, the register nearest the mean
+  in the midpoint of the two. The writer now takes the register nearest
+  each corner's choice in early and late arrival, lists the differences in
+  the file, and holds each endpoint to them plus 0.01 ps in place of a
+  flat 2 ps, which the second build's top had broken (2.53 ps). On release
+  1.1's build both top files were handed over, every endpoint within
+  2.76 ps of the committed file, and read back against sign-off within
+  2.8 ps (same record, sections 11 and 12).
+* **Output ports.** The flat timing check judges every output port of each
+  level, its transition at the SDC's 10 fF against 320 ps and its slack
+  against its output delay, and lists a port that has no budget in a mode
+  with its reason. It failed the eighth top at ``scan_out[17]`` (619.4 ps
+  at SS, from a buffer left beside its chain's last flop, 270 um from the
+  pin). Every output of the top is now driven from a buffer at its pin
+  (record "Output ports: transitions and budgets"). On release 1.1's build
+  the worst output leaves at 91.1 ps (SS) and every port meets its budget.
+* **East and west halves of the core clock.** On the eighth top's routed
+  tree before the ECO, lanes 4 to 7 were clocked 45 ps before lanes 0 to 3,
+  because the one net that fed both 128 um halves of the partition trunk
+  ran on M4 to the west and mostly on M6 to the east. Each half now has a
+  driver of its own and wide wires (kept off M5 and off the nets into the
+  partition pins). On release 1.1's build the eight partitions' latest
+  registers lie within 12.5 ps of each other before the ECO
+  (``runs/release_1_1/clock_tree_before_eco.txt``).
+* **Clock slew at TT.** The builder's clusters took in flops up to 65.6 um
+  from their leaf buffer, which set the worst clock slew (59.3 ps). Such a
+  flop now moves to a nearer leaf buffer under the same root. The worst
+  clock slew at TT on release 1.1's build is 34.2 ps, inside the
+  implementation's 55 ps.
+* **Input target of the ECO** is derived from the tree that it works on.
+  The ECO stage reads the flat reference register on the routed level
+  (``checks/flat_reference.tcl``) and adds its shift against the views' to
+  the setup target (18.2 ps on release 1.1's build, 17.9 ps on the seventh
+  top).
+* **Constraints by mode that stand alone.** ``make views`` hands over
+  ``imc_lane_func.sdc``, ``imc_lane_shift.sdc``, ``imc_top_func.sdc`` and
+  ``imc_top_shift.sdc``, written by ``constraints/standalone.sh`` with the
+  reference registers as literal pins of the build, and reads each back in
+  ``sta`` against sign-off's worst paths at SS and FF within 3 ps
+  (``checks/handoff_sdc.sh``, seen failing with a clock or a port budget
+  taken out, ``make test-views``). ``build/handoff/manifest.csv`` lists
+  every hand-off file with its size, sha256, commit and date
+  (``runs/release_1_1/handoff_views.txt``). ``make views`` runs every step
+  (``flow/common/views.sh``) and fails at the end if one failed, and the
+  manifest leaves a refused file out and names it.
+* **Spare cells** in both levels: four groups of 12 or 13 at the top
+  (gates, a tie cell and a scan flop on each clock of the unit) and two
+  groups of five gates in each partition (Gummite-IMC Specification,
+  section 9.3, and record "Spare cells in both levels").
+* **Shift timing behind clock gates** in the flat timing check. With
+  ``scan_en`` held, ``sta`` passed only the falling edge through the kit's
+  clock gate and left 7,101 of the top's registers untimed in ``shift``.
+  The check now holds the scan flops' SE pins instead (``b21153f``, with
+  its tests).
+* Run excerpts of earlier builds sit in their runs' folders with a first
+  line that names run and commit, and a stage's hash no longer depends on
+  the checkout's path.
+
+
+5 Open items and weak points
+----------------------------
+
+The items below are open on main. The README lists each in one line.
+
+* **Release 1.3 sign-off.** The top of release 1.3 has had no sign-off
+  run. Its power against the 90.0 mW goal and its hold against +3 ps are
+  unjudged, and the release 1.3 power figures of section 3.1 rest on the
+  project's report of a routed top before its ECO stage.
+* **Core clock skew of the new top.** Every routed top of release 1.3 so
+  far spreads its core tree over 99.5 to 113.7 ps at SS before the ECO,
+  over the 85 ps target, and two of the three over the specification's
+  100 ps (section 3). The latest
+  registers sit behind one first-level net that reaches buffers 138 um
+  from its driver, which the balance's global-route estimate reads up to
+  37 ps early. Wide wires on the tree's upper nets and a balance on the
+  kit's layer values less 36 ps each moved one trial and not the release
+  build. A measure that follows the routed extraction, or a tree whose
+  first level has no net of that reach, is still to be made.
+* **Hold margin at the top.** The release 1.3 goal is +3 ps at FF, and the
+  ECO stage repairs to 5 ps. On the trials and the release build the
+  flavour swaps left hold at +0.8, -4.1 and -8.5 ps, and the buffer step
+  then ran, whose route has not finished clean on any top. On the second
+  trial its first try stopped on a pin without access and its second had
+  967 markers after the first pass when it was stopped.
+* **Stand-alone SDC against sign-off.** A stand-alone file names one
+  reference register for all corners, and sign-off takes another at each
+  corner, so release 1.2's top timed ``core_clk`` port paths up to 2.76 ps
+  apart from sign-off against a read-back allowance of 3 ps.
+* **Partition utilization margin.** The partition sits within 0.01 points
+  of its band (54.49%). Any growth of its cells fails the floorplan check,
+  so release 1.3 leaves it as it is.
+* **Top utilization margin.** Release 1.2's top used 52.42% against its
+  band's upper bound of 52.5%, about 73 um2 of cells.
+* **Shift timing views.** The partition's shift Liberty views are written
+  with ``scan_en`` held, and the kit's clock gate then passes no rising
+  edge in ``sta``, so they leave out the arcs of registers behind clock
+  gates. Sign-off reads mended copies of the kit's Liberty and times those
+  registers.
+* **Clock-net offset of the balance.** The 36 ps rests on one trial's
+  extraction and release 1.1's 38 ps, not on the kit's extraction rules.
+* **SRAM pins in the clock tree check.** They have no bad-input test of
+  their own, since the small test netlists carry no SRAM.
+* **Power report.** It counts each partition at its own sign-off's
+  5.26 mW (the partitions run as RTL), at TT only and without glitches
+  (record "Release 1.2: power at the workload", section 8).
+
+The weak points below stand as they are.
+
+* The reset-pin crossings into the partitions are listed with scheme
+  ``other``.
+* Before the first swap after a reset the outputs carry whatever set the
+  banks hold, without ``acq_valid``.
+* Each kind of host write cancels a step in one landing cycle, where the
+  specification allows two, and the bench does not hold the window.
+* Three partition mutants are caught only by the partition's own bench.
+* The top's own logic is about twice its planned size, mostly the
+  estimator.
+* The register loads are measured on the synthesized top before clock
+  gating, not on the RTL source, and count enable cycles, not data
+  changes.
