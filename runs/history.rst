@@ -286,8 +286,15 @@ The items below are open on main. The README lists each in one line.
   registers.
 * **Clock-net offset of the balance.** The 36 ps rests on one trial's
   extraction and release 1.1's 38 ps, not on the kit's extraction rules.
-* **SRAM pins in the clock tree check.** They have no bad-input test of
-  their own, since the small test netlists carry no SRAM.
+* **SRAM pins in the clock tree check.** An SRAM clock pin that
+  ``core_clk`` does not reach stops the check with an error that names the
+  first such pin, before the table is printed, so a second pin of that kind
+  and the rest of the table show only once the first is mended. Until the
+  check merged its SRAM pins with ``all_registers``, which already returns
+  the SRAM pins that ``core_clk`` reaches, each SRAM clock pin was counted
+  twice, so the counts in the release 1.2 and release 1.3 excerpts (3,434
+  top sinks, 12,730 and 12,731 in all) are likely ten high. They were not
+  taken again.
 * **Power report.** It counts each partition at its own sign-off's
   5.26 mW (the partitions run as RTL), at TT only and without glitches
   (record "Release 1.2: power at the workload", section 8).
