@@ -336,3 +336,98 @@ themselves, and its bench runs and model tests are those of the top.
        judges the RTL that holds the change.
      - the sign-off and release runs of ``imc_top_eco1`` at commit
        ``379b860`` (``runs/release_1_2.rst``, section 4)
+
+
+3 Release 1.3
+=============
+
+The power recovery of release 1.3, which gates the clocks of the ten SRAMs
+and of three register groups of the top (specification, section 10.2), was
+reviewed against release 1.2's RTL, specification and flow and the kit's
+SRAM and clock-gate views before it was made. The findings are listed below
+with the test or run that covers each. Release 1.3 is not signed off yet,
+and the top has had no sign-off run, so every part of a row that rests on
+that run is open until the release 1.3 sign-off. CI results are those of
+commit ``f09bed9`` (13 steps passed).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The kit's smallest clock gate alone on an SRAM clock pin (0.025 pF)
+       gives about 228 ps of transition at TT. Its delay also scales from
+       SS to FF unlike the tree's buffers, so a tap matched at SS is about
+       20 ps early at FF.
+     - high
+     - Each SRAM gate becomes ``ICGx8DC_ASAP7_75t_R`` (``SRAM_CLOCK_GATE``
+       in the top's flow configuration) before the tree is built. After
+       the tree it is placed at its SRAM's clock pin and fed from the net
+       above the nearest leaf buffer, and the balance on the global route
+       at SS treats the SRAM pin as a leaf.
+     - sign-off's clock slew at TT against the top's 55 ps target, and
+       the SRAM pins' transition against the macro's 0.227 ns at SS, both
+       open until the release 1.3 sign-off. The project's clock tree check
+       (``checks/clock_tree.tcl``) lists every SRAM pin's arrival at SS and
+       FF. It has no bad-input case for the SRAM pins.
+   * - P2
+     - A gate's own clock pin is early by design, so counting it as a skew
+       sink fails the 85 ps target.
+     - medium
+     - Skew and insertion are measured at register and SRAM clock pins
+       only, by the clock balance and by the clock tree check. The gates
+       are judged by the kit's clock-gating checks in sign-off timing.
+     - the clock tree check at SS and FF, whose sinks leave the gates'
+       clock pins out. On every routed release 1.3 top so far it misses
+       the 85 ps target before the ECO stage, which stays a listed miss.
+       The gating checks are open until the release 1.3 sign-off.
+   * - P3
+     - A rule on the SRAM clock arrivals does not protect hold at
+       ``ce_in``, which had +0.5 ps at FF in release 1.2.
+     - medium
+     - Hold is held to +3 ps at FF (goal ``hold_slack_ns`` at least 0.003
+       in the top's sign-off configuration). The ECO stage repairs hold to
+       5 ps (``ECO_HOLD_TARGET_PS``), and the flow's hold repair and the
+       ECO stage's buffer step add hold buffers where needed, on the SRAM
+       inputs among them.
+     - sign-off slack at FF with the hold goal, and the project's flat
+       timing check, open until the release 1.3 sign-off. The ECO stage's
+       buffer step has not yet finished a route on any release 1.3 top.
+   * - P4
+     - A gated group of control flops loses its synchronous reset. If
+       ``coef_set_active`` sat behind such a gate, a core reset between two
+       swaps would leave it at 1.
+     - medium
+     - Each RTL gate's enable is its group's load enable or the domain's
+       synchronized reset (``load | ~rst_n``), with ``scan_en`` on its test
+       input (``u_regs.u_config_gate``, ``u_regs.u_offsets_gate``,
+       ``u_estimator.u_counters_gate``). ``coef_set_active`` is behind no
+       gate. It is a flop of ``swap_ctrl`` on the core clock itself, and
+       synthesis leaves it ungated
+       (``runs/release_1_3/register_loads.txt``).
+     - bench runs test=valid_reset_record (a core reset after a swap, with
+       no rise of ``acq_valid`` until the next swap), test=valid_reset_settling
+       and test=valid_power_up, which pass on ``rtl/`` in CI, and the
+       four-state reset check (``checks/reset_x.sh``, in CI), seen failing
+       with ``coef_set_active`` left without its reset
+       (``tests/cases/reset_x_set_active``). Gate-level simulation from
+       random and all-ones starts is open until the release 1.3 sign-off.
+   * - P5
+     - A ``scan_en`` term in an SRAM gate's enable is logic that the locked
+       bench cannot reach.
+     - low
+     - Dropped. The SRAM gate's SE is tied low in the RTL (``sram_coef``,
+       ``sram_block``) and kept low by scan insertion
+       (``flow/common/scan.tcl``), so in shift the SRAM is clocked as in
+       release 1.2.
+     - ``checks/sram_edges.sh`` (edges equal accesses at every SRAM in the
+       workload run on ``rtl/``, in CI) and its bad-input case
+       (``tests/test_sram_edges.py``, a gate's enable tied high), and the
+       bench's mutants on the new RTL, which pass sign-off's mutant check
+       in CI. No check reads the SRAM gates' SE in the netlist, and scan
+       insertion only prints how many it left low.
