@@ -123,6 +123,11 @@ export CTS_BUF_LIST     = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 # at TT and 53 ps at SS (the macro allows 227), where the RTL's gate gives
 # about 228 ps at TT
 export SRAM_CLOCK_GATE  = ICGx8DC_ASAP7_75t_R
+# Longest reach of a core tree net, with the buffer of its repeaters
+# (post_cts.tcl): a 45 um wire on M3 at SS adds about 6 ps against about
+# 3 ps on M5, where the 138 um net of the first release 1.3 tops added 86
+export CLOCK_REACH_UM   = 45
+export CLOCK_REPEATER   = BUFx12_ASAP7_75t_L
 
 # ---------------------------------------------------------------------------
 # Routing and finishing

@@ -383,6 +383,137 @@ detailed_placement
 puts "post_cts.tcl: $moved leaf buffers moved beside their sinks"
 
 # ---------------------------------------------------------------------------
+# Repeaters on long nets of the core tree
+# ---------------------------------------------------------------------------
+# The builder sizes the tree on M5's resistance (pre_cts.tcl), and with its
+# latency buffers out a net of the tree's first levels reached buffers up
+# to 138 um from its BUFx8 driver. The router gave that net M2 to M4, where
+# a micron has two to three times M5's resistance, and on every routed
+# release 1.3 top the registers behind it came out about 70 ps later than
+# the balance had read them on the global route (skew 99.5 to 113.7 ps at
+# SS, 533 ps at u_estimator.gain_signs). A wire's delay grows with the
+# square of its length, so a short net moves little with its layer. Each
+# load further than CLOCK_REACH_UM from its driver is reached instead
+# through a chain of CLOCK_REPEATER buffers on the straight line to the
+# centre of its group, no two of them further apart than that, one chain
+# for each tile of half that size that holds such loads. No net of the core
+# tree then reaches further than CLOCK_REACH_UM, besides the partition
+# trunk's, which has its own wide wires and stages.
+proc term_xy {term} {
+  lassign [$term getAvgXY] found x y
+  if {!$found} {
+    lassign [[$term getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+proc core_tree_nets {root_net} {
+  set names {}
+  set queue [list $root_net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend names [$net getName]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$term getMTerm] getName]
+      set next NULL
+      if {([string match BUF* $master] || [string match HB* $master]) && $pin eq "A"} {
+        set next [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+        set next [[$inst findITerm GCLK] getNet]
+      }
+      if {$next ne "NULL"} {
+        lappend queue $next
+      }
+    }
+  }
+  return $names
+}
+
+set ::repeaters 0
+proc reach_repeaters {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {int($::env(CLOCK_REACH_UM) * $dbu)}]
+  set tile [expr {$reach / 2}]
+  set repeater_master [[ord::get_db] findMaster $::env(CLOCK_REPEATER)]
+  if {$repeater_master eq "NULL"} {
+    error "post_cts.tcl: no master $::env(CLOCK_REPEATER)"
+  }
+  set chains 0
+  set longest 0
+  foreach name [core_tree_nets [$block findNet core_clk]] {
+    if {[string match clknet_clktrunk_* $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    set driver_xy ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver_xy [term_xy $term]
+      }
+    }
+    if {$driver_xy eq ""} {
+      set box [lindex [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBoxes] 0]
+      set driver_xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    lassign $driver_xy dx dy
+    set far [dict create]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal] || [[[$term getInst] getMaster] getName] eq "imc_lane"} {
+        continue
+      }
+      lassign [term_xy $term] x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      set longest [expr {max($longest, $distance)}]
+      if {$distance > $reach} {
+        dict lappend far [list [expr {$x / $tile}] [expr {$y / $tile}]] $term
+      }
+    }
+    foreach key [lsort [dict keys $far]] {
+      set terms [dict get $far $key]
+      set sum_x 0
+      set sum_y 0
+      foreach term $terms {
+        lassign [term_xy $term] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set cx [expr {$sum_x / [llength $terms]}]
+      set cy [expr {$sum_y / [llength $terms]}]
+      set count [expr {int(ceil(double(abs($cx - $dx) + abs($cy - $dy)) / $reach))}]
+      set count [expr {max($count, 1)}]
+      set feed $net
+      for {set index 1} {$index <= $count} {incr index} {
+        set buffer_name "clkreach_[incr ::repeaters]"
+        set buffer [odb::dbInst_create $block $repeater_master $buffer_name]
+        set out [odb::dbNet_create $block "clknet_$buffer_name"]
+        $out setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $out
+        place_near $buffer [expr {$dx + ($cx - $dx) * $index / $count}] \
+          [expr {$dy + ($cy - $dy) * $index / $count}]
+        set feed $out
+      }
+      foreach term $terms {
+        $term disconnect
+        $term connect $feed
+      }
+      incr chains
+    }
+  }
+  detailed_placement
+  puts [format "post_cts.tcl: longest core tree net reached %.1f um, %d chains for loads beyond %.1f um, %d repeaters in all" \
+    [expr {double($longest) / $dbu}] $chains $::env(CLOCK_REACH_UM) $::repeaters]
+}
+reach_repeaters
+
+# ---------------------------------------------------------------------------
 # SRAM clock gates
 # ---------------------------------------------------------------------------
 # An SRAM clock pin takes 25 fF, fifty flops' worth, and hung on a leaf it
@@ -419,6 +550,9 @@ foreach entry $::sram_gates {
   place_near $gate $x $y
   puts "post_cts.tcl: [$sram getName] gate [$gate getName] clocked from [$feed getName] beside [$best getName]"
 }
+# A gate that stands far from the leaf buffer whose feed it shares is
+# reached through repeaters as well
+reach_repeaters
 
 # ---------------------------------------------------------------------------
 # Partition clock alignment
