@@ -248,11 +248,17 @@ proc measure_tree {} {
 # The target is the latest sink of the built tree. A buffer in series adds
 # 20 to 30 ps here, and each pass counts 30 so that no branch overshoots;
 # the next pass fills what is left.
+#
+# Each pass is measured on a new global route of the whole die, as the
+# route stage makes one. Kept incrementally over four passes, the route of
+# the release 1.3 build read its balanced sinks at 422.8 to 459.3 ps, where
+# a new route of the same database read 417.7 to 492.4 ps and the routed
+# tree spread over 113.6 ps.
 set_propagated_clock [all_clocks]
 set ::balance_count 0
 set ::step_ps 30.0
 set target ""
-for {set pass 1} {$pass <= 4} {incr pass} {
+for {set pass 1} {$pass <= 5} {incr pass} {
   lassign [measure_tree] count low high
   if {$target eq ""} {
     set target $high
@@ -265,7 +271,6 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   if {[llength $::insertions] == 0} {
     break
   }
-  global_route -start_incremental
   set added 0
   foreach entry $::insertions {
     lassign $entry term count
@@ -273,7 +278,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     incr added $count
   }
   detailed_placement
-  global_route -end_incremental
+  global_route -congestion_iterations 30
   balance_log "pass $pass: $added buffers at [llength $::insertions] points"
 }
 lassign [measure_tree] count low high

@@ -124,9 +124,10 @@ export CTS_BUF_LIST     = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 # about 228 ps at TT
 export SRAM_CLOCK_GATE  = ICGx8DC_ASAP7_75t_R
 # Longest reach of a core tree net, with the buffer of its repeaters
-# (post_cts.tcl): a 45 um wire on M3 at SS adds about 6 ps against about
-# 3 ps on M5, where the 138 um net of the first release 1.3 tops added 86
-export CLOCK_REACH_UM   = 45
+# (post_cts.tcl). At 45 um the chains took the top's registers from 385
+# to 482 ps before the balance; at 90 um twelve repeaters left them at
+# 384 ps and cut the spread between all-M3 and all-M5 wires from 59 to 40 ps
+export CLOCK_REACH_UM   = 90
 export CLOCK_REPEATER   = BUFx12_ASAP7_75t_L
 
 # ---------------------------------------------------------------------------

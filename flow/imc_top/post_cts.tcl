@@ -386,19 +386,15 @@ puts "post_cts.tcl: $moved leaf buffers moved beside their sinks"
 # Repeaters on long nets of the core tree
 # ---------------------------------------------------------------------------
 # The builder sizes the tree on M5's resistance (pre_cts.tcl), and with its
-# latency buffers out a net of the tree's first levels reached buffers up
-# to 138 um from its BUFx8 driver. The router gave that net M2 to M4, where
-# a micron has two to three times M5's resistance, and on every routed
-# release 1.3 top the registers behind it came out about 70 ps later than
-# the balance had read them on the global route (skew 99.5 to 113.7 ps at
-# SS, 533 ps at u_estimator.gain_signs). A wire's delay grows with the
-# square of its length, so a short net moves little with its layer. Each
-# load further than CLOCK_REACH_UM from its driver is reached instead
-# through a chain of CLOCK_REPEATER buffers on the straight line to the
-# centre of its group, no two of them further apart than that, one chain
-# for each tile of half that size that holds such loads. No net of the core
-# tree then reaches further than CLOCK_REACH_UM, besides the partition
-# trunk's, which has its own wide wires and stages.
+# latency buffers out, nets of the tree's first levels reached buffers up
+# to 138 um from their drivers. On the routed release 1.3 tops the
+# registers behind the longest came out about 70 ps later than the balance
+# had read them (skew 99.5 to 113.7 ps at SS). A wire's delay grows with
+# the square of its length and with the resistance of the layers that the
+# router gives it, so each load further than CLOCK_REACH_UM from its driver
+# is reached through a chain of CLOCK_REPEATER buffers on the straight line
+# to the centre of its group, no two of them further apart than that, one
+# chain for each tile of half that size that holds such loads.
 proc term_xy {term} {
   lassign [$term getAvgXY] found x y
   if {!$found} {
