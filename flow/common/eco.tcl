@@ -147,8 +147,8 @@ set ::swaps {}
 # ---------------------------------------------------------------------------
 # Balanced on a global route, the routed tree came out with its partitions
 # 30 to 50 ps after the top's latest register. Each leaf driver of a late
-# group, and the buffers in front of a partition pin, take the faster
-# flavour; the leaf driver of an early group takes the slower one. Sinks
+# group, with the chain of single buffers in front of it, takes the faster
+# flavour, and that of an early group the slower one. Sinks
 # are read as the clock balance reads them, partitions at their pin's
 # arrival plus the insertion of the partition's slow view.
 if {[info exists ::env(ECO_CLOCK_WINDOW_PS)] && $::env(ECO_CLOCK_WINDOW_PS) ne ""} {
@@ -236,10 +236,11 @@ if {[info exists ::env(ECO_CLOCK_WINDOW_PS)] && $::env(ECO_CLOCK_WINDOW_PS) ne "
         continue
       }
 
-      # A late group takes the whole chain of single buffers in front of
-      # its driver, such as the delay buffers of a partition pin
+      # A group takes the whole chain of single buffers in front of its
+      # driver, such as the delay buffers of a partition pin or the
+      # balance's buffers of an early branch
       set chain [list $inst]
-      while {$step == 1} {
+      while 1 {
         set input [[lindex $chain end] findITerm A]
         if {$input eq "NULL" || [$input getNet] eq "NULL"} {
           break
