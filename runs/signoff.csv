@@ -24,7 +24,7 @@ imc_top,exceptions,17
 imc_top,hold_slack_ns,0.000536
 imc_top,max_delays_ns,1
 imc_top,period_ns,1
-imc_top,power_mw,111.718
+imc_top,power_mw,85.6864
 imc_top,setup_slack_ns,0.012839
 imc_top,synth_cells,32001
 imc_top,timed_endpoints,19724
