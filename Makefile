@@ -99,8 +99,12 @@ signoff-all: signoff-imc_lane signoff-imc_top run-checks-imc_lane run-checks-imc
 signoff-imc_lane: imc_lane-abstract
 	signoff run signoff/imc_lane.toml --out build/signoff/imc_lane
 
-# The top reads the partition's views and its own eco database
-signoff-imc_top: imc_top-eco
+# The top reads the partition's views and its own eco database, and its
+# power and levels checks read the partition's sign-off report, which a
+# partition run empties first. With both levels built, the top's run read
+# an empty report beside the partition's and counted no partition power
+# (43.6 mW in place of 85.7), so it follows the partition's run.
+signoff-imc_top: imc_top-eco signoff-imc_lane
 	signoff run signoff/imc_top.toml --out build/signoff/imc_top
 
 run-checks-imc_lane: imc_lane-abstract
