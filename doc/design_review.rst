@@ -345,10 +345,9 @@ The power recovery of release 1.3, which gates the clocks of the ten SRAMs
 and of three register groups of the top (specification, section 10.2), was
 reviewed against release 1.2's RTL, specification and flow and the kit's
 SRAM and clock-gate views before it was made. The findings are listed below
-with the test or run that covers each. Release 1.3 is not signed off yet,
-and the top has had no sign-off run, so every part of a row that rests on
-that run is open until the release 1.3 sign-off. CI results are those of
-commit ``f09bed9`` (13 steps passed).
+with the test or run that covers each. Sign-off runs are those of the
+release 1.3 build (record "Release 1.3: power recovery at the top",
+section 4), and CI results those of commit ``1ca70e4`` (13 steps passed).
 
 .. list-table::
    :header-rows: 1
@@ -370,11 +369,13 @@ commit ``f09bed9`` (13 steps passed).
        the tree it is placed at its SRAM's clock pin and fed from the net
        above the nearest leaf buffer, and the balance on the global route
        at SS treats the SRAM pin as a leaf.
-     - sign-off's clock slew at TT against the top's 55 ps target, and
-       the SRAM pins' transition against the macro's 0.227 ns at SS, both
-       open until the release 1.3 sign-off. The project's clock tree check
+     - sign-off's clock slew at TT (45.2 ps against the top's 55 ps
+       target) and its electrical check, which passed on the release build.
+       The SRAM pins' transition against the macro's 0.227 ns at SS was
+       not read pin by pin. The project's clock tree check
        (``checks/clock_tree.tcl``) lists every SRAM pin's arrival at SS and
-       FF. It has no bad-input case for the SRAM pins.
+       FF (474.6 to 487.9 ps and 282.7 to 305.9 ps), and fails on an SRAM
+       pin that ``core_clk`` does not reach (``tests/test_sta_checks.py``).
    * - P2
      - A gate's own clock pin is early by design, so counting it as a skew
        sink fails the 85 ps target.
@@ -383,9 +384,10 @@ commit ``f09bed9`` (13 steps passed).
        only, by the clock balance and by the clock tree check. The gates
        are judged by the kit's clock-gating checks in sign-off timing.
      - the clock tree check at SS and FF, whose sinks leave the gates'
-       clock pins out. On every routed release 1.3 top so far it misses
-       the 85 ps target before the ECO stage, which stays a listed miss.
-       The gating checks are open until the release 1.3 sign-off.
+       clock pins out: 63.3 and 59.6 ps on the release build, after three
+       earlier routed tops had missed the target before their ECO stage.
+       The gates' enable checks are part of sign-off's setup and hold,
+       which passed.
    * - P3
      - A rule on the SRAM clock arrivals does not protect hold at
        ``ce_in``, which had +0.5 ps at FF in release 1.2.
@@ -395,9 +397,10 @@ commit ``f09bed9`` (13 steps passed).
        5 ps (``ECO_HOLD_TARGET_PS``), and the flow's hold repair and the
        ECO stage's buffer step add hold buffers where needed, on the SRAM
        inputs among them.
-     - sign-off slack at FF with the hold goal, and the project's flat
-       timing check, open until the release 1.3 sign-off. The ECO stage's
-       buffer step has not yet finished a route on any release 1.3 top.
+     - sign-off slack at FF with the hold goal (+5.1 ps on the release
+       build) and the project's flat timing check. The release build
+       needed no hold buffer in its ECO stage, whose buffer step has not
+       yet finished a route on any release 1.3 top.
    * - P4
      - A gated group of control flops loses its synchronous reset. If
        ``coef_set_active`` sat behind such a gate, a core reset between two
@@ -415,8 +418,9 @@ commit ``f09bed9`` (13 steps passed).
        and test=valid_power_up, which pass on ``rtl/`` in CI, and the
        four-state reset check (``checks/reset_x.sh``, in CI), seen failing
        with ``coef_set_active`` left without its reset
-       (``tests/cases/reset_x_set_active``). Gate-level simulation from
-       random and all-ones starts is open until the release 1.3 sign-off.
+       (``tests/cases/reset_x_set_active``), and sign-off's gate-level
+       simulation of the twelve runs from random and all-ones starts, which
+       passed on the release build.
    * - P5
      - A ``scan_en`` term in an SRAM gate's enable is logic that the locked
        bench cannot reach.

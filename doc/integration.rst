@@ -794,9 +794,9 @@ change of ``acq_valid`` itself (specification, section 5.5) and gates the
 clocks of the ten SRAMs and of three register groups of the top
 (specification, section 10.2). The top is synthesized, placed, clocked and
 routed anew around release 1.1's partition, and ``make signoff`` on the
-release's commit builds and signs off both levels. Release 1.3 is not
-signed off yet, so these notes give none of its figures. Every release
-1.3 figure that this section refers to follows from its sign-off run.
+release's commit builds and signs off both levels. The figures below are
+those of the release 1.3 build (record "Release 1.3: power recovery at the
+top", section 4).
 
 11.1 Ports and behaviour
 ------------------------
@@ -811,13 +811,15 @@ any port (interface, section 6).
 
 The top's floorplan is derived by the same scripts as in release 1.1, with
 the same layers, pin edges and supply straps. Its outline and pin positions
-follow from its synthesis, and its cells, clock tree and wires are new, so
-all of them are those of the release 1.3 build. The core clock insertion
-and skew (section 2.1) and the mean core clock arrival from which the
-acquisition budgets count (section 2.2) are also those that the release
-1.3 build gives, so the receiver's clock must be matched to the new
-arrival, which the top's stand-alone SDC files name. Hold at FF at the top
-is held to at least +3 ps (specification, section 10.1).
+came out as release 1.1's (the top's LEF is unchanged), and its cells,
+clock tree and wires are new. The core clock reaches
+the top's registers and SRAM pins and the partitions' registers within
+465.1 to 528.3 ps at SS (skew 63.3 ps) and 269.6 to 329.2 ps at FF (skew
+59.6 ps). The core clock arrival that sign-off gives for the port
+budgets (section 2.2) is 458.9 ps at SS, 341.8 ps at TT and 273.8 ps at FF,
+so the receiver's clock must be matched to the new arrival, which the
+top's stand-alone SDC files name. Hold at FF at the top is +5.1 ps,
+against its goal of at least +3 ps (specification, section 10.1).
 
 The SRAM clocks are gated. Each SRAM is clocked through a clock gate beside
 its clock pin, enabled by the registered access enable that drives the
@@ -827,11 +829,12 @@ the balanced core tree like the registers. In ``shift`` an SRAM is clocked
 whenever the scan flop that holds its access enable holds 1, as in release
 1.2 (specification, section 11).
 
-The power of the top changes. The top's power at the sustained workload
-must be at most 90.0 mW, a goal of the top's sign-off configuration,
-against the 111.7 mW of release 1.2 (sign-off of the release 1.2 build).
-The release 1.3 figure, its table by unit and by SRAM, and the static drop
-of both levels follow from the release 1.3 sign-off run. The spare groups
+The power of the top changes. At the sustained workload the top takes
+85.7 mW, against its goal of at most 90.0 mW and the 111.7 mW of release
+1.2 (sign-off of each release build). Most of the saving is at the SRAMs'
+clock pins, whose edges now follow their accesses. The table by unit and
+by SRAM is in the record of the release. The static drop is 0.73% at the
+top and 0.37% in the partition. The spare groups
 of the top are placed anew and none of them is used. Their places are read
 from that build's final DEF.
 
@@ -846,8 +849,8 @@ Files                             Against release 1.2
 the partition's 12 files          unchanged, release 1.1's GDS and views
 ``imc_top.gds``                   new on every mask layer of the top, base layers included,
                                   with release 1.1's partition GDS inside
-``imc_top.lef``                   new, since the outline and the pin positions follow from
-                                  the new synthesis
+``imc_top.lef``                   unchanged, byte for byte, since the floorplan scripts give
+                                  the same outline and pin positions
 ``imc_top.v``, ``imc_top.spef``   new netlist and parasitics
 six Liberty views of the top      new timing models, with new clock insertion and arcs
 both stand-alone SDC files        new, with the reference registers of the new tree
@@ -856,7 +859,8 @@ both stand-alone SDC files        new, with the reference registers of the new t
 A chip database that holds release 1.2's top takes release 1.3 as a new
 database of ``imc_top`` with all of its views. Every mask layer of the top
 changes, because the top is a new implementation whose cells and wires are
-all new, and the chip's LEF and timing models of the top must be replaced
-with it. The partition's 12 files, its GDS among them, are release 1.1's,
-unchanged, and stay in place. The manifest of the release 1.3 build marks
-every file against release 1.1's hand-off.
+all new, and the chip's timing models of the top must be replaced with it.
+The top's LEF and the partition's 12 files, its GDS among them, are
+release 1.1's, unchanged, and stay in place. The manifest of the release
+1.3 build marks every file against release 1.1's hand-off, which release
+1.2's shared in these 13 files (``runs/release_1_3/handoff_views.txt``).

@@ -3,9 +3,8 @@ Releases and earlier builds
 
 Gummite-IMC is handed off as two levels, the lane partition ``imc_lane``
 and the top ``imc_top``. Each release is one clean-checkout ``make
-signoff`` of its commit with an empty ``build/``. Release 1.2 is the
-signed-off hand-off. Release 1.3, a new implementation of the top that
-recovers power, is not signed off yet.
+signoff`` of its commit with an empty ``build/``. Release 1.3 is the
+current release, a new implementation of the top that recovers power.
 
 
 1 Releases
@@ -24,8 +23,8 @@ Release  Commit       Change                               Sign-off             
                       swap, in metal only                  ``imc_top`` PASS (30), ``imc_top_eco1``    until the first swap, in metal
                                                            PASS (31), ``--release`` PASS on           only", section 4
                                                            ``imc_lane`` and ``imc_top_eco1``
-1.3      main         power recovery at the top            not signed off (section 3)                 "Release 1.3: power recovery at
-                                                                                                      the top"
+1.3      ``8f1d145``  power recovery at the top            ``imc_lane`` PASS (28), ``imc_top`` PASS   "Release 1.3: power recovery at
+                                                           (30), ``--release`` PASS at both           the top", section 4
 =======  ===========  ===================================  =========================================  =================================
 
 Release 1.1 replaces release 1.0, which was marked with the top failing
@@ -60,39 +59,37 @@ shortened.
 3 Release 1.3 builds
 --------------------
 
-Two trial tops and one release build have been routed from the release
-1.3 RTL (record "Release 1.3: power recovery at the top", sections 2
-and 4). The release build is one ``make signoff`` in a clean clone of
-``a6f6c8a``, started 2026-12-26 17:18 UTC. The partition came out as
-release 1.1's. The top routed with no router marker, and its routed core tree before the ECO
-stage is compared with the trials below (project clock tree check, late
-latencies).
+Two trial tops and a first release build were routed from the release 1.3
+RTL before the release build (record "Release 1.3: power recovery at the
+top", sections 2 and 4). The first release build was one ``make signoff``
+in a clean clone of ``a6f6c8a``, started 2026-12-26 17:18 UTC, whose top
+was not signed off. The table compares their routed core trees with the
+release build's (project clock tree check, late latencies).
 
-===============  ============  ============  ==========  ===================================
-Routed top       Skew SS       Skew FF       Hold        Hold after the ECO's swaps
-===============  ============  ============  ==========  ===================================
-Trial 1          113.7 ps      98.9 ps       -11.2 ps    +0.8 ps
-Trial 2          99.5 ps       89.7 ps       -18.2 ps    -4.1 ps
-Release build    113.6 ps      98.9 ps       -22.6 ps    -8.5 ps
-===============  ============  ============  ==========  ===================================
+====================  ============  ============  ==============  ===========================
+Routed top            Skew SS       Skew FF       Hold, flow      Hold after the ECO's swaps
+                      before ECO    before ECO    before ECO
+====================  ============  ============  ==============  ===========================
+Trial 1               113.7 ps      98.9 ps       -11.2 ps        +0.8 ps
+Trial 2               99.5 ps       89.7 ps       -18.2 ps        -4.1 ps
+First release build   113.6 ps      98.9 ps       -22.6 ps        -8.5 ps
+Release build         -             -             -4.6 ps         +5.1 ps
+====================  ============  ============  ==============  ===========================
 
-All three are over the 85 ps target at SS and FF, and trial 1 and the
-release build are also over the specification's 100 ps at SS. The release
-build's setup slack before the swaps was -31.5 ps. The ECO stage's buffer
-step was routing on the release build when its record was written, and it
-has not finished a route on any top. The top of release 1.3 has had no
-sign-off run, so no target of the top is judged.
+The release build's clock tree reaches beyond 90 um through repeaters and
+is balanced on a new global route in each pass. Its final top has 63.3 ps
+of skew at SS and 59.6 ps at FF (the ECO's clock pass included), and its
+sign-off gives +8.0 ps of setup at SS and +5.1 ps of hold at FF. Its ECO
+stage needed no buffer, so the buffer step's route, which had not finished
+on any earlier top, did not run.
 
 3.1 Power
 ~~~~~~~~~
 
 The table compares release 1.2's power at the workload with release 1.3's,
-both from the project's power report (``checks/power_report.sh``), in mW
-at TT. Release 1.2's is that of its release build, reconciled with
-sign-off within 0.03 mW (record "Release 1.2: power at the workload").
-Release 1.3's is that of the release build's routed top before its ECO
-stage, which had no sign-off run, so it is an estimate
-(``runs/release_1_3/power_before_eco.txt``).
+both from the project's power report (``checks/power_report.sh``) on the
+final top of each release build, in mW at TT. Sign-off gave 111.72 and
+85.69 mW.
 
 =============================================  ============  ============
 Part                                           Release 1.2   Release 1.3
@@ -101,18 +98,17 @@ Eight partitions (release 1.1's)               42.08         42.08
 Ten SRAM clock pins                            26.90         1.28
 Ten SRAMs, leakage and other pins              1.33          1.30
 Ten SRAMs, the limits' 3 mW each               30.00         30.00
-Top's clock tree                               4.49          4.25
-``u_estimator``                                3.58          3.46
-``u_deskew``                                   1.23          1.21
+Top's clock tree                               4.49          4.38
+``u_estimator``                                3.58          3.49
+``u_deskew``                                   1.23          1.23
 ``u_regs``                                     0.32          0.12
-Other units of the top                         1.81          1.77
-Total (goal at most 90.0)                      111.74        85.46
+Other units of the top                         1.81          1.84
+Total (goal at most 90.0)                      111.74        85.71
 =============================================  ============  ============
 
-Release 1.2's sign-off gave 111.72 mW. Per SRAM, release 1.3 takes
-0.029 mW at each coefficient SRAM's clock pin (47 edges in 4,612 cycles)
-and 0.598 and 0.450 mW at the block SRAMs', against 2.690 mW at each in
-release 1.2.
+Per SRAM, release 1.3 takes 0.029 mW at each coefficient SRAM's clock pin
+(47 edges in 4,612 cycles) and 0.598 and 0.450 mW at the block SRAMs',
+against 2.690 mW at each in release 1.2.
 
 
 4 Closed items
@@ -250,26 +246,15 @@ The items below were closed on the way to the present main.
 
 The items below are open on main. The README lists each in one line.
 
-* **Release 1.3 sign-off.** The top of release 1.3 has had no sign-off
-  run. Its power against the 90.0 mW goal and its hold against +3 ps are
-  unjudged, and the release 1.3 power figures of section 3.1 rest on the
-  project's report of a routed top before its ECO stage.
-* **Core clock skew of the new top.** Every routed top of release 1.3 so
-  far spreads its core tree over 99.5 to 113.7 ps at SS before the ECO,
-  over the 85 ps target, and two of the three over the specification's
-  100 ps (section 3). The latest
-  registers sit behind one first-level net that reaches buffers 138 um
-  from its driver, which the balance's global-route estimate reads up to
-  37 ps early. Wide wires on the tree's upper nets and a balance on the
-  kit's layer values less 36 ps each moved one trial and not the release
-  build. A measure that follows the routed extraction, or a tree whose
-  first level has no net of that reach, is still to be made.
-* **Hold margin at the top.** The release 1.3 goal is +3 ps at FF, and the
-  ECO stage repairs to 5 ps. On the trials and the release build the
-  flavour swaps left hold at +0.8, -4.1 and -8.5 ps, and the buffer step
-  then ran, whose route has not finished clean on any top. On the second
-  trial its first try stopped on a pin without access and its second had
-  967 markers after the first pass when it was stopped.
+* **Clock balance on an unstable route.** The balance measures each pass
+  on a new global route, and a new route moved single sinks by up to 25 ps
+  after 26 added buffers. The release build's tree came out within its
+  target only after the ECO stage's clock pass on the routed parasitics
+  (leaf groups from 457.0 to 531.5 ps, then 466.1 to 528.3 ps), so another
+  placement can need more than that pass's flavour swaps can give.
+* **ECO buffer step.** The ECO stage's hold buffer step, with its route of
+  the changed nets, has not finished a route on any top. The release build
+  did not need it, since its swaps left +5.1 ps of hold.
 * **Stand-alone SDC against sign-off.** A stand-alone file names one
   reference register for all corners, and sign-off takes another at each
   corner, so release 1.2's top timed ``core_clk`` port paths up to 2.76 ps
@@ -277,8 +262,8 @@ The items below are open on main. The README lists each in one line.
 * **Partition utilization margin.** The partition sits within 0.01 points
   of its band (54.49%). Any growth of its cells fails the floorplan check,
   so release 1.3 leaves it as it is.
-* **Top utilization margin.** Release 1.2's top used 52.42% against its
-  band's upper bound of 52.5%, about 73 um2 of cells.
+* **Top utilization margin.** Release 1.3's top uses 52.43% against its
+  band's upper bound of 52.5%, as release 1.2's used 52.42%.
 * **Shift timing views.** The partition's shift Liberty views are written
   with ``scan_en`` held, and the kit's clock gate then passes no rising
   edge in ``sta``, so they leave out the arcs of registers behind clock
