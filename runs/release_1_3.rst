@@ -54,7 +54,12 @@ The flow of the top keeps its steps, with the changes below.
 * The register tree's nets that drive only buffers and gates take the
   partition trunk's wide wires on M4, M6 and M7 (section 2).
 * The balance measures the register tree on the kit's layer values less
-  36 ps, in place of values fitted to release 1.1's extraction (section 2).
+  36 ps, in place of values fitted to release 1.1's extraction (section 2),
+  each pass on a new global route of the whole die (section 2.1).
+* A load further than 90 um from its driver on the core tree is reached
+  through repeaters (``CLOCK_REACH_UM``, section 2.1).
+* The ECO stage's clock pass slows an early leaf group's chain of single
+  buffers with its driver, as it sped up a late group's.
 * The ECO stage repairs hold to 5 ps (``ECO_HOLD_TARGET_PS``), for the top's
   goal of +3 ps at FF.
 * The eco1 stage and release 1.2's patches leave the flow. Release 1.2
@@ -118,6 +123,72 @@ first pass when it was stopped, at 18:10, to free memory for the release
 build. The buffer step has therefore still not finished a route on any
 top.
 
+2.1 Clock tree steps from one placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first release build (section 4.2) routed the tree of section 2's
+balance at 113.6 ps of skew at SS. On a later machine the partition and the
+top's placement were built again from ``01b4e43`` in an empty ``build/``
+(19:53 to 20:33), and five clock tree steps were run from that placement.
+Each was judged on a new global route of its database at SS, made apart
+from the flow (``global_route -congestion_iterations 30``), on which every
+core clock sink was timed with the kit's layer values, and again with every
+layer given M3's values and then M5's. Registers and SRAM pins are given
+less the balance's 36 ps, partitions at their pin plus the view's
+insertion, as the balance reads them.
+
+=====  ==========================================  ==============  ================  ===============  ===========
+Step   Change against the flow of ``01b4e43``      Balance (ps)    New route (ps)    M3 against M5    Repeaters
+=====  ==========================================  ==============  ================  ===============  ===========
+0      none                                        422.8 to 459.3  417.7 to 492.4    up to 59.0 ps    0
+A      repeaters beyond 45 um                      582.8 to 616.8  see below         up to 25.2 ps    135
+B      builder's buffer distance 60 um             stopped         -                 -                0
+C      builder's clock wires on M3's values        stopped         -                 -                0
+D      repeaters beyond 90 um                      464.9 to 521.2  451.9 to 522.0    up to 39.7 ps    12
+=====  ==========================================  ==============  ================  ===============  ===========
+
+Step 0 repeats the first release build's balance to the picosecond, yet a
+new route of its database reads the latest registers 33 ps later than the
+balance's own route, which kept the nets of its first pass and routed only
+the changed ones in the three passes after it. That difference, and not
+the layers alone, left the routed tree over its target: the latest sinks
+of the new route (``g_phase[2].u_slice``, 528.4 ps before the offset) lie
+within 5 ps of the first release build's routed latest (533.2 ps). Its
+longest net of the tree reached 138.2 um before the balance and the
+``g_phase[7]`` slice's registers moved by 57 ps between all-M3 and all-M5
+wires.
+
+Repeaters at 45 um (step A) cut that sensitivity to 25 ps, but 60 chains
+put the top's registers at 481.5 ps before the balance, against 385.1 ps,
+and the balanced tree went past the 600 ps insertion limit (its new route
+read every sink, before the offset, at 608.0 to 689.2 ps). Steps B and C
+left the tree to the builder: B shortened its longest net to 115.7 um,
+and both stopped in the balance's incremental global route (GRT-0228 and
+GRT-0116). Repeaters at 90 um (step D) reached the six loads beyond it
+through twelve buffers, left the registers at 384.3 ps before the balance
+and cut the sensitivity to 39.7 ps.
+
+The release build takes step D and measures each pass of the balance on a
+new global route of the whole die, as the route stage makes one. Its five
+passes read:
+
+=====  ================  =====================
+Pass   Sinks (ps)        Buffers added
+=====  ================  =====================
+1      250.9 to 498.7    256 at 139 points
+2      439.4 to 506.0    106 at 106 points
+3      452.8 to 505.9    26 at 26 points
+4      441.7 to 531.3    7 at 7 points
+5      468.3 to 520.6    none
+=====  ================  =====================
+
+A new route moves single sinks by up to 25 ps after as few as 26 added
+buffers (passes 3 and 4), so each pass measures one sample of a route
+that is not stable under small changes. A new route of the stage's final
+database, after its repair, read 447.3 to 525.8 ps (78.5 ps). The balance
+leaves the rest to the ECO stage's clock pass on the routed parasitics,
+which now also slows an early group's chain of balance buffers.
+
 
 3 SRAM clock pins
 -----------------
@@ -150,7 +221,169 @@ figures follow in section 4.
 4 Release build
 ---------------
 
-The release build is one ``make signoff`` in a clean clone of ``a6f6c8a``
+Release 1.3 is built by ``make signoff`` in a clean clone. The partition
+and the top up to its placement were built from ``01b4e43`` with an empty
+``build/`` (19:53 to 20:33), and the clone took that build folder. The clone's ``make signoff`` of
+``1ca70e4`` began at 21:01, found those eleven stages' inputs unchanged and
+built the top from its clock tree on. The checkout moved to ``bebc055``
+at 21:19, during the top's route, which changed the ECO stage's clock pass
+alone, before that stage ran. Sign-off of the top then failed only its
+record check, on the power that the record still held from release 1.2
+(section 4.1). The record was renewed (``signoff run --record --only
+power``) and committed at ``bc420d6``.
+
+A second ``make signoff``, of ``bc420d6`` on the same build, found every
+stage unchanged and ran the sign-off of both levels side by side. The
+top's run then read the partition's report while the partition's own run
+had emptied it, so its power check counted no partition power (43.605 mW)
+and its levels check found no run of the partition. That ``make`` was
+stopped at 00:47, before the top's project checks ended. The top's
+sign-off now follows the partition's (``8f1d145``). A third ``make signoff``, of
+``8f1d145`` in another clean clone on a copy of the build folder, again
+found every stage unchanged and gave the verdicts of the release. The
+top's ``--release`` run, at ``bc420d6`` on the first build folder, began at
+00:08, after the second ``make``'s partition run had ended with its report
+complete, and ran beside the third ``make``.
+
+The verdicts are below (``runs/release_1_3/levels_signoff.txt``,
+``*_checks.txt`` and ``*_release.txt``).
+
+============  ==========================  ==========================  ==========================  ====================  ==========================
+Level         ``make signoff`` 1          ``make signoff`` 2          ``make signoff`` 3          Project checks (3)    ``--release``
+============  ==========================  ==========================  ==========================  ====================  ==========================
+``imc_lane``  SIGNOFF PASS, 28 passed     SIGNOFF PASS, 28 passed     SIGNOFF PASS, 28 passed     11 passed, 0 failed   SIGNOFF PASS, 28 passed
+``imc_top``   SIGNOFF FAIL, record only   SIGNOFF FAIL, levels and    SIGNOFF PASS, 30 passed     11 passed, 0 failed             SIGNOFF PASS, 30 passed
+                                          record
+============  ==========================  ==========================  ==========================  ====================  ==========================
+
+The partition rebuilt as release 1.1's, with the same sign-off figures
+(setup +29.6 ps, hold +6.4 ps, 5.26 mW). Its ``--release`` run (22:20 to
+22:35) ran beside the top's route at ``bebc055``, whose partition files
+and partition record equal ``bc420d6``'s.
+
+The top's clock tree step took 851 s, its route 88 minutes (0 router
+markers after eight passes), its final stage 5 minutes and its ECO stage
+12 minutes. Before the ECO the routed top had -14.2 ps of setup and
+-4.6 ps of hold on the flow's own timing, with its leaf groups from 457.0
+to 531.5 ps. The ECO's clock pass took them to 466.1 to 528.3 ps, and 421
+flavour swaps in all (clock buffers, the balance's chains and data cells)
+left +8.0 ps of setup and +5.1 ps of hold with no pin over the transition
+limit, so the stage added no cell and routed no net again.
+
+The project's clock tree check of the final top gives, at SS and FF
+(``runs/release_1_3/clock_tree_release_build_slow.txt``, ``_fast.txt``):
+
+==========================  ================  ================  =================
+``core_clk``                SS                FF                Limit
+==========================  ================  ================  =================
+Sinks (registers, SRAMs)    12,721            12,721            -
+Insertion                   528.3 ps          329.2 ps          600 ps
+Skew across the hierarchy   63.3 ps           59.6 ps           85 ps (target)
+Skew in a partition         19.1 to 19.2 ps   13.6 ps           80 ps
+``rx_clk`` insertion, skew  186.6, 17.0 ps    see excerpt       350, 80 ps
+==========================  ================  ================  =================
+
+The SRAM clock pins arrive as below, late, in ps from the ``core_clk``
+pin (same excerpts).
+
+==================================================  ========  ========
+SRAM clock pin                                      SS        FF
+==================================================  ========  ========
+``g_phase[0].u_slice.u_sram.u_ram``                 485.1     292.0
+``g_phase[1].u_slice.u_sram.u_ram``                 475.9     282.7
+``g_phase[2].u_slice.u_sram.u_ram``                 484.1     290.5
+``g_phase[3].u_slice.u_sram.u_ram``                 487.9     290.6
+``g_phase[4].u_slice.u_sram.u_ram``                 485.5     296.6
+``g_phase[5].u_slice.u_sram.u_ram``                 474.6     286.6
+``g_phase[6].u_slice.u_sram.u_ram``                 475.0     283.4
+``g_phase[7].u_slice.u_sram.u_ram``                 485.2     293.3
+``u_estimator.u_decimator.g_block[0]...u_ram``      484.4     305.9
+``u_estimator.u_decimator.g_block[1]...u_ram``      483.5     304.9
+==================================================  ========  ========
+
+The top's sign-off gives the figures below (``report.json`` of the first
+``make signoff``; the third's are equal).
+
+=================================  ================  ====================================
+Figure                             Release build     Target or limit
+=================================  ================  ====================================
+Setup slack, SS                    +8.0 ps           not negative
+Hold slack, FF (SS, TT)            +5.1 ps (+9.9,    at least +3 ps (goal)
+                                   +6.9 ps)
+Power at the workload              85.69 mW          at most 90.0 mW (goal)
+Clock slew at TT                   45.2 ps           55 ps (target), 60 ps
+Port skew at port registers        21.4 ps           50 ps
+Static drop                        0.73%             1.5%
+Utilization                        52.43%            51.0 to under 52.5%
+Placed cells, top's own            38,866            -
+DRC                                0 violations      clean
+=================================  ================  ====================================
+
+
+On the same build, the Gray pointer report passes at SS and FF (latest
+read bit 623.8 ps, spread up to 32.6 ps, ``runs/release_1_3/gray_pointer_report.txt``),
+and ``make pictures`` drew ``runs/imc_top_layout.png`` (the partition's
+picture came out identical). ``make views`` read both stand-alone SDC files
+back against sign-off (HANDOFF_SDC PASS at both levels), and its manifest
+marks the partition's 12 files and the top's LEF unchanged against release
+1.1's hand-off, as release 1.2's did, and the top's GDS, netlist, SPEF, six
+Liberty views and two SDC files changed
+(``runs/release_1_3/handoff_views.txt``). The deskew simulation of the RTL
+passes with 9 cycles after each of its 20 resets
+(``runs/release_1_3/deskew_seed1.txt``). The deskew simulation of the
+routed netlists timed out twice at its 30-minute limit (23:48 and 00:42,
+``runs/release_1_3/deskew_netlist_seed1.txt``), each time beside sign-off
+runs that held the machine at a load of about 30. A third run began at 01:13, once the load had eased, and had not ended when this record was written.
+
+
+4.1 Power
+~~~~~~~~~
+
+The project's power report (``checks/power_report.sh``, 23:35 to 23:58)
+ran the workload on the release build's final top, with 16 of 133,012 pins
+unannotated. Its simulation and timing passed, and its table step failed
+because the second ``make signoff`` had emptied the partition's sign-off
+folder that it reads. That step (``checks/power_table.py`` with the
+script's own arguments) was run again once the folder was filled, at
+00:01 without its comparison against sign-off (``runs/release_1_3/power_tables.txt``). The table sets the
+build against release 1.2's build (record "Release 1.2: power at the
+workload") and the first release build's routed top before its ECO
+(section 4.2). All figures are in mW at TT.
+
+==========================================  =============  ==============  =============
+Part                                        Release 1.2    First build,    Release 1.3
+                                                           before ECO
+==========================================  =============  ==============  =============
+Eight partitions, own runs                  42.081         42.081          42.081
+Coefficient SRAM clock pin, each            2.690          0.029           0.029
+Block SRAM clock pins, 0 and 1              2.690, 2.690   0.598, 0.450    0.598, 0.450
+Ten SRAMs, other pins and leakage           1.332          1.296           1.296
+Ten SRAMs, the limits' 3 mW each            30.000         30.000          30.000
+Top's clock tree                            4.493          4.247           4.381
+``u_estimator``                             3.575          3.460           3.493
+``u_deskew``                                1.233          1.213           1.229
+``g_phase`` slices                          0.918          0.874           0.924
+``u_acq``                                   0.450          0.463           0.461
+``u_regs``                                  0.322          0.118           0.118
+``u_loader``, ``u_swap``, AHB, others       0.439          0.436           0.453
+Total                                       111.744        85.464          85.711
+Sign-off                                    111.718        -               85.686
+==========================================  =============  ==============  =============
+
+The SRAM clock pins fall from 26.90 to 1.28 mW, as their edges fall to the
+access cycles (47 of 4,612 at a coefficient SRAM), and the gated control
+fields and offsets take ``u_regs`` from 0.322 to 0.118 mW. The top takes
+85.69 mW at sign-off, 23.3% below release 1.2 and under the 90.0 mW goal.
+The clock tree takes 0.13 mW more than the first build's, for its twelve
+repeaters and its balance buffers. The partition is release 1.1's, and its
+5.26 mW is left as it is, since this release changes the top alone.
+
+
+4.2 First release build
+~~~~~~~~~~~~~~~~~~~~~~~
+
+
+The first release build was one ``make signoff`` in a clean clone of ``a6f6c8a``
 with an empty ``build/``, started at 17:18. The partition was rebuilt and
 signed off again (SIGNOFF PASS, 28 passed, setup +29.6 ps, hold +6.4 ps,
 5.26 mW, as in release 1.1). The top's route ended at 19:07 with no
@@ -165,19 +398,17 @@ Release build               419.5 to    113.6 ps    98.9 ps     -22.6 ps
                             533.2 ps
 ==========================  ==========  ==========  ==========  ==========
 
-The latest registers are again ``u_estimator.gain_signs`` and
+Its latest registers were again ``u_estimator.gain_signs`` and
 ``time_signs`` behind a gate of synthesis (533.2 ps at SS), as on trial 1,
 so neither the wide wires nor the balance on the kit's values moved them.
 The measure that section 2 derived from trial 2's database did not carry
 over to this tree. The ECO stage's clock pass brought the leaf groups from
 420.1 to 533.2 ps to 427.6 to 530.1 ps. Its flavour swaps left hold at
 -8.5 ps (setup -31.5 ps before them), and it added 24 hold buffers and
-began the route of their 48 nets at 19:20. This record was written while
-that route ran, so the top's sign-off, the project's checks of the top,
-the power of release 1.3, the views and the pictures of this build are
-not in it. Release 1.3 is not signed off.
+began the route of their 48 nets at 19:20. The buffer step's route was stopped unfinished when that
+machine was replaced, so that build has no sign-off of the top.
 
-The SRAM clock pins of the release build before its ECO arrived as below
+The SRAM clock pins of that build before its ECO arrived as below
 (ps from the ``core_clk`` pin, late).
 
 ==================================================  ========  ========
@@ -196,11 +427,9 @@ SRAM clock pin                                      SS        FF
 ==================================================  ========  ========
 
 
-4.1 Power
-~~~~~~~~~
 
 The project's power report (``checks/power_report.sh`` at ``9ab2668``,
-19:22 to 19:34, 749 s) ran the workload on the release build's routed top
+19:22 to 19:34, 749 s) ran the workload on that build's routed top
 before its ECO stage, with 16 of 132,250 pins unannotated. The table sets
 it against release 1.2's build (record "Release 1.2: power at the
 workload"). All figures are in mW at TT.
@@ -232,17 +461,21 @@ and under the 90.0 mW goal, but it is not sign-off's figure.
 5 Not run and open
 ------------------
 
-- The top of release 1.3 has no sign-off run. The goal of 90.0 mW, the
-  hold goal of +3 ps and every other target of the top are unjudged by
-  sign-off. Its power rests on the project's report of the routed top
-  before the ECO stage (section 4), which the 24 hold buffers of the ECO
-  would change little.
-- The core skew of the new top is over its target and the specification's
-  100 ps before the ECO on every routed top so far. The cause found is the
-  first level's long nets, which the balance's estimate reads early. Wide
-  wires and a kit-based measure each moved one trial and not the release
-  build. A measure that follows the routed extraction, or a tree whose
-  first level has no net of that reach, is still to be made.
-- The ECO stage's buffer step has not finished a route on any top.
-- The SRAM gates' clock-gating checks, the clock slew at TT and the SRAM
-  pins' transition at SS are not yet read from a sign-off run.
+- The balance's passes each read one sample of a global route that moves
+  single sinks by up to 25 ps (section 2.1). The release build met its
+  skew target after the ECO stage's clock pass on the routed parasitics,
+  whose flavour swaps can move a group by a few ps a stage, so another
+  placement can need more than they give.
+- The deskew simulation of the routed netlists has no passing run on the
+  release build (section 4). The RTL's passes, and release 1.2's routed
+  netlists passed it.
+- The ECO stage's buffer step has not finished a route on any top. The
+  release build did not need it.
+- The top's utilization is 52.43%, against the band's upper bound of
+  52.5%.
+- The SRAM pins' transition at SS and the SRAM gates' enable checks were
+  read from sign-off's passing timing and electrical checks as a whole, not
+  pin by pin.
+- The power report's table step ran again by hand (section 4.1), with the
+  script's own command, after its first run found the partition's sign-off
+  folder emptied.

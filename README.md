@@ -9,106 +9,107 @@ coefficients between records, and an AHB-Lite slave reaches the registers
 and ten SRAMs. The lane partition `imc_lane` is hardened once and placed
 eight times in the top `imc_top`.
 
-![Routed top level: partitions, SRAMs, channels and pins](runs/imc_top_eco1_layout.png)
+![Routed top level: partitions, SRAMs, channels and pins](runs/imc_top_layout.png)
 
-The picture is release 1.2's routed top, drawn by `flow/common/picture.py`
-(`make pictures` at `379b860`). Every measured figure below comes from the
-release 1.2 build of commit `379b860`.
+The picture is release 1.3's routed top, drawn by `flow/common/picture.py`
+(`make pictures`). Every measured figure below comes from the release 1.3
+build, signed off at commit `8f1d145` (record "Release 1.3: power recovery
+at the top", section 4).
 
 ## Sign-off
 
-**Release 1.3 is not signed off yet.** It implements the top anew with
+Release 1.3 is the current release. It implements the top anew with
 release 1.2's function and release 1.1's partition, and gates the clocks
-of the ten SRAMs and of three seldom-loaded register groups to save power.
-Its goals are at most 90.0 mW at the workload and +3 ps of hold at FF.
-`make signoff` on main builds it and runs its sign-off, which has not yet
-run on the top.
-
-Release 1.2 is the signed-off hand-off, made in metal alone on release
-1.1's routed top as the level `imc_top_eco1`. One `make signoff` of
-`379b860` gave the verdicts below.
+of the ten SRAMs and of three seldom-loaded register groups. One build in
+a clean clone gave the verdicts below. Its stages ran in a `make signoff`
+of `1ca70e4` (the ECO stage at `bebc055`). The sign-off and checks of both
+levels below are those of a later `make signoff` of `8f1d145` on a copy of
+that build, which found every stage unchanged, after the top's power
+record was renewed and the top's sign-off was made to follow the
+partition's.
 
 | Level | `make signoff` | Project checks | `--release` |
 |---|---|---|---|
 | `imc_lane` | SIGNOFF PASS, 28 passed | 11 passed, 0 failed | SIGNOFF PASS, 28 passed |
-| `imc_top` (release 1.1's top) | SIGNOFF PASS, 30 passed | 11 passed, 0 failed | not run, release 1.1's |
-| `imc_top_eco1` (release 1.2's top) | SIGNOFF PASS, 31 passed | 11 passed, 0 failed | SIGNOFF PASS, 31 passed |
+| `imc_top` | SIGNOFF PASS, 30 passed | 11 passed, 0 failed | SIGNOFF PASS, 30 passed |
+
+The top takes 85.69 mW at the workload (goal at most 90.0 mW, release 1.2
+111.72 mW), and its hold at FF is +5.1 ps (goal at least +3 ps).
+
+| Power at the workload, mW at TT | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Eight partitions (release 1.1's) | 42.081 | 42.081 |
+| Coefficient SRAM clock pin, each of eight | 2.690 | 0.029 |
+| Block SRAM clock pins, 0 and 1 | 2.690, 2.690 | 0.598, 0.450 |
+| Ten SRAMs, other pins and leakage | 1.332 | 1.296 |
+| Ten SRAMs, the limits' 3 mW each | 30.000 | 30.000 |
+| Top's clock tree | 4.493 | 4.381 |
+| `u_estimator` | 3.575 | 3.493 |
+| `u_deskew` | 1.233 | 1.229 |
+| `g_phase` slices | 0.918 | 0.924 |
+| `u_acq` | 0.450 | 0.461 |
+| `u_regs` | 0.322 | 0.118 |
+| `u_loader`, `u_swap`, AHB, others | 0.439 | 0.453 |
+| Total, project's report | 111.744 | 85.711 |
+| Sign-off | 111.718 | 85.686 |
 
 Each release rebuilds from its commit in a clean clone with an empty
-`build/`. Their benches differ from the bench locked for release 1.3, so
-the lock check of their `signoff run` fails, while their databases are
-unchanged.
+`build/`. The benches of 1.1 and 1.2 differ from the bench locked for
+release 1.3, so the lock check of their `signoff run` fails, while their
+databases are unchanged.
 
 | Release | Commit | Rebuild | State |
 |---|---|---|---|
-| 1.3 | main | `make signoff` | not signed off |
-| 1.2 | `379b860` | `git checkout 379b860 && make signoff` | signed off (above) |
+| 1.3 | `8f1d145` | `git checkout 8f1d145 && make signoff` | signed off (above) |
+| 1.2 | `379b860` | `git checkout 379b860 && make signoff` | signed off, 28, 30 and 31 checks |
 | 1.1 | `7900161` | `git checkout 7900161 && make signoff` | signed off, 28 and 30 checks |
 
-Earlier builds, release 1.3's builds so far and its power estimate are in
-the record "Releases and earlier builds" in `runs/`.
+Earlier builds and releases are in the record "Releases and earlier
+builds" in `runs/`.
 
 ## Targets
 
-The table has the rows and columns that `runs/targets.py BUILD` prints,
-with the figures of the partition and release 1.2's top (`imc_top_eco1`)
-shortened by hand from the script's output, which is kept in
-`runs/release_1_2/targets.md`. Figures at the top rest on the partition's
-timing views and the SRAMs' typical-only views, except the flat ones, so
-they are estimates.
+The full table, as `python3 runs/targets.py BUILD` prints it from the
+release build's folder, is kept in `runs/release_1_3/targets.md`. The main
+rows are below. Figures at the top rest on the partition's timing views and
+the SRAMs' typical-only views, except the flat and clock tree ones.
 
-| Target | Limit | Release 1.2 build (`379b860`) | Source |
-|---|---|---|---|
-| Throughput | 8 samples per core cycle | partition 8.0; top 8.0 | sign-off |
-| Latency, deskew buffer to output port | at most 11 cycles, fixed | 9 cycles after each of 20 resets, RTL and routed netlists | deskew records |
-| Line / branch coverage | 90% / 90% | partition 100% / 100%; top 99.5% / 98.68% | sign-off |
-| Mutants (all / control) | 85% / 70% | partition 100% / 100%; top 100% / 100% | sign-off |
-| Sign-off verdict | SIGNOFF PASS | partition and top SIGNOFF PASS, `--release` SIGNOFF PASS | sign-off |
-| Clocks, period and setup / hold uncertainty | `core_clk` 1 ns, 30 / 10 ps; `rx_clk` 2 ns, 60 / 10 ps; `hclk` 4 ns, 120 / 10 ps; shift 10 ns, 120 / 10 ps | as the limit at both levels | sign-off |
-| Setup slack, SS | not negative | partition +29.6 ps; top +12.8 ps | sign-off |
-| Hold slack, SS and FF | not negative | partition +6.4 ps, top +0.5 ps, both at FF | sign-off |
-| Lane inputs, worst slack | 0.8 ns input delay (`rx<n>_clk`), slack not negative | 208 inputs, setup +900.3 ps, hold +9.2 ps | sign-off |
-| Acquisition outputs, worst slack | 0.65 ns output delay (mean clock arrival), slack not negative | 137 outputs, setup +57.6 ps, hold +57.3 ps | sign-off |
-| `acq_record_active`, worst slack | 0.65 ns input delay (mean clock arrival), slack not negative | setup +65.8 ps, hold +35.3 ps | sign-off |
-| AHB-Lite inputs, worst slack | 2.0 ns input delay (`hclk`), slack not negative | 56 inputs, setup +1455.5 ps, hold +6.1 ps | sign-off |
-| AHB-Lite outputs and `irq`, worst slack | 2.0 ns output delay (`hclk`), slack not negative | 35 outputs, setup +1493.8 ps, hold +107.0 ps | sign-off |
-| Clock slew at TT | 60 ps (target 55 ps) | partition 19.3 ps; top 34.2 ps | sign-off |
-| Port skew at port registers | 50 ps at `core_clk` | partition 6.6 ps; top 16.1 ps | sign-off |
-| DRC, LVS, routing rules | clean | clean at both levels | sign-off |
-| Routing layers | partition M1 to M6, top M1 to M7 | as the limit | final DEF |
-| Static drop | 1.5% per level | partition 0.37%; top 0.78% | sign-off |
-| Utilization | partition 54% (53.0 to <54.5), top 52% (51.0 to <52.5) | partition 54.49%; top 52.42% | sign-off |
-| Channels between partitions | at most 12 um | 8.64 um | final DEF |
-| SLVT share of placed cells | at most 35% | partition 0.2%; top 0.6% | final DEF |
-| Cells, partition | about 24,000 | synthesized 13,200, placed 14,254 | synthesis, final report |
-| Cells, top's own logic | about 15,000 | synthesized 32,136, placed 38,660 | synthesis, final report |
-| Cells, eight partitions and the top | about 207,000 placed | placed 152,692 | final DEF |
-| Die area | outline: partition 3,912 um2, top 97,200 um2 | partition 3,911.6 um2; top 97,193.8 um2 | final DEF |
-| Spare cells | partition 10, top 49 | partition 10; top 49 | final DEF |
-| Power at the workload | none | partition 5.26 mW; top 111.7 mW | sign-off |
-| Core clock insertion | 600 ps | 497.5 ps (SS), 314.8 ps (FF) | clock tree check |
-| Core clock skew across the hierarchy | 100 ps (target 85 ps) | 56.4 ps (SS), 65.6 ps (FF) | clock tree check |
-| Core clock skew in a partition | 80 ps | 19.2 ps (SS), 13.6 ps (FF) | clock tree check |
-| rx clock insertion / skew | 350 ps / 80 ps | 186.6 / 17.0 ps (SS), 107.2 / 6.3 ps (FF) | clock tree check |
-| Gray pointer buses | each bit 800 ps, spread 250 ps | 16 buses, latest bit 604.7 ps, spread 32.6 ps (SS) | Gray pointer check |
-| Flat timing, both modes, SS and FF | not negative | partition +29.6 / +6.4 ps; top +12.8 / +0.5 ps | flat timing check |
-| Flat transitions, every cell pin | 320 ps | 0 pins over | flat timing check |
-| Output ports, transition at 10 fF and budget | 320 ps, slack not negative | partition 145.6 ps; top 91.1 ps; 0 ports over | flat timing check |
-| Scan shift through every chain | every chain | partition 2 of 2; top 19 of 19 | scan shift check |
-| Four-state reset simulation | no control output unknown | pass at both levels | reset check |
-| Stand-alone SDC, read back against sign-off | worst setup and hold per mode within 3 ps | partition 0.3 ps; top 0.4 ps | SDC read-back |
+| Target | Limit | Release 1.3 build |
+|---|---|---|
+| Throughput | 8 samples per core cycle | 8.0 at both levels |
+| Latency, deskew buffer to output port | at most 11 cycles, fixed | 9 cycles after each of 20 resets on the RTL; routed netlists timed out (listed miss) |
+| Line / branch coverage | 90% / 90% | partition 100% / 100%; top 99.5% / 98.70% |
+| Mutants (all / control) | 85% / 70% | 100% / 100% at both levels |
+| Setup slack, SS | not negative | partition +29.6 ps; top +8.0 ps |
+| Hold slack | not negative; top at least +3 ps at FF | partition +6.4 ps; top +5.1 ps at FF |
+| Clock slew at TT | 60 ps (target 55 ps) | partition 19.3 ps; top 45.2 ps |
+| Port skew at port registers | 50 ps | top 21.4 ps |
+| Core clock insertion | 600 ps | 528.3 ps (SS), 329.2 ps (FF) |
+| Core clock skew across the hierarchy | 100 ps (target 85 ps) | 63.3 ps (SS), 59.6 ps (FF) |
+| Core clock skew in a partition | 80 ps | 19.1 ps (SS), 13.6 ps (FF) |
+| rx clock insertion / skew | 350 ps / 80 ps | 186.6 / 17.0 ps (SS) |
+| Gray pointer buses | each bit 800 ps, spread 250 ps | latest bit 623.8 ps, spread 32.6 ps (SS) |
+| Power at the workload | top at most 90.0 mW (goal) | partition 5.26 mW; top 85.69 mW |
+| Static drop | 1.5% per level | partition 0.37%; top 0.73% |
+| Utilization | partition 53.0 to <54.5%, top 51.0 to <52.5% | partition 54.49%; top 52.43% |
+| DRC, LVS, routing rules | clean | clean at both levels |
 
 ## Open
 
 The items are given in full in the record "Releases and earlier builds",
 section 5.
 
-- Release 1.3's top has no sign-off run, so its power and hold goals are
-  unjudged.
-- Every routed release 1.3 top so far misses the 85 ps core skew target
-  before the ECO.
-- The ECO stage's hold buffer step has not finished a route on any top.
-- The top's stand-alone SDC is 2.76 ps from sign-off, against 3 ps.
+- The deskew simulation of release 1.3's routed netlists has no passing
+  run: it timed out twice at its 30-minute limit beside sign-off runs
+  (the RTL's passes).
+- The clock balance measures on a global route that moves single sinks by
+  up to 25 ps, and the release build met its skew target after the ECO
+  stage's clock pass, so another placement can need more than flavour
+  swaps.
+- The ECO stage's hold buffer step has not finished a route on any top
+  (the release build did not need it).
+- The stand-alone SDC files are read back against sign-off within an allowance
+  that release 1.2's top came within 0.24 ps of.
 - Both levels sit just under the upper bound of their utilization band.
 - The shift Liberty views leave out registers behind clock gates.
 - The balance's 36 ps clock-net offset rests on one trial.
