@@ -33,11 +33,11 @@
 | Core clock skew in a partition | 80 ps | partition 19.2 ps (SS), 13.6 ps (FF); top 19.2 ps (SS), 13.6 ps (FF) | `build/checks/imc_{lane,top}/clock_tree_{slow,fast}.log` |
 | rx clock insertion / skew | 350 ps / 80 ps | partition 186.0 ps / 17.0 ps (SS, 1 clock), 106.9 ps / 6.3 ps (FF, 1 clock); top 186.6 ps / 17.0 ps (SS, 8 clocks), 107.2 ps / 6.3 ps (FF, 8 clocks) | `build/checks/imc_{lane,top}/clock_tree_{slow,fast}.log` |
 | Gray pointer buses | each bit 800 ps, spread 250 ps | SS 16 buses, latest bit 623.8 ps, widest spread 32.6 ps, pass, FF 16 buses, latest bit 381.2 ps, widest spread 16.5 ps, pass | `build/checks/imc_top/gray_pointer_{slow,fast}.log` |
-| Flat timing, both modes, SS and FF | not negative | partition setup +29.6 ps (SS, func and shift), hold +6.4 ps (FF, func and shift), pass; top **FAIL** (no FLAT_TIMING verdict in checks/imc_top/flat_timing_fast_shift.log) | `build/checks/imc_{lane,top}/flat_timing_{slow,fast}_{func,shift}.log` |
-| Flat transitions, every cell pin | 320 ps | partition 0 pins over at SS and FF in both modes; top **FAIL** (no FLAT_TIMING verdict in checks/imc_top/flat_timing_fast_shift.log) | `build/checks/imc_{lane,top}/flat_timing_{slow,fast}_{func,shift}.log` |
-| Output ports, transition at 10 fF and budget | 320 ps, slack not negative | partition worst 145.6 ps at `scan_out[1]` (SS), worst budget slack +226.2 ps (SS, func), 0 ports over; top **FAIL** (no FLAT_TIMING verdict in checks/imc_top/flat_timing_fast_shift.log) | `build/checks/imc_{lane,top}/flat_timing_{slow,fast}_{func,shift}.log` |
+| Flat timing, both modes, SS and FF | not negative | partition setup +29.6 ps (SS, func and shift), hold +6.4 ps (FF, func and shift), pass; top setup +8.0 ps (SS, func), hold +5.1 ps (FF, func and shift), pass | `build/checks/imc_{lane,top}/flat_timing_{slow,fast}_{func,shift}.log` |
+| Flat transitions, every cell pin | 320 ps | partition 0 pins over at SS and FF in both modes; top 0 pins over at SS and FF in both modes | `build/checks/imc_{lane,top}/flat_timing_{slow,fast}_{func,shift}.log` |
+| Output ports, transition at 10 fF and budget | 320 ps, slack not negative | partition worst 145.6 ps at `scan_out[1]` (SS), worst budget slack +226.2 ps (SS, func), 0 ports over; top worst 89.5 ps at `scan_out[7]` (SS), worst budget slack +53.1 ps (SS, func), 0 ports over | `build/checks/imc_{lane,top}/flat_timing_{slow,fast}_{func,shift}.log` |
 | Scan shift through every chain | every chain | partition 2 of 2 chains, pass; top 19 of 19 chains, pass | `build/checks/imc_{lane,top}/scan_shift.log` |
 | Four-state reset simulation | no control output unknown | partition pass; top pass | `build/checks/imc_{lane,top}/reset_x.log` |
 | Stand-alone SDC, read back against sign-off | worst setup and hold per mode within 3 ps | partition **FAIL** (no checks/imc_lane/handoff_sdc/imc_lane_func_slow.log); top **FAIL** (no checks/imc_top/handoff_sdc/imc_top_func_slow.log) | none |
 
-<!-- targets.py reported: targets.py: 6 figures not found:   Latency, deskew buffer to output port, routed netlists: no DESKEW verdict in deskew_netlist/run.log   Flat timing, both modes, SS and FF, top: no FLAT_TIMING verdict in checks/imc_top/flat_timing_fast_shift.log   Flat transitions, every cell pin, top: no FLAT_TIMING verdict in checks/imc_top/flat_timing_fast_shift.log   Output ports, transition at 10 fF and budget, top: no FLAT_TIMING verdict in checks/imc_top/flat_timing_fast_shift.log   Stand-alone SDC, read back against sign-off, partition: no checks/imc_lane/handoff_sdc/imc_lane_func_slow.log   Stand-alone SDC, read back against sign-off, top: no checks/imc_top/handoff_sdc/imc_top_func_slow.log  -->
+<!-- targets.py on the third make's build folder, with the deskew and handoff folders of the first; it reported: targets.py: 3 figures not found:   Latency, deskew buffer to output port, routed netlists: no DESKEW verdict in deskew_netlist/run.log   Stand-alone SDC, read back against sign-off, partition: no checks/imc_lane/handoff_sdc/imc_lane_func_slow.log   Stand-alone SDC, read back against sign-off, top: no checks/imc_top/handoff_sdc/imc_top_func_slow.log  -->
