@@ -75,10 +75,14 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style $defines \
     exit 1
 }
 
-# Run, on the netlists within DESKEW_TIME_LIMIT seconds (30 minutes)
+# Run, on the netlists within DESKEW_TIME_LIMIT seconds (90 minutes). The
+# limit only ends a hung run. Release 1.2's routed netlists ran in 614 s;
+# release 1.3's, whose top has clock gates on its SRAMs and register
+# groups, ran in 2071 s beside one flow run (load 8 to 12), and timed out
+# twice at the former 30 minutes beside sign-off runs (load about 30).
 status=0
 limit=
-[ "$netlist" = 1 ] && limit="timeout ${DESKEW_TIME_LIMIT:-1800}"
+[ "$netlist" = 1 ] && limit="timeout ${DESKEW_TIME_LIMIT:-5400}"
 start=$SECONDS
 $limit "$out/obj/Vdeskew_tb" "$@" > "$out/run.log" 2>&1 || status=$?
 elapsed=$((SECONDS - start))
