@@ -804,7 +804,11 @@ top", section 4).
 Nothing changes at the pins. The ports' functions, the register map, the
 bring-up order of section 4, the port budgets, the minimum reset lengths and
 the latency are those of release 1.2. The SRAM clock gates are not seen at
-any port (interface, section 6).
+any port (interface, section 6). The deskew simulation passes on the
+release's RTL and on the routed netlists of both levels of the release
+build, with 9 core cycles from the deskew buffer to the output after each
+of 20 resets, as in release 1.1; what the netlist run leaves out is in
+section 9.
 
 11.2 Layout, clocks and power
 -----------------------------

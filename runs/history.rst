@@ -23,7 +23,7 @@ Release  Commit       Change                               Sign-off             
                       swap, in metal only                  ``imc_top`` PASS (30), ``imc_top_eco1``    until the first swap, in metal
                                                            PASS (31), ``--release`` PASS on           only", section 4
                                                            ``imc_lane`` and ``imc_top_eco1``
-1.3      ``8f1d145``  power recovery at the top            ``imc_lane`` PASS (28), ``imc_top`` PASS   "Release 1.3: power recovery at
+1.3      ``f99f281``  power recovery at the top            ``imc_lane`` PASS (28), ``imc_top`` PASS   "Release 1.3: power recovery at
                                                            (30), ``--release`` PASS at both           the top", section 4
 =======  ===========  ===================================  =========================================  =================================
 
@@ -76,7 +76,11 @@ First release build   113.6 ps      98.9 ps       -22.6 ps        -8.5 ps
 Release build         -             -             -4.6 ps         +5.1 ps
 ====================  ============  ============  ==============  ===========================
 
-The release build's clock tree reaches beyond 90 um through repeaters and
+The release build is one ``make signoff`` of ``f99f281`` in a clean clone
+with an empty ``build/`` (2026-12-27, 02:10 to 06:13 UTC). Its databases
+equal, bit for bit, those of a second release build whose verdicts came
+from three makes on one build folder (record, section 4.3). The release
+build's clock tree reaches beyond 90 um through repeaters and
 is balanced on a new global route in each pass. Its final top has 63.3 ps
 of skew at SS and 59.6 ps at FF (the ECO's clock pass included), and its
 sign-off gives +8.0 ps of setup at SS and +5.1 ps of hold at FF. Its ECO

@@ -221,49 +221,34 @@ figures follow in section 4.
 4 Release build
 ---------------
 
-Release 1.3 is built by ``make signoff`` in a clean clone. The partition
-and the top up to its placement were built from ``01b4e43`` with an empty
-``build/`` (19:53 to 20:33), and the clone took that build folder. The clone's ``make signoff`` of
-``1ca70e4`` began at 21:01, found those eleven stages' inputs unchanged and
-built the top from its clock tree on. The checkout moved to ``bebc055``
-at 21:19, during the top's route, which changed the ECO stage's clock pass
-alone, before that stage ran. Sign-off of the top then failed only its
-record check, on the power that the record still held from release 1.2
-(section 4.1). The record was renewed (``signoff run --record --only
-power``) and committed at ``bc420d6``.
+Release 1.3 is built by one ``make signoff`` of ``f99f281`` in a clean
+clone with an empty ``build/``, on 2026-12-27 from 02:10 to 06:13 UTC,
+with 8 threads a flow step. Every stage ran in it: the partition from
+02:10 to 02:42, the top's synthesis to placement from 02:42 to 03:03, its
+clock tree step to 03:13, its route to 04:59 (0 router markers), its final
+stage to 05:07 and its ECO stage to 05:25. Each level's sign-off and
+project checks ran in that ``make`` (``runs/release_1_3/levels_signoff.txt``,
+``*_checks.txt``). The partition's ``--release`` run followed its sign-off
+(02:58 to 03:12, beside the top's route), and the top's followed the
+``make`` (06:13 to 06:44, ``*_release.txt``).
 
-A second ``make signoff``, of ``bc420d6`` on the same build, found every
-stage unchanged and ran the sign-off of both levels side by side. The
-top's run then read the partition's report while the partition's own run
-had emptied it, so its power check counted no partition power (43.605 mW)
-and its levels check found no run of the partition. That ``make`` was
-stopped at 00:47, before the top's project checks ended. The top's
-sign-off now follows the partition's (``8f1d145``). A third ``make signoff``, of
-``8f1d145`` in another clean clone on a copy of the build folder, again
-found every stage unchanged and gave the verdicts of the release. The
-top's ``--release`` run, at ``bc420d6`` on the first build folder, began at
-00:08, after the second ``make``'s partition run had ended with its report
-complete, and ran beside the third ``make``.
+============  ========================  ====================  ========================
+Level         ``make signoff``          Project checks        ``--release``
+============  ========================  ====================  ========================
+``imc_lane``  SIGNOFF PASS, 28 passed   11 passed, 0 failed   SIGNOFF PASS, 28 passed
+``imc_top``   SIGNOFF PASS, 30 passed   11 passed, 0 failed   SIGNOFF PASS, 30 passed
+============  ========================  ====================  ========================
 
-The verdicts are below (``runs/release_1_3/levels_signoff.txt``,
-``*_checks.txt`` and ``*_release.txt``).
+The databases are bit for bit those of the second release build
+(section 4.3): the routed netlists of both levels and the top's routed and
+ECO netlists have the same SHA-256 (partition ``50a27998``, top before the
+ECO ``e6cd1749``, after it ``9fd6cfb0``), and the ECO stage and the clock
+tree check gave the same lines. The figures below are those of this build,
+and equal the second build's. The partition rebuilt as release 1.1's,
+with the same sign-off figures (setup +29.6 ps, hold +6.4 ps, 5.26 mW).
 
-============  ==========================  ==========================  ==========================  ====================  ==========================
-Level         ``make signoff`` 1          ``make signoff`` 2          ``make signoff`` 3          Project checks (3)    ``--release``
-============  ==========================  ==========================  ==========================  ====================  ==========================
-``imc_lane``  SIGNOFF PASS, 28 passed     SIGNOFF PASS, 28 passed     SIGNOFF PASS, 28 passed     11 passed, 0 failed   SIGNOFF PASS, 28 passed
-``imc_top``   SIGNOFF FAIL, record only   SIGNOFF FAIL, levels and    SIGNOFF PASS, 30 passed     11 passed, 0 failed             SIGNOFF PASS, 30 passed
-                                          record
-============  ==========================  ==========================  ==========================  ====================  ==========================
-
-The partition rebuilt as release 1.1's, with the same sign-off figures
-(setup +29.6 ps, hold +6.4 ps, 5.26 mW). Its ``--release`` run (22:20 to
-22:35) ran beside the top's route at ``bebc055``, whose partition files
-and partition record equal ``bc420d6``'s.
-
-The top's clock tree step took 851 s, its route 88 minutes (0 router
-markers after eight passes), its final stage 5 minutes and its ECO stage
-12 minutes. Before the ECO the routed top had -14.2 ps of setup and
+The top's clock tree step took 10 minutes, its route 106 minutes (0 router
+markers), its final stage 8 minutes and its ECO stage 17 minutes. Before the ECO the routed top had -14.2 ps of setup and
 -4.6 ps of hold on the flow's own timing, with its leaf groups from 457.0
 to 531.5 ps. The ECO's clock pass took them to 466.1 to 528.3 ps, and 421
 flavour swaps in all (clock buffers, the balance's chains and data cells)
@@ -301,8 +286,8 @@ SRAM clock pin                                      SS        FF
 ``u_estimator.u_decimator.g_block[1]...u_ram``      483.5     304.9
 ==================================================  ========  ========
 
-The top's sign-off gives the figures below (``report.json`` of the first
-``make signoff``; the third's are equal).
+The top's sign-off gives the figures below (``report.json`` of the
+release build's ``make signoff``; the second build's are equal).
 
 =================================  ================  ====================================
 Figure                             Release build     Target or limit
@@ -320,32 +305,47 @@ DRC                                0 violations      clean
 =================================  ================  ====================================
 
 
-On the same build, the Gray pointer report passes at SS and FF (latest
-read bit 623.8 ps, spread up to 32.6 ps, ``runs/release_1_3/gray_pointer_report.txt``),
-and ``make pictures`` drew ``runs/imc_top_layout.png`` (the partition's
-picture came out identical). ``make views`` read both stand-alone SDC files
-back against sign-off (HANDOFF_SDC PASS at both levels), and its manifest
-marks the partition's 12 files and the top's LEF unchanged against release
-1.1's hand-off, as release 1.2's did, and the top's GDS, netlist, SPEF, six
-Liberty views and two SDC files changed
-(``runs/release_1_3/handoff_views.txt``). The deskew simulation of the RTL
-passes with 9 cycles after each of its 20 resets
-(``runs/release_1_3/deskew_seed1.txt``). The deskew simulation of the
-routed netlists timed out twice at its 30-minute limit (23:48 and 00:42,
-``runs/release_1_3/deskew_netlist_seed1.txt``), each time beside sign-off
-runs that held the machine at a load of about 30. A third run began at 01:13, once the load had eased, and had not ended when this record was written.
+On the same build, the Gray pointer report passes at SS and FF (latest read bit
+623.8 ps, spread up to 32.6 ps, ``runs/release_1_3/gray_pointer_report.txt``), and ``make
+pictures`` drew both pictures byte for byte as committed
+(``runs/imc_top_layout.png``). ``make views`` (06:13 to 06:25) read both
+stand-alone SDC files back against sign-off (HANDOFF_SDC PASS at both
+levels), and its manifest marks the partition's 12 files and the top's LEF
+unchanged against release 1.1's hand-off, as release 1.2's did, and the
+top's GDS, netlist, SPEF, six Liberty views and two SDC files changed;
+``make test-views`` passed its 3 tests (``runs/release_1_3/handoff_views.txt``).
+The deskew simulation of the RTL passes with 9 cycles after each of its
+20 resets (``runs/release_1_3/deskew_seed1.txt``). The deskew simulation
+of the routed netlists passes with 9 cycles after each of its 20 resets,
+11,374 output vectors checked and the same skews, phases and latencies as
+the RTL's run (``runs/release_1_3/deskew_netlist_seed1.txt``). It ran from
+05:25, once the top's ECO stage had ended, beside the top's sign-off and
+project checks: its build took 23 minutes and its run 2,376 s, given
+``DESKEW_TIME_LIMIT=5400`` on the command line.
+
+On the second release build (section 4.3) it had timed out twice at the
+former limit of 30 minutes (23:48 and 00:42), beside sign-off runs at a
+load of about 30, and a third run, begun at 01:13, was ended unfinished
+with that session. Run on that build's netlists, which are the same
+files, beside this build's first flow stages alone (load 8 to 12), it
+passed in 2,071 s on 2026-12-27 from 02:33 (log only, no record). The
+limit is an end to a hung run, and was set at 30 minutes when release
+1.2's netlists ran in 614 s; it is 90 minutes from ``85e04c4``. Why release
+1.3's top simulates three to four times slower is not traced; its gated
+clocks are the likely cause, unproven.
 
 
 4.1 Power
 ~~~~~~~~~
 
-The project's power report (``checks/power_report.sh``, 23:35 to 23:58)
-ran the workload on the release build's final top, with 16 of 133,012 pins
-unannotated. Its simulation and timing passed, and its table step failed
-because the second ``make signoff`` had emptied the partition's sign-off
-folder that it reads. That step (``checks/power_table.py`` with the
-script's own arguments) was run again once the folder was filled, at
-00:01 without its comparison against sign-off (``runs/release_1_3/power_tables.txt``). The table sets the
+The project's power report (``checks/power_report.sh build eco`` with its
+comparison against sign-off, 06:13 to 06:42, 1,734 s) ran the workload on
+the release build's final top, with 16 of 133,012 pins unannotated, and
+passed: its total is 85.711 mW against sign-off's 85.686 mW
+(``runs/release_1_3/power_tables.txt``). On the second release build its
+table step had failed, because the second ``make signoff`` there had
+emptied the partition's sign-off folder that it reads, and was run again
+by hand; this run needed no step by hand. The table sets the
 build against release 1.2's build (record "Release 1.2: power at the
 workload") and the first release build's routed top before its ECO
 (section 4.2). All figures are in mW at TT.
@@ -458,6 +458,50 @@ the access cycles, and the gated control fields and offsets take
 and under the 90.0 mW goal, but it is not sign-off's figure.
 
 
+4.3 Second release build
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second release build was made on 2026-12-26 in a clean clone. The partition
+and the top up to its placement were built from ``01b4e43`` with an empty
+``build/`` (19:53 to 20:33), and the clone took that build folder. The clone's ``make signoff`` of
+``1ca70e4`` began at 21:01, found those eleven stages' inputs unchanged and
+built the top from its clock tree on. The checkout moved to ``bebc055``
+at 21:19, during the top's route, which changed the ECO stage's clock pass
+alone, before that stage ran. Sign-off of the top then failed only its
+record check, on the power that the record still held from release 1.2
+(section 4.1). The record was renewed (``signoff run --record --only
+power``) and committed at ``bc420d6``.
+
+A second ``make signoff``, of ``bc420d6`` on the same build, found every
+stage unchanged and ran the sign-off of both levels side by side. The
+top's run then read the partition's report while the partition's own run
+had emptied it, so its power check counted no partition power (43.605 mW)
+and its levels check found no run of the partition. That ``make`` was
+stopped at 00:47, before the top's project checks ended. The top's
+sign-off now follows the partition's (``8f1d145``). A third ``make signoff``, of
+``8f1d145`` in another clean clone on a copy of the build folder, again
+found every stage unchanged and gave that build's verdicts. The
+top's ``--release`` run, at ``bc420d6`` on the first build folder, began at
+00:08, after the second ``make``'s partition run had ended with its report
+complete, and ran beside the third ``make``.
+
+The verdicts are below (``runs/release_1_3/levels_signoff.txt``,
+``*_checks.txt`` and ``*_release.txt``).
+
+============  ==========================  ==========================  ==========================  ====================  ==========================
+Level         ``make signoff`` 1          ``make signoff`` 2          ``make signoff`` 3          Project checks (3)    ``--release``
+============  ==========================  ==========================  ==========================  ====================  ==========================
+``imc_lane``  SIGNOFF PASS, 28 passed     SIGNOFF PASS, 28 passed     SIGNOFF PASS, 28 passed     11 passed, 0 failed   SIGNOFF PASS, 28 passed
+``imc_top``   SIGNOFF FAIL, record only   SIGNOFF FAIL, levels and    SIGNOFF PASS, 30 passed     11 passed, 0 failed   SIGNOFF PASS, 30 passed
+                                          record
+============  ==========================  ==========================  ==========================  ====================  ==========================
+
+The partition rebuilt as release 1.1's, with the same sign-off figures
+(setup +29.6 ps, hold +6.4 ps, 5.26 mW). Its ``--release`` run (22:20 to
+22:35) ran beside the top's route at ``bebc055``, whose partition files
+and partition record equal ``bc420d6``'s.
+
+
 5 Not run and open
 ------------------
 
@@ -466,9 +510,9 @@ and under the 90.0 mW goal, but it is not sign-off's figure.
   skew target after the ECO stage's clock pass on the routed parasitics,
   whose flavour swaps can move a group by a few ps a stage, so another
   placement can need more than they give.
-- The deskew simulation of the routed netlists has no passing run on the
-  release build (section 4). The RTL's passes, and release 1.2's routed
-  netlists passed it.
+- The deskew simulation of the routed netlists passes on the release
+  build, but takes 35 to 40 minutes against release 1.2's 10, for a
+  reason not traced (section 4).
 - The ECO stage's buffer step has not finished a route on any top. The
   release build did not need it.
 - The top's utilization is 52.43%, against the band's upper bound of
@@ -476,6 +520,3 @@ and under the 90.0 mW goal, but it is not sign-off's figure.
 - The SRAM pins' transition at SS and the SRAM gates' enable checks were
   read from sign-off's passing timing and electrical checks as a whole, not
   pin by pin.
-- The power report's table step ran again by hand (section 4.1), with the
-  script's own command, after its first run found the partition's sign-off
-  folder emptied.

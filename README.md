@@ -13,20 +13,19 @@ eight times in the top `imc_top`.
 
 The picture is release 1.3's routed top, drawn by `flow/common/picture.py`
 (`make pictures`). Every measured figure below comes from the release 1.3
-build, signed off at commit `8f1d145` (record "Release 1.3: power recovery
-at the top", section 4).
+build, one `make signoff` of commit `f99f281` in a clean clone with an
+empty `build/` (record "Release 1.3: power recovery at the top", section 4).
 
 ## Sign-off
 
 Release 1.3 is the current release. It implements the top anew with
 release 1.2's function and release 1.1's partition, and gates the clocks
-of the ten SRAMs and of three seldom-loaded register groups. One build in
-a clean clone gave the verdicts below. Its stages ran in a `make signoff`
-of `1ca70e4` (the ECO stage at `bebc055`). The sign-off and checks of both
-levels below are those of a later `make signoff` of `8f1d145` on a copy of
-that build, which found every stage unchanged, after the top's power
-record was renewed and the top's sign-off was made to follow the
-partition's.
+of the ten SRAMs and of three seldom-loaded register groups. One `make
+signoff` of `f99f281` in a clean clone with an empty `build/` built every
+stage of both levels and gave the verdicts below (2026-12-27, 02:10 to
+06:13 UTC); the `--release` runs followed on the same build. Its
+databases equal, bit for bit, those of an earlier build of the release
+whose verdicts came from three makes on one build folder.
 
 | Level | `make signoff` | Project checks | `--release` |
 |---|---|---|---|
@@ -60,7 +59,7 @@ databases are unchanged.
 
 | Release | Commit | Rebuild | State |
 |---|---|---|---|
-| 1.3 | `8f1d145` | `git checkout 8f1d145 && make signoff` | signed off (above) |
+| 1.3 | `f99f281` | `git checkout f99f281 && make signoff` | signed off (above) |
 | 1.2 | `379b860` | `git checkout 379b860 && make signoff` | signed off, 28, 30 and 31 checks |
 | 1.1 | `7900161` | `git checkout 7900161 && make signoff` | signed off, 28 and 30 checks |
 
@@ -77,7 +76,7 @@ the SRAMs' typical-only views, except the flat and clock tree ones.
 | Target | Limit | Release 1.3 build |
 |---|---|---|
 | Throughput | 8 samples per core cycle | 8.0 at both levels |
-| Latency, deskew buffer to output port | at most 11 cycles, fixed | 9 cycles after each of 20 resets on the RTL; routed netlists timed out (listed miss) |
+| Latency, deskew buffer to output port | at most 11 cycles, fixed | 9 cycles after each of 20 resets, on the RTL and on the routed netlists |
 | Line / branch coverage | 90% / 90% | partition 100% / 100%; top 99.5% / 98.70% |
 | Mutants (all / control) | 85% / 70% | 100% / 100% at both levels |
 | Setup slack, SS | not negative | partition +29.6 ps; top +8.0 ps |
@@ -99,9 +98,9 @@ the SRAMs' typical-only views, except the flat and clock tree ones.
 The items are given in full in the record "Releases and earlier builds",
 section 5.
 
-- The deskew simulation of release 1.3's routed netlists has no passing
-  run: it timed out twice at its 30-minute limit beside sign-off runs
-  (the RTL's passes).
+- The deskew simulation of the routed netlists takes 35 to 40 minutes on
+  release 1.3's top, three to four times release 1.2's, and why is not
+  traced; its limit is now 90 minutes.
 - The clock balance measures on a global route that moves single sinks by
   up to 25 ps, and the release build met its skew target after the ECO
   stage's clock pass, so another placement can need more than flavour
