@@ -334,6 +334,10 @@ limit is an end to a hung run, and was set at 30 minutes when release
 1.3's top simulates three to four times slower is not traced; its gated
 clocks are the likely cause, unproven.
 
+CI (``bash .ci/run`` in a clean clone with an empty HOME) passed on
+``3458488``, the commit that records this build: 13 passed, 0 failed in
+1,260 s (``runs/release_1_3/ci.txt``). ``tb/`` equals the locked bench.
+
 
 4.1 Power
 ~~~~~~~~~
