@@ -8,6 +8,7 @@ module decimator (
   input  logic [127:0] acq_data,
   input  logic         acq_valid,
   input  logic         capture_enable,
+  input  logic         capture_stop,
   input  logic [3:0]   decimation,
 
   // Captured pair for the statistics
@@ -77,7 +78,7 @@ module decimator (
   assign take        = capture_enable & ~finished & vector_valid;
   assign take_first  = take & (slot == 12'd0);
   assign take_second = take & (slot == 12'd1);
-  assign complete    = take_second & (pair == 6'd63);
+  assign complete    = take_second & (pair == 6'd63) & ~capture_stop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -54,6 +54,13 @@ module estimator (
 
   state_t state;
 
+  // The conditions that end a capture also keep the decimator from
+  // completing a block in that cycle, so a block that alternates the block
+  // SRAMs is always stepped and a discarded one never alternates them.
+  logic capture_stop;
+
+  assign capture_stop = ~enable | pending | loading | applied;
+
   // ---------------------------------------------------------------------------
   // Decimator
   // ---------------------------------------------------------------------------
@@ -70,6 +77,7 @@ module estimator (
     .acq_data       (acq_data),
     .acq_valid      (acq_valid),
     .capture_enable (state == CAPTURE),
+    .capture_stop   (capture_stop),
     .decimation     (decimation),
     .first_vector   (first_vector),
     .second_vector  (second_vector),
@@ -301,6 +309,19 @@ module estimator (
     end
   end
 
+  // The step's own set is pending once the load that it started has ended.
+  // A swap applied before that belongs to an earlier set and is not waited
+  // for, and a host load that starts after it leaves EST_BUSY to this swap.
+  logic own_set_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      own_set_pending <= 1'b0;
+    end else begin
+      own_set_pending <= (state == WAIT_SWAP) & (own_set_pending | (pending & ~loading));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state        <= IDLE;
@@ -326,12 +347,12 @@ module estimator (
         end
         CAPTURE: begin
           count <= 3'd0;
-          if (!enable) begin
-            state <= IDLE;
-          end else if (pending || loading || applied) begin
-            state <= SETTLE;
-          end else if (block_done) begin
+          if (block_done) begin
             state <= TOTAL;
+          end else if (!enable) begin
+            state <= IDLE;
+          end else if (capture_stop) begin
+            state <= SETTLE;
           end
         end
         TOTAL: begin
@@ -363,7 +384,7 @@ module estimator (
         default: begin
           if (!enable) begin
             state <= IDLE;
-          end else if (!loading && !pending) begin
+          end else if (applied && own_set_pending) begin
             state <= SETTLE;
           end
         end

@@ -136,7 +136,9 @@ module imc_lane #(
 
   // The bank keeps its port registers through a lane reset, so a load or a
   // swap that arrives meanwhile still reaches this phase
-  coef_bank u_coef (
+  coef_bank #(
+    .TAPS (TAPS)
+  ) u_coef (
     .clk           (core_clk),
     .rst_n         (core_rst_n_core),
     .scan_en       (scan_en),
@@ -149,7 +151,9 @@ module imc_lane #(
     .offset        (offset)
   );
 
-  tap_window u_window (
+  tap_window #(
+    .TAPS (TAPS)
+  ) u_window (
     .clk          (core_clk),
     .rst_n        (core_side_rst_n),
     .lane_index   (lane_index),
@@ -159,7 +163,9 @@ module imc_lane #(
     .window_valid (window_valid)
   );
 
-  fir u_fir (
+  fir #(
+    .TAPS (TAPS)
+  ) u_fir (
     .clk           (core_clk),
     .rst_n         (core_side_rst_n),
     .window        (window),

@@ -2,7 +2,9 @@
 // imc_top.sv
 // Interleaved-digitizer mismatch corrector, top level
 // ---------------------------------------------------------------------------
-module imc_top (
+module imc_top #(
+  parameter int TAPS = 8
+) (
   // Lane 0
   input  logic         rx0_clk,
   input  logic         rx0_rst_n,
@@ -510,7 +512,9 @@ module imc_top (
   logic                beat_granted;
 
   for (genvar phase = 0; phase < 8; phase++) begin : g_phase
-    coef_slice u_slice (
+    coef_slice #(
+      .TAPS (TAPS)
+    ) u_slice (
       .clk                (core_clk),
       .rst_n              (core_rst_n_core),
       .command_selected   (command_phase[phase]),
@@ -534,7 +538,9 @@ module imc_top (
     );
   end
 
-  coef_loader u_loader (
+  coef_loader #(
+    .TAPS (TAPS)
+  ) u_loader (
     .clk          (core_clk),
     .rst_n        (core_rst_n_core),
     .load_command (load_command),

@@ -219,8 +219,9 @@ module regs (
   // Host first, then the estimator, then the loader, one access a cycle.
   // The estimator's read and write take two cycles in a row; a host access
   // between them only delays the pair, but a conflicting host write from
-  // the first read on cancels the step.
-  logic step_window;
+  // the cycle of the first read on cancels the step. A cancel waits for a
+  // cycle without a host access, in which nothing of the step is written.
+  logic step_open;
   logic step_pair;
   logic step_conflicted;
   logic step_cancel;
@@ -228,14 +229,14 @@ module regs (
   logic step_read;
   logic beat_grant;
 
-  assign step_cancel = ~host_coef & step_window & (step_conflicted | conflict);
+  assign step_open   = step_request & ~step_done & ~step_cancelled;
+  assign step_cancel = ~host_coef & step_open & (step_conflicted | conflict);
   assign step_commit = ~host_coef & ~step_cancel & step_pair;
-  assign step_read   = ~host_coef & ~step_cancel & ~step_pair & ~conflict & step_request & ~step_done & ~step_cancelled;
+  assign step_read   = ~host_coef & ~step_cancel & ~step_pair & step_open;
   assign beat_grant  = ~host_coef & ~step_commit & ~step_read & beat_request & ~beat_granted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      step_window        <= 1'b0;
       step_pair          <= 1'b0;
       step_conflicted    <= 1'b0;
       step_done          <= 1'b0;
@@ -247,9 +248,8 @@ module regs (
       command_step_write <= 1'b0;
       command_beat       <= 1'b0;
     end else begin
-      step_window        <= (step_window | step_read) & ~step_cancel & ~step_commit;
       step_pair          <= step_read;
-      step_conflicted    <= (step_conflicted | (step_window & conflict)) & ~step_cancel & ~step_commit;
+      step_conflicted    <= (step_conflicted | (step_open & conflict)) & ~step_cancel & ~step_commit;
       step_done          <= step_commit;
       step_cancelled     <= step_cancel;
       beat_granted       <= beat_grant;
