@@ -39,12 +39,15 @@ signoff_step() {
     signoff run -j "$jobs" "$config" --out "$out" "$@"
 }
 
-# Lane 1: model, deskew simulation and the SRAM clock edge check
+# Lane 1: model, deskew simulation, the SRAM clock edge check and the
+# repair tests with their known-bad cases
 (
     step model        python3 -m pytest -q tests/test_model.py tests/test_model_valid.py
     step deskew       bash tests/run_deskew.sh
     step deskew_cases bash tests/run_deskew_cases.sh
     step sram_edges   env WORKLOAD_JOBS="$jobs" bash checks/sram_edges.sh --out build/ci/sram_edges
+    step repairs      bash tests/run_repairs.sh --out build/ci/repairs
+    step repair_cases bash tests/run_repair_cases.sh
 ) &
 # Lane 2: the top's bench
 (
@@ -71,5 +74,5 @@ signoff_step() {
 wait
 
 bash tests/ci_summary.sh "$results" build/ci \
-    model deskew deskew_cases sram_edges bench_top bench_lane early reset_x power_cases checks place place_cases \
+    model deskew deskew_cases sram_edges repairs repair_cases bench_top bench_lane early reset_x power_cases checks place place_cases \
     sram_edges_cases

@@ -1,0 +1,977 @@
+// ---------------------------------------------------------------------------
+// imc_top_repair_tb.sv
+// Estimator block end, EST_BUSY and step window sweeps
+// ---------------------------------------------------------------------------
+`timescale 1ns/1ps
+module imc_top_repair_tb;
+
+  import imc_tb_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Register map
+  // ---------------------------------------------------------------------------
+  localparam logic [15:0] CTRL_ADDR       = 16'h0004;
+  localparam logic [15:0] STATUS_ADDR     = 16'h0008;
+  localparam logic [15:0] LANE_ERR_ADDR   = 16'h000C;
+  localparam logic [15:0] SELECT_ADDR     = 16'h0014;
+  localparam logic [15:0] CMD_ADDR        = 16'h0018;
+  localparam logic [15:0] EST_CTRL_ADDR   = 16'h001C;
+  localparam logic [15:0] EST_STATUS_ADDR = 16'h0020;
+  localparam logic [15:0] OFFSET_ADDR     = 16'h0040;
+  localparam logic [15:0] BLOCK_ADDR      = 16'h4000;
+  localparam logic [15:0] COEF_ADDR       = 16'h8000;
+
+  localparam logic [31:0] ALIGN_EN = 32'h1;
+  localparam logic [31:0] EST_EN   = 32'h2;
+  localparam logic [31:0] LOAD     = 32'h1;
+  localparam logic [31:0] SWAP_NOW = 32'h2;
+
+  localparam logic [31:0] PENDING   = 32'h2;
+  localparam logic [31:0] EST_BUSY  = 32'h4;
+  localparam logic [31:0] SWAP_BUSY = 32'h8;
+
+  // ---------------------------------------------------------------------------
+  // Trial settings
+  // ---------------------------------------------------------------------------
+  // DECIM 2 in each. The block trials take no step, so every set that the
+  // estimator loads equals the active one.
+  localparam logic [31:0] EST_CTRL_BLOCK  = 32'h0000_0002;
+  localparam logic [31:0] EST_CTRL_BUSY   = 32'h0000_0302;
+  localparam logic [31:0] EST_CTRL_CANCEL = 32'h0001_0302;
+
+  localparam int HOME        = 1;
+  localparam int SWEEP_PHASE = 5;
+  localparam int GAIN_TAP    = TAPS / 2;
+  localparam int RECORD_LOW  = 20;
+  localparam int FALL_BASE   = 48;
+
+  // Kinds of host write
+  localparam int KIND_NONE      = 0;
+  localparam int KIND_LOAD      = 1;
+  localparam int KIND_LOAD_SWAP = 2;
+  localparam int KIND_TWO_LOADS = 3;
+  localparam int KIND_EST_OFF   = 4;
+  localparam int KIND_OFFSET    = 5;
+  localparam int KIND_SELECT    = 6;
+  localparam int KIND_COMMIT    = 7;
+
+  // Trial outcomes
+  localparam int OUT_INVALID   = -1;
+  localparam int OUT_DISCARDED = 0;
+  localparam int OUT_STEPPED   = 1;
+  localparam int OUT_CANCELLED = 2;
+  localparam int OUT_BEFORE    = 3;
+  localparam int OUT_AFTER     = 4;
+
+  // Sweeps, in core cycles from the record fall to the write's address phase
+  localparam int BLOCK_LOW   = 200;
+  localparam int BLOCK_HIGH  = 330;
+  localparam int BLOCK_SPAN  = 10;
+  localparam int BUSY_FIRST  = -18;
+  localparam int BUSY_SPAN   = 17;
+  localparam int CANCEL_LOW  = 200;
+  localparam int CANCEL_HIGH = 350;
+  localparam int CANCEL_SPAN = 10;
+
+  // ---------------------------------------------------------------------------
+  // Clocks and resets
+  // ---------------------------------------------------------------------------
+  // hclk is exactly four core cycles at a fixed phase, so a host write
+  // reaches the register file at a fixed core edge after its address phase
+  localparam real CORE_PERIOD = 1.0;
+  localparam real BUS_PERIOD  = 4.0;
+  localparam real BUS_PHASE   = 0.2;
+
+  logic       core_clk   = 1'b0;
+  logic       hclk       = 1'b0;
+  logic       core_rst_n = 1'b0;
+  logic       hresetn    = 1'b0;
+  logic [7:0] rx_rst_n   = 8'h00;
+
+  string test_name = "block_end";
+  int    seed      = 1;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    stream_seed = seed;
+    vector_ps   = longint'(CORE_PERIOD * 1000.0);
+  end
+
+  initial begin
+    #0.001;
+    forever #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #(0.001 + BUS_PHASE);
+    forever #(BUS_PERIOD / 2.0) hclk = ~hclk;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lanes
+  // ---------------------------------------------------------------------------
+  logic [7:0]  rx_clk;
+  logic [23:0] rx_data   [8];
+  logic [7:0]  rx_marker;
+  logic [7:0]  rx_valid;
+
+  for (genvar n = 0; n < 8; n++) begin : gen_lane
+    lane_source #(.LANE(n)) u_source (
+      .rx_clk    (rx_clk[n]),
+      .rx_data   (rx_data[n]),
+      .rx_marker (rx_marker[n]),
+      .rx_valid  (rx_valid[n])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // AHB and acquisition
+  // ---------------------------------------------------------------------------
+  logic        hsel;
+  logic [15:0] haddr;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  logic [31:0] hwdata;
+  logic [31:0] hrdata;
+  logic        hreadyout;
+  logic        hresp;
+  logic        irq;
+
+  logic [127:0] acq_data;
+  logic [7:0]   acq_overrange;
+  logic         acq_valid;
+  logic         acq_record_active = 1'b0;
+  logic [18:0]  scan_out;
+
+  ahb_master u_ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hwdata    (hwdata),
+    .hready    (hreadyout),
+    .hrdata    (hrdata),
+    .hreadyout (hreadyout),
+    .hresp     (hresp)
+  );
+
+  acq_checker u_checker (
+    .core_clk          (core_clk),
+    .acq_data          (acq_data),
+    .acq_overrange     (acq_overrange),
+    .acq_valid         (acq_valid),
+    .acq_record_active (acq_record_active),
+    .core_rst_n        (core_rst_n)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Design
+  // ---------------------------------------------------------------------------
+  imc_top dut (
+    .rx0_clk (rx_clk[0]), .rx0_rst_n (rx_rst_n[0]), .rx0_data (rx_data[0]), .rx0_marker (rx_marker[0]), .rx0_valid (rx_valid[0]),
+    .rx1_clk (rx_clk[1]), .rx1_rst_n (rx_rst_n[1]), .rx1_data (rx_data[1]), .rx1_marker (rx_marker[1]), .rx1_valid (rx_valid[1]),
+    .rx2_clk (rx_clk[2]), .rx2_rst_n (rx_rst_n[2]), .rx2_data (rx_data[2]), .rx2_marker (rx_marker[2]), .rx2_valid (rx_valid[2]),
+    .rx3_clk (rx_clk[3]), .rx3_rst_n (rx_rst_n[3]), .rx3_data (rx_data[3]), .rx3_marker (rx_marker[3]), .rx3_valid (rx_valid[3]),
+    .rx4_clk (rx_clk[4]), .rx4_rst_n (rx_rst_n[4]), .rx4_data (rx_data[4]), .rx4_marker (rx_marker[4]), .rx4_valid (rx_valid[4]),
+    .rx5_clk (rx_clk[5]), .rx5_rst_n (rx_rst_n[5]), .rx5_data (rx_data[5]), .rx5_marker (rx_marker[5]), .rx5_valid (rx_valid[5]),
+    .rx6_clk (rx_clk[6]), .rx6_rst_n (rx_rst_n[6]), .rx6_data (rx_data[6]), .rx6_marker (rx_marker[6]), .rx6_valid (rx_valid[6]),
+    .rx7_clk (rx_clk[7]), .rx7_rst_n (rx_rst_n[7]), .rx7_data (rx_data[7]), .rx7_marker (rx_marker[7]), .rx7_valid (rx_valid[7]),
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .acq_data          (acq_data),
+    .acq_valid         (acq_valid),
+    .acq_overrange     (acq_overrange),
+    .acq_record_active (acq_record_active),
+    .hclk              (hclk),
+    .hresetn           (hresetn),
+    .hsel              (hsel),
+    .haddr             (haddr),
+    .htrans            (htrans),
+    .hwrite            (hwrite),
+    .hsize             (hsize),
+    .hwdata            (hwdata),
+    .hready            (hreadyout),
+    .hrdata            (hrdata),
+    .hreadyout         (hreadyout),
+    .hresp             (hresp),
+    .irq               (irq),
+    .scan_en           (1'b0),
+    .test_mode         (1'b0),
+    .scan_in           (19'h0),
+    .scan_out          (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Bench mirror of the selected entries and the offset registers
+  // ---------------------------------------------------------------------------
+  logic [127:0] entry_mirror  [8];
+  logic [15:0]  offset_mirror [8];
+
+  // ---------------------------------------------------------------------------
+  // Small steps
+  // ---------------------------------------------------------------------------
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Inputs change 50 ps after the edge, so no edge samples them twice
+  task automatic set_record(bit value);
+    @(posedge core_clk);
+    #0.05;
+    acq_record_active = value;
+  endtask
+
+  function automatic logic [15:0] coef_address(int phase, int word);
+    return COEF_ADDR | 16'(phase << 12) | 16'(HOME << 4) | 16'(word << 2);
+  endfunction
+
+  function automatic logic [15:0] block_address(int block, int word);
+    return BLOCK_ADDR | 16'(block << 11) | 16'(word << 3);
+  endfunction
+
+  function automatic coef_set_t mirrored_set();
+    coef_set_t set;
+    for (int p = 0; p < 8; p++) begin
+      set.taps[p]    = entry_mirror[p];
+      set.offsets[p] = offset_mirror[p];
+    end
+    return set;
+  endfunction
+
+  function automatic int tap_value(logic [127:0] word, int k);
+    return int'($signed(word[16*k +: 16]));
+  endfunction
+
+  function automatic string kind_name(int kind);
+    case (kind)
+      KIND_NONE:      return "no write";
+      KIND_LOAD:      return "LOAD";
+      KIND_LOAD_SWAP: return "LOAD with SWAP_NOW";
+      KIND_TWO_LOADS: return "two LOAD writes";
+      KIND_EST_OFF:   return "EST_EN clear";
+      KIND_OFFSET:    return "OFFSET[5] write";
+      KIND_SELECT:    return "SET_SELECT write";
+      default:        return "COEF commit";
+    endcase
+  endfunction
+
+  function automatic string outcome_letter(int outcome);
+    case (outcome)
+      OUT_DISCARDED: return "D";
+      OUT_STEPPED:   return "S";
+      OUT_CANCELLED: return "C";
+      OUT_BEFORE:    return "B";
+      OUT_AFTER:     return "A";
+      default:       return "?";
+    endcase
+  endfunction
+
+  task automatic read_reg(logic [15:0] addr, output logic [31:0] value);
+    u_ahb.read(addr, value);
+  endtask
+
+  task automatic wait_status(logic [31:0] mask, logic [31:0] value, int limit_ns, string what);
+    logic [31:0] status;
+    real         start;
+    start = $realtime;
+    forever begin
+      read_reg(STATUS_ADDR, status);
+      if ((status & mask) == value)
+        break;
+      if ($realtime - start > real'(limit_ns)) begin
+        fail($sformatf("%s: STATUS %h never reached %h under mask %h", what, status, value, mask));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_steps(int target, string what);
+    logic [31:0] value;
+    real         start;
+    start = $realtime;
+    forever begin
+      read_reg(EST_STATUS_ADDR, value);
+      if (int'(value[15:0]) >= target)
+        break;
+      if ($realtime - start > 4000.0) begin
+        fail($sformatf("%s: EST_STATUS %h, STEPS never reached %0d", what, value, target));
+        break;
+      end
+    end
+  endtask
+
+  // Entries of every phase at HOME and the offset registers
+  task automatic read_registers();
+    logic [31:0] value;
+    for (int p = 0; p < 8; p++) begin
+      for (int w = 0; w < 4; w++) begin
+        read_reg(coef_address(p, w), value);
+        entry_mirror[p][32*w +: 32] = value;
+      end
+      read_reg(OFFSET_ADDR + 16'(4 * p), value);
+      offset_mirror[p] = value[15:0];
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Bring-up: unity set at HOME, lanes aligned, estimator running in a record
+  // ---------------------------------------------------------------------------
+  task automatic bring_up(logic [31:0] est_ctrl);
+    logic [31:0] status;
+    real         start;
+    int          relocks_before;
+
+    // Lane 2 at three times the gain and lane 5 offset, so the step's signs
+    // for these phases never vanish
+    amplitude       = 600;
+    lane_gain_q8[2] = 768;
+    lane_offset[5]  = 150;
+    skew_target_ps  = '{0, 5000, 12000, 3000, 8000, 1000, 10000, 6000};
+    for (int n = 0; n < 8; n++)
+      skew_ps[n] = skew_target_ps[n];
+    stream_ready = 1'b1;
+    #50;
+    core_rst_n = 1'b1;
+    hresetn    = 1'b1;
+    rx_rst_n   = 8'hff;
+    repeat (4) @(posedge hclk);
+
+    for (int p = 0; p < 8; p++) begin
+      entry_mirror[p]                    = '0;
+      entry_mirror[p][16*GAIN_TAP +: 16] = 16'sd16384;
+      offset_mirror[p]                   = '0;
+      for (int w = 0; w < 4; w++)
+        u_ahb.write(coef_address(p, w), entry_mirror[p][32*w +: 32]);
+      u_ahb.write(OFFSET_ADDR + 16'(4 * p), 32'h0);
+    end
+    u_ahb.write(SELECT_ADDR, 32'(HOME));
+    set_count  = 0;
+    active_set = add_set(mirrored_set());
+
+    // Load and swap with no record, as the bring-up order gives
+    expect_swap_now(-1);
+    u_ahb.write(CMD_ADDR, LOAD | SWAP_NOW);
+    start = $realtime;
+    forever begin
+      read_reg(STATUS_ADDR, status);
+      if ((status & (PENDING | SWAP_BUSY)) == 0)
+        break;
+      if ($realtime - start > 3000.0) begin
+        fail($sformatf("bring-up: STATUS %h, the first set was never swapped", status));
+        break;
+      end
+    end
+    swap_busy_clear("bring-up");
+    check_enable = 1'b1;
+    gap_allowed  = 1'b1;
+
+    relocks_before = relocks;
+    u_ahb.write(CTRL_ADDR, ALIGN_EN);
+    wait_status(32'h0000_ff01, 32'h0000_ff01, 3000, "alignment");
+    start = $realtime;
+    while (relocks == relocks_before && $realtime - start < 3000.0)
+      core_cycles(4);
+    if (relocks == relocks_before)
+      fail("no valid output after alignment");
+    core_cycles(4);
+    u_ahb.write(LANE_ERR_ADDR, 32'hffff_ffff);
+    gap_allowed = 1'b0;
+
+    // First block and step inside a record, which keeps its set pending
+    u_ahb.write(EST_CTRL_ADDR, est_ctrl);
+    set_record(1'b1);
+    u_ahb.write(CTRL_ADDR, ALIGN_EN | EST_EN);
+    wait_steps(1, "first step");
+    wait_status(PENDING, PENDING, 2000, "first step's set");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Record fall and host write at a chosen distance
+  // ---------------------------------------------------------------------------
+  // The fall and the write's address phase are both counted from one hclk
+  // edge. Since hclk is four core cycles, distance + 1 moves the write one
+  // core edge later against the fall, and so against every event that the
+  // fall starts (swap, block, step).
+  logic [127:0] commit_entry;
+  logic [15:0]  host_offset;
+  logic [31:0]  trial_status;
+  bit           status_after_write = 1'b0;
+  real          fall_time;
+
+  task automatic host_write(int kind);
+    case (kind)
+      KIND_LOAD:      u_ahb.write(CMD_ADDR, LOAD);
+      KIND_LOAD_SWAP: u_ahb.write(CMD_ADDR, LOAD | SWAP_NOW);
+      KIND_TWO_LOADS: begin
+        u_ahb.write(CMD_ADDR, LOAD);
+        u_ahb.write(CMD_ADDR, LOAD);
+      end
+      KIND_EST_OFF:   u_ahb.write(CTRL_ADDR, ALIGN_EN);
+      KIND_OFFSET:    u_ahb.write(OFFSET_ADDR + 16'(4 * SWEEP_PHASE), {16'h0, host_offset});
+      KIND_SELECT:    u_ahb.write(SELECT_ADDR, 32'(HOME));
+      KIND_COMMIT:    u_ahb.write(coef_address(SWEEP_PHASE, 3), commit_entry[127:96]);
+      default:        ;
+    endcase
+  endtask
+
+  task automatic fall_and_write(int distance, int kind);
+    int  shift;
+    int  lead;
+    real hclk_edge;
+    shift = ((-distance) % 4 + 4) % 4;
+    lead  = (distance + shift) / 4 + FALL_BASE / 4;
+    @(posedge hclk);
+    hclk_edge = $realtime;
+    fork
+      begin
+        repeat (FALL_BASE + shift) @(posedge core_clk);
+        #0.05;
+        acq_record_active = 1'b0;
+        fall_time = $realtime;
+        core_cycles(RECORD_LOW);
+        #0.05;
+        acq_record_active = 1'b1;
+      end
+      begin
+        #(hclk_edge + 4.0 * real'(lead) - 2.0 - $realtime);
+        host_write(kind);
+        if (status_after_write) begin
+          core_cycles(30);
+          read_reg(STATUS_ADDR, trial_status);
+        end
+      end
+    join
+  endtask
+
+  // Ends the record for RECORD_LOW cycles, so a pending set is swapped
+  task automatic record_gap();
+    set_record(1'b0);
+    core_cycles(RECORD_LOW);
+    set_record(1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Block SRAM filled last
+  // ---------------------------------------------------------------------------
+  // Word 2 of pair 63 holds phases 0 to 3 of the block's last vector. The
+  // output vector that it matches tells how recent each block is.
+  function automatic logic [63:0] low_phases(int m);
+    logic [63:0] word;
+    logic [16:0] one;
+    for (int p = 0; p < 4; p++) begin
+      one = filter_output(sets[active_set], m, p);
+      word[16*p +: 16] = one[15:0];
+    end
+    return word;
+  endfunction
+
+  task automatic newest_block(output int block, output int last_vector [2]);
+    logic [31:0] low_half;
+    logic [31:0] high_half;
+    logic        error;
+    logic [63:0] word;
+    int          now_vector;
+    now_vector = int'(($realtime * 1000.0 - real'(origin_ps)) / real'(vector_ps));
+    for (int b = 0; b < 2; b++) begin
+      u_ahb.access(1'b0, block_address(b, 63 * 4 + 2), 32'h0, low_half, error);
+      u_ahb.access(1'b0, block_address(b, 63 * 4 + 2) | 16'h4, 32'h0, high_half, error);
+      word = {high_half, low_half};
+      last_vector[b] = -1;
+      for (int m = now_vector; m > now_vector - 6000 && m > 0; m--) begin
+        if (low_phases(m) === word) begin
+          last_vector[b] = m;
+          break;
+        end
+      end
+    end
+    block = (last_vector[1] > last_vector[0]) ? 1 : 0;
+    if (last_vector[0] < 0 && last_vector[1] < 0)
+      fail("neither block SRAM holds a recent output vector in pair 63");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=block_end: host requests swept across the end of a block
+  // ---------------------------------------------------------------------------
+  int last_block;
+
+  // The record fall swaps the pending set, which starts a block at a fixed
+  // cycle. A block that is stepped must have been completed in its SRAM, and
+  // one that is discarded must be written again into the same SRAM.
+  task automatic block_trial(int kind, int distance, output int outcome);
+    logic [31:0] counts_before;
+    logic [31:0] counts_after;
+    logic [31:0] status;
+    int          steps;
+    int          cancels;
+    int          block;
+    int          expected_block;
+    int          last_vector [2];
+    string       what;
+    string       verdict;
+
+    what = $sformatf("block_end, %s at distance %0d", kind_name(kind), distance);
+    read_reg(EST_STATUS_ADDR, counts_before);
+    fall_and_write(distance, kind);
+    core_cycles(150);
+    read_reg(EST_STATUS_ADDR, counts_after);
+    read_reg(STATUS_ADDR, status);
+    steps   = int'(counts_after[15:0]) - int'(counts_before[15:0]);
+    cancels = int'(counts_after[31:16]) - int'(counts_before[31:16]);
+
+    outcome = OUT_INVALID;
+    if (cancels != 0 || (steps != 0 && steps != 1))
+      fail($sformatf("%s: EST_STATUS went from %h to %h", what, counts_before, counts_after));
+    else
+      outcome = (steps == 1) ? OUT_STEPPED : OUT_DISCARDED;
+
+    // With EST_EN clear, EST_BUSY falls once the step's load has started
+    if (kind == KIND_EST_OFF) begin
+      if (status[1] !== (steps == 1))
+        fail($sformatf("%s: STATUS %h with STEPS +%0d, PENDING must be set by the step's load only", what, status, steps));
+      if (status[2] !== 1'b0)
+        fail($sformatf("%s: STATUS %h, EST_BUSY set with EST_EN clear", what, status));
+    end else begin
+      if (status[1] !== 1'b1)
+        fail($sformatf("%s: STATUS %h, no set pending after the host's load", what, status));
+      if (status[2] !== (steps == 1))
+        fail($sformatf("%s: STATUS %h with STEPS +%0d, EST_BUSY must be set exactly when the block is stepped",
+                       what, status, steps));
+    end
+
+    // The next block, then which SRAM it went to
+    if (kind == KIND_EST_OFF)
+      u_ahb.write(CTRL_ADDR, ALIGN_EN | EST_EN);
+    record_gap();
+    wait_steps(int'(counts_after[15:0]) + 1, {what, ": next block"});
+    wait_status(PENDING, PENDING, 2000, {what, ": next step's set"});
+    newest_block(block, last_vector);
+    expected_block = (outcome == OUT_DISCARDED) ? 1 - last_block : last_block;
+    $display("%s: STEPS +%0d CANCELLED +%0d STATUS %h, next block in SRAM %0d (pair 63 at vectors %0d and %0d)",
+             what, steps, cancels, status[3:0], block, last_vector[0], last_vector[1]);
+    verdict = "did not alternate";
+    if (block == last_block)
+      verdict = "alternated";
+    if (outcome != OUT_INVALID && block != expected_block)
+      fail($sformatf("%s: STEPS +%0d, yet the next block went to SRAM %0d after SRAM %0d, so the SRAMs %s",
+                     what, steps, block, last_block, verdict));
+    last_block = block;
+  endtask
+
+  // Discarded up to one distance, stepped from the next one on
+  task automatic check_block_sweep(int kind, int first, int outcomes []);
+    string line;
+    int    changes;
+    int    discarded;
+    int    stepped;
+    line      = "";
+    changes   = 0;
+    discarded = 0;
+    stepped   = 0;
+    for (int i = 0; i < outcomes.size(); i++) begin
+      line = {line, outcome_letter(outcomes[i])};
+      if (outcomes[i] == OUT_DISCARDED)
+        discarded++;
+      if (outcomes[i] == OUT_STEPPED)
+        stepped++;
+      if (i > 0 && outcomes[i] != outcomes[i - 1])
+        changes++;
+      if (outcomes[i] == OUT_STEPPED && i < outcomes.size() - 1 && outcomes[i + 1] == OUT_DISCARDED)
+        fail($sformatf("block_end, %s: distance %0d stepped and %0d discarded", kind_name(kind), first + i, first + i + 1));
+    end
+    $display("block_end, %s from distance %0d: %s (D discarded, S stepped)", kind_name(kind), first, line);
+    if (discarded < 2 || stepped < 2 || changes != 1)
+      fail($sformatf("block_end, %s: outcomes %s do not change once from discarded to stepped", kind_name(kind), line));
+  endtask
+
+  task automatic test_block_end();
+    int outcome;
+    int low;
+    int high;
+    int kind;
+    int index;
+    int distance;
+    int boundary;
+    int last_vector [2];
+    int outcomes [];
+
+    bring_up(EST_CTRL_BLOCK);
+    newest_block(last_block, last_vector);
+    if (last_block != 0)
+      fail("the first block after the core reset was not written to block 0");
+
+    // Bisection for the first stepped distance, then each kind around it.
+    // Every trial runs from one call site, because the simulator compiles a
+    // task afresh at every call site.
+    low      = BLOCK_LOW;
+    high     = BLOCK_HIGH;
+    kind     = KIND_LOAD;
+    index    = -1;
+    boundary = 0;
+    outcomes = new[BLOCK_SPAN];
+    forever begin
+      distance = (index < 0) ? (low + high) / 2 : boundary - BLOCK_SPAN / 2 + index;
+      block_trial(kind, distance, outcome);
+      if (index < 0) begin
+        if (outcome == OUT_STEPPED)
+          high = distance;
+        else
+          low = distance;
+        if (high - low <= 1) begin
+          boundary = high;
+          index    = 0;
+        end
+      end else begin
+        outcomes[index] = outcome;
+        index++;
+        if (index == BLOCK_SPAN) begin
+          check_block_sweep(kind, boundary - BLOCK_SPAN / 2, outcomes);
+          if (kind == KIND_EST_OFF)
+            break;
+          kind++;
+          index = 0;
+        end
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=est_busy: a LOAD swept across the record end that swaps the step
+  // ---------------------------------------------------------------------------
+  int pending_index;
+
+  // The step's set is pending in a record, and the record end swaps it
+  // unless the load runs at the decision. acq_data shows whether it was
+  // swapped.
+  task automatic busy_trial(int distance, output bit swapped, output logic [31:0] status);
+    logic [31:0] counts;
+    string       what;
+
+    what = $sformatf("est_busy, LOAD at distance %0d", distance);
+    read_reg(EST_STATUS_ADDR, counts);
+    status_after_write = 1'b1;
+    fall_and_write(distance, KIND_LOAD);
+    status_after_write = 1'b0;
+    status  = trial_status;
+    swapped = (active_set == pending_index);
+    if (status[1] !== 1'b1)
+      fail($sformatf("%s: STATUS %h, the host's load left no set pending", what, status));
+    if (swapped && status[2] !== 1'b0)
+      fail($sformatf("%s: STATUS %h, EST_BUSY still set after the swap of the step's own set", what, status));
+    if (!swapped && status[2] !== 1'b1)
+      fail($sformatf("%s: STATUS %h, EST_BUSY clear while the step's set waits for its swap", what, status));
+
+    // The next record end swaps the host's set, and the estimator steps again
+    record_gap();
+    core_cycles(20);
+    if (active_set != pending_index)
+      fail($sformatf("%s: the step's set not swapped at the next record end", what));
+    wait_steps(int'(counts[15:0]) + 1, {what, ": next step"});
+    wait_status(PENDING, PENDING, 2000, {what, ": next step's set"});
+    read_registers();
+    pending_index = add_set(mirrored_set());
+    clear_candidates();
+    offer(pending_index);
+  endtask
+
+  task automatic test_est_busy();
+    bit          swapped [BUSY_SPAN];
+    logic [31:0] status  [BUSY_SPAN];
+    int          first_swap;
+    int          changes;
+    int          label;
+    string       line;
+    string       sign;
+    string       letter;
+    string       event_name;
+
+    bring_up(EST_CTRL_BUSY);
+    read_registers();
+    pending_index = add_set(mirrored_set());
+    clear_candidates();
+    offer(pending_index);
+
+    for (int i = 0; i < BUSY_SPAN; i++)
+      busy_trial(BUSY_FIRST + i, swapped[i], status[i]);
+
+    // The first trial whose record end still swaps the step's set has its
+    // load land at F+1, just after the swap decision
+    first_swap = -1;
+    changes    = 0;
+    line       = "";
+    for (int i = 0; i < BUSY_SPAN; i++) begin
+      if (swapped[i] && first_swap < 0)
+        first_swap = i;
+      if (i > 0 && swapped[i] != swapped[i - 1])
+        changes++;
+      letter = "n";
+      if (swapped[i])
+        letter = "W";
+      line = {line, letter};
+    end
+    $display("est_busy from distance %0d: %s (W swapped at the record end, n not)", BUSY_FIRST, line);
+    if (first_swap < 5 || BUSY_SPAN - first_swap < 8 || changes != 1) begin
+      fail($sformatf("est_busy: swaps %s do not cover F-4 to F+8 with one change", line));
+    end else begin
+      for (int i = first_swap - 5; i <= first_swap + 7; i++) begin
+        label = i - first_swap + 1;
+        sign       = "+";
+        event_name = "no swap at the record end";
+        if (label < 0)
+          sign = "-";
+        if (swapped[i])
+          event_name = "step's set swapped at the record end";
+        $display("est_busy, LOAD landing at F%s%0d: %s, STATUS %h, EST_BUSY %b", sign, (label < 0) ? -label : label,
+                 event_name, status[i][3:0], status[i][2]);
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=cancel_window: conflicting writes swept across the step
+  // ---------------------------------------------------------------------------
+  // The banks are loaded again from the registers before each record end, so
+  // the swapped set is the one that the bench has read back.
+  task automatic cancel_trial(int kind, int distance, output int outcome);
+    logic [31:0]  counts_before;
+    logic [31:0]  counts_after;
+    logic [127:0] base_entry  [8];
+    logic [15:0]  base_offset [8];
+    int           steps;
+    int           cancels;
+    int           change;
+    bit           stepped_from_host;
+    string        what;
+
+    what = $sformatf("cancel_window, %s at distance %0d", kind_name(kind), distance);
+    read_registers();
+    u_ahb.write(CMD_ADDR, LOAD);
+    core_cycles(40);
+    clear_candidates();
+    offer(add_set(mirrored_set()));
+
+    // The host's values
+    for (int p = 0; p < 8; p++) begin
+      base_entry[p]  = entry_mirror[p];
+      base_offset[p] = offset_mirror[p];
+    end
+    host_offset  = offset_mirror[SWEEP_PHASE] + ((distance % 2 == 0) ? 16'd40 : -16'd40);
+    commit_entry = entry_mirror[SWEEP_PHASE];
+    commit_entry[15:0] = commit_entry[15:0] + 16'd5;
+    if (kind == KIND_OFFSET)
+      base_offset[SWEEP_PHASE] = host_offset;
+    if (kind == KIND_COMMIT) begin
+      base_entry[SWEEP_PHASE] = commit_entry;
+      for (int w = 0; w < 3; w++)
+        u_ahb.write(coef_address(SWEEP_PHASE, w), commit_entry[32*w +: 32]);
+    end
+
+    read_reg(EST_STATUS_ADDR, counts_before);
+    fall_and_write(distance, kind);
+    forever begin
+      read_reg(EST_STATUS_ADDR, counts_after);
+      if (counts_after !== counts_before || $realtime - fall_time > 3000.0)
+        break;
+    end
+
+    // A cancelled step starts a new block at once, so the estimator is held
+    // until the registers have been read
+    if (counts_after[31:16] != counts_before[31:16])
+      u_ahb.write(CTRL_ADDR, ALIGN_EN);
+    steps   = int'(counts_after[15:0]) - int'(counts_before[15:0]);
+    cancels = int'(counts_after[31:16]) - int'(counts_before[31:16]);
+    read_registers();
+
+    outcome = OUT_INVALID;
+    if (steps == 0 && cancels == 1) begin
+      outcome = OUT_CANCELLED;
+      for (int p = 0; p < 8; p++) begin
+        if (offset_mirror[p] !== base_offset[p])
+          fail($sformatf("%s: cancelled step left OFFSET[%0d] at %0d, expected %0d", what, p,
+                         $signed(offset_mirror[p]), $signed(base_offset[p])));
+        if (entry_mirror[p] !== base_entry[p])
+          fail($sformatf("%s: cancelled step left phase %0d's entry at %h, expected %h", what, p,
+                         entry_mirror[p], base_entry[p]));
+      end
+    end else if (steps == 1 && cancels == 0) begin
+      outcome = OUT_STEPPED;
+
+      // Offsets by OFF_STEP at most, the gain tap by GAIN_STEP at most
+      for (int p = 0; p < 8; p++) begin
+        change = int'($signed(offset_mirror[p])) - int'($signed(base_offset[p]));
+        if (p != SWEEP_PHASE && change != 0 && change != 3 && change != -3)
+          fail($sformatf("%s: step moved OFFSET[%0d] by %0d", what, p, change));
+        for (int k = 0; k < TAPS; k++) begin
+          change = tap_value(entry_mirror[p], k) - tap_value(base_entry[p], k);
+          if (!(p == SWEEP_PHASE && kind == KIND_COMMIT) &&
+              !((k == GAIN_TAP && (change == 1 || change == -1 || change == 0)) || change == 0))
+            fail($sformatf("%s: step moved tap %0d of phase %0d by %0d", what, k, p, change));
+        end
+      end
+
+      // Phase 5 carries an input offset, so its offset always steps down
+      stepped_from_host = 1'b0;
+      case (kind)
+        KIND_OFFSET: begin
+          change = int'($signed(offset_mirror[SWEEP_PHASE])) - int'($signed(host_offset));
+          if (change == -3)
+            stepped_from_host = 1'b1;
+          else if (change != 0)
+            fail($sformatf("%s: OFFSET[5] %0d, neither the host's %0d stepped nor the host's value", what,
+                           $signed(offset_mirror[SWEEP_PHASE]), $signed(host_offset)));
+          outcome = stepped_from_host ? OUT_BEFORE : OUT_AFTER;
+        end
+        KIND_COMMIT: begin
+          change = int'($signed(offset_mirror[SWEEP_PHASE])) - int'($signed(base_offset[SWEEP_PHASE]));
+          if (change != -3)
+            fail($sformatf("%s: step moved OFFSET[5] by %0d, expected -3", what, change));
+          for (int k = 0; k < TAPS; k++) begin
+            change = tap_value(entry_mirror[SWEEP_PHASE], k) - tap_value(commit_entry, k);
+            if (k == GAIN_TAP && (change == 1 || change == -1))
+              stepped_from_host = 1'b1;
+            else if (change != 0)
+              fail($sformatf("%s: phase 5's entry %h, neither the host's %h stepped nor the host's entry", what,
+                             entry_mirror[SWEEP_PHASE], commit_entry));
+          end
+          outcome = stepped_from_host ? OUT_BEFORE : OUT_AFTER;
+        end
+        default: begin
+          change = int'($signed(offset_mirror[SWEEP_PHASE])) - int'($signed(base_offset[SWEEP_PHASE]));
+          if (change != -3)
+            fail($sformatf("%s: step moved OFFSET[5] by %0d, expected -3", what, change));
+        end
+      endcase
+    end else begin
+      fail($sformatf("%s: EST_STATUS went from %h to %h", what, counts_before, counts_after));
+    end
+    $display("%s: STEPS +%0d CANCELLED +%0d, OFFSET[5] %0d, outcome %s", what, steps, cancels,
+             $signed(offset_mirror[SWEEP_PHASE]), outcome_letter(outcome));
+
+    // The next step leaves its set pending before the next trial
+    if (cancels != 0)
+      u_ahb.write(CTRL_ADDR, ALIGN_EN | EST_EN);
+    wait_status(PENDING, PENDING, 4000, {what, ": next step's set"});
+  endtask
+
+  // Exactly two consecutive landing cycles cancel, every other one steps,
+  // a write before them is stepped and one after them stands
+  task automatic check_cancel_sweep(int kind, int first, int outcomes []);
+    string line;
+    int    cancels;
+    int    first_cancel;
+    int    last_cancel;
+    line         = "";
+    cancels      = 0;
+    first_cancel = -1;
+    last_cancel  = -1;
+    for (int i = 0; i < outcomes.size(); i++) begin
+      line = {line, outcome_letter(outcomes[i])};
+      if (outcomes[i] == OUT_CANCELLED) begin
+        cancels++;
+        if (first_cancel < 0)
+          first_cancel = i;
+        last_cancel = i;
+      end
+    end
+    $display("cancel_window, %s from distance %0d: %s (C cancelled, B host's value stepped, A host's value after the step, S stepped)",
+             kind_name(kind), first, line);
+    if (cancels != 2 || last_cancel != first_cancel + 1) begin
+      fail($sformatf("cancel_window, %s: %0d cancelling landing cycles in %s, expected exactly two in a row",
+                     kind_name(kind), cancels, line));
+      return;
+    end
+    if (first_cancel == 0 || last_cancel == outcomes.size() - 1)
+      fail($sformatf("cancel_window, %s: the sweep %s does not reach past both ends of the window", kind_name(kind), line));
+    for (int i = 0; i < outcomes.size(); i++) begin
+      if (outcomes[i] == OUT_INVALID)
+        fail($sformatf("cancel_window, %s at distance %0d: no valid outcome", kind_name(kind), first + i));
+      if (i < first_cancel && outcomes[i] == OUT_AFTER)
+        fail($sformatf("cancel_window, %s at distance %0d: a write before the window replaced the stepped value",
+                       kind_name(kind), first + i));
+      if (i > last_cancel && outcomes[i] == OUT_BEFORE)
+        fail($sformatf("cancel_window, %s at distance %0d: a write after the window was stepped", kind_name(kind), first + i));
+    end
+  endtask
+
+  task automatic test_cancel_window();
+    int outcome;
+    int low;
+    int high;
+    int kind;
+    int index;
+    int distance;
+    int window;
+    int outcomes [];
+
+    bring_up(EST_CTRL_CANCEL);
+
+    // Bisection for the first OFFSET write that is not stepped, then each
+    // kind around it
+    low      = CANCEL_LOW;
+    high     = CANCEL_HIGH;
+    kind     = KIND_OFFSET;
+    index    = -1;
+    window   = 0;
+    outcomes = new[CANCEL_SPAN];
+    forever begin
+      distance = (index < 0) ? (low + high) / 2 : window - CANCEL_SPAN / 2 + 1 + index;
+      cancel_trial(kind, distance, outcome);
+      if (index < 0) begin
+        if (outcome == OUT_BEFORE)
+          low = distance;
+        else
+          high = distance;
+        if (high - low <= 1) begin
+          window = high;
+          index  = 0;
+        end
+      end else begin
+        outcomes[index] = outcome;
+        index++;
+        if (index == CANCEL_SPAN) begin
+          check_cancel_sweep(kind, window - CANCEL_SPAN / 2 + 1, outcomes);
+          if (kind == KIND_COMMIT)
+            break;
+          kind++;
+          index = 0;
+        end
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run
+  // ---------------------------------------------------------------------------
+  initial begin
+    #400000;
+    fail("watchdog: the run did not finish in 400 us");
+    $display("BENCH FAIL %s (%0d failures)", first_failure, failures);
+    $finish;
+  end
+
+  initial begin
+    #0.002;
+    $display("[%0t] test %s", $realtime, test_name);
+    case (test_name)
+      "block_end":     test_block_end();
+      "est_busy":      test_est_busy();
+      "cancel_window": test_cancel_window();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (checked == 0)
+      fail("no output vector was checked");
+    $display("checked %0d vectors, %0d swaps seen", checked, swaps_seen);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s (%0d failures)", first_failure, failures);
+      $error("bench failed");
+    end
+    $finish;
+  end
+
+endmodule
