@@ -104,7 +104,8 @@ test covers part of its case.
      - high
      - Each reset is synchronized into both domains of every crossing and
        clears both ends. While the core is in reset, core-side accesses end
-       with ERROR, and so does an outstanding one.
+       with ERROR, and so does an outstanding one whose answer has not yet
+       reached the ``hclk`` domain.
      - bench runs test=resets (each reset alone in mid-access, an access in
        the first cycle after it), test=reset_min (each reset at its minimum
        length, swept across a register write) and test=ahb
@@ -130,12 +131,12 @@ test covers part of its case.
      - bench run test=estimator (an ``OFFSET`` write, a ``SET_SELECT`` write
        and a commit each landed in six consecutive cycles around a step, with
        the cancellations in one run of cycles, and ``SET_SELECT`` moved during
-       the step's load), bench run test=ahb (holding register, commit beside
-       a load), model tests test_host_commit_cancels_a_step and
-       test_commit_elsewhere_does_not_cancel. Partial: each kind cancels in
-       one of the six cycles in every seed that was run, and the bench does
-       not hold the window to the two cycles of the specification,
-       section 6.4.
+       the step's load), repair bench run test=cancel_window (each kind
+       swept one core cycle at a time across a step, cancelled in exactly
+       two consecutive landing cycles with nothing of it written), bench run
+       test=ahb (holding register, commit beside a load), model tests
+       test_host_commit_cancels_a_step and
+       test_commit_elsewhere_does_not_cancel
    * - 10
      - ``irq`` had no port budget, so its output delay was unbound in
        ``func``.
@@ -217,7 +218,7 @@ test covers part of its case.
      - The address phase registers have no reset. A transfer sampled while
        the slave's own reset is still asserted is held with wait states and
        performed at the first edge out of reset. ``hreadyout`` is high from
-       the third edge of a reset on.
+       the fourth edge of a reset on.
      - bench runs test=resets (a write and a read at each of the first edges
        after ``hresetn`` rises, read back) and test=reset_min (bus reset
        swept across a register write)

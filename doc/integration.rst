@@ -221,8 +221,9 @@ In operation, the acquisition side must hold ``acq_record_active`` low for at
 least 10 core cycles between two records (specification, section 5.4). A
 pending set is swapped only when a record ends or after ``SWAP_NOW``, so a
 system that takes no records must use ``SWAP_NOW``, also for the estimator's
-steps. ``acq_valid`` is 0 for every phase while any lane is not running. The
-latency from the deskew buffer to ``acq_data`` is 9 core cycles after every
+steps. ``acq_valid`` is 0 from the vector after a stop until the lanes run
+again, and after a lane reset from the edge after the reset reaches the lane.
+The latency from the deskew buffer to ``acq_data`` is 9 core cycles after every
 reset (specification, section 7). The deskew simulation shows it after each
 of 20 resets, on the RTL of commit ``7900161`` and on the release 1.1
 build's routed netlists. The latency from the lane pins adds each lane's

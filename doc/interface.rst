@@ -236,7 +236,8 @@ Register and field        Bits    Access  Reset    Effect
 ``CTRL.IRQ_EN``           2       RW      0        ``irq`` follows ``LANE_ERR``
 ``STATUS.ALIGNED``        0       RO      0        Deskew running with all eight lanes
 ``STATUS.PENDING``        1       RO      0        A loaded set waits for its swap
-``STATUS.EST_BUSY``       2       RO      0        Estimator between a completed block and the swap of its step
+``STATUS.EST_BUSY``       2       RO      0        Estimator between a completed block and the swap of its step,
+                                                   or the start of its load if ``EST_EN`` is cleared
 ``STATUS.SWAP_BUSY``      3       RO      0        A swap is requested, a set is pending, or a swapped set has not
                                                    yet reached ``acq_data``
 ``STATUS`` running mask   15:8    RO      0        Bit n, lane n is running (``lane_valid``)
@@ -375,7 +376,9 @@ response, after one wait state, and have no effect:
 ``ID`` is answered in the hclk domain. Every other access crosses to the core by
 a request and acknowledge handshake, and ``hreadyout`` is low until the answer
 is back. The wait states of each access are listed below, with no other access
-in flight.
+in flight. The figures are for ``hclk`` at 4.0 ns, and a slower ``hclk`` gives
+at most these. An access can take one wait state more where an edge of the
+other clock meets its request or its answer.
 
 =============================================  ================================================
 Access                                         Wait states (``hclk`` cycles)
@@ -385,7 +388,7 @@ Register read or write, COEF write,            4
 COEF read of words 1 to 3, BLOCK read of
 half 1
 COEF read of word 0                            5
-BLOCK read of half 0                           5, more while the decimator writes the same
+BLOCK read of half 0                           6, more while the decimator writes the same
                                                block
 Refused access                                 1, then the two-cycle ERROR
 =============================================  ================================================
@@ -411,10 +414,11 @@ as follows.
 * The address phase registers have no reset and sample at every ``hclk`` edge
   with ``hready`` high, also while the slave is in reset.
 * The slave is cleared at the third ``hclk`` edge after ``hresetn`` falls. From
-  then until ``hresetn`` rises, ``hreadyout`` is high and ``hresp`` OKAY. A
-  data phase that was running when ``hresetn`` fell may end at the first two
-  edges, and the master, being in reset, ignores it. Masters drive IDLE while
-  ``hresetn`` is low, so no transfer is presented then.
+  then until ``hresetn`` rises, ``hreadyout`` is high and ``hresp`` OKAY,
+  except in the held and power-up cases below. A data phase that was running
+  when ``hresetn`` fell may end at the first two edges, and the master, being
+  in reset, ignores it. Masters drive IDLE while ``hresetn`` is low, so no
+  transfer is presented then.
 * A transfer whose address phase is sampled at the first to fourth ``hclk``
   edge after ``hresetn`` rises, while the slave's own reset is still asserted,
   is held with ``hreadyout`` low. It is decoded at the fifth edge and then
@@ -424,17 +428,22 @@ as follows.
   release.
 * A held transfer that is still in reset at the fourth edge after its address
   phase can only belong to a new assertion of ``hresetn``. It is dropped, and
-  ``hreadyout`` rises at that edge.
+  ``hreadyout`` rises at that edge. In the first reset after power-up
+  ``hreadyout`` is high from the fourth edge after the fall at the latest.
 * ``hresetn`` clears the request crossing at both ends. An access that was
   waiting for the core when it fell is either done once or not at all, and is
-  never repeated after the release. The register file keeps its values.
+  never repeated after the release. The register file keeps its values and
+  finishes an access that it has begun, and the first access after the
+  release waits until it has.
 * While ``core_rst_n`` is low, an access to a core-side address ends with
   ERROR. An access that was waiting for the core when it fell ends with ERROR,
   whose first cycle starts at the third ``hclk`` edge after the fall at the
-  latest, and it may or may not have taken effect. An access whose address
-  phase is at the first to third ``hclk`` edge after ``core_rst_n`` rises also
-  ends with ERROR and has no effect, and one at the fourth edge or later is
-  served. ``ID`` is answered throughout.
+  latest, and it may or may not have taken effect. An access whose answer
+  the ``hclk`` domain had already taken at an edge before the fall ends OKAY
+  by the second ``hclk`` edge after the fall instead, and was performed. An
+  access whose address phase is at the first to third ``hclk`` edge after
+  ``core_rst_n`` rises also ends with ERROR and has no effect, and one at the
+  fourth edge or later is served. ``ID`` is answered throughout.
 * ``hresetn`` leaves the register file, the SRAMs and every core-side unit as
   they are, and ``core_rst_n`` leaves the AHB slave's own state as it is.
 
@@ -452,9 +461,11 @@ Requests                                         Outcome
 ===============================================  ===================================================================
 Host commit to set ``SET_SELECT`` vs estimator   Inside the step window the step is cancelled. Nothing of it is
 step                                             written, ``EST_STATUS.CANCELLED`` counts it and the estimator
-                                                 starts a new block. A commit before the window is read and stepped
-                                                 with the rest of the entry. A commit after it replaces the stepped
-                                                 entry.
+                                                 starts a new block, with the first valid ``acq_data`` word launched
+                                                 from the edge at which ``CANCELLED`` counts the step, once no set
+                                                 is pending or loading. A commit before the window is read and
+                                                 stepped with the rest of the entry. A commit after it replaces the
+                                                 stepped entry.
 Host commit to another set vs estimator step     No interaction. The SRAM serves the host first and the step waits
                                                  a cycle.
 Host ``OFFSET[p]`` or ``SET_SELECT`` write vs    Inside the step window, including its write cycle, the step is
@@ -486,8 +497,11 @@ Estimator vs block SRAMs                         No conflict. The estimator take
                                                  swapped as soon as the captured record-active is low.
 Swap request vs record start                     A record sampled high one cycle after the fall cancels the swap at
                                                  every bank, and the set stays pending until the next record ends.
-                                                 A record that starts 2 to 9 cycles after the fall breaks the
-                                                 minimum low time of the specification, section 5.4.
+                                                 A record whose fall the capture flop samples at F+2 (a record of
+                                                 one cycle) raises no request, and the set waits for the next
+                                                 record end or ``SWAP_NOW``. A record that starts 2 to 9 cycles
+                                                 after the fall breaks the minimum low time of the specification,
+                                                 section 5.4.
 Record start vs ``STATUS.SWAP_BUSY``             A record that the capture flop first samples high after the bit
                                                  has fallen holds only words of the active set. A record that
                                                  starts while it is 1 may open with old words, cancel the swap or

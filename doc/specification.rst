@@ -193,7 +193,9 @@ AHB, any address                    ``hresetn``                                 
                                                                                 after the port has risen and before the slave's own reset has
                                                                                 ended is held with wait states and then performed.
 AHB, core-side address              ``core_rst_n``                              The access ends with the two-cycle ERROR response, and so does an
-                                                                                access that was waiting for the core when the reset came.
+                                                                                access that was waiting for the core when the reset came, unless
+                                                                                the ``hclk`` domain had already taken its answer. That access
+                                                                                ends OKAY and was performed.
 Acquisition                         ``core_rst_n``                              ``acq_record_active`` has no effect and ``acq_valid`` is 0.
 ==================================  ==========================================  ====================================================================
 
@@ -388,7 +390,9 @@ While the controller runs, any of the following stops it:
 At a stop the controller returns to Idle and asserts ``eb_rearm`` to all eight
 lanes in one cycle, whether they are running or not. ``bcast_valid``, and with
 it ``acq_valid``, is 0 from the vector after the stop until the next common
-start has reached every lane. Every lane re-arms (section 3.6) and drops words
+start has reached every lane. A lane reset also clears the valid bits of that
+lane's filter, so the vectors still in the pipeline leave with ``acq_valid``
+at 0. Every lane re-arms (section 3.6) and drops words
 until a marker word, and a lane that is in reset does so after its release.
 Once all eight lanes are ready, the controller starts them together from a
 fresh all-ready as in section 3.2, exactly as after a full reset. No lane is
@@ -411,8 +415,8 @@ other lanes while one lane is still in reset. A lane that holds the older
 marker overflows, re-arms and catches the next one (section 3.4), and it sets
 its overflow bit in ``LANE_ERR``. While one lane stays in reset, the others
 therefore overflow at every marker. The stop itself records no error, so after
-a lane reset alone ``LANE_ERR`` can show overflows of other lanes and nothing
-for the lane that was reset. The host clears these bits once
+a lane reset alone ``LANE_ERR`` can show overflows of any lane, the reset one
+too, while the reset itself sets no bit. The host clears these bits once
 ``STATUS.ALIGNED`` is set.
 
 Clearing ``CTRL.ALIGN_EN`` stops the controller in the same way. The lanes
@@ -443,7 +447,9 @@ acknowledges, the read side clears its pointer and drops the request, and the
 write side searches again once it sees the request fall. The read side arms
 only after the acknowledge has fallen. The write side searches again at most
 15 ns after the request is raised, and the read side is armed at most 18 ns
-after it.
+after it. An ``eb_rearm`` that comes while the lane's handshake runs is
+absorbed by it, so the lane can keep a marker that its write side took before
+the pulse.
 
 
 4 Filter
@@ -573,7 +579,8 @@ not remembered. Because both signals travel at equal depth, all eight banks
 make the same choice in the same cycle. Swap control keeps a mirror of that
 depth, computes the same choice from the same values and clears the pending
 flag only when the swap was applied, so a cancelled set stays pending and is
-swapped at the end of the next record.
+swapped at the end of the next record, unless that record lasts one cycle
+(interface, section 7).
 
 5.4 Minimum low time of acq_record_active
 -----------------------------------------
@@ -657,9 +664,11 @@ no set is pending or loading, and starts six cycles after a swap is applied,
 when the first word of the new set reaches the decimator's input register. It
 samples the registered ``acq_valid``, which is 0 from a core reset until the
 first applied swap (section 5.5), so after a core reset only a host load and
-swap can start it. A
-load, a pending set or a swap during a capture discards the block, and the
-estimator goes back to wait for the set to settle.
+swap can start it. A block is complete at the second core edge after the one
+that launches the ``acq_data`` word carrying its last vector. A load, a pending
+set, a swap or an ``EST_EN`` clear that reaches the estimator before that edge
+discards the block, and the estimator goes back to wait for the set to settle.
+One that reaches it from that edge on leaves the block's step to complete.
 
 The decimation is D = 2^DECIM, with ``EST_CTRL.DECIM`` taken between 2 and 12
 (values outside are used as the nearest limit). On every D-th valid output
@@ -684,7 +693,7 @@ The two block SRAMs (``fakeram_256x64``) alternate at every completed block.
 They keep the captured pairs for the host, and the estimator accumulates its
 statistics from the pairs as they are captured, so it never reads them back.
 At D = 16 a block spans 1024 vectors, about 1 us, and at D = 4096 about
-262 us.
+262 us. A new ``DECIM`` takes effect at once, also inside a block.
 
 6.2 Statistics
 --------------
@@ -727,7 +736,8 @@ estimator then requests a load and waits until that set has been swapped in,
 so it steps once per swap and never while a record holds the set pending.
 ``STATUS.EST_BUSY`` is set from the completed block until that swap is
 applied. Clearing ``CTRL.EST_EN`` stops a capture at once, and a step already
-past its block completes.
+past its block completes. If ``EST_EN`` is cleared meanwhile, ``EST_BUSY``
+falls once the step's load has started, without waiting for the swap.
 
 6.4 SRAM access and addresses
 -----------------------------
@@ -742,13 +752,15 @@ the decimator writes the same block.
 A host commit to the coefficient SRAMs at address ``SET_SELECT``, or a host
 write to any ``OFFSET[p]`` or to ``SET_SELECT``, from the step's read up to and
 including its write cycle cancels the whole step. Nothing of the step is
-written, ``EST_STATUS.CANCELLED`` counts it and the estimator starts a new
-block, so the host always wins. The window is two core cycles unless host
-accesses delay the pair. A host access that only uses the SRAM in that window delays
-the step's read and write by a cycle. A commit before the step's read is
-stepped with the rest of the entry, and one after its write replaces the
-stepped entry. The outcome of every collision seen at the ports is listed in
-section 7 of the interface.
+written and ``EST_STATUS.CANCELLED`` counts it, so the host always wins. The
+estimator then starts a new block with the first valid ``acq_data`` word
+launched from the edge at which ``CANCELLED`` counts the step, once no set is
+pending or loading. The window is two core cycles unless host accesses delay
+the pair. A host access that only uses the SRAM in that window delays the
+step's read and write by a cycle. A commit before the step's read is stepped
+with the rest of the entry, and one after its write replaces the stepped entry.
+The outcome of every collision seen at the ports is listed in section 7 of the
+interface.
 
 
 7 Pipeline and latency
@@ -792,11 +804,14 @@ leaves the partition at s+5.
 ``TAPS`` is the number of taps per phase, 8 by default, and 6 is the only other
 legal value. The design uses 8, the largest accepted value, because the
 partition at 8 taps places at about 12,800 cells, well below the 24,000 cells
-that were planned for it (section 9). It is a default in ``imc_lane`` and in its coefficient and filter
-modules and is never overridden at an instance. The products and the compressor
-tree grow with ``TAPS`` and are most of the partition, so ``TAPS`` sets the
-partition's size. The throughput does not change. At 6 taps, j runs from p-3 to
-p+2, beat 3 is unused and SRAM bits above 95 are 0.
+that were planned for it (section 9). ``TAPS`` is a parameter of each level.
+``imc_lane`` passes it to ``coef_bank``, ``tap_window`` and ``fir``, and
+``imc_top`` passes it to ``coef_slice`` and ``coef_loader``. The top does not
+pass it to the hardened partitions, so both levels must be built with the same
+value. The products and the compressor tree grow with ``TAPS`` and are most of
+the partition, so ``TAPS`` sets the partition's size. The throughput does not
+change. At 6 taps, j runs from p-3 to p+2, beat 3 is unused and SRAM bits above
+95 are 0.
 
 
 9 Floorplan
@@ -1190,7 +1205,9 @@ Load beat and swap at the same edge             The active bank takes the shadow
 Beat index 3 at 6 taps, beat indices 5 to 7     Ignored by the bank.
 Coefficient banks at power-up                   No reset. The host loads and swaps a set before the first record.
 ``COEF_CMD`` with LOAD and SWAP_NOW             The load runs first, and the swap follows once the set is pending.
-One swap in flight                              No new swap is requested from the decision to the bank edge.
+One swap in flight                              No new swap is requested from the decision up to the edge before
+                                                the bank edge, so after a cancelled swap the next decision can
+                                                come at F+4.
 ``EST_CTRL.DECIM`` outside 2 to 12              Stored as written and read back, used as the nearest limit.
 ``MARKER_PERIOD``                               Bit 0 reads 0. Values below 64 are stored and used as written.
 ``OFFSET[p]`` bits 31:16                        Read 0.
@@ -1211,9 +1228,13 @@ Elastic buffer overflow                         The overflowing word is dropped 
 Framing error with no read margin left          The word that was not written is missing when the read needs it in
                                                 the cycle in which the framing event arrives, so ``LANE_ERR`` shows
                                                 underflow and framing together.
-Lane errors during a re-arm                     Not reported while the lane's re-arm request is raised.
+Lane errors during a re-arm                     Not reported once the write side has seen the lane's re-arm
+                                                request, which takes two ``rx_clk`` edges. An error that it found
+                                                before that is still reported.
 ``lane_marker`` and ``lane_sample``             ``lane_marker`` is 0 in every cycle without a sample load, and
-                                                ``lane_sample`` holds its value.
+                                                ``lane_sample`` holds its value. At the edge where a reset clears
+                                                ``lane_valid`` the read register can still take a sample, with
+                                                ``lane_marker`` at 0.
 Misaligned lane                                 The misaligned vector still leaves with ``bcast_valid``, which
                                                 drops from the next vector on.
 ``CTRL.ALIGN_EN`` cleared                       Every lane is re-armed and the deskew controller returns to

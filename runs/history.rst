@@ -294,8 +294,6 @@ The weak points below stand as they are.
   ``other``.
 * Before the first swap after a reset the outputs carry whatever set the
   banks hold, without ``acq_valid``.
-* Each kind of host write cancels a step in one landing cycle, where the
-  specification allows two, and the bench does not hold the window.
 * Three partition mutants are caught only by the partition's own bench.
 * The top's own logic is about twice its planned size, mostly the
   estimator.
