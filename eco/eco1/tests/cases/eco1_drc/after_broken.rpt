@@ -1,0 +1,2 @@
+violation type: Corner Spacing
+	srcs: net:net7468

@@ -1,0 +1,2 @@
+net7468
+eco1_reset_b
