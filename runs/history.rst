@@ -5,6 +5,9 @@ Gummite-IMC is handed off as two levels, the lane partition ``imc_lane``
 and the top ``imc_top``. Each release is one clean-checkout ``make
 signoff`` of its commit with an empty ``build/``. Release 1.3 is the
 current release, a new implementation of the top that recovers power.
+Release 1.4 repairs four faults of release 1.3's RTL; its build of
+``19cd5c9`` has signed off the partition and not yet the top (record
+"Release 1.4: repairs of the estimator, the step window and TAPS").
 
 
 1 Releases
@@ -25,6 +28,9 @@ Release  Commit       Change                               Sign-off             
                                                            ``imc_lane`` and ``imc_top_eco1``
 1.3      ``f99f281``  power recovery at the top            ``imc_lane`` PASS (28), ``imc_top`` PASS   "Release 1.3: power recovery at
                                                            (30), ``--release`` PASS at both           the top", section 4
+1.4      ``19cd5c9``  repairs of the estimator, the step   ``imc_lane`` PASS (28), ``--release``      "Release 1.4: repairs of the
+         (build)      window and ``TAPS``                  PASS; ``imc_top`` not yet signed off       estimator, the step window and
+                                                                                                      TAPS", section 2
 =======  ===========  ===================================  =========================================  =================================
 
 Release 1.1 replaces release 1.0, which was marked with the top failing
@@ -32,7 +38,9 @@ sign-off and only the partition signed off. Release 1.2 was made in metal
 alone on release 1.1's routed top with five of its spare cells. Its RTL,
 model and testbench changes were patches applied to a copy, and it had a
 sign-off level of its own, ``imc_top_eco1``. The patches and that level
-left main with release 1.3, whose RTL holds the change itself.
+left the build with release 1.3, whose RTL holds the change itself, and
+their files are kept in ``eco/``, outside the build and CI, to be run at
+``379b860``.
 
 Releases 1.1 and 1.2 rebuild from their commits with ``git checkout
 7900161 && make signoff`` and ``git checkout 379b860 && make signoff``,
@@ -287,6 +295,18 @@ The items below are open on main. The README lists each in one line.
 * **Power report.** It counts each partition at its own sign-off's
   5.26 mW (the partitions run as RTL), at TT only and without glitches
   (record "Release 1.2: power at the workload", section 8).
+
+* **DECIM lowered inside a pair.** A new ``DECIM`` takes effect at once.
+  Where the decimator's vector count within a pair is above the new
+  spacing, the count can wrap to the second slot, and the decimator then
+  takes a second vector without its first, so that pair's sums hold an
+  extra sample. It was found by reading ``rtl/decimator.sv`` and has not
+  been simulated.
+* **Repair tests.** The block-end sweep runs at zero step sizes, so it does
+  not show that a step's load restarts a host load with the stepped set.
+  No test builds a 6-tap top, and nothing checks that both levels are
+  built with the same ``TAPS``, since the top does not pass it to the
+  hardened partitions.
 
 The weak points below stand as they are.
 

@@ -58,12 +58,19 @@ top    eco     extracted   12.8        0           0.5         0         0    52
 lane   final   extracted   29.6        0           6.4         0         0    54.49%  release_1_2
 top    eco     extracted   12.8        0           0.5         0         0    52.42%  release_1_2
 top    eco1    extracted   12.8        0           0.5         0         0    52.42%  release_1_2
+lane   final   extracted   29.6        0           6.4         0         0    54.49%  release_1_4
+top    cts     placement   0.7         0           15.0        n/a       n/a  n/a     release_1_4
+top    final   extracted   -68.2       -275.8      -11.8       0         0    52%     release_1_4
 =====  ======  ==========  ==========  ==========  ==========  ========  ===  ======  ==========================
 
 The release 1.2 rows' partition and release 1.1 top are those of the
 release 1.2 build of ``379b860`` (``runs/release_1_2.rst``, section 4),
 which rebuilt them unchanged, with the same databases as the first release
-build. The ``eco1`` row gives the
+build. The release 1.4 rows come from its build of ``19cd5c9``: the
+partition's from its sign-off, the top's clock tree row from the flow's
+repair after the balance, and its final row from the ECO stage's reading
+of the routed database, whose utilization the flow reports as 52%
+(``runs/release_1_4.rst``, section 2). The ``eco1`` row gives the
 flat timing of the ECO's run record and the router's count of the stage's
 own routing (``runs/release_1_2/eco1_record.txt``, ``eco1_stage.txt``).
 
@@ -239,13 +246,15 @@ partition on its utilization check (``runs/release_1_1.rst``, section 4,
 excerpts in ``runs/release_1_1_first/``).
 
 
-7 Releases 1.2 and 1.3
-======================
+7 Releases 1.2 to 1.4
+=====================
 
 Release 1.2 is recorded in "Release 1.2: acq_valid held until the first
 swap, in metal only" and its power in "Release 1.2: power at the
-workload". The trial tops and the release build of release 1.3, which is
-not signed off yet, are in "Release 1.3: power recovery at the top". The
+workload". The trial tops and the release build of release 1.3 are in
+"Release 1.3: power recovery at the top", and the repairs and build of
+release 1.4 in "Release 1.4: repairs of the estimator, the step window and
+TAPS". The
 record "Releases and earlier builds" lists every release with its commit,
 rebuild command and verdicts, and holds the items closed so far and the
 open items and weak points in full.

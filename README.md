@@ -16,6 +16,14 @@ The picture is release 1.3's routed top, drawn by `flow/common/picture.py`
 build, one `make signoff` of commit `f99f281` in a clean clone with an
 empty `build/` (record "Release 1.3: power recovery at the top", section 4).
 
+The RTL on main is release 1.4's, which repairs four faults of release
+1.3 (commit `19cd5c9`): a 6-tap partition that read the 8-tap window, a
+completed estimator block dropped by a request one cycle late,
+`STATUS.EST_BUSY` held by a load during the step's swap, and a step window
+that opened a cycle late. Its partition is signed off and its top is not
+yet (record "Release 1.4: repairs of the estimator, the step window and
+TAPS", section 2, and "Release 1.4" below).
+
 ## Sign-off
 
 Release 1.3 is the current release. It implements the top anew with
@@ -63,8 +71,36 @@ databases are unchanged.
 | 1.2 | `379b860` | `git checkout 379b860 && make signoff` | signed off, 28, 30 and 31 checks |
 | 1.1 | `7900161` | `git checkout 7900161 && make signoff` | signed off, 28 and 30 checks |
 
-Earlier builds and releases are in the record "Releases and earlier
-builds" in `runs/`.
+Release 1.2's metal ECO is kept in `eco/` (its patches and `apply.sh`, and
+under `eco/eco1/` its flow scripts, configurations and record checks at
+their former paths). They run at commit `379b860`, and no make target, CI
+step or sign-off run of later commits reads them. Earlier builds and
+releases are in the record "Releases and earlier builds" in `runs/`.
+
+## Release 1.4
+
+Release 1.4's build is one `make signoff` of `19cd5c9` in a clean clone
+with an empty `build/`, started 2026-12-27 at 15:08 UTC. The commits after
+`19cd5c9` add tests, documents, records and `eco/`, and change no file
+that the flow, sign-off or the project's checks read. The state of that
+build is below.
+
+| Level | `make signoff` | Project checks | `--release` |
+|---|---|---|---|
+| `imc_lane` | SIGNOFF PASS, 28 passed | 11 passed, 0 failed | SIGNOFF PASS, 28 passed |
+| `imc_top` | not yet run | not yet run | not yet run |
+
+The partition's netlist at 8 taps is release 1.3's: the synthesized
+netlist differs only in the source paths of its attributes, and the routed
+netlist has release 1.3's SHA-256. The top was routed with no router
+marker. Its ECO stage met setup with flavour swaps and left -6.0 ps of hold, so it added 16 buffers and routes their nets again; that route had not ended at 20:45 UTC, so the top has no sign-off yet.
+
+Each repair has a test that fails on release 1.3's code and passes on
+`19cd5c9` (`bash tests/run_repairs.sh`, and `bash tests/run_repair_cases.sh`
+on release 1.3's code put back one fault at a time). CI passed on
+`678f17b`: 15 passed, 0 failed in 1,338 s, with the top's bench at 99.50%
+of lines and 98.71% of branches and every mutant caught
+(`runs/release_1_4/ci.txt`).
 
 ## Targets
 
@@ -116,10 +152,18 @@ section 5.
   reach, and its earlier excerpts likely count each SRAM pin twice.
 - The power report takes the partitions from sign-off, at TT only and
   without glitches.
+- Release 1.4's top is not signed off yet (section "Release 1.4").
+- A `DECIM` lowered while the decimator's vector count within a pair is
+  above the new spacing can wrap that count to the second slot, so one
+  pair's sums take a second vector without its first. The documents say
+  only that a new `DECIM` takes effect at once.
+- The repair tests leave cases out: the block-end sweep runs at zero step
+  sizes, so it does not show that a step's load restarts a host load with
+  the stepped set, and no test builds a 6-tap top. Nothing checks that
+  both levels are built with the same `TAPS`.
 - Weak points: reset-pin crossings of scheme `other`, outputs before the
-  first swap, the host's one-cycle cancel window, three partition mutants
-  caught only by its own bench, the top's size, and register loads counted
-  before clock gating.
+  first swap, three partition mutants caught only by its own bench, the
+  top's size, and register loads counted before clock gating.
 
 ## Tools
 
@@ -141,5 +185,6 @@ Only SIGNOFF PASS counts as signed off.
 | `bash checks/power_report.sh build eco` | the top's power at the workload |
 | `bash checks/sram_edges.sh` | SRAM clock edges against accesses |
 | `bash tests/run_deskew.sh` | the deskew simulation (`DESKEW_NETLIST=1` on netlists) |
+| `bash tests/run_repairs.sh`, `bash tests/run_repair_cases.sh` | the repair tests, and the same tests on release 1.3's code, where each must fail |
 | `python3 runs/targets.py BUILD` | the targets table of a build |
 | `make model`, `make bench`, `make early`, `make golden` | model tests, benches, early sign-off, golden vectors |
