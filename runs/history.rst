@@ -265,8 +265,10 @@ The items below are open on main. The README lists each in one line.
   (leaf groups from 457.0 to 531.5 ps, then 466.1 to 528.3 ps), so another
   placement can need more than that pass's flavour swaps can give.
 * **ECO buffer step.** The ECO stage's hold buffer step, with its route of
-  the changed nets, has not finished a route on any top. The release build
-  did not need it, since its swaps left +5.1 ps of hold.
+  the changed nets, has not finished a route on any top. Release 1.3's
+  build did not need it, since its swaps left +5.1 ps of hold. Release
+  1.4's build left -6.0 ps after the swaps and added 16 buffers, and their
+  route was in its second pass (558 markers) when the session ended it.
 * **Stand-alone SDC against sign-off.** A stand-alone file names one
   reference register for all corners, and sign-off takes another at each
   corner, so release 1.2's top timed ``core_clk`` port paths up to 2.76 ps

@@ -130,9 +130,12 @@ the transition limit. The paths behind the -68.2 ps were not read. The
 stage then added 14 hold buffers and 2 buffers for slew, and routed their
 32 nets again. The first try stopped on a scan enable pin without an access
 point (DRT-1231 at ``u_loader.coef_return[30]``), and the second try routed
-that net and 49 nets around it again. That route was still running at 20:45
-UTC, when this record was written, with 343 markers at half of its first
-pass, so the top has no sign-off yet.
+that net and 49 nets around it again. That route was still running when
+this record was written: its first pass ended with 615 markers, and at
+20:34 UTC its second pass was at 30% with 558, against the flow's route of
+the whole die, whose second pass took 42 minutes. The top therefore has no
+sign-off yet, and the ECO stage's buffer step has again not finished a
+route within a session.
 
 
 3 Open

@@ -93,7 +93,12 @@ build is below.
 The partition's netlist at 8 taps is release 1.3's: the synthesized
 netlist differs only in the source paths of its attributes, and the routed
 netlist has release 1.3's SHA-256. The top was routed with no router
-marker. Its ECO stage met setup with flavour swaps and left -6.0 ps of hold, so it added 16 buffers and routes their nets again; that route had not ended at 20:45 UTC, so the top has no sign-off yet.
+marker. Its ECO stage met setup with flavour swaps (+9.3 ps) and left
+-6.0 ps of hold, so it added 16 buffers and routes their nets again. That
+route had not ended when this was written (558 markers at 30% of its
+second pass at 20:34 UTC), so the top has no sign-off, project checks or
+`--release` run yet, nor views, power report, netlist deskew simulation,
+pictures or targets table.
 
 Each repair has a test that fails on release 1.3's code and passes on
 `19cd5c9` (`bash tests/run_repairs.sh`, and `bash tests/run_repair_cases.sh`
@@ -141,8 +146,9 @@ section 5.
   up to 25 ps, and the release build met its skew target after the ECO
   stage's clock pass, so another placement can need more than flavour
   swaps.
-- The ECO stage's hold buffer step has not finished a route on any top
-  (the release build did not need it).
+- The ECO stage's hold buffer step has not finished a route on any top.
+  Release 1.3's build did not need it; release 1.4's top needs 16 buffers,
+  and their route was in its second pass when the session's time ran out.
 - The stand-alone SDC files are read back against sign-off within an allowance
   that release 1.2's top came within 0.24 ps of.
 - Both levels sit just under the upper bound of their utilization band.
