@@ -6,7 +6,8 @@
 # 6_1_fill.odb, from which the flow's final report and GDS are made. The
 # kit's three flavours of a cell share one layout apart from the implant,
 # so a swap keeps every wire and needs no routing. Setup and slew take the
-# faster flavour, hold the slower one on the data path.
+# faster flavour, hold the slower one on the data path or, where the data
+# path has none left, on the launching register's clock.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)
@@ -142,6 +143,33 @@ proc worst {side} {
 
 set ::swaps {}
 
+# A leaf driver of a clock with the whole chain of single buffers in front
+# of it, such as the delay buffers of a partition pin or the balance's
+# buffers of an early branch
+proc leaf_chain {inst} {
+  set chain [list $inst]
+  while 1 {
+    set input [[lindex $chain end] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set feeder ""
+    set loads 0
+    foreach term [[$input getNet] getITerms] {
+      if {[$term isOutputSignal]} {
+        set feeder [$term getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$feeder eq "" || $loads != 1 || ![string match BUF* [[$feeder getMaster] getName]]} {
+      break
+    }
+    lappend chain $feeder
+  }
+  return $chain
+}
+
 # ---------------------------------------------------------------------------
 # Core clock skew: flavours of the clock buffers
 # ---------------------------------------------------------------------------
@@ -236,30 +264,7 @@ if {[info exists ::env(ECO_CLOCK_WINDOW_PS)] && $::env(ECO_CLOCK_WINDOW_PS) ne "
         continue
       }
 
-      # A group takes the whole chain of single buffers in front of its
-      # driver, such as the delay buffers of a partition pin or the
-      # balance's buffers of an early branch
-      set chain [list $inst]
-      while 1 {
-        set input [[lindex $chain end] findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-          break
-        }
-        set feeder ""
-        set loads 0
-        foreach term [[$input getNet] getITerms] {
-          if {[$term isOutputSignal]} {
-            set feeder [$term getInst]
-          } else {
-            incr loads
-          }
-        }
-        if {$feeder eq "" || $loads != 1 || ![string match BUF* [[$feeder getMaster] getName]]} {
-          break
-        }
-        lappend chain $feeder
-      }
-      foreach member $chain {
+      foreach member [leaf_chain $inst] {
         set other [flavour_master [$member getMaster] $step]
         if {$other ne ""} {
           swap $member $other
@@ -392,6 +397,101 @@ for {set pass 1} {$pass <= 6 && [worst min] < $hold_target} {incr pass} {
   if {$swapped == 0} {
     break
   }
+}
+
+# ---------------------------------------------------------------------------
+# Hold: the launching register's clock
+# ---------------------------------------------------------------------------
+# A hold miss whose data part has no cell left to slow, such as a scan
+# shift path from a register already at the slowest flavour straight into
+# the next register's SI, is taken from the clock. On the top of the
+# release 1.4 build, the clock pass had given such a register's leaf group
+# the fastest flavour for its late arrival at SS, and the path missed hold
+# by 6.0 ps at FF with nothing else to swap. The launching register's leaf
+# driver and the chain of single buffers in front of it take the slower
+# flavour, one chain and one step at a time, worst path first. The chain
+# also clocks registers that capture, so the whole design judges a step:
+# it stays where the hold shortfall (the sum of every endpoint's slack
+# under the target) shrinks, the worst hold does not fall and setup keeps
+# its target, or its level before the step if that was lower. Otherwise
+# it is undone and that leaf is not tried again.
+proc hold_shortfall {target} {
+  set total 0.0
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 \
+                      -endpoint_path_count 1 -slack_max $target] {
+    set total [expr {$total + $target - [get_property $path_end slack]}]
+  }
+  return $total
+}
+proc launching_leaf {path_end} {
+  set start_pin [get_property $path_end startpoint]
+  if {$start_pin eq "" || [$start_pin is_top_level_port]} {
+    return ""
+  }
+  set inst [sta::sta_to_db_inst [$start_pin instance]]
+  if {$inst eq "NULL"} {
+    return ""
+  }
+  set clock_term [$inst findITerm CLK]
+  if {$clock_term eq "NULL" || [$clock_term getNet] eq "NULL"} {
+    return ""
+  }
+  foreach term [[$clock_term getNet] getITerms] {
+    if {[$term isOutputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+set exhausted {}
+for {set pass 1} {$pass <= 8 && [worst min] < $hold_target} {incr pass} {
+  set setup_before [worst max]
+  set hold_before [worst min]
+  set shortfall_before [hold_shortfall $hold_target]
+  set leaf ""
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 50 \
+                      -endpoint_path_count 1 -slack_max $hold_target] {
+    set candidate [launching_leaf $path_end]
+    if {$candidate ne "" && [lsearch -exact $exhausted [$candidate getName]] < 0} {
+      set leaf $candidate
+      break
+    }
+  }
+  if {$leaf eq ""} {
+    break
+  }
+  set stepped {}
+  foreach member [leaf_chain $leaf] {
+    set slower [flavour_master [$member getMaster] -1]
+    if {$slower ne ""} {
+      lappend stepped [list $member [$member getMaster]]
+      swap $member $slower
+    }
+  }
+  if {![llength $stepped]} {
+    lappend exhausted [$leaf getName]
+    continue
+  }
+  eco_constraints
+  set setup_after [worst max]
+  set hold_after [worst min]
+  set shortfall_after [hold_shortfall $hold_target]
+  if {$shortfall_after < $shortfall_before && $hold_after >= $hold_before
+      && $setup_after >= min($setup_before, $setup_target)} {
+    puts [format "eco.tcl: hold clock pass %d, %s and %d buffers in front of it slower: hold %.1f to %.1f ps, shortfall %.1f to %.1f ps, setup %.1f to %.1f ps" \
+      $pass [$leaf getName] [expr {[llength $stepped] - 1}] $hold_before $hold_after \
+      $shortfall_before $shortfall_after $setup_before $setup_after]
+    continue
+  }
+  foreach entry $stepped {
+    lassign $entry member master
+    $member swapMaster $master
+  }
+  set ::swaps [lrange $::swaps 0 end-[llength $stepped]]
+  lappend exhausted [$leaf getName]
+  eco_constraints
+  puts [format "eco.tcl: hold clock pass %d, %s undone: hold %.1f ps, shortfall %.1f ps, setup %.1f ps" \
+    $pass [$leaf getName] $hold_after $shortfall_after $setup_after]
 }
 
 puts "eco.tcl: [llength $::swaps] flavour swaps"
