@@ -631,16 +631,17 @@ if {$hold_left || $slew_left} {
   append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   # On a routed database the router can stop on a pin that it finds no
-  # access point for (DRT-1231): on the sixth top, each time the scan
-  # enable pin of one flop whose net the repair had split. That net and the
-  # nets of every cell within ECO_NEIGHBOUR_UM of the pin's cell lose their
-  # wires, and the route starts again, at most ECO_ROUTE_TRIES times. If
-  # the last of these stops too, every signal net loses its wires and the
-  # whole die is routed on the guides that the global route keeps (46
-  # minutes and 24.9 GB on 6 threads at the eighth top). In that top's
-  # trial this route ended with 381 violations, clock nets against the
-  # rails on M1 and M2, where the flow's own route ends with none; the
-  # stage then fails below.
+  # access point for (DRT-1231). On the release 1.4 build's top it stopped
+  # each time at the scan enable pin of u_loader.coef_return[30], whose net
+  # no change had touched, three minutes into its first pass. Freeing that
+  # net with the nets of every cell within ECO_NEIGHBOUR_UM of the pin's
+  # cell (49 nets, a clock net among them) let it pass, but the route then
+  # held 524 violations after its first pass (M1 and M2 spacing, mostly)
+  # and still 377 in its third, on a die whose every pass takes 10 to 40
+  # minutes. So a stop first frees only the pin's own net; a stop on the
+  # next try frees its neighbours' nets as well, clock nets left wired,
+  # since a clock net routed again moves the arrivals that the clock pass
+  # above has balanced. After ECO_ROUTE_TRIES tries the stage fails.
   # Violations in the router's report, which must exist
   proc route_violations {report} {
     if {![file exists $report]} {
@@ -667,7 +668,7 @@ if {$hold_left || $slew_left} {
       }
       foreach term [$other getITerms] {
         set net [$term getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
           incr freed
         }
@@ -675,7 +676,6 @@ if {$hold_left || $slew_left} {
     }
     return $freed
   }
-  set whole_die 0
   file delete -force $::env(REPORTS_DIR)/6_eco_drc.rpt
   for {set try 1} {1} {incr try} {
     utl::teeStringBegin
@@ -685,20 +685,8 @@ if {$hold_left || $slew_left} {
       break
     }
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-    if {$pins eq "" || $whole_die} {
+    if {$pins eq "" || $try >= $::env(ECO_ROUTE_TRIES)} {
       error "eco.tcl: detailed route failed in try $try: $message"
-    }
-    if {$try >= $::env(ECO_ROUTE_TRIES)} {
-      set whole_die 1
-      set freed 0
-      foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr freed
-        }
-      }
-      puts "eco.tcl: try $try stopped without access at [lindex $pins 1]; all $freed routed nets are routed again"
-      continue
     }
     foreach {line pin} $pins {
       set split [string last / $pin]
@@ -714,16 +702,19 @@ if {$hold_left || $slew_left} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      set freed [free_around $inst]
+      set freed 0
+      if {$try >= 2} {
+        set freed [free_around $inst]
+      }
       puts "eco.tcl: try $try stopped at $pin without access; [$net getName] and $freed nets around it are routed again"
     }
   }
   if {![design_is_routed]} {
     error "eco.tcl: nets left unrouted after the ECO's detailed route"
   }
-  # The router also ends normally with violations left: on the eighth top
-  # the whole-die route of a trial stopped at 381 and the stage went on.
-  # The report that it writes is empty when none are left.
+  # The router also ends normally with violations left, and the stage
+  # must not go on then. The report that it writes is empty when none are
+  # left.
   set left [route_violations $::env(REPORTS_DIR)/6_eco_drc.rpt]
   if {$left > 0} {
     error "eco.tcl: $left routing violations left after the ECO's detailed route"

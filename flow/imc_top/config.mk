@@ -161,8 +161,9 @@ export ECO_HOLD_MARGIN  = 7
 # Cells this close to a pin that the router finds no access to have their
 # nets routed again
 export ECO_NEIGHBOUR_UM = 1.0
-# Detailed routes of the changed nets before the whole die is routed again
-export ECO_ROUTE_TRIES  = 2
+# Detailed routes before the stage fails: the changed nets; then also the
+# net of a pin without an access point; then also its neighbours' nets
+export ECO_ROUTE_TRIES  = 3
 
 # ---------------------------------------------------------------------------
 # Views
