@@ -530,7 +530,14 @@ set slew_left [slew_violations]
 puts [format "eco.tcl: after the swaps, hold %.1f ps, %d pins over the transition limit" \
   [worst min] $slew_left]
 
-if {$hold_left || $slew_left} {
+# ECO_BUFFER_STEP=0 on make's command line leaves the buffer step out, for
+# a trial of the swaps alone whose misses sign-off then reads; a release
+# build keeps the default.
+set buffer_step [expr {![info exists ::env(ECO_BUFFER_STEP)] || $::env(ECO_BUFFER_STEP) ne "0"}]
+if {!$buffer_step && ($hold_left || $slew_left)} {
+  puts "eco.tcl: buffer step left out (ECO_BUFFER_STEP=0), its misses stay"
+}
+if {$buffer_step && ($hold_left || $slew_left)} {
   # The delay cells that the top's repair may use (pre_grt.tcl)
   set_dont_use $::env(DONT_USE_CELLS)
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]

@@ -113,6 +113,10 @@ fi
 hash=$(
     echo "stage $stage"
     echo "settings $FLOW_CORES $FLOW_DONT_USE"
+    # A trial without the ECO's buffer step must not stand for the stage
+    if [ "$stage" = eco ] && [ -n "${ECO_BUFFER_STEP:-}" ]; then
+        echo "eco_buffer_step $ECO_BUFFER_STEP"
+    fi
     [ "$stage" = abstract ] && echo "source $abstract_source"
     [ -n "$previous" ] && cat "$build/$previous.stamp"
     awk 'NR > 4 && /^# -+$/ { exit } NR > 4' "$config"
