@@ -6,7 +6,8 @@ and the top ``imc_top``. Each release is one clean-checkout ``make
 signoff`` of its commit with an empty ``build/``. Release 1.3 is the
 current release, a new implementation of the top that recovers power.
 Release 1.4 repairs four faults of release 1.3's RTL; its build of
-``19cd5c9`` has signed off the partition and not yet the top (record
+``19cd5c9`` has signed off the partition and not the top, whose ECO stage
+cannot yet route the buffer that its last transition miss needs (record
 "Release 1.4: repairs of the estimator, the step window and TAPS").
 
 
@@ -29,8 +30,9 @@ Release  Commit       Change                               Sign-off             
 1.3      ``f99f281``  power recovery at the top            ``imc_lane`` PASS (28), ``imc_top`` PASS   "Release 1.3: power recovery at
                                                            (30), ``--release`` PASS at both           the top", section 4
 1.4      ``19cd5c9``  repairs of the estimator, the step   ``imc_lane`` PASS (28), ``--release``      "Release 1.4: repairs of the
-         (build)      window and ``TAPS``                  PASS; ``imc_top`` not yet signed off       estimator, the step window and
-                                                                                                      TAPS", section 2
+         (build)      window and ``TAPS``                  PASS; ``imc_top`` not signed off: one      estimator, the step window and
+                                                           transition miss left, its ECO route        TAPS", sections 2 and 3
+                                                           unfinished
 =======  ===========  ===================================  =========================================  =================================
 
 Release 1.1 replaces release 1.0, which was marked with the top failing
@@ -264,11 +266,16 @@ The items below are open on main. The README lists each in one line.
   target only after the ECO stage's clock pass on the routed parasitics
   (leaf groups from 457.0 to 531.5 ps, then 466.1 to 528.3 ps), so another
   placement can need more than that pass's flavour swaps can give.
-* **ECO buffer step.** The ECO stage's hold buffer step, with its route of
-  the changed nets, has not finished a route on any top. Release 1.3's
-  build did not need it, since its swaps left +5.1 ps of hold. Release
-  1.4's build left -6.0 ps after the swaps and added 16 buffers, and their
-  route was in its second pass (558 markers) when the session ended it.
+* **ECO buffer step.** The ECO stage's buffer step, with its route of the
+  changed nets, has not finished a route on any top. Release 1.3's build
+  did not need it. On release 1.4's top the stage now meets hold with
+  swaps alone (a pass on the launching registers' clock chains took it
+  from -6.0 to +5.3 ps), but one pin stays over the transition limit
+  (``_36009_/A1``, 323.1 ps against 320 ps) and needs a buffer. Every
+  route of it stopped at the scan enable pin of
+  ``u_loader.coef_return[30]`` (DRT-1231), a net that no change touched,
+  and with that net freed the route held about 390 violations after its
+  first pass.
 * **Stand-alone SDC against sign-off.** A stand-alone file names one
   reference register for all corners, and sign-off takes another at each
   corner, so release 1.2's top timed ``core_clk`` port paths up to 2.76 ps

@@ -61,6 +61,7 @@ top    eco1    extracted   12.8        0           0.5         0         0    52
 lane   final   extracted   29.6        0           6.4         0         0    54.49%  release_1_4
 top    cts     placement   0.7         0           15.0        n/a       n/a  n/a     release_1_4
 top    final   extracted   -68.2       -275.8      -11.8       0         0    52%     release_1_4
+top    eco     extracted   9.3         0           5.3         0         0    52.44%  release_1_4, trial
 =====  ======  ==========  ==========  ==========  ==========  ========  ===  ======  ==========================
 
 The release 1.2 rows' partition and release 1.1 top are those of the
@@ -70,7 +71,10 @@ build. The release 1.4 rows come from its build of ``19cd5c9``: the
 partition's from its sign-off, the top's clock tree row from the flow's
 repair after the balance, and its final row from the ECO stage's reading
 of the routed database, whose utilization the flow reports as 52%
-(``runs/release_1_4.rst``, section 2). The ``eco1`` row gives the
+(``runs/release_1_4.rst``, section 2). Its trial row is the ECO stage's
+own reading after its swaps, in the trial that leaves the buffer step out
+(``make signoff`` of ``914be67`` with ``ECO_BUFFER_STEP=0``), which routed
+nothing. The ``eco1`` row gives the
 flat timing of the ECO's run record and the router's count of the stage's
 own routing (``runs/release_1_2/eco1_record.txt``, ``eco1_stage.txt``).
 

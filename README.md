@@ -20,9 +20,10 @@ The RTL on main is release 1.4's, which repairs four faults of release
 1.3 (commit `19cd5c9`): a 6-tap partition that read the 8-tap window, a
 completed estimator block dropped by a request one cycle late,
 `STATUS.EST_BUSY` held by a load during the step's swap, and a step window
-that opened a cycle late. Its partition is signed off and its top is not
-yet (record "Release 1.4: repairs of the estimator, the step window and
-TAPS", section 2, and "Release 1.4" below).
+that opened a cycle late. Its partition is signed off and its top is not:
+the top's ECO stage cannot yet route the one buffer that its last
+transition miss needs (record "Release 1.4: repairs of the estimator, the
+step window and TAPS", sections 2 and 3, and "Release 1.4" below).
 
 ## Sign-off
 
@@ -79,31 +80,40 @@ releases are in the record "Releases and earlier builds" in `runs/`.
 
 ## Release 1.4
 
-Release 1.4's build is one `make signoff` of `19cd5c9` in a clean clone
-with an empty `build/`, started 2026-12-27 at 15:08 UTC. The commits after
-`19cd5c9` add tests, documents, records and `eco/`, and change no file
-that the flow, sign-off or the project's checks read. The state of that
-build is below.
+Release 1.4's build is `make signoff` of `19cd5c9` in a clean clone with
+an empty `build/`, started 2026-12-27 at 15:08 UTC, and later `make
+signoff` runs on that build after changes to the top's ECO stage only
+(`3c364dc`, `7d5e62d`, `914be67`), each of which redid the ECO stage and
+what follows it. The commits after `19cd5c9` change no other file that the
+flow, sign-off or the project's checks read. The state of that build is
+below.
 
 | Level | `make signoff` | Project checks | `--release` |
 |---|---|---|---|
 | `imc_lane` | SIGNOFF PASS, 28 passed | 11 passed, 0 failed | SIGNOFF PASS, 28 passed |
-| `imc_top` | not yet run | not yet run | not yet run |
+| `imc_top` | not signed off | not run | not run |
 
 The partition's netlist at 8 taps is release 1.3's: the synthesized
 netlist differs only in the source paths of its attributes, and the routed
 netlist has release 1.3's SHA-256. The top was routed with no router
-marker. Its ECO stage met setup with flavour swaps (+9.3 ps) and left
--6.0 ps of hold, so it added 16 buffers and routes their nets again. That
-route had not ended when this was written (558 markers at 30% of its
-second pass at 20:34 UTC), so the top has no sign-off, project checks or
-`--release` run yet, nor views, power report, netlist deskew simulation,
-pictures or targets table.
+marker. Its ECO stage now meets setup (+9.3 ps) and hold (+5.3 ps) with
+flavour swaps alone, the hold through a new pass on the launching
+registers' clock chains. One pin stays over the transition limit
+(`_36009_/A1`, 323.1 ps against 320 ps at SS), which needs a buffer and
+so a route of its nets, and no ECO route has finished on this top: the
+router stops at a scan enable pin that no change touched (DRT-1231), and
+freeing that pin's net gives hundreds of violations. A trial of the swaps
+alone (`ECO_BUFFER_STEP=0`) gave SIGNOFF FAIL on the electrical check
+alone (29 passed; that pin at 0.3231 ns in both modes), with setup
++9.3 ps, hold +5.3 ps at FF and 85.79 mW. Views, power report,
+netlist deskew simulation, pictures and targets table of this build were
+not made (record "Release 1.4: repairs of the estimator, the step window
+and TAPS", sections 2 and 3).
 
 Each repair has a test that fails on release 1.3's code and passes on
 `19cd5c9` (`bash tests/run_repairs.sh`, and `bash tests/run_repair_cases.sh`
 on release 1.3's code put back one fault at a time). CI passed on
-`678f17b`: 15 passed, 0 failed in 1,338 s, with the top's bench at 99.50%
+`3c364dc`: 15 passed, 0 failed in 1,420 s, with the top's bench at 99.50%
 of lines and 98.71% of branches and every mutant caught
 (`runs/release_1_4/ci.txt`).
 
@@ -146,9 +156,11 @@ section 5.
   up to 25 ps, and the release build met its skew target after the ECO
   stage's clock pass, so another placement can need more than flavour
   swaps.
-- The ECO stage's hold buffer step has not finished a route on any top.
-  Release 1.3's build did not need it; release 1.4's top needs 16 buffers,
-  and their route was in its second pass when the session's time ran out.
+- The ECO stage's buffer step has not finished a route on any top. On
+  release 1.4's top every route stops at a scan enable pin that no change
+  touched (DRT-1231), and freeing that pin's net leaves about 390 router
+  violations, so its one transition miss (323.1 ps against 320 ps) stays.
+  Its hold now needs no buffer.
 - The stand-alone SDC files are read back against sign-off within an allowance
   that release 1.2's top came within 0.24 ps of.
 - Both levels sit just under the upper bound of their utilization band.
@@ -158,7 +170,7 @@ section 5.
   reach, and its earlier excerpts likely count each SRAM pin twice.
 - The power report takes the partitions from sign-off, at TT only and
   without glitches.
-- Release 1.4's top is not signed off yet (section "Release 1.4").
+- Release 1.4's top is not signed off (section "Release 1.4").
 - A `DECIM` lowered while the decimator's vector count within a pair is
   above the new spacing can wrap that count to the second slot, so one
   pair's sums take a second vector without its first. The documents say
