@@ -274,7 +274,8 @@ The items below are open on main. The README lists each in one line.
   (``_36009_/A1``, 323.1 ps against 320 ps) and needs a buffer. Every
   route of it stopped at the scan enable pin of
   ``u_loader.coef_return[30]`` (DRT-1231), a net that no change touched,
-  and with that net freed the route held about 390 violations after its
+  as a route of the routed database with nothing changed does too, and
+  with that net freed the route held about 390 violations after its
   first pass.
 * **Stand-alone SDC against sign-off.** A stand-alone file names one
   reference register for all corners, and sign-off takes another at each

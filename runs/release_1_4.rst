@@ -192,17 +192,20 @@ Run   Commit        Time         ECO route and result
                                  after the first pass (149 M1 and 220 M2 spacing). Stopped.
 ====  ============  ===========  ==================================================================
 
-Three route trials were made from the routed database in sessions of
-their own, apart from the flow. With ``net9073`` and the two transition
-nets freed and no swap, the first pass had 215 violations at 50%. With
-``detailed_route -no_pin_access``, so that the router kept the access
-points that the database stores from the flow's route, and a new buffer
-given those of a placed cell of its master, orientation and site phase,
-the route stopped at the same pin (DRT-1231). With the ECO's swaps as
-well, that router aborted while it built the guides, since a swapped
-cell's new master has no stored access points. The router reports this
-error when none of a pin's access points lies inside the box of the
-worker that handles the pin's net.
+Four route trials were made from the routed database in sessions of their
+own, apart from the flow. A detailed route of the routed database with
+nothing changed stopped at the same pin (DRT-1231), so as the router
+stands no detailed route of this database ends unless that pin's net is
+routed again. With ``net9073`` and the two transition nets freed and no
+swap, the first pass had 215 violations at 50%. With ``detailed_route
+-no_pin_access``, so that the router kept the access points that the
+database stores from the flow's route, and a new buffer given those of a
+placed cell of its master, orientation and site phase, the route stopped
+at the same pin (DRT-1231). With the ECO's swaps as well, that router
+aborted while it built the guides, since a swapped cell's new master has
+no stored access points. The router reports this error when none of a
+pin's access points lies inside the box of the worker that handles the
+pin's net, as the router's source has it.
 
 The trial of run 3 gives the top's sign-off on the swaps alone
 (``runs/release_1_4/imc_top_trial_signoff.txt``): SIGNOFF FAIL, 29 checks
@@ -239,14 +242,15 @@ stand for the current release. What is open:
 * The top's one transition miss needs a buffer, and no ECO route has
   finished on this top. Every route stopped at the scan enable pin of
   ``u_loader.coef_return[30]`` (DRT-1231), whether or not cells were
-  added or swapped, and with the stored access points too. Freeing that
-  pin's scan enable net lets the route go on, and its new route then holds
-  about 390 violations, 149 of them M1 and about 220 M2 spacing, whether
-  or not 49 nets around the pin are freed as well. The next build can
-  remove the need: the route stage's repair left this net at 323.1 ps
-  after detailed routing, and a tighter transition margin there, or a
-  buffer on such a long net before detailed routing, would leave the ECO
-  stage with swaps alone, as release 1.3's was.
+  added or swapped, with the stored access points too, and also with
+  nothing changed at all. Freeing that pin's scan enable net lets the
+  route go on, and its new route then holds about 390 violations, 149 of
+  them M1 and about 220 M2 spacing, whether or not 49 nets around the
+  pin are freed as well. The next build can remove the need: the route
+  stage's repair left this net at 323.1 ps after detailed routing, and a
+  tighter transition margin there, or a buffer on such a long net before
+  detailed routing, would leave the ECO stage with swaps alone, as
+  release 1.3's was.
 * Not run on this build: the top's sign-off in the default settings, its
   project checks and ``--release`` run, ``make views`` and ``make
   test-views``, the power report, the Gray pointer report, the deskew

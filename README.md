@@ -113,9 +113,9 @@ and TAPS", sections 2 and 3).
 Each repair has a test that fails on release 1.3's code and passes on
 `19cd5c9` (`bash tests/run_repairs.sh`, and `bash tests/run_repair_cases.sh`
 on release 1.3's code put back one fault at a time). CI passed on
-`3c364dc`: 15 passed, 0 failed in 1,420 s, with the top's bench at 99.50%
-of lines and 98.71% of branches and every mutant caught
-(`runs/release_1_4/ci.txt`).
+`914be67`, the last commit that changes a file that CI reads: 15 passed,
+0 failed in 1,649 s, with the top's bench at 99.50% of lines and 98.71% of
+branches and every mutant caught (`runs/release_1_4/ci.txt`).
 
 ## Targets
 
@@ -157,10 +157,10 @@ section 5.
   stage's clock pass, so another placement can need more than flavour
   swaps.
 - The ECO stage's buffer step has not finished a route on any top. On
-  release 1.4's top every route stops at a scan enable pin that no change
-  touched (DRT-1231), and freeing that pin's net leaves about 390 router
-  violations, so its one transition miss (323.1 ps against 320 ps) stays.
-  Its hold now needs no buffer.
+  release 1.4's top every detailed route, even one with nothing changed,
+  stops at a scan enable pin (DRT-1231), and freeing that pin's net leaves
+  about 390 router violations, so its one transition miss (323.1 ps
+  against 320 ps) stays. Its hold now needs no buffer.
 - The stand-alone SDC files are read back against sign-off within an allowance
   that release 1.2's top came within 0.24 ps of.
 - Both levels sit just under the upper bound of their utilization band.
