@@ -82,11 +82,13 @@ releases are in the record "Releases and earlier builds" in `runs/`.
 
 Release 1.4's build is `make signoff` of `19cd5c9` in a clean clone with
 an empty `build/`, started 2026-12-27 at 15:08 UTC, and later `make
-signoff` runs on that build after changes to the top's ECO stage only
-(`3c364dc`, `7d5e62d`, `914be67`), each of which redid the ECO stage and
-what follows it. The commits after `19cd5c9` change no other file that the
-flow, sign-off or the project's checks read. The state of that build is
-below.
+signoff` runs on that build after changes to the top's ECO stage alone
+(`3c364dc`, `7d5e62d` and `914be67`, in `flow/common/eco.tcl`, the ECO
+section of the top's `config.mk` and the ECO stage's hash in
+`flow/common/stage.sh`), each of which redid the ECO stage and what
+follows it. The other commits after `19cd5c9` add tests, documents,
+records and `eco/`, and change no file that the flow, sign-off or the
+project's checks read. The state of that build is below.
 
 | Level | `make signoff` | Project checks | `--release` |
 |---|---|---|---|
