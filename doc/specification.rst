@@ -693,7 +693,10 @@ The two block SRAMs (``fakeram_256x64``) alternate at every completed block.
 They keep the captured pairs for the host, and the estimator accumulates its
 statistics from the pairs as they are captured, so it never reads them back.
 At D = 16 a block spans 1024 vectors, about 1 us, and at D = 4096 about
-262 us. A new ``DECIM`` takes effect at once, also inside a block.
+262 us. A new ``DECIM`` takes effect at once, also inside a block: the pair
+in progress keeps both of its vectors, and where the new spacing is shorter
+than the vectors already counted since that pair's first, the next valid
+vector starts the next pair.
 
 6.2 Statistics
 --------------

@@ -93,9 +93,14 @@ module decimator (
       if (!take || complete) begin
         slot <= 12'd0;
         pair <= 6'd0;
+      end else if (slot >= spacing_mask) begin
+        // The pair ends once its count reaches the spacing, also where a
+        // lower DECIM has put the count past it: the next valid vector
+        // starts the next pair
+        slot <= 12'd0;
+        pair <= pair + 6'd1;
       end else begin
-        slot <= (slot + 12'd1) & spacing_mask;
-        pair <= pair + 6'((slot == spacing_mask) ? 1 : 0);
+        slot <= slot + 12'd1;
       end
       finished      <= capture_enable & (finished | complete);
       first_loaded  <= take_first;
