@@ -28,11 +28,13 @@ flock 9
 
 # ORFS's steps within a stage depend on each other by files that its
 # makefile does not name, so they run one at a time even under make -j.
+# The route stage takes ROUTE_CORES threads where config.mk sets it.
+cores=$FLOW_CORES
 orfs() {
     make -j1 --no-print-directory -C "$FLOW_HOME" \
         DESIGN_CONFIG="$config" \
         WORK_HOME="$build" \
-        NUM_CORES="$FLOW_CORES" \
+        NUM_CORES="$cores" \
         DONT_USE_CELLS="$FLOW_DONT_USE" \
         "$@"
 }
@@ -102,8 +104,12 @@ fi
 # Hash of the inputs
 # ---------------------------------------------------------------------------
 # The RTL counts for synthesis and the constraints for every later stage
-settings=$(orfs print-VERILOG_FILES print-SDC_FILE)
+settings=$(orfs print-VERILOG_FILES print-SDC_FILE print-ROUTE_CORES)
 sdc=$(sed -n 's/^SDC_FILE: //p' <<<"$settings")
+route_cores=$(sed -n 's/^ROUTE_CORES: *//p' <<<"$settings")
+if [ "$stage" = route ] && [ -n "$route_cores" ]; then
+    cores=$route_cores
+fi
 if [ "$stage" = synth ]; then
     set -- "$@" $(sed -n 's/^VERILOG_FILES: //p' <<<"$settings")
 else
@@ -112,7 +118,7 @@ fi
 
 hash=$(
     echo "stage $stage"
-    echo "settings $FLOW_CORES $FLOW_DONT_USE"
+    echo "settings $cores $FLOW_DONT_USE"
     # A trial without the ECO's buffer step must not stand for the stage
     if [ "$stage" = eco ] && [ -n "${ECO_BUFFER_STEP:-}" ]; then
         echo "eco_buffer_step $ECO_BUFFER_STEP"

@@ -68,7 +68,10 @@ export CLOCK_GATE_MIN_FLOPS = 8
 # ---------------------------------------------------------------------------
 export FOOTPRINT_TCL    = $(LEVEL_DIR)/floorplan.tcl
 export CORE_UTIL_PCT    = 52
-export CORE_GROWTH      = 1.10
+# The standard cells grew 1.19 times from the scan netlist to the routed top
+# in release 1.4's build (4,031 to 4,793 um2), where 1.10 left the top at
+# 52.44%, 0.06 points under the band's upper bound
+export CORE_GROWTH      = 1.19
 export PARTITION_CHANNEL_UM = 12
 
 # ORFS insists on a first outline, which floorplan.tcl replaces
@@ -135,6 +138,14 @@ export CLOCK_REPEATER   = BUFx12_ASAP7_75t_L
 # ---------------------------------------------------------------------------
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_grt.tcl
+# Transition margin of the repair on global route parasitics, in percent
+# (pre_grt.tcl). At SLEW_MARGIN's 20 the repair left pins at 254 ps that
+# read 347 ps after detailed routing (1.37 times), the worst 1.5 times, and
+# one of them needed a buffer after routing. At 35 the repair aims at 208 ps.
+export ROUTE_SLEW_MARGIN = 35
+# Threads of the route stage: detailed routing took 2 h 18 min at 8 threads
+# (701% of a core). The count stays fixed, so runs repeat.
+export ROUTE_CORES      = 14
 export ADDITIONAL_GDS   = $(PROJECT_DIR)/build/flow/imc_lane/results/asap7/imc_lane/base/6_final.gds
 
 # ---------------------------------------------------------------------------

@@ -22,4 +22,9 @@ foreach pattern $::env(DONT_USE_CELLS) {
 set ::env(DONT_USE_CELLS) [lsort -unique $dont_use]
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
 
+# The repair on global route parasitics aims further under the transition
+# limit than the placement's: detailed routing read up to 1.5 times the
+# global route's estimate on the long nets of release 1.4's top
+set ::env(SLEW_MARGIN) $::env(ROUTE_SLEW_MARGIN)
+
 source $::env(LEVEL_DIR)/partition_derate.tcl
