@@ -568,7 +568,8 @@ class Decimator:
     def __init__(self):
         self.blocks = [[0] * BLOCK_WORDS for _ in range(2)]
         self.filling = 0
-        self.position = 0
+        self.pair = 0
+        self.count = 0
         self.generation = None
         self.active = False
         self.first = None
@@ -576,7 +577,8 @@ class Decimator:
         self.statistics = None
 
     def restart(self):
-        self.position = 0
+        self.pair = 0
+        self.count = 0
         self.active = False
 
     def capture(self, outputs, valid, generation, spacing):
@@ -589,10 +591,16 @@ class Decimator:
         if not self.active:
             self.active = True
             self.generation = generation
-            self.position = 0
+            self.pair = 0
+            self.count = 0
 
-        pair, slot = divmod(self.position, spacing)
-        self.position += 1
+        # A lower spacing ends the pair at once where the count is already past it
+        pair, slot = self.pair, self.count
+        if slot >= spacing - 1:
+            self.pair += 1
+            self.count = 0
+        else:
+            self.count += 1
         if slot > 1:
             return None
         base = 4 * pair + 2 * slot

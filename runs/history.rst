@@ -306,12 +306,6 @@ The items below are open on main. The README lists each in one line.
   5.26 mW (the partitions run as RTL), at TT only and without glitches
   (record "Release 1.2: power at the workload", section 8).
 
-* **DECIM lowered inside a pair.** A new ``DECIM`` takes effect at once.
-  Where the decimator's vector count within a pair is above the new
-  spacing, the count can wrap to the second slot, and the decimator then
-  takes a second vector without its first, so that pair's sums hold an
-  extra sample. It was found by reading ``rtl/decimator.sv`` and has not
-  been simulated.
 * **Repair tests.** The block-end sweep runs at zero step sizes, so it does
   not show that a step's load restarts a host load with the stepped set.
   No test builds a 6-tap top, and nothing checks that both levels are

@@ -1,7 +1,7 @@
 Release 1.4: repairs of the estimator, the step window and TAPS
 ================================================================
 
-Release 1.4 repairs four faults of release 1.3's RTL that showed at the
+Release 1.4 repairs five faults of release 1.3's RTL that showed at the
 ports of ``imc_top`` and ``imc_lane``, and implements the top again from
 the repaired RTL. The partition's netlist at 8 taps is unchanged, so its
 layout is release 1.3's. Times are UTC on 2026-12-27, with 8 threads a
@@ -14,8 +14,9 @@ flow step. Excerpts of the release build are in ``runs/release_1_4/``.
 1.1 RTL
 ~~~~~~~
 
-The four repairs are listed below with the rule of the specification or
-the interface that release 1.3 broke (commit ``19cd5c9``).
+The five repairs are listed below with the rule of the specification or
+the interface that release 1.3 broke (commits ``19cd5c9`` for the first
+four and ``4c47141`` for the fifth).
 
 ====  ==========================================  ============================================  ==========================================
 No.   Release 1.3                                 Cause                                         Repair
@@ -35,6 +36,10 @@ No.   Release 1.3                                 Cause                         
 4     A conflicting write in the step's read      The read waited for a cycle without a         The window opens in the cycle in which
       cycle delays the read and is stepped, so    conflict, and the window opened the cycle     the step would read, so each kind cancels
       each kind cancels in one landing cycle      after the read                                in two landing cycles
+5     A ``DECIM`` lowered inside a pair takes a   The count within a pair wrapped under the     A pair ends once its count reaches or
+      second vector without its first, or the     new spacing without ending the pair           passes the spacing, and the next valid
+      same pair index twice (65 pairs summed)                                                   vector starts the next pair
+                                                                                                (specification, section 6.1)
 ====  ==========================================  ============================================  ==========================================
 
 At 8 taps the partition's synthesized netlist equals release 1.3's once
@@ -68,6 +73,10 @@ est_busy       A ``LOAD`` swept from F-6 to F+10 against   FAIL: F+1 to F+4 read
 cancel_window  ``OFFSET[5]``, ``SET_SELECT`` and a         FAIL: one cancelling cycle a kind       PASS
                selected-entry commit, each swept over      (3 failures)
                ten core cycles across a step
+decim_pair     ``DECIM`` 4 lowered to 2 at each of the     FAIL: at counts 4, 8 and 12 every       PASS
+               16 vector counts of pair 16, four sweeps,   ``OFFSET`` moves by one step; at 7,
+               on a stream whose pairs all sum to 0        11 and 15 the block sums 65 pairs
+                                                           (72 failures)
 =============  ==========================================  ======================================  ===============
 
 The block_end sweeps of the repaired RTL give five discarded and five
@@ -75,6 +84,14 @@ stepped trials for each kind of load and six and four for the ``EST_EN``
 clear, with the SRAMs alternating exactly for the stepped blocks. The
 cancel_window sweeps give exactly two cancelling cycles for each kind, with
 nothing of a cancelled step written.
+
+The decim_pair test reads the decimator's capture strobes in the bench as
+well as the offsets, since on its stream a pair index taken twice still
+sums to 0. It lowers ``DECIM`` from 4 to 2 inside pair 16 only: it raises
+no ``DECIM``, changes none in the first or last pairs, and puts no invalid
+vector beside the change. The model's decimator counts the vectors of a
+pair in the same way (``tests/test_model.py``, a block with the spacing
+lowered from 16 to 4 at each count).
 
 The block_end test runs at zero step sizes, so it does not show that a
 step's load restarts a host load with the stepped set. No test builds a

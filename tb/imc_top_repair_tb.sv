@@ -1,6 +1,6 @@
 // ---------------------------------------------------------------------------
 // imc_top_repair_tb.sv
-// Estimator block end, EST_BUSY and step window sweeps
+// Estimator block end, EST_BUSY, step window and DECIM sweeps
 // ---------------------------------------------------------------------------
 `timescale 1ns/1ps
 module imc_top_repair_tb;
@@ -39,6 +39,10 @@ module imc_top_repair_tb;
   localparam logic [31:0] EST_CTRL_BUSY   = 32'h0000_0302;
   localparam logic [31:0] EST_CTRL_CANCEL = 32'h0001_0302;
 
+  // DECIM 4, lowered to DECIM 2 inside the block
+  localparam logic [31:0] EST_CTRL_PAIR  = 32'h0000_0304;
+  localparam logic [31:0] EST_CTRL_SHORT = 32'h0000_0302;
+
   localparam int HOME        = 1;
   localparam int SWEEP_PHASE = 5;
   localparam int GAIN_TAP    = TAPS / 2;
@@ -54,6 +58,7 @@ module imc_top_repair_tb;
   localparam int KIND_OFFSET    = 5;
   localparam int KIND_SELECT    = 6;
   localparam int KIND_COMMIT    = 7;
+  localparam int KIND_DECIM     = 8;
 
   // Trial outcomes
   localparam int OUT_INVALID   = -1;
@@ -256,6 +261,7 @@ module imc_top_repair_tb;
       KIND_EST_OFF:   return "EST_EN clear";
       KIND_OFFSET:    return "OFFSET[5] write";
       KIND_SELECT:    return "SET_SELECT write";
+      KIND_DECIM:     return "EST_CTRL write";
       default:        return "COEF commit";
     endcase
   endfunction
@@ -415,6 +421,7 @@ module imc_top_repair_tb;
       KIND_OFFSET:    u_ahb.write(OFFSET_ADDR + 16'(4 * SWEEP_PHASE), {16'h0, host_offset});
       KIND_SELECT:    u_ahb.write(SELECT_ADDR, 32'(HOME));
       KIND_COMMIT:    u_ahb.write(coef_address(SWEEP_PHASE, 3), commit_entry[127:96]);
+      KIND_DECIM:     u_ahb.write(EST_CTRL_ADDR, EST_CTRL_SHORT);
       default:        ;
     endcase
   endtask
@@ -944,6 +951,186 @@ module imc_top_repair_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // test=decim_pair: DECIM lowered at every count of pair 16
+  // ---------------------------------------------------------------------------
+  // The EST_CTRL write at distance PAIR_DISTANCE + k reaches the decimator at
+  // count k of pair 16, which every trial checks
+  localparam int BLOCK_PAIRS   = 64;
+  localparam int LONG_SPACING  = 16;
+  localparam int SHORT_SPACING = 4;
+  localparam int CHANGE_PAIR   = 16;
+  localparam int PAIR_SWEEPS   = 4;
+  localparam int PAIR_DISTANCE = 254;
+
+  // Capture strobes of the decimator. Every two consecutive vectors of the
+  // stream sum to 0, so a pair index taken twice leaves the offsets at 0 and
+  // is only seen here.
+  bit          probe_enable  = 1'b0;
+  bit          probe_open    = 1'b0;
+  bit          probe_waiting = 1'b0;
+  int          probe_pairs   = 0;
+  int          probe_blocks  = 0;
+  longint      probe_edge    = 0;
+  longint      probe_starts [BLOCK_PAIRS + 8];
+  int          change_count  = -1;
+  int          change_pair   = -1;
+  logic [11:0] mask_before;
+  string       probe_what    = "decim_pair";
+
+  always @(negedge core_clk) begin
+    probe_edge++;
+    if (probe_enable) begin
+      if (dut.u_estimator.u_decimator.first_loaded === 1'b1) begin
+        if (dut.u_estimator.u_decimator.block_first === 1'b1) begin
+          if (probe_open)
+            fail($sformatf("%s: block restarted after %0d pairs", probe_what, probe_pairs));
+          probe_open  = 1'b1;
+          probe_pairs = 0;
+        end else if (!probe_open) begin
+          fail($sformatf("%s: pair taken outside a block", probe_what));
+        end
+        if (probe_waiting)
+          fail($sformatf("%s: pair %0d has no second vector", probe_what, probe_pairs - 1));
+        if (probe_pairs < $size(probe_starts))
+          probe_starts[probe_pairs] = probe_edge;
+        probe_pairs++;
+        probe_waiting = 1'b1;
+      end
+
+      if (dut.u_estimator.u_decimator.second_loaded === 1'b1) begin
+        if (!probe_waiting)
+          fail($sformatf("%s: second vector without its first, after pair %0d", probe_what, probe_pairs - 1));
+        else if (probe_pairs <= $size(probe_starts) && probe_edge != probe_starts[probe_pairs - 1] + 1)
+          fail($sformatf("%s: pair %0d's second vector %0d vectors after its first", probe_what, probe_pairs - 1,
+                         probe_edge - probe_starts[probe_pairs - 1]));
+        probe_waiting = 1'b0;
+      end
+
+      if (dut.u_estimator.u_decimator.block_done === 1'b1) begin
+        if (probe_pairs != BLOCK_PAIRS || probe_waiting)
+          fail($sformatf("%s: block completed after %0d pairs, expected %0d", probe_what, probe_pairs, BLOCK_PAIRS));
+        probe_open = 1'b0;
+        probe_blocks++;
+      end
+
+      // The vector after this edge is the first one that meets the new spacing
+      if (probe_open && change_count < 0 && dut.u_estimator.u_decimator.spacing_mask !== mask_before) begin
+        change_pair  = probe_pairs - 1;
+        change_count = int'(probe_edge + 1 - probe_starts[change_pair]);
+        if (change_count >= LONG_SPACING) begin
+          change_pair++;
+          change_count -= LONG_SPACING;
+        end
+      end
+    end
+    mask_before = dut.u_estimator.u_decimator.spacing_mask;
+  end
+
+  // Pairs 1 to 16 start 16 vectors apart and pairs 18 to 63 four apart.
+  // Pair 16 keeps both vectors and ends at count 3 or at the count where
+  // DECIM 2 took effect, whichever is later.
+  function automatic void check_spacing(string what);
+    longint gap;
+    int     expected;
+    for (int k = 1; k < probe_pairs && k < $size(probe_starts); k++) begin
+      expected = (k <= CHANGE_PAIR) ? LONG_SPACING : SHORT_SPACING;
+      if (k == CHANGE_PAIR + 1 && change_count >= SHORT_SPACING)
+        expected = change_count + 1;
+      gap = probe_starts[k] - probe_starts[k - 1];
+      if (gap != longint'(expected)) begin
+        fail($sformatf("%s: pair %0d starts %0d vectors after pair %0d, expected %0d", what, k, gap, k - 1, expected));
+        break;
+      end
+    end
+  endfunction
+
+  task automatic pair_trial(int sweep, int trial, int count, output bit stopped);
+    logic [31:0] counts_before;
+    logic [31:0] counts_after;
+    logic [31:0] value;
+    int          blocks_before;
+    bit          moved;
+    string       what;
+    string       offsets;
+    string       at;
+
+    what          = $sformatf("decim_pair, sweep %0d trial %0d", sweep, trial);
+    probe_what    = what;
+    change_count  = -1;
+    change_pair   = -1;
+    blocks_before = probe_blocks;
+    read_reg(EST_STATUS_ADDR, counts_before);
+    fall_and_write(PAIR_DISTANCE + count, KIND_DECIM);
+    wait_steps(int'(counts_before[15:0]) + 1, what);
+    read_reg(EST_STATUS_ADDR, counts_after);
+    stopped = (counts_after[15:0] == counts_before[15:0]);
+    if (stopped)
+      return;
+    if (counts_after[31:16] != counts_before[31:16])
+      fail($sformatf("%s: EST_STATUS went from %h to %h, a step was cancelled", what, counts_before, counts_after));
+
+    // Block seen by the probe
+    at = "unknown";
+    if (change_count >= 0)
+      at = $sformatf("%0d", change_count);
+    if (probe_blocks != blocks_before + 1)
+      fail($sformatf("%s: %0d blocks completed for one step", what, probe_blocks - blocks_before));
+    if (change_pair != CHANGE_PAIR || change_count != count)
+      fail($sformatf("%s: DECIM 2 took effect at count %s of pair %0d, expected count %0d of pair %0d", what, at,
+                     change_pair, count, CHANGE_PAIR));
+    else
+      check_spacing(what);
+
+    // Every S_p is 0, so no offset moves
+    moved   = 1'b0;
+    offsets = "";
+    for (int p = 0; p < 8; p++) begin
+      read_reg(OFFSET_ADDR + 16'(4 * p), value);
+      offsets = {offsets, $sformatf(" %0d", $signed(value[15:0]))};
+      if (value[15:0] !== 16'h0)
+        moved = 1'b1;
+    end
+    $display("%s: DECIM 2 from count %s of pair %0d, %0d pairs, OFFSET%s", what, at, change_pair, probe_pairs, offsets);
+    if (moved)
+      fail($sformatf("%s: DECIM 2 at count %s left OFFSET%s, expected all 0", what, at, offsets));
+
+    // Unity set again for the next trial
+    u_ahb.write(EST_CTRL_ADDR, EST_CTRL_PAIR);
+    for (int p = 0; p < 8; p++)
+      u_ahb.write(OFFSET_ADDR + 16'(4 * p), 32'h0);
+    u_ahb.write(CMD_ADDR, LOAD);
+    core_cycles(40);
+    wait_status(PENDING, PENDING, 2000, {what, ": unity set"});
+  endtask
+
+  task automatic test_decim_pair();
+    logic [11:0] level;
+    int          start;
+    bit          stopped;
+
+    // Every lane +1000 in odd vectors and -1000 in even ones
+    for (int i = 0; i < GOLDEN_VECTORS; i++) begin
+      level = (i % 2 == 1) ? 12'd1000 : -12'd1000;
+      golden_input[i] = {8{level}};
+      golden_expected[i] = {8'h00, {8{(i % 2 == 0) ? 16'd16000 : -16'd16000}}};
+    end
+    golden_mode = 1'b1;
+
+    bring_up(EST_CTRL_PAIR);
+    probe_enable = 1'b1;
+
+    // Each sweep starts at a count taken from the seed and wraps
+    for (int sweep = 0; sweep < PAIR_SWEEPS; sweep++) begin
+      start = int'(mix(32'(seed) * 32'd4 + 32'(sweep)) % 32'(LONG_SPACING));
+      for (int trial = 0; trial < LONG_SPACING; trial++) begin
+        pair_trial(sweep, trial, (start + trial) % LONG_SPACING, stopped);
+        if (stopped)
+          return;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
   initial begin
@@ -960,6 +1147,7 @@ module imc_top_repair_tb;
       "block_end":     test_block_end();
       "est_busy":      test_est_busy();
       "cancel_window": test_cancel_window();
+      "decim_pair":    test_decim_pair();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     if (checked == 0)

@@ -31,7 +31,8 @@ mkdir -p "$out"
 tests="taps6         imc_lane_taps_tb   +test=taps6 +seed=1
 block_end     imc_top_repair_tb  +test=block_end +seed=1
 est_busy      imc_top_repair_tb  +test=est_busy +seed=1
-cancel_window imc_top_repair_tb  +test=cancel_window +seed=1"
+cancel_window imc_top_repair_tb  +test=cancel_window +seed=1
+decim_pair    imc_top_repair_tb  +test=decim_pair +seed=1"
 
 if [ -n "$only" ] && ! echo "$tests" | awk '{print $1}' | grep -qx "$only"; then
     echo "FAIL $only: no such test"

@@ -396,6 +396,50 @@ def test_decimator_block_layout_and_ping_pong():
         assert words[4 * pair + 3] == model.block_word(following, 1)
 
 
+
+class CountedBlock(list):
+    # Counts the writes of every word
+    def __init__(self):
+        super().__init__([0] * model.BLOCK_WORDS)
+        self.writes = [0] * model.BLOCK_WORDS
+
+    def __setitem__(self, index, value):
+        self.writes[index] += 1
+        super().__setitem__(index, value)
+
+
+@pytest.mark.parametrize("count", range(16))
+def test_decimator_spacing_lowered_inside_a_pair(count):
+    # Spacing 16 until count `count` of pair 16, then 4
+    decimator = model.Decimator()
+    decimator.blocks = [CountedBlock(), CountedBlock()]
+    change = 16 * 16 + count
+    completed = None
+    for m in range(2000):
+        spacing = 16 if m < change else 4
+        block = decimator.capture([m, 1, 0, 0, 0, 0, 0, 0], True, 0, spacing)
+        if block is not None:
+            completed = m
+            break
+
+    # Pair 17 follows the counts already taken or the new spacing, whichever is later
+    firsts = [16 * pair for pair in range(17)]
+    firsts.append(firsts[-1] + max(4, count + 1))
+    while len(firsts) < model.BLOCK_PAIRS:
+        firsts.append(firsts[-1] + 4)
+    assert completed == firsts[-1] + 1
+
+    words = decimator.blocks[0]
+    assert words.writes == [1] * model.BLOCK_WORDS
+    for pair in range(model.BLOCK_PAIRS):
+        first = model.unpack_fields(words[4 * pair], model.WORD_BITS, 4)
+        second = model.unpack_fields(words[4 * pair + 2], model.WORD_BITS, 4)
+        assert (first[0], second[0]) == (firsts[pair], firsts[pair] + 1)
+
+    # 128 vectors summed, exactly those of the block
+    assert decimator.statistics[1][1] == 2 * model.BLOCK_PAIRS
+    assert decimator.statistics == model.block_statistics(list(words))
+
 def configured_model(step_cycles):
     imc = model.ImcModel(step_cycles=step_cycles)
     imc.ahb_write(model.REG_SET_SELECT, 5)

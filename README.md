@@ -173,10 +173,6 @@ section 5.
 - The power report takes the partitions from sign-off, at TT only and
   without glitches.
 - Release 1.4's top is not signed off (section "Release 1.4").
-- A `DECIM` lowered while the decimator's vector count within a pair is
-  above the new spacing can wrap that count to the second slot, so one
-  pair's sums take a second vector without its first. The documents say
-  only that a new `DECIM` takes effect at once.
 - The repair tests leave cases out: the block-end sweep runs at zero step
   sizes, so it does not show that a step's load restarts a host load with
   the stepped set, and no test builds a 6-tap top. Nothing checks that
