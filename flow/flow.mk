@@ -35,7 +35,7 @@ imc_top_floorplan  := flow/imc_top/floorplan.tcl flow/imc_top/pdn.tcl \
 imc_top_place      := flow/common/scan.tcl flow/common/spares.tcl flow/common/scan_stitch.tcl
 imc_top_cts        := flow/imc_top/pre_cts.tcl flow/imc_top/post_cts.tcl \
                       flow/imc_top/clock_balance.tcl flow/imc_top/partition_derate.tcl
-imc_top_route      := flow/imc_top/pre_grt.tcl flow/imc_top/partition_derate.tcl
+imc_top_route      := flow/imc_top/pre_grt.tcl flow/imc_top/post_grt.tcl flow/imc_top/partition_derate.tcl
 imc_top_final      :=
 imc_top_eco        := flow/common/eco.tcl flow/imc_top/eco_pre.tcl flow/imc_top/partition_derate.tcl \
                       checks/flat_reference.tcl checks/hierarchy.tcl checks/common.tcl \

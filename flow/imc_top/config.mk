@@ -142,7 +142,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_grt.tcl
 # (pre_grt.tcl). At SLEW_MARGIN's 20 the repair left pins at 254 ps that
 # read 347 ps after detailed routing (1.37 times), the worst 1.5 times, and
 # one of them needed a buffer after routing. At 35 the repair aims at 208 ps.
+# post_grt.tcl repairs again once the timing repair's routes are in.
 export ROUTE_SLEW_MARGIN = 35
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/post_grt.tcl
 # Threads of the route stage: detailed routing took 2 h 18 min at 8 threads
 # (701% of a core). The count stays fixed, so runs repeat.
 export ROUTE_CORES      = 14
