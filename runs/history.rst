@@ -31,8 +31,11 @@ Release  Commit       Change                               Sign-off             
                                                            (30), ``--release`` PASS at both           the top", section 4
 1.4      ``19cd5c9``  repairs of the estimator, the step   ``imc_lane`` PASS (28), ``--release``      "Release 1.4: repairs of the
          (build)      window and ``TAPS``                  PASS; ``imc_top`` not signed off: one      estimator, the step window and
-                                                           transition miss left, its ECO route        TAPS", sections 2 and 3
+                                                           transition miss left, its ECO route        TAPS", section 2
                                                            unfinished
+1.4      ``4aed9b3``  the same and ``DECIM`` inside a      ``imc_lane`` PASS (28), ``--release``      the same, section 3
+         (build)      pair; transition margin at global    PASS; ``imc_top`` not signed off: its
+                      route                                ECO route of 31 cells unfinished
 =======  ===========  ===================================  =========================================  =================================
 
 Release 1.1 replaces release 1.0, which was marked with the top failing
@@ -268,15 +271,21 @@ The items below are open on main. The README lists each in one line.
   placement can need more than that pass's flavour swaps can give.
 * **ECO buffer step.** The ECO stage's buffer step, with its route of the
   changed nets, has not finished a route on any top. Release 1.3's build
-  did not need it. On release 1.4's top the stage now meets hold with
-  swaps alone (a pass on the launching registers' clock chains took it
-  from -6.0 to +5.3 ps), but one pin stays over the transition limit
-  (``_36009_/A1``, 323.1 ps against 320 ps) and needs a buffer. Every
-  route of it stopped at the scan enable pin of
-  ``u_loader.coef_return[30]`` (DRT-1231), a net that no change touched,
-  as a route of the routed database with nothing changed does too, and
-  with that net freed the route held about 390 violations after its
-  first pass.
+  did not need it. On both builds of release 1.4 the route stopped at a
+  scan enable pin without an access point (DRT-1231), on a net that no
+  change touched: ``u_loader.coef_return[30]`` in the first build, where a
+  route of the routed database with nothing changed stopped there too,
+  and ``u_estimator.cancels[6]`` in the second. With that net freed, the
+  first build's route held about 390 violations after its first pass. The
+  second build's top needs 30 delay cells after its swaps (hold -6.7 ps)
+  and a buffer on one net (332.4 ps).
+* **Hold after detailed routing.** The second build's route stage repaired
+  hold to its 15 ps margin on global route parasitics, and the routed top
+  read -21.0 ps (first build -11.8 ps), more than the ECO stage's swaps
+  recover.
+* **Transition repair after the timing repair.** ``c6ce171`` is judged at
+  global route only (no pin over 208 ps on a copy of the second build's
+  clock tree database).
 * **Stand-alone SDC against sign-off.** A stand-alone file names one
   reference register for all corners, and sign-off takes another at each
   corner, so release 1.2's top timed ``core_clk`` port paths up to 2.76 ps

@@ -250,34 +250,138 @@ Its ``record`` check passed all 17 items against the figures that
 01:17, so that run 4's route had the memory it needed, and did not end.
 
 
-3 Open
+2.4 State after the first build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first build's top was not signed off. Its one transition miss needed a
+buffer, and no ECO route finished on that top. Every route stopped at the
+scan enable pin of ``u_loader.coef_return[30]`` (DRT-1231), whether or not
+cells were added or swapped, with the stored access points too, and also
+with nothing changed at all. Freeing that pin's scan enable net let the
+route go on, and its new route then held about 390 violations, 149 of them
+M1 and about 220 M2 spacing, whether or not 49 nets around the pin were
+freed as well. The cause of DRT-1231 at that pin is not known. The top's
+sign-off in the default settings, its project checks and ``--release``
+run, the views, the power and Gray pointer reports, the deskew simulation
+of the routed netlists, the pictures and the targets table were not made
+on that build. The deskew simulation of the repaired RTL passed (9 cycles
+after each of 20 resets, 2026-12-27 16:42 UTC, and in CI).
+
+
+3 Second build
+--------------
+
+3.1 Changes
+~~~~~~~~~~~
+
+The second build adds the fifth repair (``4c47141``) and changes the top's
+route stage and floorplan (``4aed9b3``).
+
+* The global route step's transition repair aims at 35% under the limit
+  (``ROUTE_SLEW_MARGIN``, 208 ps), where 20% (256 ps) had left the first
+  build's worst pin at 254.1 ps on global route parasitics and 347.3 ps
+  once detailed routing was extracted. Over the first build's pins above
+  200 ps on global route parasitics, detailed routing read up to 1.5 times
+  the estimate (``runs/release_1_4/top_grt_slew.txt``).
+* The route stage runs at 14 threads (``ROUTE_CORES``), a fixed count that
+  enters the stage's hash.
+* ``CORE_GROWTH`` is 1.19, the growth that the first build measured from
+  the scan netlist to the routed top (4,031 to 4,793 um2). At 1.10 that
+  top ended at 52.44%, 0.06 points under its band's upper bound. The core
+  is now 530.50 x 177.12 um (first build 528.77 x 177.12 um).
+
+3.2 The build of ``4aed9b3``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second build is ``make signoff`` of ``4aed9b3`` in a clean clone with
+an empty ``build/``, started on 2026-12-28 at 03:17 UTC. CI of ``edf5f97``
+ran beside its first hour. The partition's stages repeated the first
+build's, with the same routed netlist (SHA-256 ``50a27998``), and its
+sign-off passed again: SIGNOFF PASS with 28 checks in the ``make``, 11
+project checks passed and 0 failed, and its ``--release`` run SIGNOFF PASS
+with 28 checks (04:27 to 05:11 UTC).
+
+==========  ==========  ==========================================================
+Stage       Time        Result
+==========  ==========  ==========================================================
+synth       315 s
+floorplan   143 s       core 530.50 x 177.12 um
+place       1,191 s     beside CI
+cts         941 s       balance from 324.3 to 509.7 ps in pass 1 to 477.2 to 547.7
+                        ps in five passes (406 buffers); 3,717 hold buffers
+route       9,089 s     global route without overflow; the detailed route (1 h 47
+                        min at 14 threads, 25.0 GB) left 3 Rect Only markers on M4
+                        from its 7th iteration and ended with none in its 57th
+final       436 s
+eco         see below   the route of its buffers stopped (DRT-1231)
+==========  ==========  ==========================================================
+
+In the global route step the transition repair inserted 783 buffers in 444
+nets (first build 275 in 162), and the timing repair then met setup
+(+0.9 ps) and took hold from -48.1 ps to its 15 ps margin with 87 buffers
+in 1,621 s. The routes had no overflow. Read afterwards on global route
+parasitics, 17 pins were over the 320 ps limit, all but two on one net:
+``net7498``, driven by ``place7498`` (``BUFx5``) at 99 ps to 18 loads
+about 90 um away, whose global route is 195.5 um long, 64.4 um on M2 and
+76.4 um on M3, and gives 418.7 ps at its loads. The first build had no pin
+over 256.9 ps at the same point (``runs/release_1_4/top_grt_slew.txt``).
+The transition repair had aimed at 208 ps before the timing repair, so
+the timing repair and its incremental routes left these nets as they are.
+
+Before the ECO the routed top had -3.7 ps of setup and -21.0 ps of hold on
+the flow's own timing, with its leaf groups from 460.8 to 550.6 ps. Sixteen
+pins of ``net7498`` were over the transition limit, up to 334.5 ps once
+extracted. The ECO stage's clock pass took the leaf groups to 473.4 to
+534.5 ps, and its 397 flavour swaps took setup to +0.7 ps and hold to
+-6.7 ps (32 endpoints, mostly scan inputs in the decimator). Its hold
+clock pass undid each of its steps, since none shrank the sum of hold
+shortfalls, and twelve pins stayed over the transition limit. The buffer
+step then added 30 delay cells and one buffer (31 cells, 62 nets routed
+again), and the first try of their route stopped in the router's first
+pass at the scan enable pin of ``u_estimator.cancels[6]`` without an
+access point (DRT-1231), on ``net8976``, as the first build's stopped at
+another scan enable pin. The second try, with ``net8976`` routed again, reported DRT-1231 at the scan enable pin of ``u_regs.command_address[0]`` at 30% of its first pass, with 239 violations, and went on to 40% with 239 violations at 08:23 UTC, when the build was stopped so that this record could land. Lines of the stage are in
+``runs/release_1_4/eco_stage_2.txt``.
+
+3.3 Transition repair after the timing repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``c6ce171`` runs the transition repair once more at the end of the global
+route step (``flow/imc_top/post_grt.tcl``), on the final global route, and
+routes the changed nets incrementally. It was judged at global route on a
+copy of the second build's clock tree database, whose global route step
+repeated the build's to the same repair counts: the new pass inserted 16
+buffers in 11 nets in 65 s, and no pin was left over 208 ps (worst
+207.9 ps on global route parasitics), with every net guided. Its detailed
+route, ECO stage and sign-off have not run.
+
+
+4 Open
 ------
 
 The top of release 1.4 is not signed off, so the records of release 1.3
 stand for the current release. What is open:
 
-* The top's one transition miss needs a buffer, and no ECO route has
-  finished on this top. Every route stopped at the scan enable pin of
-  ``u_loader.coef_return[30]`` (DRT-1231), whether or not cells were
-  added or swapped, with the stored access points too, and also with
-  nothing changed at all. Freeing that pin's scan enable net lets the
-  route go on, and its new route then holds about 390 violations, 149 of
-  them M1 and about 220 M2 spacing, whether or not 49 nets around the
-  pin are freed as well. The next build can remove the need: the route
-  stage's repair left this net at 323.1 ps after detailed routing, and a
-  tighter transition margin there, or a buffer on such a long net before
-  detailed routing, would leave the ECO stage with swaps alone, as
-  release 1.3's was.
-* Not run on this build: the top's sign-off in the default settings, its
-  project checks and ``--release`` run, ``make views`` and ``make
-  test-views``, the power report, the Gray pointer report, the deskew
-  simulation of the routed netlists, the layout pictures and the targets
-  table. The trial's project checks were stopped, to leave memory to run
-  4's route. The deskew simulation of the repaired RTL passes (9 cycles
-  after each of 20 resets, on this build's clone, 2026-12-27 16:42 UTC,
-  and in CI).
-* A ``DECIM`` lowered inside a pair can give one pair a second vector
-  without its first, found by reading the decimator and not simulated.
+* No ECO route of buffers has finished on a top. On both builds the route
+  stopped at a scan enable pin without an access point (DRT-1231), on a net
+  that no change touched, and the cause is not known. In the second build a
+  second try, with the first pin's net routed again, reported the same error
+  at another scan enable pin and held 239 violations at 40% of its first
+  pass, so freeing the pin's net moved the error rather than ending it.
+* The second build's routed top reads -21.0 ps of hold, after a route
+  stage that repaired hold to its 15 ps margin on global route parasitics,
+  and the ECO stage's swaps leave -6.7 ps. Either the route stage leaves
+  more hold margin for detailed routing, or the ECO stage's route must
+  work.
+* ``c6ce171`` is judged at global route only. On the copy of the second
+  build it took the pins of ``net7498`` (332.4 ps after that build's
+  swaps) under 208 ps at global route, and it does nothing for hold.
+* Not run on the second build: the top's sign-off, its project checks and
+  ``--release`` run, ``make views`` and ``make test-views``, the power and
+  Gray pointer reports, the deskew simulation of the routed netlists, the
+  layout pictures and the targets table.
+* The partition's ``--release`` run and sign-off passed on both builds.
+  The repair tests' gaps are listed in section 1.2.
 
 The documents name the new rules where a reader looks for them
 (specification, sections 6.1, 6.3, 6.4 and 8, and the interface,

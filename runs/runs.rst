@@ -62,6 +62,9 @@ lane   final   extracted   29.6        0           6.4         0         0    54
 top    cts     placement   0.7         0           15.0        n/a       n/a  n/a     release_1_4
 top    final   extracted   -68.2       -275.8      -11.8       0         0    52%     release_1_4
 top    eco     extracted   9.3         0           5.3         0         0    52.44%  release_1_4, trial
+lane   final   extracted   29.6        0           6.4         0         0    54.49%  release_1_4, second build
+top    final   extracted   -3.7        -3.7        -21.0       0         0    52%     release_1_4, second build
+top    eco     extracted   0.7         0           -6.7        0         0    n/a     release_1_4, second build
 =====  ======  ==========  ==========  ==========  ==========  ========  ===  ======  ==========================
 
 The release 1.2 rows' partition and release 1.1 top are those of the
@@ -74,7 +77,10 @@ of the routed database, whose utilization the flow reports as 52%
 (``runs/release_1_4.rst``, section 2). Its trial row is the ECO stage's
 own reading after its swaps, in the trial that leaves the buffer step out
 (``make signoff`` of ``914be67`` with ``ECO_BUFFER_STEP=0``), which routed
-nothing. The ``eco1`` row gives the
+nothing. The second build's rows come from its build of ``4aed9b3``
+(section 3 of the same record): the final row is the ECO stage's reading
+of the routed database, and the eco row its reading after the swaps, ahead
+of the buffer step whose route did not finish. The ``eco1`` row gives the
 flat timing of the ECO's run record and the router's count of the stage's
 own routing (``runs/release_1_2/eco1_record.txt``, ``eco1_stage.txt``).
 

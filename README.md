@@ -16,14 +16,14 @@ The picture is release 1.3's routed top, drawn by `flow/common/picture.py`
 build, one `make signoff` of commit `f99f281` in a clean clone with an
 empty `build/` (record "Release 1.3: power recovery at the top", section 4).
 
-The RTL on main is release 1.4's, which repairs four faults of release
-1.3 (commit `19cd5c9`): a 6-tap partition that read the 8-tap window, a
-completed estimator block dropped by a request one cycle late,
-`STATUS.EST_BUSY` held by a load during the step's swap, and a step window
-that opened a cycle late. Its partition is signed off and its top is not:
-the top's ECO stage cannot yet route the one buffer that its last
-transition miss needs (record "Release 1.4: repairs of the estimator, the
-step window and TAPS", sections 2 and 3, and "Release 1.4" below).
+The RTL on main is release 1.4's, which repairs five faults of release
+1.3: a 6-tap partition that read the 8-tap window, a completed estimator
+block dropped by a request one cycle late, `STATUS.EST_BUSY` held by a load
+during the step's swap, a step window that opened a cycle late, and a
+`DECIM` lowered inside a pair that split or repeated the pair. Its
+partition is signed off and its top is not yet (record "Release 1.4:
+repairs of the estimator, the step window and TAPS", sections 3 and 4, and
+"Release 1.4" below).
 
 ## Sign-off
 
@@ -80,44 +80,51 @@ releases are in the record "Releases and earlier builds" in `runs/`.
 
 ## Release 1.4
 
-Release 1.4's build is `make signoff` of `19cd5c9` in a clean clone with
-an empty `build/`, started 2026-12-27 at 15:08 UTC, and later `make
-signoff` runs on that build after changes to the top's ECO stage alone
-(`3c364dc`, `7d5e62d` and `914be67`, in `flow/common/eco.tcl`, the ECO
-section of the top's `config.mk` and the ECO stage's hash in
-`flow/common/stage.sh`), each of which redid the ECO stage and what
-follows it. The other commits after `19cd5c9` add tests, documents,
-records and `eco/`, and change no file that the flow, sign-off or the
-project's checks read. The state of that build is below.
+Release 1.4's second build is `make signoff` of `4aed9b3` in a clean clone
+with an empty `build/`, started 2026-12-28 at 03:17 UTC. It holds all five
+repairs, a transition repair at 35% under the limit in the top's global
+route step, 14 threads for the route stage and a core growth of 1.19. The
+later commits add tests, documents and records, except `c6ce171`, which
+changes the top's route stage and is not in this build. The state of the
+build is below.
 
 | Level | `make signoff` | Project checks | `--release` |
 |---|---|---|---|
 | `imc_lane` | SIGNOFF PASS, 28 passed | 11 passed, 0 failed | SIGNOFF PASS, 28 passed |
 | `imc_top` | not signed off | not run | not run |
 
-The partition's netlist at 8 taps is release 1.3's: the synthesized
-netlist differs only in the source paths of its attributes, and the routed
-netlist has release 1.3's SHA-256. The top was routed with no router
-marker. Its ECO stage now meets setup (+9.3 ps) and hold (+5.3 ps) with
-flavour swaps alone, the hold through a new pass on the launching
-registers' clock chains. One pin stays over the transition limit
-(`_36009_/A1`, 323.1 ps against 320 ps at SS), which needs a buffer and
-so a route of its nets, and no ECO route has finished on this top: the
-router stops at a scan enable pin that no change touched (DRT-1231), and
-freeing that pin's net gives hundreds of violations. A trial of the swaps
-alone (`ECO_BUFFER_STEP=0`) gave SIGNOFF FAIL on the electrical check
-alone (29 passed; that pin at 0.3231 ns in both modes), with setup
-+9.3 ps, hold +5.3 ps at FF and 85.79 mW. Views, power report,
-netlist deskew simulation, pictures and targets table of this build were
-not made (record "Release 1.4: repairs of the estimator, the step window
-and TAPS", sections 2 and 3).
+The partition's routed netlist has release 1.3's SHA-256, as in the first
+build. The top was routed with no router marker. Its ECO stage's flavour
+swaps took setup to +0.7 ps and hold to -6.7 ps on 32 endpoints, mostly
+scan inputs in the decimator, and twelve pins of one net stayed over the
+transition limit (332.4 ps at worst), so the stage added 30 delay cells
+and one buffer. Their route stopped at the scan enable pin of
+`u_estimator.cancels[6]`, which has no access point (DRT-1231), as on the
+first build at another scan enable pin. A second try, with that pin's net
+routed again, reported the same error at the scan enable pin of
+`u_regs.command_address[0]` and held 239 violations at 40% of its first
+pass when the build was stopped. The top's sign-off, its project checks
+and `--release` run, the views, the power and Gray pointer reports, the
+netlist deskew simulation, the pictures and the targets table of this
+build were not made (record, section 3.2).
 
-Each repair has a test that fails on release 1.3's code and passes on
-`19cd5c9` (`bash tests/run_repairs.sh`, and `bash tests/run_repair_cases.sh`
-on release 1.3's code put back one fault at a time). CI passed on
-`914be67`, the last commit that changes a file that CI reads: 15 passed,
-0 failed in 1,649 s, with the top's bench at 99.50% of lines and 98.71% of
-branches and every mutant caught (`runs/release_1_4/ci.txt`).
+On that build's global route, 17 pins of the top were over the 320 ps
+transition limit after the step's timing repair (418.7 ps at worst, on a
+90 um span routed over 195 um), although its transition repair had aimed
+at 208 ps. `c6ce171` repeats the transition repair after the timing
+repair. On a copy of the build's clock tree database it left no pin over
+208 ps at global route, and its detailed route, ECO stage and sign-off
+have not run (record, section 3.3).
+
+The first build, of `19cd5c9` (2026-12-27), signed off the partition and
+left the top with one transition miss whose buffer no ECO route placed
+(record, section 2). Each repair has a test that fails on release 1.3's
+code and passes on the repaired RTL (`bash tests/run_repairs.sh`, and
+`bash tests/run_repair_cases.sh` on release 1.3's code put back one fault
+at a time). CI passed on `edf5f97`, the last commit that changes a file
+that CI reads: 15 passed, 0 failed in 1,794 s, with the top's bench at
+99.50% of lines and 98.71% of branches and every mutant caught
+(`runs/release_1_4/ci.txt`).
 
 ## Targets
 
@@ -159,10 +166,14 @@ section 5.
   stage's clock pass, so another placement can need more than flavour
   swaps.
 - The ECO stage's buffer step has not finished a route on any top. On
-  release 1.4's top every detailed route, even one with nothing changed,
-  stops at a scan enable pin (DRT-1231), and freeing that pin's net leaves
-  about 390 router violations, so its one transition miss (323.1 ps
-  against 320 ps) stays. Its hold now needs no buffer.
+  both builds of release 1.4 the router stopped at a scan enable pin
+  without an access point (DRT-1231), on nets that no change touched.
+  The second build's top needs hold cells after its swaps (-6.7 ps), so
+  `c6ce171` alone does not leave its ECO stage with swaps only.
+- The top's transition repair after the timing repair (`c6ce171`) is
+  judged at global route only.
+- The second build's route stage met hold with its 15 ps margin on global
+  route parasitics, and its routed top read -21.0 ps before the ECO.
 - The stand-alone SDC files are read back against sign-off within an allowance
   that release 1.2's top came within 0.24 ps of.
 - Both levels sit just under the upper bound of their utilization band.
@@ -176,7 +187,9 @@ section 5.
 - The repair tests leave cases out: the block-end sweep runs at zero step
   sizes, so it does not show that a step's load restarts a host load with
   the stepped set, and no test builds a 6-tap top. Nothing checks that
-  both levels are built with the same `TAPS`.
+  both levels are built with the same `TAPS`. The `DECIM` test lowers it
+  from 4 to 2 inside pair 16 only, and sees a repeated pair only through
+  the decimator's internal strobes.
 - Weak points: reset-pin crossings of scheme `other`, outputs before the
   first swap, three partition mutants caught only by its own bench, the
   top's size, and register loads counted before clock gating.
