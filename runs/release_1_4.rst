@@ -376,6 +376,12 @@ stand for the current release. What is open:
 * ``c6ce171`` is judged at global route only. On the copy of the second
   build it took the pins of ``net7498`` (332.4 ps after that build's
   swaps) under 208 ps at global route, and it does nothing for hold.
+* The top's standard cells take 4,886 um2 on the second build's global
+  route, against the 4,773.4 um2 that ``runs/signoff.csv`` records from
+  release 1.3 (its 2% allows up to 4,868.9 um2), so sign-off's record
+  check will fail until ``signoff run --record`` renews the figure from a
+  routed top of this flow. The top's utilization there is about 52.37%
+  against the band's upper bound of 52.5%.
 * Not run on the second build: the top's sign-off, its project checks and
   ``--release`` run, ``make views`` and ``make test-views``, the power and
   Gray pointer reports, the deskew simulation of the routed netlists, the

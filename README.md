@@ -174,6 +174,9 @@ section 5.
   judged at global route only.
 - The second build's route stage met hold with its 15 ps margin on global
   route parasitics, and its routed top read -21.0 ps before the ECO.
+- The second build's top has 4,886 um2 of standard cells at global route,
+  over the 2% that the sign-off record allows above release 1.3's
+  4,773.4 um2, so the record needs renewing from a routed top of this flow.
 - The stand-alone SDC files are read back against sign-off within an allowance
   that release 1.2's top came within 0.24 ps of.
 - Both levels sit just under the upper bound of their utilization band.
