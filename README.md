@@ -121,10 +121,10 @@ left the top with one transition miss whose buffer no ECO route placed
 (record, section 2). Each repair has a test that fails on release 1.3's
 code and passes on the repaired RTL (`bash tests/run_repairs.sh`, and
 `bash tests/run_repair_cases.sh` on release 1.3's code put back one fault
-at a time). CI passed on `edf5f97`, the last commit that changes a file
-that CI reads: 15 passed, 0 failed in 1,794 s, with the top's bench at
-99.50% of lines and 98.71% of branches and every mutant caught
-(`runs/release_1_4/ci.txt`).
+at a time). CI passed on `c6ce171`, the last commit that changes a file
+that CI reads: 15 passed, 0 failed in 1,573 s. On `edf5f97` it passed with
+the top's bench at 99.50% of lines and 98.71% of branches and every
+mutant caught (`runs/release_1_4/ci.txt`).
 
 ## Targets
 
