@@ -315,11 +315,11 @@ The items below are open on main. The README lists each in one line.
   5.26 mW (the partitions run as RTL), at TT only and without glitches
   (record "Release 1.2: power at the workload", section 8).
 
-* **Repair tests.** The block-end sweep runs at zero step sizes, so it does
-  not show that a step's load restarts a host load with the stepped set.
-  No test builds a 6-tap top, and nothing checks that both levels are
-  built with the same ``TAPS``, since the top does not pass it to the
-  hardened partitions.
+* **Repair tests.** The 6-tap top test builds the top in simulation only,
+  and a coefficient loader without ``TAPS`` passes it. Nothing checks that
+  both levels are built with the same ``TAPS``, since the top does not
+  pass it to the hardened partitions (record "Release 1.4: repairs of the
+  estimator, the step window and TAPS", section 1.2).
 
 The weak points below stand as they are.
 

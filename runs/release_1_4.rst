@@ -67,7 +67,8 @@ taps6          Eight partitions at ``TAPS`` = 6, one per   FAIL: lane 0 gives 27
 block_end      ``LOAD``, ``LOAD`` with ``SWAP_NOW``, two   FAIL: at two distances a kind gives     PASS
                ``LOAD`` writes and an ``EST_EN`` clear,    STEPS +0 with the SRAMs alternated
                each swept over ten core cycles across a    (9 failures)
-               block end
+               block end at non-zero step sizes, then
+               ``LOAD`` over the twenty cycles after it
 est_busy       A ``LOAD`` swept from F-6 to F+10 against   FAIL: F+1 to F+4 read ``STATUS``        PASS
                the record end that swaps the step's set    0xF (4 failures)
 cancel_window  ``OFFSET[5]``, ``SET_SELECT`` and a         FAIL: one cancelling cycle a kind       PASS
@@ -77,6 +78,9 @@ decim_pair     ``DECIM`` 4 lowered to 2 at each of the     FAIL: at counts 4, 8 
                16 vector counts of pair 16, four sweeps,   ``OFFSET`` moves by one step; at 7,
                on a stream whose pairs all sum to 0        11 and 15 the block sums 65 pairs
                                                            (72 failures)
+taps6_top      The top at ``TAPS`` = 6: a unity and a      FAIL: the step moves the gain tap of    PASS
+               random set over AHB, and one step from      phase 0 by 1, expected 2 (24
+               the unity set, against the filter formula   failures)
 =============  ==========================================  ======================================  ===============
 
 The block_end sweeps of the repaired RTL give five discarded and five
@@ -93,10 +97,37 @@ vector beside the change. The model's decimator counts the vectors of a
 pair in the same way (``tests/test_model.py``, a block with the spacing
 lowered from 16 to 4 at each count).
 
-The block_end test runs at zero step sizes, so it does not show that a
-step's load restarts a host load with the stepped set. No test builds a
-6-tap top. The runner's time-out and missing-verdict paths have not been
-seen to fail a run.
+The block_end trials run with ``OFF_STEP`` 3, ``GAIN_STEP`` 2 and
+``TIME_STEP`` 1, on a stream whose offset in lane 5 and gain in lane 2 fix
+the sign of those terms. Each trial reads back every entry and offset after
+the block, and after the next swap the filter output must follow the
+stepped set where the block was stepped and the unstepped set where it was
+discarded. A last sweep moves a ``LOAD`` over the twenty core cycles after
+the block end. Every one of its trials must be stepped, and at least one
+must have the step's load restart a running host load (13 of 20 on the
+repaired RTL). A throw-away copy of the loader in which the step's load
+does not restart a running one failed the test with 280 failures. It is not
+kept in the tree.
+
+The taps6_top test builds the top's repair bench at ``TAPS`` = 6 with a
+copy of the partition whose default is 6, because the top does not pass
+``TAPS`` to the hardened partitions (specification, section 8). It checks
+5,500 output vectors against the formula with j = p + k - 3, and its random
+set carries a non-zero beat 3. Its repair case takes ``TAPS`` off the top's
+coefficient slices and loader, as release 1.3 had them.
+
+Gaps of these tests:
+
+* A loader without ``TAPS`` passes taps6_top, since at 6 taps it only
+  sends beat 3 as well, which no port shows. The slices' ``TAPS`` is seen
+  only through the centre tap that the step moves.
+* The flow builds both levels at 8 taps only, and nothing checks that both
+  levels are built with the same ``TAPS``.
+* The block_end signs rest on the stream's statistics, about four standard
+  deviations of a block sum at the end of the run. CI runs seed 1, and seeds
+  2 to 9 passed once. An immediate ``SWAP_NOW`` swap is not reached.
+* The runner's time-out and missing-verdict paths have not been seen to
+  fail a run.
 
 
 2 Release build

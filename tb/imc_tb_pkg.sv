@@ -106,15 +106,15 @@ package imc_tb_pkg;
   // ---------------------------------------------------------------------------
   // Filter of one phase, from the specification's formula
   // ---------------------------------------------------------------------------
-  function automatic logic [16:0] filter_output(coef_set_t set, int m, int phase);
+  function automatic logic [16:0] filter_output(coef_set_t set, int m, int phase, int taps = TAPS);
     longint sum;
     longint shifted;
     logic [15:0] tap;
     logic [15:0] offset;
     sum = 0;
-    for (int k = 0; k < TAPS; k++) begin
+    for (int k = 0; k < taps; k++) begin
       tap = set.taps[phase][16*k +: 16];
-      sum = sum + longint'($signed(tap)) * longint'(sample_at(8 * m + phase + k - TAPS / 2));
+      sum = sum + longint'($signed(tap)) * longint'(sample_at(8 * m + phase + k - taps / 2));
     end
     offset  = set.offsets[phase];
     sum     = sum + longint'($signed(offset)) * 1024 + 512;
@@ -127,12 +127,12 @@ package imc_tb_pkg;
   endfunction
 
   // {overrange[7:0], data[127:0]}
-  function automatic logic [135:0] filter_vector(coef_set_t set, int m);
+  function automatic logic [135:0] filter_vector(coef_set_t set, int m, int taps = TAPS);
     logic [135:0] vector;
     logic [16:0]  one;
     vector = '0;
     for (int p = 0; p < LANES; p++) begin
-      one                  = filter_output(set, m, p);
+      one                  = filter_output(set, m, p, taps);
       vector[16*p +: 16]   = one[15:0];
       vector[128 + p]      = one[16];
     end

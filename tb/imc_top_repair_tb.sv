@@ -1,9 +1,11 @@
 // ---------------------------------------------------------------------------
 // imc_top_repair_tb.sv
-// Estimator block end, EST_BUSY, step window and DECIM sweeps
+// Estimator sweeps and the top at six taps
 // ---------------------------------------------------------------------------
 `timescale 1ns/1ps
-module imc_top_repair_tb;
+module imc_top_repair_tb #(
+  parameter int TAPS = 8
+);
 
   import imc_tb_pkg::*;
 
@@ -33,9 +35,12 @@ module imc_top_repair_tb;
   // ---------------------------------------------------------------------------
   // Trial settings
   // ---------------------------------------------------------------------------
-  // DECIM 2 in each. The block trials take no step, so every set that the
-  // estimator loads equals the active one.
-  localparam logic [31:0] EST_CTRL_BLOCK  = 32'h0000_0002;
+  // DECIM 2 in each. The block trials take non-zero steps, so a stepped set
+  // differs from the unstepped one at least in OFFSET[5].
+  localparam logic [31:0] EST_CTRL_BLOCK  = 32'h0102_0302;
+  localparam int          OFF_STEP        = int'(EST_CTRL_BLOCK[11:8]);
+  localparam int          GAIN_STEP       = int'(EST_CTRL_BLOCK[19:16]);
+  localparam int          TIME_STEP       = int'(EST_CTRL_BLOCK[27:24]);
   localparam logic [31:0] EST_CTRL_BUSY   = 32'h0000_0302;
   localparam logic [31:0] EST_CTRL_CANCEL = 32'h0001_0302;
 
@@ -72,6 +77,7 @@ module imc_top_repair_tb;
   localparam int BLOCK_LOW   = 200;
   localparam int BLOCK_HIGH  = 330;
   localparam int BLOCK_SPAN  = 10;
+  localparam int BLOCK_LATE  = 20;
   localparam int BUSY_FIRST  = -18;
   localparam int BUSY_SPAN   = 17;
   localparam int CANCEL_LOW  = 200;
@@ -177,7 +183,9 @@ module imc_top_repair_tb;
   // ---------------------------------------------------------------------------
   // Design
   // ---------------------------------------------------------------------------
-  imc_top dut (
+  imc_top #(
+    .TAPS (TAPS)
+  ) dut (
     .rx0_clk (rx_clk[0]), .rx0_rst_n (rx_rst_n[0]), .rx0_data (rx_data[0]), .rx0_marker (rx_marker[0]), .rx0_valid (rx_valid[0]),
     .rx1_clk (rx_clk[1]), .rx1_rst_n (rx_rst_n[1]), .rx1_data (rx_data[1]), .rx1_marker (rx_marker[1]), .rx1_valid (rx_valid[1]),
     .rx2_clk (rx_clk[2]), .rx2_rst_n (rx_rst_n[2]), .rx2_data (rx_data[2]), .rx2_marker (rx_marker[2]), .rx2_valid (rx_valid[2]),
@@ -324,16 +332,10 @@ module imc_top_repair_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------
-  // Bring-up: unity set at HOME, lanes aligned, estimator running in a record
-  // ---------------------------------------------------------------------------
-  task automatic bring_up(logic [31:0] est_ctrl);
-    logic [31:0] status;
-    real         start;
-    int          relocks_before;
-
-    // Lane 2 at three times the gain and lane 5 offset, so the step's signs
-    // for these phases never vanish
+  // Lane sources running, resets released. Lane 2 runs at three times the
+  // gain and lane 5 with an offset, so the step's signs for these phases
+  // never vanish.
+  task automatic start_stream();
     amplitude       = 600;
     lane_gain_q8[2] = 768;
     lane_offset[5]  = 150;
@@ -346,6 +348,17 @@ module imc_top_repair_tb;
     hresetn    = 1'b1;
     rx_rst_n   = 8'hff;
     repeat (4) @(posedge hclk);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Bring-up: unity set at HOME, lanes aligned, estimator running in a record
+  // ---------------------------------------------------------------------------
+  task automatic bring_up(logic [31:0] est_ctrl);
+    logic [31:0] status;
+    real         start;
+    int          relocks_before;
+
+    start_stream();
 
     for (int p = 0; p < 8; p++) begin
       entry_mirror[p]                    = '0;
@@ -504,15 +517,72 @@ module imc_top_repair_tb;
   // ---------------------------------------------------------------------------
   // test=block_end: host requests swept across the end of a block
   // ---------------------------------------------------------------------------
+  localparam int OFFSET_PHASE    = 5;
+  localparam int GAIN_PHASE      = 2;
+
   int last_block;
+
+  // Step's load request while a load runs
+  int step_restarts = 0;
+
+  always @(negedge core_clk)
+    if (dut.u_estimator.load_step === 1'b1 && dut.u_loader.loading === 1'b1)
+      step_restarts++;
+
+  function automatic bit within_step(int change, int size);
+    return change == 0 || change == size || change == -size;
+  endfunction
+
+  // Lane 5's offset and lane 2's gain fix two signs of every step, so
+  // OFFSET[5] and phase 2's gain tap always go down. The timing taps move
+  // in opposite directions.
+  function automatic void check_block_step(string what, coef_set_t unstepped, coef_set_t stepped);
+    int change;
+    int early;
+    int late;
+    for (int p = 0; p < 8; p++) begin
+      change = int'($signed(stepped.offsets[p])) - int'($signed(unstepped.offsets[p]));
+      if ((p == OFFSET_PHASE) ? change != -OFF_STEP : !within_step(change, OFF_STEP))
+        fail($sformatf("%s: step moved OFFSET[%0d] by %0d", what, p, change));
+      for (int k = 0; k < TAPS; k++) begin
+        change = tap_value(stepped.taps[p], k) - tap_value(unstepped.taps[p], k);
+        if (k == GAIN_TAP) begin
+          if ((p == GAIN_PHASE) ? change != -GAIN_STEP : !within_step(change, GAIN_STEP))
+            fail($sformatf("%s: step moved gain tap %0d of phase %0d by %0d", what, k, p, change));
+        end else if (k == GAIN_TAP - 1 || k == GAIN_TAP + 1) begin
+          if (!within_step(change, TIME_STEP))
+            fail($sformatf("%s: step moved timing tap %0d of phase %0d by %0d", what, k, p, change));
+        end else if (change != 0) begin
+          fail($sformatf("%s: step moved tap %0d of phase %0d by %0d", what, k, p, change));
+        end
+      end
+      early = tap_value(stepped.taps[p], GAIN_TAP - 1) - tap_value(unstepped.taps[p], GAIN_TAP - 1);
+      late  = tap_value(stepped.taps[p], GAIN_TAP + 1) - tap_value(unstepped.taps[p], GAIN_TAP + 1);
+      if (early != -late)
+        fail($sformatf("%s: timing taps of phase %0d moved by %0d and %0d", what, p, early, late));
+    end
+  endfunction
+
+  function automatic string set_name(coef_set_t set, coef_set_t unstepped, coef_set_t stepped);
+    if (set === unstepped)
+      return "the unstepped set";
+    if (set === stepped)
+      return "the stepped set";
+    return "a set the bench does not know";
+  endfunction
 
   // The record fall swaps the pending set, which starts a block at a fixed
   // cycle. A block that is stepped must have been completed in its SRAM, and
-  // one that is discarded must be written again into the same SRAM.
+  // one that is discarded must be written again into the same SRAM. The
+  // swap at the next record gap shows which set the last load left pending.
   task automatic block_trial(int kind, int distance, output int outcome);
     logic [31:0] counts_before;
     logic [31:0] counts_after;
     logic [31:0] status;
+    coef_set_t   unstepped;
+    coef_set_t   after_block;
+    coef_set_t   expected;
+    int          unstepped_index;
     int          steps;
     int          cancels;
     int          block;
@@ -520,8 +590,22 @@ module imc_top_repair_tb;
     int          last_vector [2];
     string       what;
     string       verdict;
+    string       held;
 
-    what = $sformatf("block_end, %s at distance %0d", kind_name(kind), distance);
+    what    = $sformatf("block_end, %s at distance %0d", kind_name(kind), distance);
+    outcome = OUT_INVALID;
+    if (set_count > MAX_SETS - 2) begin
+      fail($sformatf("%s: the scoreboard holds %0d sets, no room for two more", what, set_count));
+      return;
+    end
+
+    // Set that the fall swaps in
+    read_registers();
+    unstepped       = mirrored_set();
+    unstepped_index = add_set(unstepped);
+    clear_candidates();
+    offer(unstepped_index);
+
     read_reg(EST_STATUS_ADDR, counts_before);
     fall_and_write(distance, kind);
     core_cycles(150);
@@ -530,7 +614,6 @@ module imc_top_repair_tb;
     steps   = int'(counts_after[15:0]) - int'(counts_before[15:0]);
     cancels = int'(counts_after[31:16]) - int'(counts_before[31:16]);
 
-    outcome = OUT_INVALID;
     if (cancels != 0 || (steps != 0 && steps != 1))
       fail($sformatf("%s: EST_STATUS went from %h to %h", what, counts_before, counts_after));
     else
@@ -550,16 +633,36 @@ module imc_top_repair_tb;
                        what, status, steps));
     end
 
-    // The next block, then which SRAM it went to
+    // Registers after the block
+    read_registers();
+    after_block = mirrored_set();
+    expected    = unstepped;
+    if (outcome == OUT_STEPPED) begin
+      check_block_step(what, unstepped, after_block);
+      expected = after_block;
+      offer(add_set(after_block));
+    end else if (after_block !== unstepped) begin
+      fail($sformatf("%s: STEPS +%0d, yet the registers changed, OFFSET[5] from %0d to %0d", what, steps,
+                     $signed(unstepped.offsets[OFFSET_PHASE]), $signed(after_block.offsets[OFFSET_PHASE])));
+    end
+
+    // Set in the banks after the swap at the record gap
     if (kind == KIND_EST_OFF)
       u_ahb.write(CTRL_ADDR, ALIGN_EN | EST_EN);
     record_gap();
+    held = word_tracked ? set_name(sets[active_set], unstepped, after_block) : "words that match no set";
+    if (!word_tracked || sets[active_set] !== expected)
+      fail($sformatf("%s: STEPS +%0d, yet the banks hold %s after the swap, expected %s", what, steps, held,
+                     set_name(expected, unstepped, after_block)));
+
+    // The next block, then which SRAM it went to
     wait_steps(int'(counts_after[15:0]) + 1, {what, ": next block"});
     wait_status(PENDING, PENDING, 2000, {what, ": next step's set"});
     newest_block(block, last_vector);
     expected_block = (outcome == OUT_DISCARDED) ? 1 - last_block : last_block;
-    $display("%s: STEPS +%0d CANCELLED +%0d STATUS %h, next block in SRAM %0d (pair 63 at vectors %0d and %0d)",
-             what, steps, cancels, status[3:0], block, last_vector[0], last_vector[1]);
+    $display("%s: STEPS +%0d CANCELLED +%0d STATUS %h, OFFSET[5] %0d to %0d, banks hold %s, next block in SRAM %0d (pair 63 at vectors %0d and %0d)",
+             what, steps, cancels, status[3:0], $signed(unstepped.offsets[OFFSET_PHASE]),
+             $signed(after_block.offsets[OFFSET_PHASE]), held, block, last_vector[0], last_vector[1]);
     verdict = "did not alternate";
     if (block == last_block)
       verdict = "alternated";
@@ -595,6 +698,30 @@ module imc_top_repair_tb;
       fail($sformatf("block_end, %s: outcomes %s do not change once from discarded to stepped", kind_name(kind), line));
   endtask
 
+  // Every late LOAD is stepped, and in at least one trial the step's load
+  // request meets the host's load still running
+  task automatic check_late_sweep(int first, int outcomes [], bit restarted []);
+    string line;
+    string letter;
+    int    restarts;
+    line     = "";
+    restarts = 0;
+    for (int i = 0; i < outcomes.size(); i++) begin
+      letter = outcome_letter(outcomes[i]);
+      if (outcomes[i] == OUT_STEPPED && restarted[i]) begin
+        letter = "R";
+        restarts++;
+      end
+      line = {line, letter};
+      if (outcomes[i] != OUT_STEPPED)
+        fail($sformatf("block_end, LOAD at distance %0d: outcome %s after the block end, expected stepped", first + i, letter));
+    end
+    $display("block_end, LOAD from distance %0d: %s (S stepped, R stepped with the step's load restarting the host's)",
+             first, line);
+    if (restarts == 0)
+      fail($sformatf("block_end, LOAD from distance %0d: %s, no step's load met a running host load", first, line));
+  endtask
+
   task automatic test_block_end();
     int outcome;
     int low;
@@ -603,25 +730,38 @@ module imc_top_repair_tb;
     int index;
     int distance;
     int boundary;
+    int restarts_before;
+    bit late;
     int last_vector [2];
     int outcomes [];
+    int late_outcomes [];
+    bit restarted [];
 
     bring_up(EST_CTRL_BLOCK);
     newest_block(last_block, last_vector);
     if (last_block != 0)
       fail("the first block after the core reset was not written to block 0");
 
-    // Bisection for the first stepped distance, then each kind around it.
-    // Every trial runs from one call site, because the simulator compiles a
-    // task afresh at every call site.
-    low      = BLOCK_LOW;
-    high     = BLOCK_HIGH;
-    kind     = KIND_LOAD;
-    index    = -1;
-    boundary = 0;
-    outcomes = new[BLOCK_SPAN];
+    // Bisection for the first stepped distance, then each kind around it,
+    // then LOAD on through the step's own load. Every trial runs from one
+    // call site, because the simulator compiles a task afresh at every call
+    // site.
+    low           = BLOCK_LOW;
+    high          = BLOCK_HIGH;
+    kind          = KIND_LOAD;
+    index         = -1;
+    boundary      = 0;
+    late          = 1'b0;
+    outcomes      = new[BLOCK_SPAN];
+    late_outcomes = new[BLOCK_LATE];
+    restarted     = new[BLOCK_LATE];
     forever begin
-      distance = (index < 0) ? (low + high) / 2 : boundary - BLOCK_SPAN / 2 + index;
+      distance = boundary - BLOCK_SPAN / 2 + index;
+      if (index < 0)
+        distance = (low + high) / 2;
+      else if (late)
+        distance = boundary + BLOCK_SPAN / 2 + index;
+      restarts_before = step_restarts;
       block_trial(kind, distance, outcome);
       if (index < 0) begin
         if (outcome == OUT_STEPPED)
@@ -632,15 +772,25 @@ module imc_top_repair_tb;
           boundary = high;
           index    = 0;
         end
+      end else if (late) begin
+        late_outcomes[index] = outcome;
+        restarted[index]     = step_restarts != restarts_before;
+        index++;
+        if (index == BLOCK_LATE) begin
+          check_late_sweep(boundary + BLOCK_SPAN / 2, late_outcomes, restarted);
+          break;
+        end
       end else begin
         outcomes[index] = outcome;
         index++;
         if (index == BLOCK_SPAN) begin
           check_block_sweep(kind, boundary - BLOCK_SPAN / 2, outcomes);
-          if (kind == KIND_EST_OFF)
-            break;
-          kind++;
           index = 0;
+          kind++;
+          if (kind > KIND_EST_OFF) begin
+            kind = KIND_LOAD;
+            late = 1'b1;
+          end
         end
       end
     end
@@ -1131,6 +1281,301 @@ module imc_top_repair_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // test=taps6_top: host sets and a step through the top at TAPS 6
+  // ---------------------------------------------------------------------------
+  localparam int SET_VECTORS = 200;
+
+  bit          scoring         = 1'b0;
+  bit          scored_locked   = 1'b0;
+  int          scored_misses   = 0;
+  int          scored_vector   = 0;
+  int          scored_set      = -1;
+  int          scored_next     = -1;
+  int          scored_reports  = 0;
+  int          unity_index     = -1;
+  int          scored_words [MAX_SETS];
+  string       scored_what     = "bring-up";
+  int unsigned draw_count      = 0;
+
+  function automatic int unsigned draw();
+    draw_count++;
+    return mix(32'(seed) * 32'h85eb_ca6b + draw_count);
+  endfunction
+
+  function automatic int draw_between(int low, int high);
+    return low + int'(draw() % 32'(high - low + 1));
+  endfunction
+
+  // Filter formula at the bench's TAPS
+  function automatic logic [135:0] tap_vector(int set_index, int m);
+    return filter_vector(sets[set_index], m, TAPS);
+  endfunction
+
+  // 16 x[8m+p] in every phase
+  function automatic logic [135:0] unity_vector(int m);
+    logic [135:0] vector;
+    vector = '0;
+    for (int p = 0; p < 8; p++)
+      vector[16*p +: 16] = 16'(16 * sample(m, p));
+    return vector;
+  endfunction
+
+  // Sample that a unity output came from, for the report
+  function automatic string unity_source(int m, int phase, logic [15:0] value);
+    int index;
+    for (int shift = -4; shift <= 4; shift++) begin
+      index = phase + shift;
+      if (shift != 0 && value === 16'(16 * sample_at(8 * m + index)))
+        return $sformatf(", which is 16 x[8m%s%0d]", (index < 0) ? "-" : "+", (index < 0) ? -index : index);
+    end
+    return "";
+  endfunction
+
+  function automatic string phase_mismatch(logic [135:0] seen, logic [135:0] expected, int m);
+    string first;
+    string line;
+    first = "";
+    for (int p = 0; p < 8; p++) begin
+      if ({seen[128 + p], seen[16*p +: 16]} !== {expected[128 + p], expected[16*p +: 16]}) begin
+        line = $sformatf("phase %0d %0d/%b, expected %0d/%b", p, $signed(seen[16*p +: 16]), seen[128 + p],
+                         $signed(expected[16*p +: 16]), expected[128 + p]);
+        if (scored_set == unity_index)
+          line = {line, unity_source(m, p, seen[16*p +: 16])};
+        if (first == "")
+          first = line;
+        if (scored_reports < 3)
+          $display("    vector %0d %s", m, line);
+      end
+    end
+    scored_reports++;
+    return first;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Scoreboard of acq_data at the bench's TAPS
+  // ---------------------------------------------------------------------------
+  // The next set may replace the active one only outside a record
+  always @(negedge core_clk) begin
+    logic [135:0] seen;
+    logic [135:0] expected;
+    int           now_vector;
+    int           found;
+    if (scoring) begin
+      seen       = {acq_overrange, acq_data};
+      now_vector = int'(($realtime * 1000.0 - real'(origin_ps)) / real'(vector_ps));
+      if (acq_valid !== 1'b1) begin
+        if (scored_locked)
+          fail($sformatf("taps6_top, %s: acq_valid %b after vector %0d", scored_what, acq_valid, scored_vector - 1));
+        scored_locked = 1'b0;
+      end else begin
+        // Lock
+        if (!scored_locked) begin
+          found = -1;
+          for (int m = now_vector; m > now_vector - 64 && found < 0; m--)
+            if (seen === tap_vector(scored_set, m))
+              found = m;
+          if (found >= 0) begin
+            scored_locked = 1'b1;
+            scored_vector = found;
+            scored_misses = 0;
+          end else begin
+            scored_misses++;
+            if (scored_misses == 3)
+              fail($sformatf("taps6_top, %s: acq_data at vector time %0d matches no recent vector filtered with set %0d",
+                             scored_what, now_vector, scored_set));
+          end
+        end
+
+        // Active set, else the next one
+        if (scored_locked) begin
+          expected = tap_vector(scored_set, scored_vector);
+          if (seen !== expected && scored_next >= 0 && seen === tap_vector(scored_next, scored_vector)) begin
+            if (acq_record_active === 1'b1)
+              fail($sformatf("taps6_top, %s: set %0d replaced set %0d inside a record at vector %0d", scored_what,
+                             scored_next, scored_set, scored_vector));
+            scored_set  = scored_next;
+            scored_next = -1;
+            swaps_seen++;
+            expected    = seen;
+          end
+          if (seen !== expected) begin
+            fail($sformatf("taps6_top, %s: vector %0d, %s (set %0d)", scored_what, scored_vector,
+                           phase_mismatch(seen, expected, scored_vector), scored_set));
+          end else if (scored_set == unity_index && seen !== unity_vector(scored_vector)) begin
+            fail($sformatf("taps6_top, %s: vector %0d, %s", scored_what, scored_vector,
+                           phase_mismatch(seen, unity_vector(scored_vector), scored_vector)));
+          end else begin
+            checked++;
+            scored_words[scored_set]++;
+          end
+          scored_vector++;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sets
+  // ---------------------------------------------------------------------------
+  function automatic void unity_entries();
+    for (int p = 0; p < 8; p++) begin
+      entry_mirror[p]                    = '0;
+      entry_mirror[p][16*(TAPS/2) +: 16] = 16'sd16384;
+      offset_mirror[p]                   = '0;
+    end
+  endfunction
+
+  // Kind 0 has a gain tap near unity and small neighbours, kind 1 any taps.
+  // The taps above TAPS (beat 3 at six taps) carry a non-zero pattern, so a
+  // design that loads that beat fails.
+  function automatic void random_entries(int kind);
+    for (int p = 0; p < 8; p++) begin
+      for (int k = 0; k < 8; k++) begin
+        if (k >= TAPS)
+          entry_mirror[p][16*k +: 16] = 16'(draw()) | 16'h0101;
+        else if (kind == 1)
+          entry_mirror[p][16*k +: 16] = 16'(draw());
+        else if (k == TAPS / 2)
+          entry_mirror[p][16*k +: 16] = 16'(draw_between(12000, 20000));
+        else
+          entry_mirror[p][16*k +: 16] = 16'(draw_between(-3000, 3000));
+      end
+      offset_mirror[p] = (kind == 1) ? 16'(draw_between(-2000, 2000)) : 16'(draw_between(-400, 400));
+    end
+  endfunction
+
+  task automatic write_entries();
+    for (int p = 0; p < 8; p++) begin
+      for (int w = 0; w < 4; w++)
+        u_ahb.write(coef_address(p, w), entry_mirror[p][32*w +: 32]);
+      u_ahb.write(OFFSET_ADDR + 16'(4 * p), {16'h0, offset_mirror[p]});
+    end
+  endtask
+
+  // Ends the record and follows acq_data until the set has been checked
+  task automatic swap_checked(int target);
+    int earlier;
+    scored_next = target;
+    earlier     = scored_words[target];
+    record_gap();
+    core_cycles(SET_VECTORS + 30);
+    if (scored_set != target)
+      fail($sformatf("taps6_top, %s: set %0d never reached acq_data after the record end", scored_what, target));
+    else if (scored_words[target] - earlier < SET_VECTORS)
+      fail($sformatf("taps6_top, %s: only %0d vectors of set %0d checked", scored_what,
+                     scored_words[target] - earlier, target));
+    $display("taps6_top, %s: set %0d, %0d vectors checked", scored_what, target, scored_words[target] - earlier);
+  endtask
+
+  // Host set loaded in a record, which must hold the active set until it ends
+  task automatic host_set(output int target);
+    target      = add_set(mirrored_set());
+    scored_next = target;
+    write_entries();
+    u_ahb.write(CMD_ADDR, LOAD);
+    wait_status(PENDING, PENDING, 2000, {"taps6_top, ", scored_what});
+    core_cycles(60);
+    swap_checked(target);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Step against the unity set
+  // ---------------------------------------------------------------------------
+  // Lane 2 runs at three times the gain, so the gain tap of phase 2 steps
+  // down and every other phase's steps up. Lane 5's input offset steps its
+  // offset down.
+  function automatic void check_step(int base);
+    int change [8];
+    int expected_gain;
+    int offset_change;
+    for (int p = 0; p < 8; p++) begin
+      for (int k = 0; k < 8; k++)
+        change[k] = tap_value(entry_mirror[p], k) - tap_value(sets[base].taps[p], k);
+      expected_gain = (p == 2) ? -GAIN_STEP : GAIN_STEP;
+      if (change[TAPS/2] != expected_gain)
+        fail($sformatf("taps6_top, step: gain tap %0d of phase %0d moved by %0d, expected %0d", TAPS / 2, p,
+                       change[TAPS/2], expected_gain));
+      if (change[TAPS/2 + 1] != -change[TAPS/2 - 1] || (change[TAPS/2 + 1] != 0 && change[TAPS/2 + 1] != TIME_STEP &&
+                                                       change[TAPS/2 + 1] != -TIME_STEP))
+        fail($sformatf("taps6_top, step: timing taps %0d and %0d of phase %0d moved by %0d and %0d", TAPS / 2 - 1,
+                       TAPS / 2 + 1, p, change[TAPS/2 - 1], change[TAPS/2 + 1]));
+      for (int k = 0; k < 8; k++)
+        if ((k < TAPS / 2 - 1 || k > TAPS / 2 + 1) && change[k] != 0)
+          fail($sformatf("taps6_top, step: tap %0d of phase %0d moved by %0d", k, p, change[k]));
+      offset_change = int'($signed(offset_mirror[p])) - int'($signed(sets[base].offsets[p]));
+      if ((p == 5 && offset_change != -OFF_STEP) ||
+          (offset_change != 0 && offset_change != OFF_STEP && offset_change != -OFF_STEP))
+        fail($sformatf("taps6_top, step: OFFSET[%0d] moved by %0d", p, offset_change));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Run of the test
+  // ---------------------------------------------------------------------------
+  task automatic test_taps6_top();
+    int          target;
+    logic [31:0] value;
+
+    if (TAPS != 6) begin
+      fail($sformatf("taps6_top: bench built with TAPS %0d, expected 6", TAPS));
+      return;
+    end
+
+    // Bring-up with random set 1 by SWAP_NOW
+    start_stream();
+
+    scored_what = "random set 1";
+    random_entries(0);
+    write_entries();
+    u_ahb.write(SELECT_ADDR, 32'(HOME));
+    set_count  = 0;
+    scored_set = add_set(mirrored_set());
+    expect_swap_now(-1);
+    u_ahb.write(CMD_ADDR, LOAD | SWAP_NOW);
+    wait_status(PENDING | SWAP_BUSY, 0, 3000, "taps6_top, bring-up");
+    swap_busy_clear("taps6_top, bring-up");
+    u_ahb.write(CTRL_ADDR, ALIGN_EN);
+    wait_status(32'h0000_ff01, 32'h0000_ff01, 3000, "taps6_top, alignment");
+    scoring = 1'b1;
+    core_cycles(SET_VECTORS + 60);
+    if (scored_words[scored_set] < SET_VECTORS)
+      fail($sformatf("taps6_top, %s: only %0d vectors checked", scored_what, scored_words[scored_set]));
+    $display("taps6_top, %s: set %0d, %0d vectors checked", scored_what, scored_set, scored_words[scored_set]);
+
+    // Unity set, swapped at a record end
+    set_record(1'b1);
+    scored_what = "unity set";
+    unity_entries();
+    unity_index = set_count;
+    host_set(target);
+
+    // One estimator step from the unity set, swapped at a record end
+    scored_what = "stepped set";
+    u_ahb.write(EST_CTRL_ADDR, EST_CTRL_BLOCK);
+    u_ahb.write(CTRL_ADDR, ALIGN_EN | EST_EN);
+    wait_steps(1, "taps6_top, step");
+    wait_status(PENDING, PENDING, 2000, "taps6_top, step's set");
+    u_ahb.write(CTRL_ADDR, ALIGN_EN);
+    read_registers();
+    check_step(unity_index);
+    swap_checked(add_set(mirrored_set()));
+
+    // Random set 2, any taps, swapped at a record end
+    scored_what = "random set 2";
+    random_entries(1);
+    host_set(target);
+
+    // Beat 3 pattern as held in the SRAMs
+    for (int p = 0; p < 8; p++) begin
+      read_reg(coef_address(p, 0), value);
+      read_reg(coef_address(p, 3), value);
+      if (value !== entry_mirror[p][127:96])
+        fail($sformatf("taps6_top: word 3 of phase %0d reads %h, %h was written", p, value, entry_mirror[p][127:96]));
+    end
+    scoring = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
   initial begin
@@ -1148,6 +1593,7 @@ module imc_top_repair_tb;
       "est_busy":      test_est_busy();
       "cancel_window": test_cancel_window();
       "decim_pair":    test_decim_pair();
+      "taps6_top":     test_taps6_top();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     if (checked == 0)

@@ -32,7 +32,8 @@ tests="taps6         imc_lane_taps_tb   +test=taps6 +seed=1
 block_end     imc_top_repair_tb  +test=block_end +seed=1
 est_busy      imc_top_repair_tb  +test=est_busy +seed=1
 cancel_window imc_top_repair_tb  +test=cancel_window +seed=1
-decim_pair    imc_top_repair_tb  +test=decim_pair +seed=1"
+decim_pair    imc_top_repair_tb  +test=decim_pair +seed=1
+taps6_top     imc_top_taps6_tb   +test=taps6_top +seed=1"
 
 if [ -n "$only" ] && ! echo "$tests" | awk '{print $1}' | grep -qx "$only"; then
     echo "FAIL $only: no such test"
@@ -42,8 +43,16 @@ fi
 
 bench_sources() {
     case $1 in
-        imc_lane_taps_tb)  echo tb/imc_lane_taps_tb.sv ;;
-        imc_top_repair_tb) echo tb/imc_tb_pkg.sv tb/lane_source.sv tb/ahb_master.sv tb/acq_checker.sv tb/imc_top_repair_tb.sv ;;
+        imc_lane_taps_tb)                   echo tb/imc_lane_taps_tb.sv ;;
+        imc_top_repair_tb|imc_top_taps6_tb) echo tb/imc_tb_pkg.sv tb/lane_source.sv tb/ahb_master.sv tb/acq_checker.sv tb/imc_top_repair_tb.sv ;;
+    esac
+}
+
+# imc_top_taps6_tb is the top's repair bench built at TAPS 6
+bench_options() {
+    case $1 in
+        imc_top_taps6_tb) echo --top-module imc_top_repair_tb -o V$1 -GTAPS=6 ;;
+        *)                echo --top-module $1 ;;
     esac
 }
 
@@ -53,8 +62,21 @@ declare -A built
 for bench in $(echo "$tests" | awk -v only="$only" 'only == "" || $1 == only {print $2}' | sort -u); do
     built[$bench]=0
     design=$(ls "$rtl"/*.sv 2>/dev/null) || { echo "no RTL in $rtl" > "$out/$bench.build.log"; continue; }
+
+    # The top does not pass TAPS to its hardened partitions, so the 6-tap
+    # top takes a copy of the partition whose own default is 6
+    if [ "$bench" = imc_top_taps6_tb ]; then
+        mkdir -p "$out/$bench.rtl"
+        sed 's/^  parameter int TAPS = 8$/  parameter int TAPS = 6/' "$rtl/imc_lane.sv" > "$out/$bench.rtl/imc_lane.sv"
+        if [ "$(grep -c '^  parameter int TAPS = 6$' "$out/$bench.rtl/imc_lane.sv")" != 1 ]; then
+            echo "no single TAPS default of 8 in $rtl/imc_lane.sv" > "$out/$bench.build.log"
+            continue
+        fi
+        design="$(echo "$design" | grep -v '/imc_lane\.sv$') $out/$bench.rtl/imc_lane.sv"
+    fi
+
     if verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
-        --top-module "$bench" -Mdir "$out/$bench" \
+        $(bench_options "$bench") -Mdir "$out/$bench" \
         $models $design $(bench_sources "$bench") > "$out/$bench.build.log" 2>&1; then
         built[$bench]=1
     fi

@@ -187,12 +187,11 @@ section 5.
 - The power report takes the partitions from sign-off, at TT only and
   without glitches.
 - Release 1.4's top is not signed off (section "Release 1.4").
-- The repair tests leave cases out: the block-end sweep runs at zero step
-  sizes, so it does not show that a step's load restarts a host load with
-  the stepped set, and no test builds a 6-tap top. Nothing checks that
-  both levels are built with the same `TAPS`. The `DECIM` test lowers it
-  from 4 to 2 inside pair 16 only, and sees a repeated pair only through
-  the decimator's internal strobes.
+- The repair tests leave cases out. A top whose coefficient loader lacks
+  `TAPS` passes the 6-tap top test, which builds the top in simulation
+  only, and nothing checks that both levels are built with the same
+  `TAPS`. The `DECIM` test lowers it from 4 to 2 inside pair 16 only, and
+  sees a repeated pair only through the decimator's internal strobes.
 - Weak points: reset-pin crossings of scheme `other`, outputs before the
   first swap, three partition mutants caught only by its own bench, the
   top's size, and register loads counted before clock gating.
