@@ -145,13 +145,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_grt.tcl
 # post_grt.tcl repairs again once the timing repair's routes are in.
 export ROUTE_SLEW_MARGIN = 35
 # Hold margin of the timing repair on global route parasitics, in ps
-# (pre_grt.tcl). At the clock tree's 15 the second build of release 1.4
-# left hold at +15.0 ps on global route parasitics and -21.0 ps once
-# routed and extracted, mostly at scan inputs of the estimator, whose short
-# nets the global route estimate makes slower than they are; the ECO's
-# swaps recover about 14 ps, and a new cell after detailed routing needs a
-# route of its own.
-export ROUTE_HOLD_MARGIN = 40
+# (post_grt.tcl). Read again on the saved database, the second build of
+# release 1.4 had -18.2 ps at global route and -21.0 ps once routed.
+export ROUTE_HOLD_MARGIN = 20
+# Rounds of timing repair and incremental route at most (post_grt.tcl)
+export ROUTE_REPAIR_ROUNDS = 3
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/post_grt.tcl
 # Threads of the route stage: detailed routing took 2 h 18 min at 8 threads
 # (701% of a core). The count stays fixed, so runs repeat.

@@ -26,9 +26,9 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
 # limit than the placement's: detailed routing read up to 1.5 times the
 # global route's estimate on the long nets of release 1.4's top
 set ::env(SLEW_MARGIN) $::env(ROUTE_SLEW_MARGIN)
-
-# Hold is repaired further above zero than after the clock tree, for the
-# hold that detailed routing and extraction take from the short nets
 set ::env(HOLD_SLACK_MARGIN) $::env(ROUTE_HOLD_MARGIN)
+
+# The repairs run in post_grt.tcl, where only their own cells are legalised
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
 
 source $::env(LEVEL_DIR)/partition_derate.tcl
