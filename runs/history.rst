@@ -36,6 +36,9 @@ Release  Commit       Change                               Sign-off             
 1.4      ``4aed9b3``  the same and ``DECIM`` inside a      ``imc_lane`` PASS (28), ``--release``      the same, section 3
          (build)      pair; transition margin at global    PASS; ``imc_top`` not signed off: its
                       route                                ECO route of 31 cells unfinished
+1.4      ``24bfcce``  the same; repairs at global route    ``imc_lane`` PASS (28); ``imc_top`` not    the same, section 4
+         (build)      in rounds                            signed off: detailed route running when
+                                                           recorded
 =======  ===========  ===================================  =========================================  =================================
 
 Release 1.1 replaces release 1.0, which was marked with the top failing
@@ -279,13 +282,19 @@ The items below are open on main. The README lists each in one line.
   first build's route held about 390 violations after its first pass. The
   second build's top needs 30 delay cells after its swaps (hold -6.7 ps)
   and a buffer on one net (332.4 ps).
-* **Hold after detailed routing.** The second build's route stage repaired
-  hold to its 15 ps margin on global route parasitics, and the routed top
-  read -21.0 ps (first build -11.8 ps), more than the ECO stage's swaps
-  recover.
-* **Transition repair after the timing repair.** ``c6ce171`` is judged at
-  global route only (no pin over 208 ps on a copy of the second build's
-  clock tree database).
+* **Hold at the top's global route.** The second build's route stage
+  read hold met at its 15 ps margin, while its saved global route gives
+  -18.2 ps and its routed top -21.0 ps: the repair timed the nets that it
+  changed before their global routes existed. ``24bfcce`` repairs in
+  rounds, and the third build kept +0.3 ps of setup and +20.0 ps of hold
+  on the routes of its changes. Its detailed route, ECO stage and sign-off
+  are open (record "Release 1.4: repairs of the estimator, the step window
+  and TAPS", sections 3.4 and 4).
+* **No build from an empty folder.** The third build took the partition
+  and the top up to its clock tree from the second build's folder. A build
+  of the current flow from an empty ``build/`` takes about six hours here,
+  the second build's 4 h 11 min up to the top's final stage and then the
+  ECO stage and both sign-offs.
 * **Stand-alone SDC against sign-off.** A stand-alone file names one
   reference register for all corners, and sign-off takes another at each
   corner, so release 1.2's top timed ``core_clk`` port paths up to 2.76 ps

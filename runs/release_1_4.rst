@@ -112,9 +112,10 @@ kept in the tree.
 The taps6_top test builds the top's repair bench at ``TAPS`` = 6 with a
 copy of the partition whose default is 6, because the top does not pass
 ``TAPS`` to the hardened partitions (specification, section 8). It checks
-5,500 output vectors against the formula with j = p + k - 3, and its random
-set carries a non-zero beat 3. Its repair case takes ``TAPS`` off the top's
-coefficient slices and loader, as release 1.3 had them.
+the outputs of four sets, 241 to 259 vectors each, against the formula with
+j = p + k - 3, and one random set carries a non-zero beat 3. Its repair
+case takes ``TAPS`` off the top's coefficient slices and loader, as release
+1.3 had them.
 
 Gaps of these tests:
 
@@ -387,37 +388,124 @@ buffers in 11 nets in 65 s, and no pin was left over 208 ps (worst
 route, ECO stage and sign-off have not run.
 
 
-4 Open
+3.4 Hold on the saved global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second build's route stage ended its timing repair at +0.9 ps of setup
+and +15.0 ps of hold, and the routed top read -21.0 ps of hold. Its saved
+global route database, read again with the flow's constraints and
+``estimate_parasitics -global_routing``, gives -24.4 ps of setup and
+-18.2 ps of hold, with the routed database's worst hold endpoints near the
+top of its list. Detailed routing therefore took about 3 ps of hold, and
+the rest was lost inside the global route step, after its repair had read
+its figures. The table below gives the readings, read with
+``runs/release_1_4/grt_hold.tcl`` (lines in
+``runs/release_1_4/top_grt_hold.txt``).
+
+=========================================================  =========  ========
+Database                                                   Setup      Hold
+=========================================================  =========  ========
+Second build, the repair's own reading                     +0.9 ps    +15.0 ps
+Second build, saved global route read again                -24.4 ps   -18.2 ps
+Second build, routed and extracted                         -3.7 ps    -21.0 ps
+Trial, repair on the same clock tree database              +0.6 ps    +15.0 ps
+Trial, after the global routes of its changes              -36.3 ps   -20.5 ps
+Trial, second round of repair and its routes               +0.2 ps    +14.9 ps
+Trial, third round                                         +0.2 ps    +14.9 ps
+Trial, its saved database read again                       +0.2 ps    +14.9 ps
+=========================================================  =========  ========
+
+The trial ran the stage's repairs from ``post_grt.tcl`` on a copy of the
+second build's clock tree database, with every existing cell locked while
+the new ones were legalised. Its legalisation moved no cell, so the change
+after its repair came from the global routes of the nets that the repair
+had changed, which the repair had timed without those routes. A second
+round of ``repair_timing`` on the routed changes took 90 s and its own
+routes moved neither figure, and the saved database read again gives the
+figures of the session. The worst hold paths are scan shifts between
+flops on different clock leaves. At ``u_estimator.odd_a[14]`` the capture
+leaf's buffer took 69.1 ps, against 15.4 ps at the launch leaf.
+
+
+4 Third build
+-------------
+
+4.1 Changes
+~~~~~~~~~~~
+
+``c28b6ae`` raised the route stage's hold margin to 40 ps in the stock
+repair. A ``make signoff`` of it, resumed on the second build's folder,
+found 4,598 endpoints under that margin, against 965 at 15 ps, and its
+repair had reached iteration 3,910 of the hold loop after about two hours
+when it was stopped (17:13 UTC). It went no further.
+
+``24bfcce`` moves the route stage's repairs to ``post_grt.tcl``
+(``SKIP_INCREMENTAL_REPAIR``). The transition repair, then rounds of
+``repair_timing`` at a 20 ps hold margin (``ROUTE_HOLD_MARGIN``), each
+followed by the incremental global route of its changes and a new reading,
+until the routed changes keep the margins or three rounds have run
+(``ROUTE_REPAIR_ROUNDS``), and a last transition repair. Every existing
+cell is locked while the new ones are legalised.
+
+4.2 The build of ``24bfcce``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` of ``24bfcce`` ran in a clone whose ``build/`` held the
+second build's folder, from 17:29 UTC. Every stage of the partition and the
+top's stages up to the clock tree had unchanged inputs and were taken from
+the second build, so this is not a build from an empty folder. The
+partition's sign-off passed again (SIGNOFF PASS, 28 passed). The top's
+global route step took 43.7 minutes, with no overflow. Its readings are
+below.
+
+==================================  =========  ========  ==========================
+Point                               Setup      Hold      Repair
+==================================  =========  ========  ==========================
+Global route                        -182.5 ps  -41.5 ps
+Round 1, repaired                   +0.6 ps    +20.0 ps  1,492 s, 1,521 hold
+                                                         endpoints at the start
+Round 1, routed                     -42.2 ps   -30.2 ps
+Round 2, repaired                   +0.3 ps    +20.0 ps  234 s, 173 hold endpoints
+Round 2, routed                     +0.3 ps    +20.0 ps
+Final, after the transition repair  +0.3 ps    +20.0 ps  4 buffers in 4 nets
+==================================  =========  ========  ==========================
+
+Its detailed route started at 18:00 UTC at 14 threads and was still
+running when this record was written. Its figures, the final and ECO
+stages and the top's sign-off are not in this record.
+
+5 Open
 ------
 
 The top of release 1.4 is not signed off, so the records of release 1.3
 stand for the current release. What is open:
 
-* No ECO route of buffers has finished on a top. On both builds the route
-  stopped at a scan enable pin without an access point (DRT-1231), on a net
-  that no change touched, and the cause is not known. In the second build a
-  second try, with the first pin's net routed again, reported the same error
-  at another scan enable pin and held 239 violations at 40% of its first
-  pass, so freeing the pin's net moved the error rather than ending it.
-* The second build's routed top reads -21.0 ps of hold, after a route
-  stage that repaired hold to its 15 ps margin on global route parasitics,
-  and the ECO stage's swaps leave -6.7 ps. Either the route stage leaves
-  more hold margin for detailed routing, or the ECO stage's route must
-  work.
-* ``c6ce171`` is judged at global route only. On the copy of the second
-  build it took the pins of ``net7498`` (332.4 ps after that build's
-  swaps) under 208 ps at global route, and it does nothing for hold.
+* The third build's top. Its detailed route, final and ECO stages
+  and sign-off are not recorded here.
+* No ECO route of buffers has finished on a top. On the first two builds
+  the route stopped at a scan enable pin without an access point
+  (DRT-1231), on a net that no change touched, and the cause is not known.
+  Freeing the pin's net moved the error to another pin. The third build's
+  route stage keeps 20 ps of hold on global route parasitics so that its
+  ECO stage can end with swaps, which the second build's figures (3 ps
+  lost in detailed routing) support but no routed top of this flow shows
+  yet.
+* No build of the current flow has run from an empty ``build/``. The third
+  build took the partition and the top up to the clock tree from the
+  second build's folder, whose inputs are unchanged. From an empty folder
+  the second build took 4 h 11 min to the top's final stage, and the ECO
+  stage and both sign-offs follow, about six hours in all.
 * The top's standard cells take 4,886 um2 on the second build's global
   route, against the 4,773.4 um2 that ``runs/signoff.csv`` records from
   release 1.3 (its 2% allows up to 4,868.9 um2), so sign-off's record
   check will fail until ``signoff run --record`` renews the figure from a
   routed top of this flow. The top's utilization there is about 52.37%
   against the band's upper bound of 52.5%.
-* Not run on the second build: the top's sign-off, its project checks and
-  ``--release`` run, ``make views`` and ``make test-views``, the power and
-  Gray pointer reports, the deskew simulation of the routed netlists, the
-  layout pictures and the targets table.
-* The partition's ``--release`` run and sign-off passed on both builds.
+* Not run on any build of release 1.4: the top's sign-off, its project
+  checks and ``--release`` run, ``make views`` and ``make test-views``,
+  the power and Gray pointer reports, the deskew simulation of the routed
+  netlists, the layout pictures and the targets table.
+* The partition's ``--release`` run and sign-off passed on every build.
   The repair tests' gaps are listed in section 1.2.
 
 The documents name the new rules where a reader looks for them

@@ -65,6 +65,8 @@ top    eco     extracted   9.3         0           5.3         0         0    52
 lane   final   extracted   29.6        0           6.4         0         0    54.49%  release_1_4, second build
 top    final   extracted   -3.7        -3.7        -21.0       0         0    52%     release_1_4, second build
 top    eco     extracted   0.7         0           -6.7        0         0    n/a     release_1_4, second build
+top    route   global      -24.4       n/a         -18.2       0         n/a  n/a     release_1_4, second build
+top    route   global      0.3         n/a         20.0        0         n/a  n/a     release_1_4, third build
 =====  ======  ==========  ==========  ==========  ==========  ========  ===  ======  ==========================
 
 The release 1.2 rows' partition and release 1.1 top are those of the
@@ -80,7 +82,10 @@ own reading after its swaps, in the trial that leaves the buffer step out
 nothing. The second build's rows come from its build of ``4aed9b3``
 (section 3 of the same record): the final row is the ECO stage's reading
 of the routed database, and the eco row its reading after the swaps, ahead
-of the buffer step whose route did not finish. The ``eco1`` row gives the
+of the buffer step whose route did not finish. Its route row is its saved
+global route database read again (section 3.4), and the third build's
+route row is the reading at the end of its global route step, worst over
+both corners (section 4). The ``eco1`` row gives the
 flat timing of the ECO's run record and the router's count of the stage's
 own routing (``runs/release_1_2/eco1_record.txt``, ``eco1_stage.txt``).
 

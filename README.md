@@ -22,7 +22,7 @@ block dropped by a request one cycle late, `STATUS.EST_BUSY` held by a load
 during the step's swap, a step window that opened a cycle late, and a
 `DECIM` lowered inside a pair that split or repeated the pair. Its
 partition is signed off and its top is not yet (record "Release 1.4:
-repairs of the estimator, the step window and TAPS", sections 3 and 4, and
+repairs of the estimator, the step window and TAPS", sections 3 to 5, and
 "Release 1.4" below).
 
 ## Sign-off
@@ -80,51 +80,46 @@ releases are in the record "Releases and earlier builds" in `runs/`.
 
 ## Release 1.4
 
-Release 1.4's second build is `make signoff` of `4aed9b3` in a clean clone
-with an empty `build/`, started 2026-12-28 at 03:17 UTC. It holds all five
-repairs, a transition repair at 35% under the limit in the top's global
-route step, 14 threads for the route stage and a core growth of 1.19. The
-later commits add tests, documents and records, except `c6ce171`, which
-changes the top's route stage and is not in this build. The state of the
-build is below.
+Release 1.4's third build is `make signoff` of `24bfcce`, started
+2026-12-28 at 17:29 UTC in a clone whose `build/` held the second build's
+folder. The stages whose inputs had not changed, every stage of the
+partition and the top's up to the clock tree, were taken from the second
+build (`make signoff` of `4aed9b3` from an empty `build/`), so the third
+build is not one from an empty folder. Later commits add records only.
 
 | Level | `make signoff` | Project checks | `--release` |
 |---|---|---|---|
 | `imc_lane` | SIGNOFF PASS, 28 passed | 11 passed, 0 failed | SIGNOFF PASS, 28 passed |
 | `imc_top` | not signed off | not run | not run |
 
-The partition's routed netlist has release 1.3's SHA-256, as in the first
-build. The top was routed with no router marker. Its ECO stage's flavour
-swaps took setup to +0.7 ps and hold to -6.7 ps on 32 endpoints, mostly
-scan inputs in the decimator, and twelve pins of one net stayed over the
-transition limit (332.4 ps at worst), so the stage added 30 delay cells
-and one buffer. Their route stopped at the scan enable pin of
-`u_estimator.cancels[6]`, which has no access point (DRT-1231), as on the
-first build at another scan enable pin. A second try, with that pin's net
-routed again, reported the same error at the scan enable pin of
-`u_regs.command_address[0]` and held 239 violations at 40% of its first
-pass when the build was stopped. The top's sign-off, its project checks
-and `--release` run, the views, the power and Gray pointer reports, the
-netlist deskew simulation, the pictures and the targets table of this
-build were not made (record, section 3.2).
+The partition's sign-off and checks are the third build's. Its
+`--release` run was made on the same folder at 15:22 to 16:00 UTC, during
+the stopped build of `c28b6ae` (record, section 4.1), whose partition
+stages were the same. Its routed netlist has release 1.3's SHA-256 on
+every build.
 
-On that build's global route, 17 pins of the top were over the 320 ps
-transition limit after the step's timing repair (418.7 ps at worst, on a
-90 um span routed over 195 um), although its transition repair had aimed
-at 208 ps. `c6ce171` repeats the transition repair after the timing
-repair. On a copy of the build's clock tree database it left no pin over
-208 ps at global route, and its detailed route, ECO stage and sign-off
-have not run (record, section 3.3).
+On the second build the top's route stage reported hold met at its 15 ps
+margin, yet its saved global route, read again, gives -18.2 ps and the
+routed top -21.0 ps. The repair timed the nets that it changed before
+their global routes existed. In a trial on its clock tree database those
+routes moved setup and hold by 36 to 37 ps. The ECO stage's swaps left -6.7 ps there, and no ECO route of
+buffers has finished on a top, since the router stops at scan enable pins
+without an access point (DRT-1231) on nets that no change touched (record,
+sections 3 and 5).
 
-The first build, of `19cd5c9` (2026-12-27), signed off the partition and
-left the top with one transition miss whose buffer no ECO route placed
-(record, section 2). Each repair has a test that fails on release 1.3's
-code and passes on the repaired RTL (`bash tests/run_repairs.sh`, and
-`bash tests/run_repair_cases.sh` on release 1.3's code put back one fault
-at a time). CI passed on `c6ce171`, the last commit that changes a file
-that CI reads: 15 passed, 0 failed in 1,573 s. On `edf5f97` it passed with
-the top's bench at 99.50% of lines and 98.71% of branches and every
-mutant caught (`runs/release_1_4/ci.txt`).
+`24bfcce` repairs in rounds on the global route, each timed again on the
+routes of its changes. On the third build the first round's routes took
+the top from +0.6 ps of setup and +20.0 ps of hold to -42.2 ps and
+-30.2 ps, and the second round left +0.3 ps and +20.0 ps, which its own
+routes kept (record, section 4). Its detailed route was still running
+when these figures were written, and the top's ECO stage and sign-off
+have not run.
+
+Each repair has a test that fails on release 1.3's code and passes on the
+repaired RTL (`bash tests/run_repairs.sh`, and `bash tests/run_repair_cases.sh`
+on release 1.3's code put back one fault at a time), six tests in all with
+the 6-tap top. CI passed on `24bfcce`, the last commit that changes a file
+that CI reads: 15 passed, 0 failed in 968 s (`runs/release_1_4/ci.txt`).
 
 ## Targets
 
@@ -166,16 +161,17 @@ section 5.
   stage's clock pass, so another placement can need more than flavour
   swaps.
 - The ECO stage's buffer step has not finished a route on any top. On
-  both builds of release 1.4 the router stopped at a scan enable pin
-  without an access point (DRT-1231), on nets that no change touched.
-  The second build's top needs hold cells after its swaps (-6.7 ps), so
-  `c6ce171` alone does not leave its ECO stage with swaps only.
-- The top's transition repair after the timing repair (`c6ce171`) is
-  judged at global route only.
-- The second build's route stage met hold with its 15 ps margin on global
-  route parasitics, and its routed top read -21.0 ps before the ECO.
-- The second build's top has 4,886 um2 of standard cells at global route,
-  over the 2% that the sign-off record allows above release 1.3's
+  both builds of release 1.4 that reached it, the router stopped at a scan
+  enable pin without an access point (DRT-1231), on nets that no change
+  touched.
+- Release 1.4's top is not signed off, and the third build's route stage
+  is judged at global route only (section "Release 1.4").
+- No build of release 1.4 with the current flow has run from an empty
+  `build/`. The second build took 4 h 11 min from its start to the top's
+  final stage, and the top's ECO stage and sign-off follow, so such a
+  build takes about six hours on this machine.
+- The top's standard cells take 4,886 um2 on the second build's global
+  route, over the 2% that the sign-off record allows above release 1.3's
   4,773.4 um2, so the record needs renewing from a routed top of this flow.
 - The stand-alone SDC files are read back against sign-off within an allowance
   that release 1.2's top came within 0.24 ps of.
@@ -186,7 +182,6 @@ section 5.
   reach, and its earlier excerpts likely count each SRAM pin twice.
 - The power report takes the partitions from sign-off, at TT only and
   without glitches.
-- Release 1.4's top is not signed off (section "Release 1.4").
 - The repair tests leave cases out. A top whose coefficient loader lacks
   `TAPS` passes the 6-tap top test, which builds the top in simulation
   only, and nothing checks that both levels are built with the same
