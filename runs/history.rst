@@ -37,8 +37,8 @@ Release  Commit       Change                               Sign-off             
          (build)      pair; transition margin at global    PASS; ``imc_top`` not signed off: its
                       route                                ECO route of 31 cells unfinished
 1.4      ``24bfcce``  the same; repairs at global route    ``imc_lane`` PASS (28); ``imc_top`` not    the same, section 4
-         (build)      in rounds                            signed off: detailed route running when
-                                                           recorded
+         (build)      in rounds                            signed off: its detailed route held
+                                                           280 violations after 13 passes
 =======  ===========  ===================================  =========================================  =================================
 
 Release 1.1 replaces release 1.0, which was marked with the top failing
@@ -287,8 +287,8 @@ The items below are open on main. The README lists each in one line.
   -18.2 ps and its routed top -21.0 ps: the repair timed the nets that it
   changed before their global routes existed. ``24bfcce`` repairs in
   rounds, and the third build kept +0.3 ps of setup and +20.0 ps of hold
-  on the routes of its changes. Its detailed route, ECO stage and sign-off
-  are open (record "Release 1.4: repairs of the estimator, the step window
+  on the routes of its changes. Its detailed route held 280 violations
+  after 13 passes and was stopped, so its ECO stage and sign-off are open (record "Release 1.4: repairs of the estimator, the step window
   and TAPS", sections 3.4 and 4).
 * **No build from an empty folder.** The third build took the partition
   and the top up to its clock tree from the second build's folder. A build

@@ -470,9 +470,25 @@ Round 2, routed                     +0.3 ps    +20.0 ps
 Final, after the transition repair  +0.3 ps    +20.0 ps  4 buffers in 4 nets
 ==================================  =========  ========  ==========================
 
-Its detailed route started at 18:00 UTC at 14 threads and was still
-running when this record was written. Its figures, the final and ECO
-stages and the top's sign-off are not in this record.
+The detailed route started at 18:00 UTC at 14 threads and did not
+converge. The table gives the router's violation counts after its passes,
+against the second build's. The build was stopped at 19:45 UTC in the 14th
+pass, and its final and ECO stages and the top's sign-off did not run.
+
+====================  ======  =====  =====  ====  ====  ====  ====  ====
+Pass                  0       1      2      3     4     5     9     12
+====================  ======  =====  =====  ====  ====  ====  ====  ====
+Second build          13,443  1,535  1,069  65    14    10    3     3
+Third build           13,862  2,161  1,793  445   345   317   299   280
+====================  ======  =====  =====  ====  ====  ====  ====  ====
+
+After the 10th pass, 86 of the 290 violations lay in one 40 x 30 um window
+over ``u_estimator`` (x 240 to 280 um, y 120 to 150 um), mostly shorts and
+spacing on M1 and M2, and the rest were spread over the core. The cells in
+that window fill 43.3% of it on this build's global route database and
+42.5% on the second build's, with 911 and 824 hold cells, so density there
+changed little. Why the router converges worse than on the second build is
+not known.
 
 5 Open
 ------
@@ -480,8 +496,9 @@ stages and the top's sign-off are not in this record.
 The top of release 1.4 is not signed off, so the records of release 1.3
 stand for the current release. What is open:
 
-* The third build's top. Its detailed route, final and ECO stages
-  and sign-off are not recorded here.
+* The third build's top. Its detailed route held 280 violations after
+  13 passes and was stopped, and its final and ECO stages and sign-off did
+  not run. The cause of the slower convergence is not known.
 * No ECO route of buffers has finished on a top. On the first two builds
   the route stopped at a scan enable pin without an access point
   (DRT-1231), on a net that no change touched, and the cause is not known.

@@ -100,20 +100,21 @@ every build.
 
 On the second build the top's route stage reported hold met at its 15 ps
 margin, yet its saved global route, read again, gives -18.2 ps and the
-routed top -21.0 ps. The repair timed the nets that it changed before
-their global routes existed. In a trial on its clock tree database those
-routes moved setup and hold by 36 to 37 ps. The ECO stage's swaps left -6.7 ps there, and no ECO route of
-buffers has finished on a top, since the router stops at scan enable pins
-without an access point (DRT-1231) on nets that no change touched (record,
-sections 3 and 5).
+routed top -21.0 ps. The repair timed the nets that it changed before their
+global routes existed. In a trial on its clock tree database those routes
+moved setup and hold by 36 to 37 ps. The ECO stage's swaps left -6.7 ps
+there, and no ECO route of buffers has finished on a top, since the router
+stops at scan enable pins without an access point (DRT-1231) on nets that
+no change touched (record, sections 3 and 5).
 
 `24bfcce` repairs in rounds on the global route, each timed again on the
 routes of its changes. On the third build the first round's routes took
 the top from +0.6 ps of setup and +20.0 ps of hold to -42.2 ps and
 -30.2 ps, and the second round left +0.3 ps and +20.0 ps, which its own
-routes kept (record, section 4). Its detailed route was still running
-when these figures were written, and the top's ECO stage and sign-off
-have not run.
+routes kept (record, section 4). Its detailed route did not converge
+(280 violations after 13 passes, against 3 on the second build) and was
+stopped at 19:45 UTC, so the top's final and ECO stages and sign-off did
+not run.
 
 Each repair has a test that fails on release 1.3's code and passes on the
 repaired RTL (`bash tests/run_repairs.sh`, and `bash tests/run_repair_cases.sh`
@@ -164,8 +165,8 @@ section 5.
   both builds of release 1.4 that reached it, the router stopped at a scan
   enable pin without an access point (DRT-1231), on nets that no change
   touched.
-- Release 1.4's top is not signed off, and the third build's route stage
-  is judged at global route only (section "Release 1.4").
+- Release 1.4's top is not signed off. The third build's detailed route
+  did not converge, for a reason not known (section "Release 1.4").
 - No build of release 1.4 with the current flow has run from an empty
   `build/`. The second build took 4 h 11 min from its start to the top's
   final stage, and the top's ECO stage and sign-off follow, so such a
